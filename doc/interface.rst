@@ -129,7 +129,9 @@ reset                    outcome
                          completes with ``apb_pslverr``, as does every access until the sweep ends. The TAP
                          and a BIST request held in it are unaffected; a held request is served after the
                          sweep.
-``presetn`` alone        The APB slave returns to idle, with ``apb_pready`` high and ``apb_irq`` low. An
+``presetn`` alone        The APB slave returns to idle with ``apb_irq`` low. ``apb_pready`` is low while
+                         ``presetn`` is asserted and for the two ``pclk`` cycles of its synchronizer, so no
+                         transfer completes in reset, and is high from the first idle cycle after. An
                          access already passed to the core completes there (a write takes effect) and its
                          response is discarded. The first access after ``presetn`` rises is held with
                          ``apb_pready`` low until the core has finished the old one, then carried out. The
@@ -148,8 +150,10 @@ APB registers
 The APB slave is APB3 with wait states. Every access is passed to the core clock and is carried out as an event in the
 dispatch order, so it costs intake one cycle and sees traffic in a defined order. An access takes about 8 ``pclk``
 cycles. While the core is in reset, running its sweep, draining for BIST or in BIST mode, an access completes at once
-with ``apb_pslverr`` high and has no effect. An access to an address that is not listed below, or a write to a
-read-only register, completes with ``apb_pslverr`` high and has no effect; a read then returns 0.
+with ``apb_pslverr`` high and has no effect. An access that the core has already taken when the drain starts completes
+normally, and one that a core reset interrupts completes with ``apb_pslverr``. An access to an address that is not listed below, or a write to a
+read-only or read-and-clear (RC) register, completes with ``apb_pslverr`` high and has no effect; a read then returns
+0. Register bits not listed read as 0 and are ignored on writes.
 
 ============== ================= ===== ==============================================================
 address        name              type  content
@@ -169,7 +173,7 @@ address        name              type  content
 0x2004 + 8s    STATE_OCC[s]      RO    [23:0] occupancy of session s
 0x4000 + 8s    COUNT_ADMIT[s]    RC    admitted bytes of session s; the read clears the whole counter
                                        word and holds its dropped bytes for COUNT_DROP
-0x4004 + 8s    COUNT_DROP[s]     RO    dropped bytes held by the last COUNT_ADMIT read (any session)
+0x4004 + 8s    COUNT_DROP[s]     RO    dropped bytes held by the last COUNT_ADMIT read (any session), reset 0
 ============== ================= ===== ==============================================================
 
 ``apb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero, seen through a two-flop synchronizer into ``pclk``.
@@ -206,6 +210,9 @@ BIST procedure
 4. Load TEST_CTRL and write 0b00. The block leaves BIST mode, runs the 256-cycle sweep, clears its table, sub-pool
    occupancies and error counts, and raises ready. Every configuration, state and counter word is zero afterwards, so
    software must write the configuration again.
+
+A request withdrawn during the drain, before BIST mode is entered, lets the block resume as it was, with no sweep,
+because no macro has been touched.
 
 A BIST request while copies wait for a free entry does not deadlock: such copies are dispatched as drops while the
 block drains.

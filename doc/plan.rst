@@ -66,8 +66,9 @@ occupancy   39:16    24     bytes of admitted copies not yet released
 stamp       15:0     16     tick at which the session was last updated
 =========== ======== ====== ===============================================
 
-Every event on a session (a copy request, a release, a refresh, a state read or a configuration write) refills the
-bucket and re-stamps the session. With ``now`` the tick counter's value when the event is dispatched, the elapsed time
+Every event on a session (a copy request, a release, a refresh, a state read or a configuration commit with the
+enable bit set) refills the bucket and re-stamps the session. The tick counter is cleared by the core reset and counts
+from the first cycle after it, through the sweep. With ``now`` the tick counter's value when the event is dispatched, the elapsed time
 is ``E = (now - stamp) mod 2^16`` ticks and the refill is ``min(rate x E, 2^24 - 1)``. The bucket after refill is
 ``T1 = min(tokens + refill, B)``. Because refill is linear and the clamp is applied after it, an extra refresh never
 changes a later verdict.
@@ -122,6 +123,10 @@ later copy and every release of that original uses it. A later change of a sessi
 originals already in the table. Because an entry stays in use while any copy of its original is in the pipeline, a
 dropped first copy can never hand its entry to another original ahead of a sibling that relies on it.
 
+A free ends the sibling link of its handle, so a new original that reuses the handle of the original just before it
+takes a new entry. A sibling whose earlier copies were all dropped, and whose entry has emptied meanwhile, still uses
+that entry, with a largest charge of 0 and the sub-pool recorded by the first copy.
+
 A copy whose handle differs from the one before it waits at the head of the copy stream while every entry is in use.
 Releases keep flowing, because only they empty entries. A sibling copy never waits for an entry. While the block drains
 for memory BIST (below), a copy that would wait for an entry is instead dispatched as a drop, so that the drain always
@@ -162,7 +167,8 @@ Configuration writes
 A configuration word is written in two APB writes: the low half is held in a staging register, and the write of the
 high half commits the whole word. A committed word with the enable bit set also sets the session's tokens to its new
 burst B and its stamp to the current tick, so a session enabled late starts with a full bucket. A committed word with
-the enable bit clear leaves the state alone. The occupancy is never changed by a configuration write.
+the enable bit clear leaves the state word alone. The occupancy is never changed by a configuration write. The staging
+register keeps its value after a commit, so a second high-half write reuses the last low half.
 
 Pipeline
 --------

@@ -1,0 +1,206 @@
+Skyros-MCG design review
+========================
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and again later
+by reading the plan against the requirements. Each finding below was worked through as a concrete case. The table gives
+the failing case, its severity, the fix (or the reason for none) and the test or run that covers it. Test names are
+runs of the top-level testbench (``+test=NAME``) or of the directed-case bench, and are listed in the README with
+their current results.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The FIFO read pointer moved at DS and the data arrived two cycles later, so one stream alone gave about one
+       event in three cycles, and the third copy of a burst into an idle block left after 14 cycles.
+     - serious
+     - Each FIFO bypasses its macro when empty and otherwise reads ahead on credit into a three-word prefetch.
+       Uncontended latency is 9 cycles.
+     - ``workload`` (events_per_kcycle), ``single``, ``latency`` (verdict_latency_max)
+   * - R2
+     - The token loop had no clamp. One session hit every cycle with a rate above its consumption grew past its burst
+       and wrapped the 24-bit field after about 2 ms.
+     - serious
+     - UP computes ``T + r - B``, ``T + r - c`` and ``B - c`` in parallel and clamps to the burst before taking the
+       charge.
+     - ``hammer``, with tokens read back over APB
+   * - R3
+     - The 16-bit stamp wraps after 61 ms, so a session idle for 65,537 ticks was refilled for one tick and dropped a
+       trap that its burst covered. A session enabled long after reset got an arbitrary first refill.
+     - serious
+     - A refresh scheduler visits every session within 16,416 ticks (bound 2^15), forcing a slot only after 2^15
+       cycles without an idle one. A configuration commit with enable set fills the bucket and stamps it.
+     - refresh unit testbench, ``late_enable``
+   * - R4
+     - A release could overtake a later copy of the same original: the release freed the entry and sent free, and the
+       copy then took a new entry and was charged again. Copies that reserved an entry each also stalled intake at 58
+       originals.
+     - serious
+     - Interface rule 2 (a release only after every copy of its original has its verdict), asserted by the testbench.
+       Only a copy of a new original needs an entry, so only it can wait.
+     - ``table_full``
+   * - R5
+     - With one sub-pool per entry, a truncated copy in sub-pool 2 and a full copy of the same 9,000-byte original in
+       sub-pool 9 either underflowed sub-pool 2 or were judged against the wrong pool.
+     - serious
+     - Changed by row N1 below: an original is charged to one sub-pool, that of its first copy's session, and every
+       copy adds only what it adds to the original's largest charge there. The occupancy therefore always returns to
+       zero.
+     - ``two_pools``, directed cases
+   * - R6
+     - ``bist_mode`` came straight from the TAP and switched the macro multiplexers asynchronously, so an event in
+       flight read a March word and queued requests were overwritten.
+     - serious
+     - The BIST request is synchronized, the block drains, and only then the ``bist_mode`` flop is set. Leaving BIST
+       re-initializes as after reset.
+     - ``bist``
+   * - R7
+     - Sub-pool limits and error counts were in ``pclk``. A limit changing from 0x7FFF to 0x8000 was sampled torn by a
+       verdict, and an error burst of 11 events in 10 ns counted as one.
+     - serious
+     - Every register lives in ``clk`` in the unit that uses it, and each APB access is a dispatched event.
+     - ``apb_traffic``
+   * - R8
+     - TDO launched on the falling edge missed a 10 ns budget against the rising edge by construction, and taking it
+       against the falling edge credited time that no receiver gives.
+     - serious
+     - Every JTAG budget is taken against the rising edge, TDO is launched on the rising edge, and the chip-level TAP
+       logic makes the falling-edge change (integration notes).
+     - signoff timing on ``jtag_tdo`` in every mode
+   * - R9
+     - UP held about 1.5 ns of logic: the table lookup, the AC bypass, the reconciled extra charge and the sub-pool
+       compare in series with the token loop.
+     - serious
+     - The release lookup moves to RD and P1, copies find their entry at intake, the extra charge is precomputed in
+       P3 for both outcomes of the event ahead, and UP keeps parallel loops of about 600 ps.
+     - placed timing at SS, UP paths in the run record
+   * - R10
+     - The refill multiply had no margin in two stages (about 1.29 ns listed for P2).
+     - serious
+     - A third stage, P3. Latency stays 9 cycles through the bypass, and forwarding is six deep.
+     - placed timing at SS, P1 to P3 paths in the run record
+   * - R11
+     - Static IR: about 1.9 W/mm2, two thirds in the macro row, read about 3.2% with one feed point a bump against the
+       2.4% limit.
+     - serious
+     - Feed points over each bump pad, M8 and M9 straps covering a third of the area a rail, two bump rows of each
+       rail across the strip, and the power window on the sustained part of the workload.
+     - signoff ``ir`` on the first routed database (not yet run)
+   * - R12
+     - The sizing parameter moves the count by about 4,000 cells, and an estimate of 26,000 cells at depth 64 left the
+       design far from 50,000 at any depth.
+     - serious
+     - Count cells at the first synthesis with hold buffers, set ``INFLIGHT_DEPTH`` within 32 to 96 to come nearest,
+       and correct the planned size if it is still far off. Never pad.
+     - first synthesis run record
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Ready was registered with a synchronous reset, so a transfer completed at the first edge after ``rst_n``
+       asserted.
+     - moderate
+     - Ready is gated by the asynchronously asserted core reset.
+     - ``resets``
+   * - L2
+     - Registers with a synchronous reset behind a clock gate did not reset from an all-ones start.
+     - moderate
+     - Each clock gate's enable includes the reset.
+     - gate-level simulation from all ones
+   * - L3
+     - After ``rst_n`` alone, releases of copies admitted before it subtracted from a cleared session occupancy.
+     - moderate
+     - Such releases find no entry, count a release error and change nothing.
+     - ``resets``
+   * - L4
+     - An APB access during a core reset hung the bus on a stopped clock.
+     - moderate
+     - It completes at once with ``apb_pslverr``.
+     - ``resets``
+   * - L5
+     - Counters and session occupancy wrapped in well under a second at full rate.
+     - moderate
+     - Counters saturate with a sticky interrupt bit, and the occupancy saturates at zero. The specification gives
+       the read interval.
+     - directed cases (saturation itself is out of reach of a short run)
+   * - L6
+     - A FIFO write accepted when full in the same cycle as a pop read and wrote one address.
+     - moderate
+     - Registered ready counts every word already accepted and never lets a word into a full FIFO.
+     - ``random``, ``workload``
+   * - L7
+     - The table-full stall and the DS arbiter were combinational, and the BIST broadcast crossed the strip in one
+       cycle.
+     - moderate
+     - Both come from registers, and the broadcast is registered once mid-strip.
+     - placed timing at SS
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Entries were reserved by handle but keyed by {handle, sub-pool}. With all entries held, a copy of a held
+       original for a session in another sub-pool hit on its handle, was dispatched, and needed an entry at AC that
+       did not exist.
+     - serious
+     - One entry an original, found by order at intake and by handle for releases, with the sub-pool recorded when
+       the entry is taken.
+     - ``two_pools``, directed cases
+   * - N2
+     - Moving a session to another sub-pool with copies held made their releases miss, so entries, charges and
+       occupancy leaked until intake hung.
+     - serious
+     - A release takes the sub-pool recorded in its entry, never the session's current configuration.
+     - ``two_pools``
+   * - N3
+     - The unscanned ``bist_mode`` flop is fed from flops on the chains, so a shifted pattern could set it and the
+       capture would run through the BIST multiplexers.
+     - serious
+     - ``bist_mode`` is forced to 0 while ``scan_mode`` is 1, by a gate after the flop and before its named buffer.
+     - scan capture simulation with random chain contents (planned with the chains)
+   * - N4
+     - A dropped first copy returned its reserved entry while a sibling behind it relied on it, so a new original
+       could take the same entry.
+     - serious
+     - An entry stays in use while its pending number (copies in the pipeline) is not zero.
+     - directed cases, testbench run for a dropped first copy
+   * - N5
+     - BIST entry deadlocked with the table full: the drain waited for the copy FIFO, which waited for a release that
+       the lowered ready kept out.
+     - serious
+     - During the drain a copy that needs an entry and finds none is dispatched as a drop.
+     - ``bist``
+   * - N6
+     - With the copies of different originals interleaved, the first copy of a 65th original stalled the stream ahead
+       of second copies whose verdicts the release rule waited for, so both sides hung.
+     - serious
+     - Interface rule 1: all copies of one original are consecutive on the copy stream. The testbench asserts it.
+     - every testbench run (assertion on the stimulus)

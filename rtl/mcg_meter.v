@@ -1,0 +1,534 @@
+// Session meter and occupancy state
+module mcg_meter (
+    input  wire        clk,
+    input  wire        reset_n,
+
+    // Dispatch
+    input  wire        ds_valid,
+    input  wire [2:0]  ds_op,
+    input  wire [8:0]  ds_session,
+    input  wire        ds_sweep,
+    input  wire [7:0]  ds_sweep_index,
+
+    // Event record
+    input  wire        rd_valid,
+    input  wire [2:0]  rd_op,
+    input  wire [8:0]  rd_session,
+    input  wire [1:0]  rd_type,
+    input  wire [13:0] rd_length,
+    input  wire        rd_forced_drop,
+    input  wire [15:0] rd_now,
+
+    // Session configuration
+    input  wire [63:0] p1_cfg,
+
+    // Accounting
+    input  wire        p2_release_hit,
+    input  wire        up_pool_ok,
+    output reg  [13:0] p2_charge,
+    output reg         p2_truncated,
+    output wire        up_admit,
+    output reg         ac_admit,
+    output wire [23:0] ac_tokens,
+    output wire [23:0] ac_occupancy,
+
+    // Memory BIST
+    input  wire        bist_mode,
+    input  wire        bist_read,
+    input  wire        bist_write,
+    input  wire [7:0]  bist_addr,
+    input  wire        bist_value,
+    input  wire        bist_check,
+    input  wire        bist_clear,
+    output wire [3:0]  bist_fail
+);
+
+    localparam [2:0] OP_COPY       = 3'd0;
+    localparam [2:0] OP_RELEASE    = 3'd1;
+    localparam [2:0] OP_REFRESH    = 3'd2;
+    localparam [2:0] OP_COMMIT     = 3'd3;
+    localparam [2:0] OP_STATE_READ = 3'd4;
+
+    // Write-back register
+    reg         writeback_valid;
+    reg  [8:0]  writeback_session;
+    reg  [15:0] writeback_now;
+    reg  [23:0] writeback_tokens;
+    reg  [23:0] writeback_occupancy;
+
+    // Forwarding history, one to four cycles behind the write-back register
+    // Sessions and ticks are compared at P1, two cycles before the select, so they need only two steps.
+    reg  [1:0]  history_valid;
+    reg  [17:0] history_session;
+    reg  [31:0] history_now;
+    reg  [95:0] history_tokens;
+    reg  [95:0] history_occupancy;
+
+    // Decide which dispatched events read the state
+    wire ds_state_op = (ds_op == OP_COPY) | (ds_op == OP_RELEASE) | (ds_op == OP_REFRESH) | (ds_op == OP_COMMIT) | (ds_op == OP_STATE_READ);
+
+    // Skip a read of the word being written in the same cycle
+    // The event that writes it is six ahead of the reader, so the reader takes
+    // that result from history and the macro never sees a read and a write of one address.
+    wire ds_collision = writeback_valid & (ds_session == writeback_session);
+    wire ds_read = ds_valid & ~ds_sweep & ds_state_op & ~ds_collision;
+
+    // Write zeros during the sweep, else the write-back word
+    wire [6:0]  bank_write_address = ds_sweep ? ds_sweep_index[6:0] : writeback_session[8:2];
+    wire [63:0] bank_write_data = ds_sweep ? 64'd0 : {writeback_tokens, writeback_occupancy, writeback_now};
+
+    // State banks
+    wire [255:0] bank_data;
+    wire [3:0]   bank_read;
+    wire [3:0]   bank_write;
+
+    // Decode the bank of each port
+    assign bank_read[0] = ds_read & (ds_session[1:0] == 2'd0);
+    assign bank_read[1] = ds_read & (ds_session[1:0] == 2'd1);
+    assign bank_read[2] = ds_read & (ds_session[1:0] == 2'd2);
+    assign bank_read[3] = ds_read & (ds_session[1:0] == 2'd3);
+    assign bank_write[0] = ds_sweep | (writeback_valid & (writeback_session[1:0] == 2'd0));
+    assign bank_write[1] = ds_sweep | (writeback_valid & (writeback_session[1:0] == 2'd1));
+    assign bank_write[2] = ds_sweep | (writeback_valid & (writeback_session[1:0] == 2'd2));
+    assign bank_write[3] = ds_sweep | (writeback_valid & (writeback_session[1:0] == 2'd3));
+
+    mem_rf_128x64 u_state0 (
+        .clk        (clk),
+        .bist_mode  (bist_mode),
+        .rd_en      (bank_read[0]),
+        .rd_addr    (ds_session[8:2]),
+        .rd_data    (bank_data[63:0]),
+        .wr_en      (bank_write[0]),
+        .wr_addr    (bank_write_address),
+        .wr_data    (bank_write_data),
+        .bist_read  (bist_read),
+        .bist_write (bist_write),
+        .bist_addr  (bist_addr),
+        .bist_value (bist_value),
+        .bist_check (bist_check),
+        .bist_clear (bist_clear),
+        .bist_fail  (bist_fail[0])
+    );
+
+    mem_rf_128x64 u_state1 (
+        .clk        (clk),
+        .bist_mode  (bist_mode),
+        .rd_en      (bank_read[1]),
+        .rd_addr    (ds_session[8:2]),
+        .rd_data    (bank_data[127:64]),
+        .wr_en      (bank_write[1]),
+        .wr_addr    (bank_write_address),
+        .wr_data    (bank_write_data),
+        .bist_read  (bist_read),
+        .bist_write (bist_write),
+        .bist_addr  (bist_addr),
+        .bist_value (bist_value),
+        .bist_check (bist_check),
+        .bist_clear (bist_clear),
+        .bist_fail  (bist_fail[1])
+    );
+
+    mem_rf_128x64 u_state2 (
+        .clk        (clk),
+        .bist_mode  (bist_mode),
+        .rd_en      (bank_read[2]),
+        .rd_addr    (ds_session[8:2]),
+        .rd_data    (bank_data[191:128]),
+        .wr_en      (bank_write[2]),
+        .wr_addr    (bank_write_address),
+        .wr_data    (bank_write_data),
+        .bist_read  (bist_read),
+        .bist_write (bist_write),
+        .bist_addr  (bist_addr),
+        .bist_value (bist_value),
+        .bist_check (bist_check),
+        .bist_clear (bist_clear),
+        .bist_fail  (bist_fail[2])
+    );
+
+    mem_rf_128x64 u_state3 (
+        .clk        (clk),
+        .bist_mode  (bist_mode),
+        .rd_en      (bank_read[3]),
+        .rd_addr    (ds_session[8:2]),
+        .rd_data    (bank_data[255:192]),
+        .wr_en      (bank_write[3]),
+        .wr_addr    (bank_write_address),
+        .wr_data    (bank_write_data),
+        .bist_read  (bist_read),
+        .bist_write (bist_write),
+        .bist_addr  (bist_addr),
+        .bist_value (bist_value),
+        .bist_check (bist_check),
+        .bist_clear (bist_clear),
+        .bist_fail  (bist_fail[3])
+    );
+
+    // ------------------------------------------------------------------
+    // P1: bank select, elapsed ticks, charge, forwarding compares
+
+    reg         p1_valid;
+    reg  [2:0]  p1_op;
+    reg  [8:0]  p1_session;
+    reg  [1:0]  p1_type;
+    reg  [13:0] p1_length;
+    reg         p1_forced_drop;
+    reg  [15:0] p1_now;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            p1_valid <= 1'b0;
+        end else begin
+            p1_valid <= rd_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        p1_op <= rd_op;
+        p1_session <= rd_session;
+        p1_type <= rd_type;
+        p1_length <= rd_length;
+        p1_forced_drop <= rd_forced_drop;
+        p1_now <= rd_now;
+    end
+
+    // Select the bank
+    wire [63:0] p1_state = bank_data[p1_session[1:0] * 64 +: 64];
+    wire [23:0] p1_tokens = p1_state[63:40];
+    wire [23:0] p1_occupancy = p1_state[39:16];
+    wire [15:0] p1_stamp = p1_state[15:0];
+    wire [15:0] p1_elapsed = p1_now - p1_stamp;
+
+    // Unpack the configuration
+    wire        p1_enable = p1_cfg[63];
+    wire [15:0] p1_threshold = p1_cfg[58:43];
+    wire [13:0] p1_cut_length = p1_cfg[42:29];
+    wire [15:0] p1_rate = p1_cfg[26:11];
+    wire [10:0] p1_burst = p1_cfg[10:0];
+
+    // Classify the event
+    wire p1_copy = p1_valid & (p1_op == OP_COPY);
+    wire p1_release = p1_valid & (p1_op == OP_RELEASE);
+    wire p1_commit = p1_valid & (p1_op == OP_COMMIT);
+    wire p1_commit_enable = p1_commit & p1_enable;
+
+    // Decide which events write the state
+    // A commit with the enable bit clear leaves the state word alone.
+    wire p1_writes = p1_copy | p1_release | (p1_valid & (p1_op == OP_REFRESH)) | (p1_valid & (p1_op == OP_STATE_READ)) | p1_commit_enable;
+
+    // Truncate the copy
+    wire p1_cut = p1_copy & (p1_cut_length != 14'd0) & (p1_length > p1_cut_length);
+
+    // Compare with the six events ahead
+    reg         p2_writes;
+    reg  [8:0]  p2_session;
+    reg  [15:0] p2_now;
+    reg         p3_writes;
+    reg  [8:0]  p3_session;
+    reg  [15:0] p3_now;
+    reg         up_writes;
+    reg  [8:0]  up_session;
+    reg  [15:0] up_now;
+
+    wire [6:1] p1_match;
+    wire [6:1] p1_newer;
+
+    assign p1_match[1] = p2_writes & (p2_session == p1_session);
+    assign p1_match[2] = p3_writes & (p3_session == p1_session);
+    assign p1_match[3] = up_writes & (up_session == p1_session);
+    assign p1_match[4] = writeback_valid & (writeback_session == p1_session);
+    assign p1_match[5] = history_valid[0] & (history_session[8:0] == p1_session);
+    assign p1_match[6] = history_valid[1] & (history_session[17:9] == p1_session);
+
+    assign p1_newer[1] = p2_now != p1_now;
+    assign p1_newer[2] = p3_now != p1_now;
+    assign p1_newer[3] = up_now != p1_now;
+    assign p1_newer[4] = writeback_now != p1_now;
+    assign p1_newer[5] = history_now[15:0] != p1_now;
+    assign p1_newer[6] = history_now[31:16] != p1_now;
+
+    // ------------------------------------------------------------------
+    // P2: partial products of rate x elapsed, burst and threshold margins
+
+    reg         p2_copy;
+    reg         p2_release;
+    reg         p2_commit_enable;
+    reg         p2_eligible;
+    reg  [13:0] p2_length;
+    reg  [23:0] p2_tokens;
+    reg  [23:0] p2_occupancy;
+    reg  [15:0] p2_elapsed;
+    reg  [15:0] p2_rate;
+    reg  [10:0] p2_burst;
+    reg  [15:0] p2_threshold;
+    reg  [6:1]  p2_match;
+    reg  [6:1]  p2_newer;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            p2_writes <= 1'b0;
+            p2_copy <= 1'b0;
+            p2_release <= 1'b0;
+            p2_commit_enable <= 1'b0;
+            p2_eligible <= 1'b0;
+        end else begin
+            p2_writes <= p1_writes;
+            p2_copy <= p1_copy;
+            p2_release <= p1_release;
+            p2_commit_enable <= p1_commit_enable;
+            p2_eligible <= p1_copy & p1_enable & (p1_type != 2'd3) & ~p1_forced_drop;
+        end
+    end
+
+    always @(posedge clk) begin
+        p2_session <= p1_session;
+        p2_now <= p1_now;
+        p2_length <= p1_length;
+        p2_charge <= p1_cut ? p1_cut_length : p1_length;
+        p2_truncated <= p1_cut;
+        p2_tokens <= p1_tokens;
+        p2_occupancy <= p1_occupancy;
+        p2_elapsed <= p1_elapsed;
+        p2_rate <= p1_rate;
+        p2_burst <= p1_burst;
+        p2_threshold <= p1_threshold;
+        p2_match <= p1_match;
+        p2_newer <= p1_newer;
+    end
+
+    // Multiply by each byte of the elapsed time
+    wire [23:0] p2_product_low = p2_rate * p2_elapsed[7:0];
+    wire [23:0] p2_product_high = p2_rate * p2_elapsed[15:8];
+
+    // Compute the margins against the charge
+    wire [23:0]        p2_burst_bytes = {p2_burst, 13'd0};
+    wire signed [25:0] p2_rate_over = $signed({10'd0, p2_rate}) - $signed({2'd0, p2_burst_bytes});
+    wire signed [25:0] p2_rate_after = $signed({10'd0, p2_rate}) - $signed({12'd0, p2_charge});
+    wire signed [24:0] p2_burst_margin = $signed({1'b0, p2_burst_bytes}) - $signed({11'd0, p2_charge});
+    wire signed [24:0] p2_room = $signed({1'b0, p2_threshold, 8'd0}) - $signed({11'd0, p2_charge});
+
+    // Choose the occupancy change
+    wire signed [14:0] p2_delta = p2_copy ? $signed({1'b0, p2_charge}) :
+                                  (p2_release & p2_release_hit) ? -$signed({1'b0, p2_length}) :
+                                  15'sd0;
+
+    // ------------------------------------------------------------------
+    // P3: refill sum and clamp, forwarding select
+
+    reg         p3_copy;
+    reg         p3_commit_enable;
+    reg         p3_eligible;
+    reg  [13:0] p3_charge;
+    reg  [23:0] p3_tokens;
+    reg  [23:0] p3_occupancy;
+    reg  [23:0] p3_product_low;
+    reg  [23:0] p3_product_high;
+    reg  [15:0] p3_rate;
+    reg  [23:0] p3_burst_bytes;
+    reg  signed [25:0] p3_rate_over;
+    reg  signed [25:0] p3_rate_after;
+    reg  signed [24:0] p3_burst_margin;
+    reg  signed [24:0] p3_room;
+    reg  signed [14:0] p3_delta;
+    reg  [6:1]  p3_match;
+    reg  [6:1]  p3_newer;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            p3_writes <= 1'b0;
+            p3_copy <= 1'b0;
+            p3_commit_enable <= 1'b0;
+            p3_eligible <= 1'b0;
+        end else begin
+            p3_writes <= p2_writes;
+            p3_copy <= p2_copy;
+            p3_commit_enable <= p2_commit_enable;
+            p3_eligible <= p2_eligible;
+        end
+    end
+
+    always @(posedge clk) begin
+        p3_session <= p2_session;
+        p3_now <= p2_now;
+        p3_charge <= p2_charge;
+        p3_tokens <= p2_tokens;
+        p3_occupancy <= p2_occupancy;
+        p3_product_low <= p2_product_low;
+        p3_product_high <= p2_product_high;
+        p3_rate <= p2_rate;
+        p3_burst_bytes <= p2_burst_bytes;
+        p3_rate_over <= p2_rate_over;
+        p3_rate_after <= p2_rate_after;
+        p3_burst_margin <= p2_burst_margin;
+        p3_room <= p2_room;
+        p3_delta <= p2_delta;
+        p3_match <= p2_match;
+        p3_newer <= p2_newer;
+    end
+
+    // Sum the partial products and saturate to 24 bits
+    // The burst and the charge are taken off in parallel, so that UP adds only the tokens.
+    // Both differences are wanted only below saturation, where 26 bits hold them.
+    wire [31:0]        p3_product = {p3_product_high, 8'd0} + {8'd0, p3_product_low};
+    wire [25:0]        p3_product_over = {p3_product_high[17:0], 8'd0} + {2'd0, p3_product_low} - {2'd0, p3_burst_bytes};
+    wire [25:0]        p3_product_after = {p3_product_high[17:0], 8'd0} + {2'd0, p3_product_low} - {12'd0, p3_charge};
+    wire               p3_saturated = p3_product[31:24] != 8'd0;
+    wire [23:0]        p3_memory_refill = p3_saturated ? 24'hFFFFFF : p3_product[23:0];
+    wire signed [25:0] p3_memory_over = p3_saturated ? $signed({2'd0, ~p3_burst_bytes}) : $signed(p3_product_over);
+    wire signed [25:0] p3_memory_after = p3_saturated ? $signed(26'hFFFFFF - {12'd0, p3_charge}) : $signed(p3_product_after);
+
+    // Select the nearest history value
+    reg  [23:0] p3_history_tokens;
+    reg  [23:0] p3_history_occupancy;
+    reg         p3_history_newer;
+
+    always @* begin
+        if (p3_match[2]) begin
+            p3_history_tokens = writeback_tokens;
+            p3_history_occupancy = writeback_occupancy;
+            p3_history_newer = p3_newer[2];
+        end else if (p3_match[3]) begin
+            p3_history_tokens = history_tokens[23:0];
+            p3_history_occupancy = history_occupancy[23:0];
+            p3_history_newer = p3_newer[3];
+        end else if (p3_match[4]) begin
+            p3_history_tokens = history_tokens[47:24];
+            p3_history_occupancy = history_occupancy[47:24];
+            p3_history_newer = p3_newer[4];
+        end else if (p3_match[5]) begin
+            p3_history_tokens = history_tokens[71:48];
+            p3_history_occupancy = history_occupancy[71:48];
+            p3_history_newer = p3_newer[5];
+        end else begin
+            p3_history_tokens = history_tokens[95:72];
+            p3_history_occupancy = history_occupancy[95:72];
+            p3_history_newer = p3_newer[6];
+        end
+    end
+
+    wire p3_from_history = |p3_match[6:2];
+
+    // Refill a forwarded value by the rate when the tick has moved
+    wire               p3_use_rate = p3_match[1] ? p3_newer[1] : p3_history_newer;
+    wire               p3_forwarded = p3_match[1] | p3_from_history;
+    wire signed [25:0] p3_zero_over = -$signed({2'd0, p3_burst_bytes});
+    wire signed [25:0] p3_zero_after = -$signed({12'd0, p3_charge});
+    wire [23:0]        p3_refill = !p3_forwarded ? p3_memory_refill :
+                                   p3_use_rate ? {8'd0, p3_rate} :
+                                   24'd0;
+    wire signed [25:0] p3_refill_over = !p3_forwarded ? p3_memory_over :
+                                        p3_use_rate ? p3_rate_over :
+                                        p3_zero_over;
+    wire signed [25:0] p3_refill_after = !p3_forwarded ? p3_memory_after :
+                                         p3_use_rate ? p3_rate_after :
+                                         p3_zero_after;
+
+    // ------------------------------------------------------------------
+    // UP: token loop, session occupancy loop, admit decision
+
+    reg         up_forward;
+    reg         up_copy;
+    reg         up_commit_enable;
+    reg         up_eligible;
+    reg  [23:0] up_base_tokens;
+    reg  [23:0] up_base_occupancy;
+    reg  [23:0] up_refill;
+    reg  signed [25:0] up_refill_over;
+    reg  signed [25:0] up_refill_after;
+    reg  [23:0] up_burst_bytes;
+    reg  signed [24:0] up_burst_margin;
+    reg  signed [24:0] up_room;
+    reg  signed [14:0] up_delta;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            up_writes <= 1'b0;
+            up_copy <= 1'b0;
+            up_commit_enable <= 1'b0;
+            up_eligible <= 1'b0;
+        end else begin
+            up_writes <= p3_writes;
+            up_copy <= p3_copy;
+            up_commit_enable <= p3_commit_enable;
+            up_eligible <= p3_eligible;
+        end
+    end
+
+    always @(posedge clk) begin
+        up_session <= p3_session;
+        up_now <= p3_now;
+        up_forward <= p3_match[1];
+        up_base_tokens <= p3_from_history ? p3_history_tokens : p3_tokens;
+        up_base_occupancy <= p3_from_history ? p3_history_occupancy : p3_occupancy;
+        up_refill <= p3_refill;
+        up_refill_over <= p3_refill_over;
+        up_refill_after <= p3_refill_after;
+        up_burst_bytes <= p3_burst_bytes;
+        up_burst_margin <= p3_burst_margin;
+        up_room <= p3_room;
+        up_delta <= p3_delta;
+    end
+
+    // Take the last result when the event ahead is in the same session
+    wire [23:0] up_tokens = up_forward ? writeback_tokens : up_base_tokens;
+    wire [23:0] up_occupancy = up_forward ? writeback_occupancy : up_base_occupancy;
+
+    // Refill, clamp and consume in parallel
+    wire [23:0]        up_filled = up_tokens + up_refill;
+    wire signed [25:0] up_over_burst = $signed({2'd0, up_tokens}) + up_refill_over;
+    wire signed [25:0] up_after_charge = $signed({2'd0, up_tokens}) + up_refill_after;
+    wire               up_clamp = ~up_over_burst[25];
+    wire               up_meter_ok = up_clamp ? ~up_burst_margin[24] : ~up_after_charge[25];
+    wire [23:0]        up_refilled = up_clamp ? up_burst_bytes : up_filled;
+    wire [23:0]        up_consumed = up_clamp ? up_burst_margin[23:0] : up_after_charge[23:0];
+
+    // Check the session threshold
+    wire signed [25:0] up_slack = {up_room[24], up_room} - $signed({2'd0, up_occupancy});
+    wire               up_session_ok = ~up_slack[25];
+
+    // Apply the occupancy change
+    wire signed [25:0] up_occupancy_sum = $signed({2'd0, up_occupancy}) + $signed({{11{up_delta[14]}}, up_delta});
+
+    assign up_admit = up_eligible & up_meter_ok & up_session_ok & up_pool_ok;
+
+    // Pick the new word
+    wire [23:0] up_next_tokens = up_commit_enable ? up_burst_bytes :
+                                 up_admit ? up_consumed :
+                                 up_refilled;
+    wire [23:0] up_next_occupancy = (up_copy & ~up_admit) ? up_occupancy :
+                                    up_occupancy_sum[25] ? 24'd0 :
+                                    up_occupancy_sum[23:0];
+
+    // ------------------------------------------------------------------
+    // Write-back and history
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            writeback_valid <= 1'b0;
+            ac_admit <= 1'b0;
+            history_valid <= 2'd0;
+        end else begin
+            writeback_valid <= up_writes;
+            ac_admit <= up_admit;
+            history_valid <= {history_valid[0], writeback_valid};
+        end
+    end
+
+    always @(posedge clk) begin
+        writeback_session <= up_session;
+        writeback_now <= up_now;
+        writeback_tokens <= up_next_tokens;
+        writeback_occupancy <= up_next_occupancy;
+    end
+
+    always @(posedge clk) begin
+        history_session <= {history_session[8:0], writeback_session};
+        history_now <= {history_now[15:0], writeback_now};
+        history_tokens <= {history_tokens[71:0], writeback_tokens};
+        history_occupancy <= {history_occupancy[71:0], writeback_occupancy};
+    end
+
+    assign ac_tokens = writeback_tokens;
+    assign ac_occupancy = writeback_occupancy;
+
+endmodule

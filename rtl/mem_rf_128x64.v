@@ -1,0 +1,83 @@
+// State and counter bank wrapper
+module mem_rf_128x64 (
+    input  wire          clk,
+    input  wire          bist_mode,
+    input  wire          rd_en,
+    input  wire [6:0]    rd_addr,
+    output reg  [63:0]   rd_data,
+    input  wire          wr_en,
+    input  wire [6:0]    wr_addr,
+    input  wire [63:0]   wr_data,
+    input  wire          bist_read,
+    input  wire          bist_write,
+    input  wire [7:0]    bist_addr,
+    input  wire          bist_value,
+    input  wire          bist_check,
+    input  wire          bist_clear,
+    output reg           bist_fail
+);
+
+    wire          bist_in_range;
+    wire          macro_ren;
+    wire [6:0]    macro_raddr;
+    wire          macro_wen;
+    wire [6:0]    macro_waddr;
+    wire [63:0]   macro_wdata;
+    wire [63:0]   macro_rdata;
+    reg           read_pending;
+    reg           check_pending;
+    reg           expect_pending;
+    reg           check_ready;
+    reg           expect_ready;
+
+    // Drop BIST addresses beyond the depth
+    assign bist_in_range = (bist_addr[7] == 1'b0);
+
+    // Select the BIST port in BIST mode
+    assign macro_ren = bist_mode ? (bist_read & bist_in_range) : rd_en;
+    assign macro_raddr = bist_mode ? bist_addr[6:0] : rd_addr;
+    assign macro_wen = bist_mode ? (bist_write & bist_in_range) : wr_en;
+    assign macro_waddr = bist_mode ? bist_addr[6:0] : wr_addr;
+    assign macro_wdata = bist_mode ? {64{bist_value}} : wr_data;
+
+    fakeregfile_128x64 u_macro (
+        .rdata_out (macro_rdata),
+        .raddr_in  (macro_raddr),
+        .ren_in    (macro_ren),
+        .wdata_in  (macro_wdata),
+        .waddr_in  (macro_waddr),
+        .wen_in    (macro_wen),
+        .wmask_in  ({64{1'b1}}),
+        .rclk      (clk),
+        .wclk      (clk)
+    );
+
+    // Capture the word after each read
+    always @(posedge clk) begin
+        read_pending <= macro_ren;
+    end
+
+    always @(posedge clk) begin
+        if (read_pending) begin
+            rd_data <= macro_rdata;
+        end
+    end
+
+    // Carry the expected value alongside the read
+    always @(posedge clk) begin
+        check_pending <= bist_mode & bist_check & bist_read & bist_in_range;
+        expect_pending <= bist_value;
+        check_ready <= check_pending;
+        expect_ready <= expect_pending;
+    end
+
+    // Compare the captured word
+    always @(posedge clk) begin
+        if (bist_mode && bist_clear) begin
+            bist_fail <= 1'b0;
+        end else if (bist_mode && check_ready && (rd_data != {64{expect_ready}})) begin
+            bist_fail <= 1'b1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,51 @@
+# Skyros-MCG sign-off configuration
+include = "signoff/skyros_mcg.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/skyros_mcg/1_synth.v"
+odb = "build/flow/skyros_mcg/6_final.odb"
+gds = "build/flow/skyros_mcg/6_final.gds"
+
+# functional mode, the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# SRAM macros with the project's own simulation models
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
+
+[[extra_bench]]
+top = "skyros_mcg_cases_tb"
+files = ["tests/cases_tb.sv"]
+plusargs = ["+case=all"]

@@ -1,0 +1,540 @@
+// Skyros-MCG directed cases
+
+`timescale 1ns/1ps
+
+module skyros_mcg_cases_tb;
+
+  typedef struct packed {
+    int          cycle;
+    logic [8:0]  session;
+    logic [1:0]  kind;
+    logic [13:0] length;
+    logic [20:0] handle;
+  } word_t;
+
+  typedef struct packed {
+    int          cycle;
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } access_t;
+
+  typedef struct packed {
+    int          cycle;
+    logic [1:0]  kind;
+    logic [8:0]  session;
+    logic [1:0]  type_;
+    logic [13:0] length;
+    logic [20:0] handle;
+  } verdict_t;
+
+  typedef struct packed {
+    int          cycle;
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] rdata;
+    logic [31:0] mask;
+    logic        error;
+  } response_t;
+
+  typedef struct packed {
+    int   cycle;
+    logic level;
+  } level_t;
+
+  // clocks and resets
+  real period_ns = 0.909;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic trst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always #2.5 pclk = ~pclk;
+  always #10 tck = ~tck;
+
+  // design ports
+  logic        eg_cpy_valid = 1'b0;
+  logic        eg_cpy_ready;
+  logic [8:0]  eg_cpy_session = '0;
+  logic [1:0]  eg_cpy_type = '0;
+  logic [13:0] eg_cpy_length = '0;
+  logic [20:0] eg_cpy_handle = '0;
+  logic        eg_rel_valid = 1'b0;
+  logic        eg_rel_ready;
+  logic [8:0]  eg_rel_session = '0;
+  logic [1:0]  eg_rel_type = '0;
+  logic [13:0] eg_rel_length = '0;
+  logic [20:0] eg_rel_handle = '0;
+  logic        bm_valid;
+  logic [1:0]  bm_kind;
+  logic [8:0]  bm_session;
+  logic [1:0]  bm_type;
+  logic [13:0] bm_length;
+  logic [20:0] bm_handle;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+  logic        jtag_tms = 1'b1;
+  logic        jtag_tdi = 1'b0;
+  logic        jtag_tdo;
+  logic        scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  skyros_mcg dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .eg_cpy_valid   (eg_cpy_valid),
+    .eg_cpy_ready   (eg_cpy_ready),
+    .eg_cpy_session (eg_cpy_session),
+    .eg_cpy_type    (eg_cpy_type),
+    .eg_cpy_length  (eg_cpy_length),
+    .eg_cpy_handle  (eg_cpy_handle),
+    .eg_rel_valid   (eg_rel_valid),
+    .eg_rel_ready   (eg_rel_ready),
+    .eg_rel_session (eg_rel_session),
+    .eg_rel_type    (eg_rel_type),
+    .eg_rel_length  (eg_rel_length),
+    .eg_rel_handle  (eg_rel_handle),
+    .bm_valid       (bm_valid),
+    .bm_kind        (bm_kind),
+    .bm_session     (bm_session),
+    .bm_type        (bm_type),
+    .bm_length      (bm_length),
+    .bm_handle      (bm_handle),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .apb_irq        (apb_irq),
+    .tck            (tck),
+    .trst_n         (trst_n),
+    .jtag_tms       (jtag_tms),
+    .jtag_tdi       (jtag_tdi),
+    .jtag_tdo       (jtag_tdo),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // case contents
+  word_t     copies[$];
+  word_t     releases[$];
+  access_t   accesses[$];
+  int        irq_checks[$];
+  verdict_t  verdicts[$];
+  response_t responses[$];
+  level_t    levels[$];
+
+  string case_name;
+  int    last_cycle;
+  int    case_errors;
+  int    total_errors = 0;
+  int    failed_cases = 0;
+  int    verdicts_seen;
+  int    responses_seen;
+  int    levels_seen;
+  bit    running = 1'b0;
+  bit    abort = 1'b0;
+  int    drivers_done;
+
+  // cycle count, 0 at the first edge with both ready outputs high
+  longint edges = 0;
+  longint base = 0;
+
+  always @(posedge clk) edges <= edges + 1;
+
+  function automatic int now_cycle();
+    return int'(edges - base);
+  endfunction
+
+  task automatic fail(input string text);
+    case_errors++;
+    if (case_errors <= 20)
+      $display("case %s cycle %0d: %s", case_name, now_cycle(), text);
+  endtask
+
+  // read a case
+  function automatic bit load_case(input string name);
+    int fd;
+    int n;
+    string line;
+    string op;
+    logic [63:0] f0, f1, f2, f3, f4, f5, f6;
+    copies.delete();
+    releases.delete();
+    accesses.delete();
+    irq_checks.delete();
+    verdicts.delete();
+    responses.delete();
+    levels.delete();
+    last_cycle = 0;
+
+    fd = $fopen({"tests/cases/", name, ".stim"}, "r");
+    if (fd == 0) begin
+      $display("case %s: cannot open tests/cases/%s.stim", name, name);
+      return 1'b0;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//")
+        continue;
+      f0 = 0; f1 = 0; f2 = 0; f3 = 0; f4 = 0;
+      op = "";
+      n = $sscanf(line, "%h %s %h %h %h %h", f0, op, f1, f2, f3, f4);
+      if (int'(f0) > last_cycle)
+        last_cycle = int'(f0);
+      if (op == "cpy")
+        copies.push_back('{int'(f0), f1[8:0], f2[1:0], f3[13:0], f4[20:0]});
+      else if (op == "rel")
+        releases.push_back('{int'(f0), f1[8:0], f2[1:0], f3[13:0], f4[20:0]});
+      else if (op == "wr")
+        accesses.push_back('{int'(f0), 1'b1, f1[15:0], f2[31:0]});
+      else if (op == "rd")
+        accesses.push_back('{int'(f0), 1'b0, f1[15:0], 32'd0});
+      else if (op == "irq")
+        irq_checks.push_back(int'(f0));
+      else begin
+        $display("case %s: unknown stimulus line: %s", name, line);
+        $fclose(fd);
+        return 1'b0;
+      end
+    end
+    $fclose(fd);
+
+    fd = $fopen({"tests/cases/", name, ".expect"}, "r");
+    if (fd == 0) begin
+      $display("case %s: cannot open tests/cases/%s.expect", name, name);
+      return 1'b0;
+    end
+    while ($fgets(line, fd) != 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//")
+        continue;
+      f0 = 0; f1 = 0; f2 = 0; f3 = 0; f4 = 0; f5 = 0; f6 = 0;
+      op = "";
+      n = $sscanf(line, "%s %h %h %h %h %h %h", op, f0, f1, f2, f3, f4, f5);
+      if (op == "bm")
+        verdicts.push_back('{int'(f5), f0[1:0], f1[8:0], f2[1:0], f3[13:0], f4[20:0]});
+      else if (op == "apb")
+        responses.push_back('{int'(f5), f0[0], f1[15:0], f2[31:0], f3[31:0], f4[0]});
+      else if (op == "irq")
+        levels.push_back('{int'(f1), f0[0]});
+      else begin
+        $display("case %s: unknown expected line: %s", name, line);
+        $fclose(fd);
+        return 1'b0;
+      end
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // copy stream
+  task automatic drive_copies();
+    bit ready_seen;
+    foreach (copies[i]) begin
+      @(negedge clk);
+      eg_cpy_valid = 1'b0;
+      while (now_cycle() < copies[i].cycle - 1 && !abort)
+        @(negedge clk);
+      if (abort)
+        break;
+      eg_cpy_valid = 1'b1;
+      eg_cpy_session = copies[i].session;
+      eg_cpy_type = copies[i].kind;
+      eg_cpy_length = copies[i].length;
+      eg_cpy_handle = copies[i].handle;
+      forever begin
+        ready_seen = eg_cpy_ready;
+        @(posedge clk);
+        if (ready_seen || abort)
+          break;
+        @(negedge clk);
+      end
+    end
+    @(negedge clk);
+    eg_cpy_valid = 1'b0;
+    drivers_done++;
+  endtask
+
+  // release stream
+  task automatic drive_releases();
+    bit ready_seen;
+    foreach (releases[i]) begin
+      @(negedge clk);
+      eg_rel_valid = 1'b0;
+      while (now_cycle() < releases[i].cycle - 1 && !abort)
+        @(negedge clk);
+      if (abort)
+        break;
+      eg_rel_valid = 1'b1;
+      eg_rel_session = releases[i].session;
+      eg_rel_type = releases[i].kind;
+      eg_rel_length = releases[i].length;
+      eg_rel_handle = releases[i].handle;
+      forever begin
+        ready_seen = eg_rel_ready;
+        @(posedge clk);
+        if (ready_seen || abort)
+          break;
+        @(negedge clk);
+      end
+    end
+    @(negedge clk);
+    eg_rel_valid = 1'b0;
+    drivers_done++;
+  endtask
+
+  // APB master
+  task automatic drive_accesses();
+    logic [31:0] rdata;
+    logic        error;
+    int          waited;
+    response_t   expected;
+    foreach (accesses[i]) begin
+      while (now_cycle() < accesses[i].cycle && !abort)
+        @(negedge clk);
+      if (abort)
+        break;
+      if (now_cycle() > accesses[i].cycle + 8)
+        fail($sformatf("APB access of cycle %0d starts late, the previous one was slow", accesses[i].cycle));
+      @(posedge pclk);
+      #1;
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = accesses[i].write;
+      apb_paddr = accesses[i].address;
+      apb_pwdata = accesses[i].data;
+      @(posedge pclk);
+      #1;
+      apb_penable = 1'b1;
+      waited = 0;
+      forever begin
+        @(negedge pclk);
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          error = apb_pslverr;
+          @(posedge pclk);
+          break;
+        end
+        waited++;
+        if (waited > 400 || abort) begin
+          fail($sformatf("APB access to %h of cycle %0d never completes", accesses[i].address, accesses[i].cycle));
+          abort = 1'b1;
+          break;
+        end
+      end
+      #1;
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      if (abort)
+        break;
+
+      // compare the response
+      if (responses_seen >= responses.size()) begin
+        fail($sformatf("APB access to %h has no expected response", accesses[i].address));
+      end else begin
+        expected = responses[responses_seen];
+        if (expected.address != (accesses[i].address & 16'hFFFC) || expected.write != accesses[i].write)
+          fail($sformatf("APB response order: expected %h, accessed %h", expected.address, accesses[i].address));
+        else if (error !== expected.error || ((rdata ^ expected.rdata) & expected.mask) != 0 || $isunknown(rdata & expected.mask))
+          fail($sformatf("APB %0s %h (stimulus cycle %0d): expected data %h pslverr %0d, seen data %h pslverr %0d",
+                         expected.write ? "write" : "read", expected.address, expected.cycle,
+                         expected.rdata & expected.mask, expected.error, rdata & expected.mask, error));
+      end
+      responses_seen++;
+    end
+    drivers_done++;
+  endtask
+
+  // interrupt level checks
+  task automatic check_levels();
+    foreach (irq_checks[i]) begin
+      while (now_cycle() < irq_checks[i] && !abort)
+        @(negedge clk);
+      if (abort)
+        break;
+      if (levels_seen >= levels.size())
+        fail("apb_irq check has no expected level");
+      else if (apb_irq !== levels[levels_seen].level)
+        fail($sformatf("apb_irq (stimulus cycle %0d): expected %0d, seen %b", irq_checks[i],
+                       levels[levels_seen].level, apb_irq));
+      levels_seen++;
+    end
+    drivers_done++;
+  endtask
+
+  // verdict monitor
+  always @(negedge clk) begin
+    if (running) begin
+      if ($isunknown(bm_valid))
+        fail("bm_valid is unknown");
+      else if (bm_valid) begin
+        if (verdicts_seen >= verdicts.size()) begin
+          fail($sformatf("unexpected bm output kind %0d session %0d type %0d length %0d handle %h",
+                         bm_kind, bm_session, bm_type, bm_length, bm_handle));
+        end else if ({bm_kind, bm_session, bm_type, bm_length, bm_handle} !==
+                     {verdicts[verdicts_seen].kind, verdicts[verdicts_seen].session, verdicts[verdicts_seen].type_,
+                      verdicts[verdicts_seen].length, verdicts[verdicts_seen].handle}) begin
+          fail($sformatf("bm output %0d (stimulus cycle %0d): expected kind %0d session %0d type %0d length %0d handle %h, seen kind %0d session %0d type %0d length %0d handle %h",
+                         verdicts_seen, verdicts[verdicts_seen].cycle,
+                         verdicts[verdicts_seen].kind, verdicts[verdicts_seen].session, verdicts[verdicts_seen].type_,
+                         verdicts[verdicts_seen].length, verdicts[verdicts_seen].handle,
+                         bm_kind, bm_session, bm_type, bm_length, bm_handle));
+        end
+        verdicts_seen++;
+      end
+    end
+  end
+
+  // one case
+  task automatic run_case(input string name);
+    int waited;
+    case_name = name;
+    case_errors = 0;
+    verdicts_seen = 0;
+    responses_seen = 0;
+    levels_seen = 0;
+    abort = 1'b0;
+    drivers_done = 0;
+
+    if (!load_case(name)) begin
+      case_errors = 1;
+    end else begin
+      $display("case %s: %0d copies, %0d releases, %0d APB accesses", name, copies.size(), releases.size(),
+               accesses.size());
+
+      // reset both domains, then wait for the ready outputs
+      @(negedge clk);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      repeat (20) @(negedge clk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      @(negedge clk);
+      rst_n = 1'b1;
+      waited = 0;
+      while (!(eg_cpy_ready === 1'b1 && eg_rel_ready === 1'b1) && waited < 2000) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        $display("case %s: ready outputs never rise after reset", name);
+        case_errors = 1;
+      end else begin
+        base = edges + 1;
+        running = 1'b1;
+
+        fork
+          drive_copies();
+          drive_releases();
+          drive_accesses();
+          check_levels();
+        join_none
+
+        // wait for the drivers, then for the pipeline to empty
+        while (drivers_done < 4 && now_cycle() < last_cycle + 6000)
+          @(negedge clk);
+        if (drivers_done < 4) begin
+          fail("stimulus not accepted in time");
+          abort = 1'b1;
+          while (drivers_done < 4)
+            @(negedge clk);
+        end
+        while (now_cycle() < last_cycle + 400)
+          @(negedge clk);
+        running = 1'b0;
+
+        if (verdicts_seen < verdicts.size())
+          fail($sformatf("%0d of %0d bm outputs seen; next expected from stimulus cycle %0d", verdicts_seen,
+                         verdicts.size(), verdicts[verdicts_seen].cycle));
+        if (responses_seen != responses.size())
+          fail($sformatf("%0d of %0d APB responses compared", responses_seen, responses.size()));
+        if (levels_seen != levels.size())
+          fail($sformatf("%0d of %0d interrupt levels compared", levels_seen, levels.size()));
+      end
+    end
+
+    if (case_errors == 0) begin
+      $display("case %s: pass (%0d bm outputs, %0d APB responses)", name, verdicts.size(), responses.size());
+    end else begin
+      $display("case %s: FAIL (%0d errors)", name, case_errors);
+      failed_cases++;
+      total_errors += case_errors;
+    end
+  endtask
+
+  // case list
+  initial begin
+    string selected;
+    string names[$];
+    string line;
+    int    fd;
+    int    n;
+
+    if (!$value$plusargs("case=%s", selected))
+      selected = "all";
+    if (selected == "all") begin
+      fd = $fopen("tests/cases/cases.list", "r");
+      if (fd == 0) begin
+        $display("cannot open tests/cases/cases.list");
+        $display("BENCH FAIL");
+        $finish;
+      end
+      while ($fgets(line, fd) != 0) begin
+        string name;
+        if (line.len() < 2 || line.substr(0, 1) == "//")
+          continue;
+        n = $sscanf(line, "%s", name);
+        if (n == 1)
+          names.push_back(name);
+      end
+      $fclose(fd);
+    end else begin
+      names.push_back(selected);
+    end
+
+    $display("clk period %0.3f ns, %0d cases", period_ns, names.size());
+
+    // hold the TAP in reset briefly, then leave it in Test-Logic-Reset
+    #50;
+    trst_n = 1'b1;
+
+    foreach (names[i])
+      run_case(names[i]);
+
+    $display("%0d of %0d cases passed", names.size() - failed_cases, names.size());
+    if (failed_cases == 0 && names.size() > 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #2000000;
+    $display("watchdog: simulation time limit reached in case %s", case_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
