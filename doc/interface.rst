@@ -126,7 +126,9 @@ reset                    outcome
                          clears every configuration, state and counter word. Ready rises after the sweep
                          (about 260 cycles after ``rst_n`` rises). Releases of copies admitted before the
                          reset find no entry and count release errors. An APB access waiting on the core
-                         completes with ``apb_pslverr``, as does every access until the sweep ends. The TAP
+                         completes with ``apb_pslverr``, as does every access until the last 32 cycles of the sweep;
+                         an access that reaches the core in those cycles waits for the sweep and is
+                         carried out. The TAP
                          and a BIST request held in it are unaffected; a held request is served after the
                          sweep.
 ``presetn`` alone        The APB slave returns to idle with ``apb_irq`` low. ``apb_pready`` is low while

@@ -188,8 +188,9 @@ cycle   stage  work
 5       P2     rest of the multiply tree; entry read for copies
 6       P3     refill sum and clamp candidates, forwarding select among memory and history values,
                extra charge for both outcomes of the event ahead
-7       UP     token loop, session occupancy loop, sub-pool loop, admit decision, write-back register
-8       AC     table count and charge update, sub-pool occupancy, verdict register, counter event
+7       UP     token loop, session occupancy loop, sub-pool loop and its occupancy write, admit decision,
+               write-back register
+8       AC     table count and charge update, verdict register, counter event
 9       out    verdict or free on ``bm_*``
 ======= ====== ==============================================================================================
 
@@ -204,7 +205,9 @@ refill ``r``, and a final select clamps to the burst and takes the charge only w
 occupancy loop beside it compares ``occupancy + c`` with the threshold. The sub-pool loop selects the sub-pool
 occupancy, adds the registered sub-pool change of the event one ahead when it is in the same sub-pool and the copy's
 extra charge (selected by whether the event ahead, a sibling, was admitted), and compares with the headroom-adjusted
-limit. The admit decision combines the three.
+limit. The sub-pool occupancy is written at the end of UP, so the next event reads it directly. Sub-pool limits are
+written and read at P1, so every copy is judged against exactly the limit writes dispatched before it. The admit
+decision combines the three loops.
 
 The counter pipeline follows AC. It reads the session's counter word, adds, and writes it back three cycles later, with
 its own forwarding for the same session. It has no latency bound, because nothing waits for it.
@@ -342,5 +345,6 @@ BIST           about 2,600 core cycles, bound 5,000
 SLVT           at most 28% of instances; synthesis maps to LVT and RVT, and SLVT is used only where a path needs it
 ============== ==================================================================================================
 
-The ``INFLIGHT_DEPTH`` parameter sets the table size and moves the cell count by about 130 cells an entry. It is set
+The ``INFLIGHT_DEPTH`` parameter sets the table size and moves the cell count by about 220 cells an entry (about
+60 flops, four clock gates, the release compare and the free-entry search). It is set
 after the first synthesis to bring the block nearest its planned 50,000 cells.

@@ -127,7 +127,6 @@ module mcg_account #(
         end
     endfunction
 
-    // ------------------------------------------------------------------
     // Stage registers used across the table
 
     reg                   p1_valid;
@@ -142,16 +141,17 @@ module mcg_account #(
     reg                   ac_entry_event;
     reg  [ENTRY_BITS-1:0] ac_entry;
     reg  [8:0]            ac_new_count;
+    reg                   ac_new_count_held;
     reg  [13:0]           ac_new_charge;
 
-    // ------------------------------------------------------------------
     // In-flight table
 
     wire [INFLIGHT_DEPTH*4-1:0]  entry_pools;
     wire [INFLIGHT_DEPTH*14-1:0] entry_charges;
     wire [INFLIGHT_DEPTH*9-1:0]  entry_counts;
     wire [INFLIGHT_DEPTH-1:0]    entry_in_use;
-    wire [INFLIGHT_DEPTH-1:0]    entry_in_use_next;
+    wire [INFLIGHT_DEPTH-1:0]    entry_held_next;
+    wire [INFLIGHT_DEPTH-1:0]    entry_dispatch_target;
     wire [INFLIGHT_DEPTH-1:0]    release_match;
 
     wire clear = ~reset_n | core_clear;
@@ -165,48 +165,90 @@ module mcg_account #(
             reg  [13:0] charge;
             reg  [8:0]  count;
             reg  [3:0]  pending;
-            wire        entry_clock;
+            wire        count_clock;
+            wire        pending_clock;
+            wire        handle_clock;
+            wire        pool_clock;
 
             // Decode the accesses to this entry
-            wire dispatch = ds_copy_valid & (ds_copy_entry == i);
+            wire target = ds_copy_entry == i;
+            wire dispatch = ds_copy_valid & target;
             wire allocate = dispatch & ds_copy_alloc;
             wire pool_load = p1_pool_write & (p1_entry == i);
             wire settle = ac_copy_entry & (ac_entry == i);
             wire update = ac_entry_write & (ac_entry == i);
-            wire load = clear | dispatch | pool_load | settle | update;
 
-            // Compute the next state
-            wire [8:0]  count_next = clear ? 9'd0 : update ? ac_new_count : count;
-            wire [3:0]  pending_next = clear ? 4'd0 : pending + {3'd0, dispatch} - {3'd0, settle};
-            wire [13:0] charge_next = clear ? 14'd0 : allocate ? 14'd0 : update ? ac_new_charge : charge;
-
-            cell_clock_gate u_clock_gate (
+            // Gate each field group on its own enable
+            // A group then loads only when it changes and needs no hold multiplexer. An update never meets an
+            // allocation, because only a free entry is allocated and an update needs a copy or a count in it.
+            cell_clock_gate u_count_gate (
                 .clk         (clk),
-                .enable      (load),
+                .enable      (clear | allocate | update),
                 .test_enable (test_enable),
-                .gated_clk   (entry_clock)
+                .gated_clk   (count_clock)
             );
 
-            always @(posedge entry_clock) begin
-                count <= count_next;
-                pending <= pending_next;
-                charge <= charge_next;
+            cell_clock_gate u_pending_gate (
+                .clk         (clk),
+                .enable      (clear | dispatch | settle),
+                .test_enable (test_enable),
+                .gated_clk   (pending_clock)
+            );
+
+            cell_clock_gate u_handle_gate (
+                .clk         (clk),
+                .enable      (allocate),
+                .test_enable (test_enable),
+                .gated_clk   (handle_clock)
+            );
+
+            cell_clock_gate u_pool_gate (
+                .clk         (clk),
+                .enable      (clear | pool_load),
+                .test_enable (test_enable),
+                .gated_clk   (pool_clock)
+            );
+
+            always @(posedge count_clock) begin
+                if (clear || allocate) begin
+                    count <= 9'd0;
+                    charge <= 14'd0;
+                end else begin
+                    count <= ac_new_count;
+                    charge <= ac_new_charge;
+                end
             end
 
-            always @(posedge entry_clock) begin
-                if (allocate) begin
-                    handle <= ds_copy_handle;
+            always @(posedge pending_clock) begin
+                if (clear) begin
+                    pending <= 4'd0;
+                end else begin
+                    pending <= pending + {3'd0, dispatch} - {3'd0, settle};
                 end
-                if (pool_load) begin
+            end
+
+            always @(posedge handle_clock) begin
+                handle <= ds_copy_handle;
+            end
+
+            always @(posedge pool_clock) begin
+                if (clear) begin
+                    pool <= 4'd0;
+                end else begin
                     pool <= p1_cfg[62:59];
                 end
             end
+
+            // Tell whether the entry stays held, leaving out a copy dispatched now
+            wire count_left = ~clear & (update ? ac_new_count_held : (count != 9'd0));
+            wire pending_left = ~clear & (pending != {3'd0, settle});
 
             assign entry_pools[i * 4 +: 4] = pool;
             assign entry_charges[i * 14 +: 14] = charge;
             assign entry_counts[i * 9 +: 9] = count;
             assign entry_in_use[i] = (count != 9'd0) | (pending != 4'd0);
-            assign entry_in_use_next[i] = (count_next != 9'd0) | (pending_next != 4'd0);
+            assign entry_held_next[i] = count_left | pending_left;
+            assign entry_dispatch_target[i] = target;
 
             // Compare the release handle
             assign release_match[i] = rd_release & entry_in_use[i] & (handle == rd_handle);
@@ -214,8 +256,13 @@ module mcg_account #(
     endgenerate
 
     // Offer the lowest free entry of the next cycle
-    wire [SLOTS-1:0]    free_slots = {{(SLOTS - INFLIGHT_DEPTH){1'b0}}, ~entry_in_use_next};
-    wire [ENTRY_BITS:0] free_search = first_free(free_slots);
+    // A copy dispatched now takes its entry, but the dispatch is late in DS, so both searches are made and it
+    // selects one at the end.
+    wire [SLOTS-1:0]    free_slots = {{(SLOTS - INFLIGHT_DEPTH){1'b0}}, ~entry_held_next};
+    wire [SLOTS-1:0]    free_slots_taken = {{(SLOTS - INFLIGHT_DEPTH){1'b0}}, ~entry_held_next & ~entry_dispatch_target};
+    wire [ENTRY_BITS:0] free_search_idle = first_free(free_slots);
+    wire [ENTRY_BITS:0] free_search_taken = first_free(free_slots_taken);
+    wire [ENTRY_BITS:0] free_search = ds_copy_valid ? free_search_taken : free_search_idle;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -229,7 +276,6 @@ module mcg_account #(
         end
     end
 
-    // ------------------------------------------------------------------
     // P1: release lookup result, copy sub-pool, early register reads
 
     reg  [8:0]                p1_session;
@@ -281,14 +327,46 @@ module mcg_account #(
     wire [3:0] p1_pool = p1_alloc ? p1_cfg[62:59] : entry_pools[p1_entry * 4 +: 4];
     wire [3:0] p1_limit_index = p1_copy ? p1_pool : p1_apb_addr[5:2];
 
+    // Sub-pool limits, written and read at P1 so that every event sees the writes dispatched before it
+    wire [16*24-1:0] pool_limits;
+    wire             p1_limit_write = p1_register & p1_apb_write & ~p1_apb_error & (p1_apb_addr[15:6] == BLOCK_POOL_LIMIT);
+
+    genvar p;
+    generate
+        for (p = 0; p < 16; p = p + 1) begin : limit
+            reg  [23:0] value;
+            wire        limit_clock;
+
+            cell_clock_gate u_clock_gate (
+                .clk         (clk),
+                .enable      (~reset_n | (p1_limit_write & (p1_apb_addr[5:2] == p))),
+                .test_enable (test_enable),
+                .gated_clk   (limit_clock)
+            );
+
+            always @(posedge limit_clock) begin
+                if (!reset_n) begin
+                    value <= 24'hFFFFFF;
+                end else begin
+                    value <= p1_apb_wdata;
+                end
+            end
+
+            assign pool_limits[p * 24 +: 24] = value;
+        end
+    endgenerate
+
+    // Read the limit of the copy or of the register read
+    wire [23:0] p1_limit = pool_limits[p1_limit_index * 24 +: 24];
+
     // Read the registers that are ready at P1
     wire [31:0] p1_read_data = (p1_apb_addr == WORD_ID) ? ID_VALUE :
                                (p1_apb_addr == WORD_TICK) ? {16'd0, p1_now} :
+                               (p1_apb_addr[15:6] == BLOCK_POOL_LIMIT) ? {8'd0, p1_limit} :
                                (p1_apb_addr[15:12] != REGION_CFG) ? 32'd0 :
                                p1_apb_addr[2] ? p1_cfg[63:32] :
                                p1_cfg[31:0];
 
-    // ------------------------------------------------------------------
     // P2: entry read, sub-pool limit
 
     reg                   p2_copy;
@@ -304,11 +382,11 @@ module mcg_account #(
     reg  [ENTRY_BITS-1:0] p2_copy_entry_index;
     reg  [ENTRY_BITS-1:0] p2_release_entry;
     reg  [3:0]            p2_copy_pool;
-    reg  [3:0]            p2_limit_index;
+    reg  [23:0]           p2_limit;
     reg  [1:0]            p2_preference;
     reg                   p2_apb_write;
     reg  [15:2]           p2_apb_addr;
-    reg  [23:0]           p2_apb_wdata;
+    reg  [2:0]            p2_apb_wdata;
     reg                   p2_apb_error;
     reg  [31:0]           p2_read_data;
 
@@ -340,11 +418,11 @@ module mcg_account #(
         p2_copy_entry_index <= p1_entry;
         p2_release_entry <= match_index(p1_release_match);
         p2_copy_pool <= p1_pool;
-        p2_limit_index <= p1_limit_index;
+        p2_limit <= p1_limit;
         p2_preference <= p1_cfg[28:27];
         p2_apb_write <= p1_apb_write;
         p2_apb_addr <= p1_apb_addr;
-        p2_apb_wdata <= p1_apb_wdata;
+        p2_apb_wdata <= p1_apb_wdata[2:0];
         p2_apb_error <= p1_apb_error;
         p2_read_data <= p1_read_data;
     end
@@ -372,46 +450,16 @@ module mcg_account #(
     wire [13:0] p2_held = p2_sibling3 ? ac_new_charge : p2_table_charge;
     wire [3:0]  p2_pool = p2_copy ? p2_copy_pool : p2_table_pool;
 
-    // Sub-pool limits
-    wire [16*24-1:0] pool_limits;
-    wire             p2_limit_write = p2_register & p2_apb_write & ~p2_apb_error & (p2_apb_addr[15:6] == BLOCK_POOL_LIMIT);
-
-    genvar p;
-    generate
-        for (p = 0; p < 16; p = p + 1) begin : limit
-            reg  [23:0] value;
-            wire        limit_clock;
-
-            cell_clock_gate u_clock_gate (
-                .clk         (clk),
-                .enable      (~reset_n | (p2_limit_write & (p2_apb_addr[5:2] == p))),
-                .test_enable (test_enable),
-                .gated_clk   (limit_clock)
-            );
-
-            always @(posedge limit_clock) begin
-                if (!reset_n) begin
-                    value <= 24'hFFFFFF;
-                end else begin
-                    value <= p2_apb_wdata;
-                end
-            end
-
-            assign pool_limits[p * 24 +: 24] = value;
-        end
-    endgenerate
-
     // Adjust the limit by the drop preference
-    wire [23:0] p2_limit = pool_limits[p2_limit_index * 24 +: 24];
     wire [20:0] p2_limit_eighth = p2_limit[23:3];
     wire [23:0] p2_headroom = (p2_preference[0] ? {3'd0, p2_limit_eighth} : 24'd0) + (p2_preference[1] ? {2'd0, p2_limit_eighth, 1'b0} : 24'd0);
     wire [23:0] p2_adjusted_limit = p2_limit - p2_headroom;
 
-    // Read a sub-pool limit
-    wire        p2_limit_read = p2_register & ~p2_apb_write & (p2_apb_addr[15:6] == BLOCK_POOL_LIMIT);
-    wire [31:0] p2_read_data_next = p2_read_data | (p2_limit_read ? {8'd0, p2_limit} : 32'd0);
+    // Take the charge off minus the limit less one
+    // A copy that adds extra fits when occupancy + extra - limit - 1 is negative.
+    wire signed [26:0] p2_limit_fit = $signed({3'b111, ~p2_adjusted_limit});
+    wire signed [26:0] p2_charge_fit = $signed({13'd0, p2_charge}) + p2_limit_fit;
 
-    // ------------------------------------------------------------------
     // P3: extra charge for both outcomes of the event ahead
 
     reg                   p3_copy;
@@ -430,7 +478,8 @@ module mcg_account #(
     reg  [8:0]            p3_count;
     reg  [13:0]           p3_held;
     reg  [3:0]            p3_pool;
-    reg  [23:0]           p3_adjusted_limit;
+    reg  signed [26:0]    p3_limit_fit;
+    reg  signed [26:0]    p3_charge_fit;
     reg                   p3_sibling1;
     reg                   p3_sibling2;
     reg                   p3_apb_write;
@@ -472,14 +521,15 @@ module mcg_account #(
         p3_count <= p2_count;
         p3_held <= p2_held;
         p3_pool <= p2_pool;
-        p3_adjusted_limit <= p2_adjusted_limit;
+        p3_limit_fit <= p2_limit_fit;
+        p3_charge_fit <= p2_charge_fit;
         p3_sibling1 <= p2_sibling1;
         p3_sibling2 <= p2_sibling2;
         p3_apb_write <= p2_apb_write;
         p3_apb_addr <= p2_apb_addr;
-        p3_apb_wdata <= p2_apb_wdata[2:0];
+        p3_apb_wdata <= p2_apb_wdata;
         p3_apb_error <= p2_apb_error;
-        p3_read_data <= p2_read_data_next;
+        p3_read_data <= p2_read_data;
     end
 
     // Stage registers of the event ahead in UP
@@ -501,13 +551,24 @@ module mcg_account #(
 
     // Add the extra charge to minus the limit less one for both outcomes
     // UP then adds only the occupancy, and the sum is negative exactly when the copy fits.
-    wire signed [26:0] p3_fit_if = $signed({13'd0, p3_extra_if}) + $signed({3'b111, ~p3_adjusted_limit});
-    wire signed [26:0] p3_fit_not = $signed({13'd0, p3_extra_not}) + $signed({3'b111, ~p3_adjusted_limit});
+    wire signed [26:0] p3_fit_if = (p3_charge > p3_held_if) ? p3_charge_fit - $signed({13'd0, p3_held_if}) : p3_limit_fit;
+    wire signed [26:0] p3_fit_not = (p3_charge > p3_held_now) ? p3_charge_fit - $signed({13'd0, p3_held_now}) : p3_limit_fit;
 
     // Select the sub-pool one-hot
     wire [15:0] p3_pool_select = p3_entry_event ? (16'd1 << p3_pool) : 16'd0;
 
-    // ------------------------------------------------------------------
+    // Read the sub-pool occupancy left by the events two and more ahead
+    reg  [16*24-1:0] pool_occupancy;
+    reg  [23:0]      p3_pool_occupancy;
+    integer          pool_read;
+
+    always @* begin
+        p3_pool_occupancy = 24'd0;
+        for (pool_read = 0; pool_read < 16; pool_read = pool_read + 1) begin
+            p3_pool_occupancy = p3_pool_occupancy | (pool_occupancy[pool_read * 24 +: 24] & {24{p3_pool_select[pool_read]}});
+        end
+    end
+
     // UP: sub-pool loop and table outcome
 
     reg                   up_copy;
@@ -524,6 +585,8 @@ module mcg_account #(
     reg  [8:0]            up_count;
     reg  [13:0]           up_held;
     reg  [15:0]           up_pool_select;
+    reg                   up_pool_from_last;
+    reg  [23:0]           up_pool_base;
     reg                   up_sibling1;
     reg                   up_sibling1_copy;
     reg  signed [26:0]    up_fit_if;
@@ -571,6 +634,8 @@ module mcg_account #(
         up_count <= p3_count_now;
         up_held <= p3_held_now;
         up_pool_select <= p3_pool_select;
+        up_pool_from_last <= |(p3_pool_select & up_pool_select);
+        up_pool_base <= p3_pool_occupancy;
         up_sibling1 <= p3_sibling1;
         up_sibling1_copy <= p3_sibling1 & up_copy_entry;
         up_fit_if <= p3_fit_if;
@@ -586,8 +651,9 @@ module mcg_account #(
         up_read_data <= p3_read_data;
     end
 
-    // Sub-pool occupancy, updated in UP so that the next event reads it directly
-    reg  [16*24-1:0]   pool_occupancy;
+    // Sub-pool occupancy is updated in UP
+    // The event ahead in the same sub-pool has just written it, so its new value is taken from a register of its own.
+    reg  [23:0]        pool_last;
     reg                ac_admit;
 
     // Select the extra charge by the outcome of a sibling ahead
@@ -596,15 +662,7 @@ module mcg_account #(
     wire signed [26:0] up_fit = up_ahead_admitted ? up_fit_if : up_fit_not;
 
     // Select the occupancy of the sub-pool
-    reg  [23:0] up_pool_occupancy;
-    integer     pool_read;
-
-    always @* begin
-        up_pool_occupancy = 24'd0;
-        for (pool_read = 0; pool_read < 16; pool_read = pool_read + 1) begin
-            up_pool_occupancy = up_pool_occupancy | (pool_occupancy[pool_read * 24 +: 24] & {24{up_pool_select[pool_read]}});
-        end
-    end
+    wire [23:0] up_pool_occupancy = up_pool_from_last ? pool_last : up_pool_base;
 
     // Test occupancy + extra against the adjusted limit
     wire signed [26:0] up_pool_sum = $signed({3'd0, up_pool_occupancy}) + up_fit;
@@ -630,11 +688,16 @@ module mcg_account #(
                                 up_held_now;
 
     // Compute the sub-pool update
+    // The outcomes are combined as an AND-OR so that synthesis keeps both adders ahead of the late admit.
     wire [23:0] up_pool_added = up_pool_occupancy + {10'd0, up_extra};
     wire [23:0] up_pool_returned = up_pool_occupancy - {10'd0, up_held_now};
-    wire [23:0] up_pool_next = (up_copy_entry & up_admit) ? up_pool_added :
-                               up_release_last ? up_pool_returned :
-                               up_pool_occupancy;
+    wire        up_pool_add = up_copy_entry & up_admit;
+    wire        up_pool_keep = ~up_pool_add & ~up_release_last;
+    wire [23:0] up_pool_next = ({24{up_pool_add}} & up_pool_added) | ({24{up_release_last}} & up_pool_returned) | ({24{up_pool_keep}} & up_pool_occupancy);
+
+    always @(posedge clk) begin
+        pool_last <= up_pool_next;
+    end
 
     integer pool_number;
 
@@ -648,7 +711,6 @@ module mcg_account #(
         end
     end
 
-    // ------------------------------------------------------------------
     // AC: table, sub-pools, errors, verdict
 
     reg                   ac_copy;
@@ -701,6 +763,7 @@ module mcg_account #(
     always @(posedge clk) begin
         ac_entry <= up_entry;
         ac_new_count <= up_new_count;
+        ac_new_count_held <= up_new_count != 9'd0;
         ac_new_charge <= up_new_charge;
         ac_session <= up_session;
         ac_type <= up_type;

@@ -49,6 +49,19 @@ module mcg_meter (
     localparam [2:0] OP_COMMIT     = 3'd3;
     localparam [2:0] OP_STATE_READ = 3'd4;
 
+    // Sum the shifted rows of a 16 x 8 product
+    function [23:0] rate_times_byte;
+        input [15:0] rate;
+        input [7:0]  factor;
+        integer row;
+        begin
+            rate_times_byte = 24'd0;
+            for (row = 0; row < 8; row = row + 1) begin
+                rate_times_byte = rate_times_byte + (({8'd0, rate} << row) & {24{factor[row]}});
+            end
+        end
+    endfunction
+
     // Write-back register
     reg         writeback_valid;
     reg  [8:0]  writeback_session;
@@ -164,7 +177,6 @@ module mcg_meter (
         .bist_fail  (bist_fail[3])
     );
 
-    // ------------------------------------------------------------------
     // P1: bank select, elapsed ticks, charge, forwarding compares
 
     reg         p1_valid;
@@ -247,7 +259,6 @@ module mcg_meter (
     assign p1_newer[5] = history_now[15:0] != p1_now;
     assign p1_newer[6] = history_now[31:16] != p1_now;
 
-    // ------------------------------------------------------------------
     // P2: partial products of rate x elapsed, burst and threshold margins
 
     reg         p2_copy;
@@ -297,8 +308,9 @@ module mcg_meter (
     end
 
     // Multiply by each byte of the elapsed time
-    wire [23:0] p2_product_low = p2_rate * p2_elapsed[7:0];
-    wire [23:0] p2_product_high = p2_rate * p2_elapsed[15:8];
+    // The eight rows of each product are summed as one tree of adders.
+    wire [23:0] p2_product_low = rate_times_byte(p2_rate, p2_elapsed[7:0]);
+    wire [23:0] p2_product_high = rate_times_byte(p2_rate, p2_elapsed[15:8]);
 
     // Compute the margins against the charge
     wire [23:0]        p2_burst_bytes = {p2_burst, 13'd0};
@@ -312,7 +324,6 @@ module mcg_meter (
                                   (p2_release & p2_release_hit) ? -$signed({1'b0, p2_length}) :
                                   15'sd0;
 
-    // ------------------------------------------------------------------
     // P3: refill sum and clamp, forwarding select
 
     reg         p3_copy;
@@ -423,7 +434,6 @@ module mcg_meter (
                                          p3_use_rate ? p3_rate_after :
                                          p3_zero_after;
 
-    // ------------------------------------------------------------------
     // UP: token loop, session occupancy loop, admit decision
 
     reg         up_forward;
@@ -499,7 +509,6 @@ module mcg_meter (
                                     up_occupancy_sum[25] ? 24'd0 :
                                     up_occupancy_sum[23:0];
 
-    // ------------------------------------------------------------------
     // Write-back and history
 
     always @(posedge clk) begin
