@@ -4,9 +4,17 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/skyros_mcg/1_synth.v"
-odb = "build/flow/skyros_mcg/6_final.odb"
-gds = "build/flow/skyros_mcg/6_final.gds"
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# drivers and loads of every port; the budgets equal the locked ones
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
 
 # functional mode, the main one
 [[mode]]

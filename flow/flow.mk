@@ -1,0 +1,85 @@
+# Skyros-MCG physical flow through placement
+
+PROJECT_ROOT ?= $(CURDIR)
+FLOW_BUILD ?= build/flow
+FLOW_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+DESIGN_JSON ?= design.json
+
+ORFS_WORK = $(PROJECT_ROOT)/$(FLOW_BUILD)/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/skyros_mcg/base
+
+# The platform sets DONT_USE_CELLS itself, so the full list goes on make's command line.
+# DFFHQx4 is kept out because it has no scan twin.
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	PROJECT_ROOT=$(PROJECT_ROOT) \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	WORK_HOME=$(ORFS_WORK) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(FLOW_THREADS) \
+	PYTHON_EXE=$(PYTHON_EXE) \
+	TMPDIR=/tmp \
+	DONT_USE_CELLS="$(ORFS_DONT_USE)"
+
+# Run an own stage: openroad from the project root with the flow settings in the environment
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+FLOW_RUN = $(FLOW_ENV) $(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+FLOW_SOURCES = flow/flow_settings.tcl
+TIMING_SOURCES = flow/flow_settings.tcl $(wildcard constraints/*.sdc)
+
+.PHONY: synth floorplan scan power-grid global-place place flow-ci flow-checks flow-check-tests flow-picture clean-flow
+
+synth: $(FLOW_BUILD)/1_synth.odb
+
+$(FLOW_BUILD)/1_synth.odb: $(shell $(PYTHON_EXE) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON) 2>/dev/null) flow/config.mk flow/synth.sdc
+	mkdir -p $(FLOW_BUILD)
+	$(ORFS_MAKE) synth
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb flow/floorplan.tcl $(FLOW_SOURCES)
+	$(FLOW_RUN) -log $(FLOW_BUILD)/2_floorplan.log flow/floorplan.tcl
+
+scan: $(FLOW_BUILD)/3_scan.odb
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_SOURCES)
+	$(FLOW_RUN) -log $(FLOW_BUILD)/3_scan.log flow/scan_swap.tcl
+
+power-grid: $(FLOW_BUILD)/4_power_grid.odb
+$(FLOW_BUILD)/4_power_grid.odb: $(FLOW_BUILD)/3_scan.odb flow/power_grid.tcl $(FLOW_SOURCES)
+	$(FLOW_RUN) -log $(FLOW_BUILD)/4_power_grid.log flow/power_grid.tcl
+
+global-place: $(FLOW_BUILD)/5_1_global_place.odb
+$(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_BUILD)/4_power_grid.odb flow/global_place.tcl $(TIMING_SOURCES)
+	$(FLOW_RUN) -log $(FLOW_BUILD)/5_1_global_place.log flow/global_place.tcl
+
+place: $(FLOW_BUILD)/5_place.odb
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/5_1_global_place.odb flow/place.tcl $(TIMING_SOURCES)
+	$(FLOW_RUN) -log $(FLOW_BUILD)/5_place.log flow/place.tcl
+
+flow-picture: $(FLOW_BUILD)/5_place.odb flow/picture.tcl
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -no_splash -log $(FLOW_BUILD)/picture.log flow/picture.tcl
+
+# Constraints and layout checks on the globally placed design
+flow-checks: $(FLOW_BUILD)/5_1_global_place.odb
+	for mode in func shift capture bist; do \
+	  CHECK_MODE=$$mode $(FLOW_RUN) -log $(FLOW_BUILD)/check_constraints_$$mode.log flow/check_constraints.tcl || exit 1; \
+	done
+	$(FLOW_RUN) -log $(FLOW_BUILD)/check_layout.log flow/check_layout.tcl
+	$(FLOW_RUN) -log $(FLOW_BUILD)/check_targets.log flow/check_targets.tcl
+
+flow-ci: flow-checks
+
+# Each own check must fail on a damaged copy of the design
+flow-check-tests: $(FLOW_BUILD)/5_1_global_place.odb
+	tests/flow/run_bad_inputs.sh
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.log

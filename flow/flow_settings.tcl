@@ -1,0 +1,81 @@
+# Skyros-MCG flow settings
+
+set build $::env(FLOW_BUILD)
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(FLOW_THREADS)
+
+# Floorplan
+set utilization_target 0.54
+set outline_aspect 4.5
+set core_margin 1.08
+set west_keepout 25.0
+set channel_min 12.0
+set macro_halo 2.0
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_L
+
+# Macro row from west to east, by wrapper instance, with each macro's orientation.
+# All macro pins sit on the left edge in R0, so MY turns them east and each pair faces across its channel.
+set macro_row {
+  u_cfg0 MY  u_cfg1 R0
+  u_fifo_cpy MY  u_fifo_rel R0
+  u_state0 MY  u_state1 R0
+  u_state2 MY  u_state3 R0
+  u_count0 MY  u_count1 R0
+  u_count2 MY  u_count3 R0
+}
+
+# Scan. The TAP and the bist_mode flop hold the test setup, so they stay off the chains.
+set scan_chain_count 16
+set scan_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(.*)$}
+set scan_excluded {u_tap.* u_mbist.bist_mode*}
+
+# Layers. Signals use M1 to M7, where M1 holds only the cells' own pins, and M8 and M9 carry the grid.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set route_layer_min M2
+set route_layer_max M7
+
+# Placement and repair
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Read the slow corner of the flavours in use and the macros' typical views
+proc read_slow_libraries {} {
+  global platform_dir
+
+  # Silence the warning on the SIMPLE libraries' timing groups from output ports, which are never used
+  suppress_message STA 1212
+  foreach vt {LVT RVT} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib*]
+    }
+  }
+  foreach macro {fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64} {
+    read_liberty $platform_dir/lib/NLDM/$macro.lib
+  }
+}
+
+# Give the scan twin of a flop that goes on a chain, or nothing
+proc scan_master {inst} {
+  global scan_flop_pattern scan_excluded
+  if {![regexp $scan_flop_pattern [[$inst getMaster] getName] -> drive flavour]} {
+    return ""
+  }
+  foreach pattern $scan_excluded {
+    if {[string match $pattern [$inst getName]]} {
+      return ""
+    }
+  }
+  return [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+}
+
+# Find the macro inside a wrapper instance
+proc find_macro {wrapper} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*${wrapper}.u_macro" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no macro inside $wrapper"
+}
