@@ -40,13 +40,17 @@ set route_layer_max M7
 set place_density 0.62
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# SLVT cells join at timing repair only, where a path needs them; the specification allows at most 28% of instances
+set slvt_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set slvt_share_max 28.0
+
 # Read the slow corner of the flavours in use and the macros' typical views
-proc read_slow_libraries {} {
+proc read_slow_libraries {{flavours {LVT RVT}}} {
   global platform_dir
 
   # Silence the warning on the SIMPLE libraries' timing groups from output ports, which are never used
   suppress_message STA 1212
-  foreach vt {LVT RVT} {
+  foreach vt $flavours {
     foreach family {AO INVBUF OA SEQ SIMPLE} {
       read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib*]
     }

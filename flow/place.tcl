@@ -2,7 +2,10 @@
 
 source flow/flow_settings.tcl
 read_db $build/5_1_global_place.odb
-read_slow_libraries
+
+# Add the SLVT flavour, so that repair can swap the threshold on the paths that need it
+read_lef $slvt_lef
+read_slow_libraries {LVT RVT SLVT}
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -52,5 +55,24 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
   > $build/5_place_paths.txt
 report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -format end > $build/5_place_endpoints.txt
 report_design_area
+
+# Count the threshold flavours against the specification's SLVT share
+set instances 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr instances
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+set share [expr {100.0 * $slvt / $instances}]
+puts [format "SLVT instances %d of %d (%.1f%%)" $slvt $instances $share]
+if {$share > $slvt_share_max} {
+  error [format "SLVT share %.1f%% is over the specification's %.0f%%" $share $slvt_share_max]
+}
 
 write_db $build/5_place.odb

@@ -48,6 +48,10 @@ def count_drop(session):
     return 0x4004 + 8 * session
 
 
+# Table depth of the design under test
+DEPTH = 92
+
+
 def config_word(enable=1, pool=0, threshold=0xFFFF, trunc=0, pref=0, rate=0, burst=2047):
     return (enable << 63) | (pool << 59) | (threshold << 43) | (trunc << 29) | (pref << 27) | (rate << 11) | burst
 
@@ -664,8 +668,8 @@ def table_siblings():
     c.config(92, pool=1)
     c.rd(ID)
 
-    c.note("63 originals held, then original A takes the last entry")
-    fill(c, 90, 0x1000, 63)
+    c.note(f"{DEPTH - 1} originals held, then original A takes the last entry")
+    fill(c, 90, 0x1000, DEPTH - 1)
     c.cpy(91, 1000, 0x2000, gap=1)
     c.cpy(92, 2000, 0x2000, kind=2)
     c.rd(STATUS)
@@ -685,7 +689,7 @@ def table_siblings():
     c.rd(STATUS)
     c.rd(pool_occ(0))
     c.rd(pool_occ(1))
-    empty(c, 90, 0x1001, 62)
+    empty(c, 90, 0x1001, DEPTH - 2)
     c.rel(90, 700, 0x2001)
     c.rd(pool_occ(0))
     c.rd(STATUS)
@@ -718,7 +722,7 @@ def dropped_first():
     c.config(93, pool=0, burst=0)
     c.rd(ID)
 
-    fill(c, 90, 0x1000, 63)
+    fill(c, 90, 0x1000, DEPTH - 1)
     c.note("A1 dropped by the meter, A2 admitted, B waits")
     c.cpy(93, 500, 0x2000, gap=1)
     c.cpy(91, 500, 0x2000, gap=1)
@@ -737,7 +741,7 @@ def dropped_first():
     c.wait(40)
     c.rd(STATUS)
     c.rd(pool_occ(0))
-    empty(c, 90, 0x1001, 62)
+    empty(c, 90, 0x1001, DEPTH - 2)
     c.rel(90, 600, 0x2001)
     c.rel(90, 800, 0x2003)
     c.rd(pool_occ(0))
@@ -893,7 +897,7 @@ def table_queue():
     c.config(90, pool=0)
     c.config(91, pool=1)
     c.rd(ID)
-    fill(c, 90, 0x1000, 64)
+    fill(c, 90, 0x1000, DEPTH)
     c.rd(STATUS)
 
     c.note("three originals of five copies each wait behind a full table")
@@ -915,7 +919,7 @@ def table_queue():
     for original in range(3):
         for index in range(5):
             c.rel(90 + (index & 1), 100 * (index + 1), 0x2000 + original, gap=2)
-    empty(c, 90, 0x1003, 61)
+    empty(c, 90, 0x1003, DEPTH - 3)
     c.rd(pool_occ(0))
     c.rd(STATUS)
     return c

@@ -1,7 +1,7 @@
 // Skyros-MCG top level
 
 module skyros_mcg #(
-    parameter INFLIGHT_DEPTH = 64
+    parameter INFLIGHT_DEPTH = 92
 ) (
     input  wire        clk,
     input  wire        rst_n,
