@@ -1,0 +1,63 @@
+# Skyros-MCG
+
+Skyros-MCG is the egress mirror and copy-to-CPU buffer governor of a switch ASIC. For every copy that an egress
+pipeline asks to make of a packet (a mirror, a sample or a CPU trap), it decides whether the copy is admitted whole,
+admitted truncated or dropped. It meters each of 512 mirror sessions with a token bucket, holds each session and each
+of 16 sub-pools to an occupancy limit, and keeps a table of the original packets whose copies are still in the buffer,
+so that an original is charged to its sub-pool once however many copies it has. The block is one flat level in ASAP7 at
+1.1 GHz, with about 50,000 cells and 12 SRAM macros, laid out as a 4.5:1 strip, with full scan, a March C- memory BIST
+and an IEEE 1149.1 TAP.
+
+![Placed Skyros-MCG](runs/flow-placed.png)
+
+The picture is the placed database of the first full placement (macro row along the north edge, logic band below).
+
+## Targets and results
+
+Figures marked "est." rest on the macros' typical-only timing views. Each names the run record under `runs/` that
+made it.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, placed, func | 909 ps, WNS no worse than -45 ps at placement | see `runs/table.rst` (est.) | runs/table.rst |
+| throughput | 1,000 events per 1,000 cycles | see bench results below | bench `workload` |
+| verdict latency, uncontended | at most 12 cycles | 9 cycles by design; bench figure below | bench `latency` |
+| BIST run time | under 5,000 core cycles | about 2,570 cycles | bench `bist` |
+| cells | about 50,000 | 44,377 synthesized at depth 92, about 49,800 with hold buffers (est.) | runs/synth-depth.rst |
+| utilization at floorplan | 54% | 54.0% | runs/flow-first-placement.rst |
+| outline | 4.5:1 | 292.7 x 65.1 um at depth 64; see runs/table.rst | runs/table.rst |
+| SLVT share | at most 28% of instances | 3.2% at depth 64 | runs/place-slvt.rst |
+| scan chains | 16, lengths within 5 flops | not stitched yet | |
+| IR drop | 2.4% at the workload's power | not run yet | |
+| sign-off | SIGNOFF PASS in every mode | not run yet: the design is not signed off | |
+
+## What is closed and what is open
+
+Closed: the specification and interface specification (doc/), the design review table, the full RTL at its chosen
+table depth, the reference model with its directed cases, the constraints for the four modes, and the flow through
+detailed placement with its own checks.
+
+Open: the clock trees, chain stitching, routing, GDS and the whole sign-off run, listed in `signoff/pending`.
+
+## Using the repository
+
+The project needs these tools on the path: `signoff` (the project's sign-off command), OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator and Python 3.
+
+| command | what it does |
+|---|---|
+| `make test` | the CI checks: sign-off's lock, design and bench checks and mutants, the refresh unit test, the directed cases against the reference model, the flow through global placement with its checks, and `signoff run --early` |
+| `make bench` | `signoff run signoff/skyros_mcg.toml --only lock,design,bench` |
+| `make place` | synthesis, floorplan, scan flop swap, power grid, global placement, timing repair and detailed placement, each saving a database under `build/flow/` |
+| `make flow-picture` | the layout picture of the placed database |
+| `make cases` | regenerates the directed cases with the reference model and compares them |
+
+`build/` may be a link to a cache folder; every stage is rebuilt from committed files.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the pipeline, memories, clocks, modes, floorplan and budgets.
+- `doc/interface.rst`: ports, APB registers, the TAP, and the outcome wherever requests meet.
+- `doc/design_review.rst`: the review table.
+- `doc/integration.rst`: notes for the chip team.
+- `runs/`: the table of runs and a record of each run that decided something.
