@@ -53,6 +53,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; the RTL ties scan_out low"
 
+# power window: the sustained part of the workload run, without reset, sweep or idle
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [[extra_bench]]
 top = "skyros_mcg_cases_tb"
 files = ["tests/cases_tb.sv"]
