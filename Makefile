@@ -10,7 +10,7 @@ include flow/flow.mk
 .PHONY: ci test bench mutants coverage refresh-test cases early signoff clean
 
 # Checks that run on every landing
-ci: bench refresh-test cases mutants flow-ci early
+ci: bench refresh-test cases mutants coverage flow-ci early
 
 test: ci
 

@@ -195,7 +195,8 @@ instruction code     length  data register
 =========== ======== ======= ============================================================================
 IDCODE      0b0001   32      0x0534D001 (version 0, part 0x534D, manufacturer field 0x000, bit 0 is 1)
 TEST_CTRL   0b0010   2       [0] BIST request, [1] ``scan_mode``; updated at Update-DR, read back at Capture-DR
-BIST_STATUS 0b0011   14      [0] done, [1] BIST mode active, [13:2] fail bits of the macros in the order
+BIST_STATUS 0b0011   14      [0] done, [1] BIST mode active (0 while ``scan_mode`` is set), [13:2] fail bits
+                             of the macros in the order
                              cfg0, cfg1, fifo_cpy, fifo_rel, state0 to state3, count0 to count3
 BYPASS      0b1111   1       bypass bit, captures 0
 =========== ======== ======= ============================================================================

@@ -1670,6 +1670,10 @@ module skyros_mcg_tb;
 
   bit     busy_check = 1'b0;
 
+  // Cycles without a verdict while the copy stream is expected to fill every slot
+  bit     gap_watch = 1'b0;
+  longint gap_cycles [$];
+
   // Monitor and stream drivers on the core clock
 
   int rst_edges = 0;
@@ -1721,6 +1725,7 @@ module skyros_mcg_tb;
       if (busy_check && (!eg_cpy_valid || !eg_rel_valid))
         m.fail($sformatf("bench: the %s stream went idle inside the sustained window (%0d originals held, %0d releases ready)",
                          eg_cpy_valid ? "release" : "copy", m.held_cnt, m.rel_ready.size()));
+      if (gap_watch && bm_valid !== 1'b1) gap_cycles.push_back(cycle);
       if (m.meas_on) begin
         if (m.held_cnt < held_lo) held_lo = m.held_cnt;
         if (m.held_cnt > held_hi) held_hi = m.held_cnt;
@@ -1805,6 +1810,7 @@ module skyros_mcg_tb;
   bit     core_up = 1'b0;
   longint apb_count = 0;
   longint core_up_cycle = 0;
+  longint rst_release_cycle = 0;
 
   // Drive 1 ns after each pclk edge and sample at the edge, to keep clear of the slave's own edge. With chain set the
   // next transfer follows at once, with psel held high, and the next call starts right after the completing edge.
@@ -2119,6 +2125,7 @@ module skyros_mcg_tb;
     trst_n = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
+    rst_release_cycle = cycle;
     m.model_core_clear(1'b1);
     wait_core_ready(256, 300, "rst_n rose");
     m.reg_read(A_ID, d);
@@ -2398,6 +2405,9 @@ module skyros_mcg_tb;
     int x;
     int y;
     int z;
+    int w;
+    int n;
+    int backlog [$];
     longint n0;
     int s [$];
     int t [$];
@@ -2451,6 +2461,35 @@ module skyros_mcg_tb;
     m.wait_freed(z);
     m.wait_verdicts();
     held.push_back(y);
+
+    // Queue siblings in the copy FIFO behind an original that waits for an entry, then free one
+    note("siblings queued behind a waiting original");
+    backlog = '{5, 17, 40};
+    foreach (backlog[r]) begin
+      n = backlog[r];
+      s.delete();
+      t.delete();
+      l.delete();
+      for (int i = 0; i < n; i++) begin
+        s.push_back(m.run_sessions[(i + r) % 6]);
+        t.push_back(i % 3);
+        l.push_back(m.range(64, 3000));
+      end
+      if (m.m_held != m.depth) m.fail("bench: table not full before queueing siblings");
+      w = m.send_original(n, s, t, l);
+      m.wait_cycles(80);
+      if (m.o_verd[w] != 0) m.fail("a new original went ahead with every entry in use");
+      z = held.pop_front();
+      void'(m.release_orig(z, -1));
+      m.wait_freed(z);
+      track_clear();
+      n0 = m.copies_out;
+      m.wait_complete(w);
+      if (m.copies_out - n0 != n || track_out_last - track_out_first != n - 1)
+        m.fail($sformatf("%0d copies queued behind a waiting original left over %0d cycles, expected one a cycle",
+                         m.copies_out - n0, track_out_last - track_out_first + 1));
+      held.push_back(w);
+    end
 
     // Interleave new originals and releases with the table full
     note("churning with the table full");
@@ -2946,6 +2985,13 @@ module skyros_mcg_tb;
     check_irq_pin();
   endtask
 
+  // First output cycle of tick k, from the calibrated tick phase and the cycle in which rst_n rose
+  function automatic longint tick_start(int k);
+    longint t;
+    t = rst_release_cycle + 1024 * longint'(k);
+    return t + ((m.tick_phase - t) % 1024 + 1024) % 1024;
+  endfunction
+
   task automatic run_late_enable();
     logic [31:0] d;
     int o;
@@ -2953,26 +2999,58 @@ module skyros_mcg_tb;
     int L2;
     int L3;
     int L4;
+    longint t64;
     L1 = 140;
     L2 = 141;
     L3 = 398;
     L4 = 399;
     start_up();
-    m.run_sessions = '{60, 61, L1, L2, L3, L4};
+    m.run_sessions = '{60, 61, 62, L1, L2, L3, L4};
     m.plain_session(60, 1);
     m.plain_session(61, 2);
+    m.calibrate();
+    t64 = tick_start(64);
+    note($sformatf("tick 64 starts in cycle %0d, %0d cycles after 65,536 cycles from the release of rst_n", t64,
+                   t64 - rst_release_cycle - 64 * 1024));
+    if (t64 - rst_release_cycle - 64 * 1024 > 32)
+      m.fail($sformatf("tick 64 starts %0d cycles after 65,536 cycles from the release of rst_n", t64 - rst_release_cycle - 64 * 1024));
 
-    // Run other sessions for 30,000 cycles first
-    note("waiting 30,000 cycles before enabling the sessions");
+    // Run other sessions until tick 28 first
+    note("light traffic on other sessions until tick 28");
     m.gen_defaults();
     m.gen_sessions = '{60, 61};
     m.gen_cpy_pct = 10;
     m.gen_rel_pct = 10;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
-    m.wait_cycles(30000);
+    m.wait_until_cycle(rst_release_cycle + 28 * 1024);
     m.drain_all();
-    m.calibrate();
+
+    // Fill every dispatch slot from tick 31 to past tick 64 with copies of a disabled session. The refresh that falls
+    // due at tick 32 then finds no idle slot and is forced at tick 64, which leaves exactly one cycle without a verdict.
+    note("copy stream alone filling every slot from tick 31 to past tick 64");
+    m.gen_defaults();
+    m.gen_sessions = '{62};
+    m.gen_cmin = 4;
+    m.gen_cmax = 12;
+    m.gen_src_depth = 16;
+    m.gen_on = 1'b1;
+    m.wait_until_cycle(tick_start(31));
+    gap_cycles.delete();
+    gap_watch = 1'b1;
+    m.wait_until_cycle(t64 + 300);
+    gap_watch = 1'b0;
+    m.gen_on = 1'b0;
+    m.wait_verdicts();
+    foreach (gap_cycles[i]) note($sformatf("no verdict in cycle %0d, %0d cycles from the start of tick 64", gap_cycles[i],
+                                           gap_cycles[i] - t64));
+    if (gap_cycles.size() != 1)
+      m.fail($sformatf("%0d cycles without a verdict under full load from tick 31 to past tick 64, expected one forced refresh",
+                       gap_cycles.size()));
+    else if (gap_cycles[0] != t64 && gap_cycles[0] != t64 + 1)
+      m.fail($sformatf("forced refresh took the slot leaving in cycle %0d, expected the first or second slot of tick 64 (%0d)",
+                       gap_cycles[0], t64));
+    m.settle();
 
     // Enable a session and spend its burst
     note("late enables");
@@ -3026,6 +3104,28 @@ module skyros_mcg_tb;
     m.finish_run();
   endtask
 
+  // Assert rst_n alone on an idle block, write TEST_CTRL while it is low, and count cycles from its release to ready
+  task automatic reset_with_test_control(logic [1:0] control, logic [1:0] previous, output int cycles_up);
+    logic [63:0] dj;
+    longint start;
+    wait (m.apb_served == m.apb_issued);
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    core_up = 1'b0;
+    m.model_core_clear(1'b1);
+    tap_ir(IR_TEST_CTRL);
+    tap_dr(2, {62'h0, control}, dj);
+    if (dj[1:0] !== previous) m.fail($sformatf("TEST_CTRL captured %02b, expected %02b", dj[1:0], previous));
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    rst_release_cycle = cycle;
+    start = cycle;
+    wait_core_ready(250, 300, "rst_n rose");
+    cycles_up = int'(cycle - start);
+  endtask
+
   task automatic run_resets();
     logic [31:0] d;
     logic [63:0] dj;
@@ -3036,6 +3136,9 @@ module skyros_mcg_tb;
     longint rel0;
     bit done;
     bit active;
+    int up_scan;
+    int up_func;
+    longint start;
     start_up();
     m.run_sessions = '{70, 71, 72, 73, 326, 327};
     m.config_varied(m.run_sessions, 1'b1);
@@ -3109,6 +3212,35 @@ module skyros_mcg_tb;
     m.reg_read(a_cfg_lo(70) + 4, d);
     m.check_irq_status();
     m.reg_write(A_IRQ_STATUS, 32'h7);
+
+    // Release rst_n with scan_mode set, which bypasses the reset synchronizer
+    note("rst_n released with scan_mode set");
+    tap_reset_tms();
+    reset_with_test_control(2'b10, 2'b00, up_scan);
+
+    // Request BIST with scan_mode set, which must keep BIST mode off
+    note("BIST requested with scan_mode set");
+    tap_dr(2, 64'h3, dj);
+    if (dj[1:0] !== 2'b10) m.fail($sformatf("TEST_CTRL captured %02b with scan_mode set", dj[1:0]));
+    tap_ir(IR_BIST_STATUS);
+    start = cycle;
+    while (cycle - start < 3000 && !m.failed) begin
+      bist_poll(done, active);
+      if (active) m.fail("BIST_STATUS shows BIST mode active while scan_mode is set");
+    end
+
+    // Withdraw the request, then leave scan_mode in the next reset
+    tap_ir(IR_TEST_CTRL);
+    tap_dr(2, 64'h2, dj);
+    if (dj[1:0] !== 2'b11) m.fail($sformatf("TEST_CTRL captured %02b with scan_mode and the BIST request set", dj[1:0]));
+    wait_core_ready(0, 600, "the BIST request was withdrawn with scan_mode set");
+    note("rst_n released with scan_mode clear");
+    reset_with_test_control(2'b00, 2'b10, up_func);
+    tap_ir(IR_IDCODE);
+    note($sformatf("ready rose %0d cycles after rst_n with scan_mode set, %0d without", up_scan, up_func));
+    if (up_func - up_scan != 2)
+      m.fail($sformatf("ready rose %0d cycles after rst_n with scan_mode set and %0d without, expected the synchronizer's 2 fewer",
+                       up_scan, up_func));
     m.config_varied(m.run_sessions, 1'b1);
     m.calibrate();
     m.gen_defaults();
