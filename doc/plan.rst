@@ -155,7 +155,8 @@ Refresh
 ~~~~~~~
 
 The 16-bit stamp wraps after 2^16 ticks (61 ms). A session untouched for that long would be refilled for the wrong
-time. A refresh scheduler therefore walks the 512 sessions in turn. A refresh becomes due every 2^15 cycles. A due
+time. A refresh scheduler therefore walks the 512 sessions in turn. A refresh becomes due every 2^15 cycles, counted
+from the core reset together with the tick counter, so refreshes fall due at ticks 32, 64, 96 and so on. A due
 refresh takes the first cycle in which no other event is dispatched. When it has waited for 2^15 cycles without one, it
 takes the next slot ahead of the egress streams. Each session is therefore visited at least once every
 513 x 2^15 cycles, which is 16,416 ticks and within the bound of 2^15 ticks with a margin of two. Under uninterrupted
@@ -185,7 +186,7 @@ cycle   stage  work
 3       RD     configuration and state words captured beside their macros; release handle lookup starts
 4       P1     bank select, elapsed ticks, first partial products of rate x elapsed, charge and truncation,
                release lookup result, session compares against the events ahead
-5       P2     rest of the multiply tree; entry read for copies
+5       P2     rest of the multiply tree; entry read; headroom-adjusted limit
 6       P3     refill sum and clamp candidates, forwarding select among memory and history values,
                extra charge for both outcomes of the event ahead
 7       UP     token loop, session occupancy loop, sub-pool loop and its occupancy write, admit decision,
@@ -200,12 +201,14 @@ forwarding instead: the nearest (one cycle ahead) through a select inside UP, an
 registers selected in P3. For a forwarded value the elapsed time is 0 or 1 tick, so the refill is 0 or the rate, with
 no multiply.
 
-In UP the token loop computes ``T + r - B``, ``T + r - c`` and ``B - c`` in parallel from the selected tokens ``T`` and
-refill ``r``, and a final select clamps to the burst and takes the charge only when the copy is admitted. The session
-occupancy loop beside it compares ``occupancy + c`` with the threshold. The sub-pool loop selects the sub-pool
-occupancy, adds the registered sub-pool change of the event one ahead when it is in the same sub-pool and the copy's
-extra charge (selected by whether the event ahead, a sibling, was admitted), and compares with the headroom-adjusted
-limit. The sub-pool occupancy is written at the end of UP, so the next event reads it directly. Sub-pool limits are
+In UP the token loop computes ``T + r - B``, ``T + r - c`` and ``B - c`` in parallel, and a final select clamps to the
+burst and takes the charge only when the copy is admitted. The sums are formed both from the forwarded tokens of the
+event one ahead and from the value selected in P3, and the forwarding select follows the adders. The session occupancy
+loop beside it compares ``occupancy + c`` with the threshold in the same way. The sub-pool loop selects the sub-pool
+occupancy (the registered result of the event one ahead when it is in the same sub-pool), adds the copy's extra charge
+for both outcomes of the event ahead, a sibling, and compares each with the headroom-adjusted limit. The admit of the
+event ahead then selects the result, and the copy's own admit selects the new sub-pool occupancy from candidates formed
+before it. The sub-pool occupancy is written at the end of UP, so the next event reads it directly. Sub-pool limits are
 written and read at P1, so every copy is judged against exactly the limit writes dispatched before it. The admit
 decision combines the three loops.
 

@@ -105,25 +105,61 @@ module mcg_account #(
         end
     endfunction
 
-    // Find the lowest free entry with a tree of selects
-    function [ENTRY_BITS:0] first_free;
+    // Find the two lowest free entries with a tree of selects
+    // The result is {two found, one found, second entry, first entry}. An entry not found reads as all ones.
+    function [2*ENTRY_BITS+1:0] first_two_free;
         input [SLOTS-1:0] free;
         integer level;
         integer node;
-        reg [SLOTS-1:0] found;
-        reg [SLOTS*ENTRY_BITS-1:0] position_tree;
+        reg [SLOTS-1:0] found_one;
+        reg [SLOTS-1:0] found_two;
+        reg [SLOTS*ENTRY_BITS-1:0] first_tree;
+        reg [SLOTS*ENTRY_BITS-1:0] second_tree;
         begin
-            found = free;
+            found_one = free;
+            found_two = {SLOTS{1'b0}};
             for (node = 0; node < SLOTS; node = node + 1) begin
-                position_tree[node * ENTRY_BITS +: ENTRY_BITS] = node[ENTRY_BITS-1:0];
+                first_tree[node * ENTRY_BITS +: ENTRY_BITS] = node[ENTRY_BITS-1:0];
+                second_tree[node * ENTRY_BITS +: ENTRY_BITS] = {ENTRY_BITS{1'b1}};
             end
             for (level = 1; level <= ENTRY_BITS; level = level + 1) begin
                 for (node = 0; node < (SLOTS >> level); node = node + 1) begin
-                    position_tree[node * ENTRY_BITS +: ENTRY_BITS] = found[2 * node] ? position_tree[2 * node * ENTRY_BITS +: ENTRY_BITS] : position_tree[(2 * node + 1) * ENTRY_BITS +: ENTRY_BITS];
-                    found[node] = found[2 * node] | found[2 * node + 1];
+                    second_tree[node * ENTRY_BITS +: ENTRY_BITS] = found_two[2 * node] ? second_tree[2 * node * ENTRY_BITS +: ENTRY_BITS] :
+                                                                  found_one[2 * node] ? first_tree[(2 * node + 1) * ENTRY_BITS +: ENTRY_BITS] :
+                                                                  second_tree[(2 * node + 1) * ENTRY_BITS +: ENTRY_BITS];
+                    first_tree[node * ENTRY_BITS +: ENTRY_BITS] = found_one[2 * node] ? first_tree[2 * node * ENTRY_BITS +: ENTRY_BITS] : first_tree[(2 * node + 1) * ENTRY_BITS +: ENTRY_BITS];
+                    found_two[node] = found_two[2 * node] | (found_one[2 * node] & found_one[2 * node + 1]) | found_two[2 * node + 1];
+                    found_one[node] = found_one[2 * node] | found_one[2 * node + 1];
                 end
             end
-            first_free = {found[0], position_tree[ENTRY_BITS-1:0]};
+            first_two_free = {found_two[0], found_one[0], second_tree[ENTRY_BITS-1:0], first_tree[ENTRY_BITS-1:0]};
+        end
+    endfunction
+
+    // Add with a parallel-prefix carry network
+    function [32:0] prefix_sum;
+        input [31:0] left;
+        input [31:0] right;
+        input        carry_in;
+        reg   [31:0] propagate_bits;
+        reg   [31:0] group_generate;
+        reg   [31:0] group_propagate;
+        integer      span;
+        integer      bit_index;
+        begin
+            propagate_bits = left ^ right;
+            group_generate = left & right;
+            group_propagate = propagate_bits;
+            group_generate[0] = group_generate[0] | (propagate_bits[0] & carry_in);
+            for (span = 1; span < 32; span = span * 2) begin
+                for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
+                    if ((bit_index & span) != 0) begin
+                        group_generate[bit_index] = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[(bit_index & ~(2 * span - 1)) + span - 1]);
+                        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[(bit_index & ~(2 * span - 1)) + span - 1];
+                    end
+                end
+            end
+            prefix_sum = {group_generate[31], propagate_bits ^ {group_generate[30:0], carry_in}};
         end
     endfunction
 
@@ -132,6 +168,7 @@ module mcg_account #(
     reg                   p1_valid;
     reg  [2:0]            p1_op;
     reg  [ENTRY_BITS-1:0] p1_entry;
+    reg  [INFLIGHT_DEPTH-1:0] p1_entry_select;
     reg                   p1_alloc;
     reg                   p1_forced_drop;
     wire                  p1_pool_write;
@@ -140,6 +177,7 @@ module mcg_account #(
     reg                   ac_copy_entry;
     reg                   ac_entry_event;
     reg  [ENTRY_BITS-1:0] ac_entry;
+    reg  [INFLIGHT_DEPTH-1:0] ac_entry_select;
     reg  [8:0]            ac_new_count;
     reg                   ac_new_count_held;
     reg  [13:0]           ac_new_charge;
@@ -151,7 +189,6 @@ module mcg_account #(
     wire [INFLIGHT_DEPTH*9-1:0]  entry_counts;
     wire [INFLIGHT_DEPTH-1:0]    entry_in_use;
     wire [INFLIGHT_DEPTH-1:0]    entry_held_next;
-    wire [INFLIGHT_DEPTH-1:0]    entry_dispatch_target;
     wire [INFLIGHT_DEPTH-1:0]    release_match;
 
     wire clear = ~reset_n | core_clear;
@@ -174,9 +211,9 @@ module mcg_account #(
             wire target = ds_copy_entry == i;
             wire dispatch = ds_copy_valid & target;
             wire allocate = dispatch & ds_copy_alloc;
-            wire pool_load = p1_pool_write & (p1_entry == i);
-            wire settle = ac_copy_entry & (ac_entry == i);
-            wire update = ac_entry_write & (ac_entry == i);
+            wire pool_load = p1_pool_write & p1_entry_select[i];
+            wire settle = ac_copy_entry & ac_entry_select[i];
+            wire update = ac_entry_write & ac_entry_select[i];
 
             // Gate each field group on its own enable
             // A group then loads only when it changes and needs no hold multiplexer. An update never meets an
@@ -248,7 +285,6 @@ module mcg_account #(
             assign entry_counts[i * 9 +: 9] = count;
             assign entry_in_use[i] = (count != 9'd0) | (pending != 4'd0);
             assign entry_held_next[i] = count_left | pending_left;
-            assign entry_dispatch_target[i] = target;
 
             // Compare the release handle
             assign release_match[i] = rd_release & entry_in_use[i] & (handle == rd_handle);
@@ -256,13 +292,14 @@ module mcg_account #(
     endgenerate
 
     // Offer the lowest free entry of the next cycle
-    // A copy dispatched now takes its entry, but the dispatch is late in DS, so both searches are made and it
-    // selects one at the end.
-    wire [SLOTS-1:0]    free_slots = {{(SLOTS - INFLIGHT_DEPTH){1'b0}}, ~entry_held_next};
-    wire [SLOTS-1:0]    free_slots_taken = {{(SLOTS - INFLIGHT_DEPTH){1'b0}}, ~entry_held_next & ~entry_dispatch_target};
-    wire [ENTRY_BITS:0] free_search_idle = first_free(free_slots);
-    wire [ENTRY_BITS:0] free_search_taken = first_free(free_slots_taken);
-    wire [ENTRY_BITS:0] free_search = ds_copy_valid ? free_search_taken : free_search_idle;
+    // A copy dispatched now takes its entry, but the dispatch is late in DS. The search therefore finds the
+    // two lowest free entries without it, and the dispatched entry only decides between them at the end.
+    wire [SLOTS-1:0]            free_slots = {{(SLOTS - INFLIGHT_DEPTH){1'b0}}, ~entry_held_next};
+    wire [2*ENTRY_BITS+1:0]     free_pair = first_two_free(free_slots);
+    wire [ENTRY_BITS-1:0]       free_first = free_pair[ENTRY_BITS-1:0];
+    wire [ENTRY_BITS-1:0]       free_second = free_pair[2*ENTRY_BITS-1:ENTRY_BITS];
+    wire                        free_taken = ds_copy_valid & free_pair[2*ENTRY_BITS] & (ds_copy_entry == free_first);
+    wire [ENTRY_BITS:0]         free_search = free_taken ? {free_pair[2*ENTRY_BITS+1], free_second} : {free_pair[2*ENTRY_BITS], free_first};
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -275,6 +312,19 @@ module mcg_account #(
             table_full <= ~free_search[ENTRY_BITS];
         end
     end
+
+    // Decode the copy entry at RD, so that P1 and P2 read the table with one-hot selects
+    // The entry of the table update is decoded at UP in the same way, for the enables at AC.
+    wire [INFLIGHT_DEPTH-1:0] rd_entry_select;
+    wire [INFLIGHT_DEPTH-1:0] up_entry_select;
+    reg  [ENTRY_BITS-1:0]     up_entry;
+
+    generate
+        for (i = 0; i < INFLIGHT_DEPTH; i = i + 1) begin : decode
+            assign rd_entry_select[i] = rd_entry == i;
+            assign up_entry_select[i] = up_entry == i;
+        end
+    endgenerate
 
     // P1: release lookup result, copy sub-pool, early register reads
 
@@ -304,6 +354,7 @@ module mcg_account #(
         p1_length <= rd_length;
         p1_handle <= rd_handle;
         p1_entry <= rd_entry;
+        p1_entry_select <= rd_entry_select;
         p1_alloc <= rd_alloc;
         p1_forced_drop <= rd_forced_drop;
         p1_now <= rd_now;
@@ -324,8 +375,17 @@ module mcg_account #(
     assign p1_pool_write = p1_copy_entry & p1_alloc;
 
     // Take the sub-pool from the configuration for a new entry
-    wire [3:0] p1_pool = p1_alloc ? p1_cfg[62:59] : entry_pools[p1_entry * 4 +: 4];
-    wire [3:0] p1_limit_index = p1_copy ? p1_pool : p1_apb_addr[5:2];
+    reg  [3:0] p1_entry_pool;
+    integer    pool_entry;
+
+    always @* begin
+        p1_entry_pool = 4'd0;
+        for (pool_entry = 0; pool_entry < INFLIGHT_DEPTH; pool_entry = pool_entry + 1) begin
+            p1_entry_pool = p1_entry_pool | (entry_pools[pool_entry * 4 +: 4] & {4{p1_entry_select[pool_entry]}});
+        end
+    end
+
+    wire [3:0] p1_pool = p1_alloc ? p1_cfg[62:59] : p1_entry_pool;
 
     // Sub-pool limits, written and read at P1 so that every event sees the writes dispatched before it
     wire [16*24-1:0] pool_limits;
@@ -356,8 +416,10 @@ module mcg_account #(
         end
     endgenerate
 
-    // Read the limit of the copy or of the register read
-    wire [23:0] p1_limit = pool_limits[p1_limit_index * 24 +: 24];
+    // Read the limits of the copy and of the register read apart
+    // The register read then does not wait for the entry's sub-pool.
+    wire [23:0] p1_copy_limit = pool_limits[p1_pool * 24 +: 24];
+    wire [23:0] p1_limit = pool_limits[p1_apb_addr[5:2] * 24 +: 24];
 
     // Read the registers that are ready at P1
     wire [31:0] p1_read_data = (p1_apb_addr == WORD_ID) ? ID_VALUE :
@@ -379,8 +441,8 @@ module mcg_account #(
     reg  [1:0]            p2_type;
     reg  [13:0]           p2_length;
     reg  [20:0]           p2_handle;
-    reg  [ENTRY_BITS-1:0] p2_copy_entry_index;
-    reg  [ENTRY_BITS-1:0] p2_release_entry;
+    reg  [ENTRY_BITS-1:0] p2_entry;
+    reg  [INFLIGHT_DEPTH-1:0] p2_entry_select;
     reg  [3:0]            p2_copy_pool;
     reg  [23:0]           p2_limit;
     reg  [1:0]            p2_preference;
@@ -415,10 +477,10 @@ module mcg_account #(
         p2_type <= p1_type;
         p2_length <= p1_length;
         p2_handle <= p1_handle;
-        p2_copy_entry_index <= p1_entry;
-        p2_release_entry <= match_index(p1_release_match);
+        p2_entry <= p1_copy ? p1_entry : match_index(p1_release_match);
+        p2_entry_select <= p1_copy ? p1_entry_select : p1_release_match;
         p2_copy_pool <= p1_pool;
-        p2_limit <= p1_limit;
+        p2_limit <= p1_copy_limit;
         p2_preference <= p1_cfg[28:27];
         p2_apb_write <= p1_apb_write;
         p2_apb_addr <= p1_apb_addr;
@@ -431,14 +493,24 @@ module mcg_account #(
     reg                   p3_entry_event;
     reg  [ENTRY_BITS-1:0] p3_entry;
     reg                   up_entry_event;
-    reg  [ENTRY_BITS-1:0] up_entry;
 
     // Read the entry of a copy or of a release hit
-    wire [ENTRY_BITS-1:0] p2_entry = p2_copy ? p2_copy_entry_index : p2_release_entry;
     wire                  p2_entry_event = p2_copy_entry | (p2_release & p2_release_hit);
-    wire [8:0]            p2_table_count = entry_counts[p2_entry * 9 +: 9];
-    wire [13:0]           p2_table_charge = entry_charges[p2_entry * 14 +: 14];
-    wire [3:0]            p2_table_pool = entry_pools[p2_entry * 4 +: 4];
+    reg  [8:0]            p2_table_count;
+    reg  [13:0]           p2_table_charge;
+    reg  [3:0]            p2_table_pool;
+    integer               read_entry;
+
+    always @* begin
+        p2_table_count = 9'd0;
+        p2_table_charge = 14'd0;
+        p2_table_pool = 4'd0;
+        for (read_entry = 0; read_entry < INFLIGHT_DEPTH; read_entry = read_entry + 1) begin
+            p2_table_count = p2_table_count | (entry_counts[read_entry * 9 +: 9] & {9{p2_entry_select[read_entry]}});
+            p2_table_charge = p2_table_charge | (entry_charges[read_entry * 14 +: 14] & {14{p2_entry_select[read_entry]}});
+            p2_table_pool = p2_table_pool | (entry_pools[read_entry * 4 +: 4] & {4{p2_entry_select[read_entry]}});
+        end
+    end
 
     // Compare with the three events ahead
     wire p2_sibling1 = p2_entry_event & p3_entry_event & (p3_entry == p2_entry);
@@ -451,14 +523,23 @@ module mcg_account #(
     wire [3:0]  p2_pool = p2_copy ? p2_copy_pool : p2_table_pool;
 
     // Adjust the limit by the drop preference
-    wire [20:0] p2_limit_eighth = p2_limit[23:3];
-    wire [23:0] p2_headroom = (p2_preference[0] ? {3'd0, p2_limit_eighth} : 24'd0) + (p2_preference[1] ? {2'd0, p2_limit_eighth, 1'b0} : 24'd0);
-    wire [23:0] p2_adjusted_limit = p2_limit - p2_headroom;
+    // Minus the adjusted limit less one is the inverted limit plus the headroom, so the headroom and the
+    // charge are added with carry-save steps and one carry chain each.
+    wire [26:0] p2_limit_inverse = ~{3'd0, p2_limit};
+    wire [26:0] p2_eighth = p2_preference[0] ? {6'd0, p2_limit[23:3]} : 27'd0;
+    wire [26:0] p2_quarter = p2_preference[1] ? {5'd0, p2_limit[23:3], 1'b0} : 27'd0;
+    wire [26:0] p2_charge_word = {13'd0, p2_charge};
+    wire [26:0] p2_limit_sum = p2_limit_inverse ^ p2_eighth ^ p2_quarter;
+    wire [26:0] p2_limit_carry = ((p2_limit_inverse & p2_eighth) | (p2_limit_inverse & p2_quarter) | (p2_eighth & p2_quarter)) << 1;
+    wire [26:0] p2_charge_sum = p2_limit_sum ^ p2_limit_carry ^ p2_charge_word;
+    wire [26:0] p2_charge_carry = ((p2_limit_sum & p2_limit_carry) | (p2_limit_sum & p2_charge_word) | (p2_limit_carry & p2_charge_word)) << 1;
+    wire [32:0] p2_limit_total = prefix_sum({5'd0, p2_limit_sum}, {5'd0, p2_limit_carry}, 1'b0);
+    wire [32:0] p2_charge_total = prefix_sum({5'd0, p2_charge_sum}, {5'd0, p2_charge_carry}, 1'b0);
 
     // Take the charge off minus the limit less one
     // A copy that adds extra fits when occupancy + extra - limit - 1 is negative.
-    wire signed [26:0] p2_limit_fit = $signed({3'b111, ~p2_adjusted_limit});
-    wire signed [26:0] p2_charge_fit = $signed({13'd0, p2_charge}) + p2_limit_fit;
+    wire signed [26:0] p2_limit_fit = $signed(p2_limit_total[26:0]);
+    wire signed [26:0] p2_charge_fit = $signed(p2_charge_total[26:0]);
 
     // P3: extra charge for both outcomes of the event ahead
 
@@ -540,19 +621,31 @@ module mcg_account #(
     wire [8:0]  p3_count_now = p3_sibling2 ? ac_new_count : p3_count;
     wire [13:0] p3_held_now = p3_sibling2 ? ac_new_charge : p3_held;
 
+    // Compare and subtract the charges in parallel
+    wire [32:0] p3_ahead_compare = prefix_sum({18'd0, up_charge}, {18'd0, ~p3_held_now}, 1'b0);
+    wire [32:0] p3_over_held = prefix_sum({18'd0, p3_charge}, {18'd0, ~p3_held_now}, 1'b0);
+    wire [32:0] p3_over_ahead = prefix_sum({18'd0, p3_charge}, {18'd0, ~up_charge}, 1'b0);
+    wire [32:0] p3_less_held = prefix_sum({18'd0, p3_charge}, {18'd0, ~p3_held_now}, 1'b1);
+    wire [32:0] p3_less_ahead = prefix_sum({18'd0, p3_charge}, {18'd0, ~up_charge}, 1'b1);
+    wire [32:0] p3_fit_held = prefix_sum({5'd0, p3_charge_fit}, {5'd0, ~{13'd0, p3_held_now}}, 1'b1);
+    wire [32:0] p3_fit_ahead = prefix_sum({5'd0, p3_charge_fit}, {5'd0, ~{13'd0, up_charge}}, 1'b1);
+
     // Raise the held charge as if the copy ahead were admitted
-    wire [13:0] p3_held_if = (up_charge > p3_held_now) ? up_charge : p3_held_now;
+    wire        p3_ahead_higher = p3_ahead_compare[14];
+    wire [13:0] p3_held_if = p3_ahead_higher ? up_charge : p3_held_now;
+    wire        p3_adds_not = p3_over_held[14];
+    wire        p3_adds_if = p3_ahead_higher ? p3_over_ahead[14] : p3_over_held[14];
 
     // Compute the extra charge for both outcomes
-    wire [13:0] p3_extra_if = (p3_charge > p3_held_if) ? p3_charge - p3_held_if : 14'd0;
-    wire [13:0] p3_extra_not = (p3_charge > p3_held_now) ? p3_charge - p3_held_now : 14'd0;
-    wire [13:0] p3_raised_if = (p3_charge > p3_held_if) ? p3_charge : p3_held_if;
-    wire [13:0] p3_raised_not = (p3_charge > p3_held_now) ? p3_charge : p3_held_now;
+    wire [13:0] p3_extra_if = !p3_adds_if ? 14'd0 : p3_ahead_higher ? p3_less_ahead[13:0] : p3_less_held[13:0];
+    wire [13:0] p3_extra_not = p3_adds_not ? p3_less_held[13:0] : 14'd0;
+    wire [13:0] p3_raised_if = p3_adds_if ? p3_charge : p3_held_if;
+    wire [13:0] p3_raised_not = p3_adds_not ? p3_charge : p3_held_now;
 
     // Add the extra charge to minus the limit less one for both outcomes
     // UP then adds only the occupancy, and the sum is negative exactly when the copy fits.
-    wire signed [26:0] p3_fit_if = (p3_charge > p3_held_if) ? p3_charge_fit - $signed({13'd0, p3_held_if}) : p3_limit_fit;
-    wire signed [26:0] p3_fit_not = (p3_charge > p3_held_now) ? p3_charge_fit - $signed({13'd0, p3_held_now}) : p3_limit_fit;
+    wire signed [26:0] p3_fit_if = !p3_adds_if ? p3_limit_fit : p3_ahead_higher ? $signed(p3_fit_ahead[26:0]) : $signed(p3_fit_held[26:0]);
+    wire signed [26:0] p3_fit_not = p3_adds_not ? $signed(p3_fit_held[26:0]) : p3_limit_fit;
 
     // Select the sub-pool one-hot
     wire [15:0] p3_pool_select = p3_entry_event ? (16'd1 << p3_pool) : 16'd0;
@@ -658,16 +751,16 @@ module mcg_account #(
 
     // Select the extra charge by the outcome of a sibling ahead
     wire               up_ahead_admitted = up_sibling1_copy & ac_admit;
-    wire [13:0]        up_extra = up_ahead_admitted ? up_extra_if : up_extra_not;
-    wire signed [26:0] up_fit = up_ahead_admitted ? up_fit_if : up_fit_not;
 
     // Select the occupancy of the sub-pool
     wire [23:0] up_pool_occupancy = up_pool_from_last ? pool_last : up_pool_base;
 
     // Test occupancy + extra against the adjusted limit
-    wire signed [26:0] up_pool_sum = $signed({3'd0, up_pool_occupancy}) + up_fit;
+    // Sum for both outcomes of the sibling ahead, so that its admit selects after the carry chains
+    wire [32:0] up_pool_sum_if = prefix_sum({8'd0, up_pool_occupancy}, {{5{up_fit_if[26]}}, up_fit_if}, 1'b0);
+    wire [32:0] up_pool_sum_not = prefix_sum({8'd0, up_pool_occupancy}, {{5{up_fit_not[26]}}, up_fit_not}, 1'b0);
 
-    assign up_pool_ok = up_pool_sum[26];
+    assign up_pool_ok = up_ahead_admitted ? up_pool_sum_if[26] : up_pool_sum_not[26];
 
     // Take the table update of the event in AC
     wire [8:0]  up_count_now = up_sibling1 ? ac_new_count : up_count;
@@ -680,20 +773,24 @@ module mcg_account #(
     // Compute the entry update
     wire [8:0]  up_count_raised = up_count_now + 9'd1;
     wire [13:0] up_raised = up_ahead_admitted ? up_raised_if : up_raised_not;
-    wire [8:0]  up_new_count = (up_copy_entry & up_admit) ? up_count_raised :
-                               up_release_ok ? up_count_now - 9'd1 :
-                               up_count_now;
+    wire [8:0]  up_count_kept = up_release_ok ? up_count_now - 9'd1 : up_count_now;
+    wire [8:0]  up_new_count = (up_copy_entry & up_admit) ? up_count_raised : up_count_kept;
+    wire        up_count_kept_held = up_count_kept != 9'd0;
+    wire        up_count_raised_held = up_count_raised != 9'd0;
+    wire        up_new_count_held = (up_copy_entry & up_admit) ? up_count_raised_held : up_count_kept_held;
     wire [13:0] up_new_charge = up_release_last ? 14'd0 :
                                 (up_copy_entry & up_admit) ? up_raised :
                                 up_held_now;
 
     // Compute the sub-pool update
-    // The outcomes are combined as an AND-OR so that synthesis keeps both adders ahead of the late admit.
-    wire [23:0] up_pool_added = up_pool_occupancy + {10'd0, up_extra};
-    wire [23:0] up_pool_returned = up_pool_occupancy - {10'd0, up_held_now};
+    // Both candidates are ready before the admit, which only drives the final select.
+    wire [32:0] up_pool_added_if = prefix_sum({8'd0, up_pool_occupancy}, {18'd0, up_extra_if}, 1'b0);
+    wire [32:0] up_pool_added_not = prefix_sum({8'd0, up_pool_occupancy}, {18'd0, up_extra_not}, 1'b0);
+    wire [23:0] up_pool_added = up_ahead_admitted ? up_pool_added_if[23:0] : up_pool_added_not[23:0];
+    wire [32:0] up_pool_returned = prefix_sum({8'd0, up_pool_occupancy}, {8'd0, ~{10'd0, up_held_now}}, 1'b1);
+    wire [23:0] up_pool_unchanged = up_release_last ? up_pool_returned[23:0] : up_pool_occupancy;
     wire        up_pool_add = up_copy_entry & up_admit;
-    wire        up_pool_keep = ~up_pool_add & ~up_release_last;
-    wire [23:0] up_pool_next = ({24{up_pool_add}} & up_pool_added) | ({24{up_release_last}} & up_pool_returned) | ({24{up_pool_keep}} & up_pool_occupancy);
+    wire [23:0] up_pool_next = up_pool_add ? up_pool_added : up_pool_unchanged;
 
     always @(posedge clk) begin
         pool_last <= up_pool_next;
@@ -762,8 +859,9 @@ module mcg_account #(
 
     always @(posedge clk) begin
         ac_entry <= up_entry;
+        ac_entry_select <= up_entry_select;
         ac_new_count <= up_new_count;
-        ac_new_count_held <= up_new_count != 9'd0;
+        ac_new_count_held <= up_new_count_held;
         ac_new_charge <= up_new_charge;
         ac_session <= up_session;
         ac_type <= up_type;

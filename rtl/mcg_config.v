@@ -36,6 +36,7 @@ module mcg_config (
     output wire [1:0]  bist_fail
 );
 
+    localparam [2:0] OP_COPY = 3'd0;
     localparam [2:0] OP_CFG_COMMIT = 3'd3;
     localparam [2:0] OP_REG = 3'd6;
 
@@ -43,8 +44,11 @@ module mcg_config (
     reg  [31:0] p1_commit_high;
     reg         rd_bank;
     reg         rd_commit;
-    reg         p1_bank;
-    reg         p1_commit;
+    reg         p1_select_commit;
+    reg         p1_select_cfg0;
+    reg         p1_select_cfg1;
+    reg         p1_field_cfg0;
+    reg         p1_field_cfg1;
     wire [63:0] cfg0_word;
     wire [63:0] cfg1_word;
 
@@ -131,22 +135,44 @@ module mcg_config (
             p1_commit_high <= rd_apb_wdata;
     end
 
-    // Track the bank and the commit to P1
+    // Track the bank and the commit to RD
     always @(posedge clk) begin
         if (!reset_n) begin
             rd_bank <= 1'b0;
             rd_commit <= 1'b0;
-            p1_bank <= 1'b0;
-            p1_commit <= 1'b0;
         end else begin
             rd_bank <= ds_session[8];
             rd_commit <= ds_commit;
-            p1_bank <= rd_bank;
-            p1_commit <= rd_commit;
+        end
+    end
+
+    // Decode the word source at RD
+    // The selects are registered one-hot, so that P1 starts with an AND-OR beside the macros. The truncation
+    // length and the sub-pool have selects of their own, used only by copies and register reads, because they
+    // start the charge and limit paths at P1 and the other selects drive the rest of the word.
+    wire rd_copy_field = rd_valid & ((rd_op == OP_COPY) | (rd_op == OP_REG));
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            p1_select_commit <= 1'b0;
+            p1_select_cfg0 <= 1'b0;
+            p1_select_cfg1 <= 1'b0;
+            p1_field_cfg0 <= 1'b0;
+            p1_field_cfg1 <= 1'b0;
+        end else begin
+            p1_select_commit <= rd_commit;
+            p1_select_cfg0 <= ~rd_commit & ~rd_bank;
+            p1_select_cfg1 <= ~rd_commit & rd_bank;
+            p1_field_cfg0 <= rd_copy_field & ~rd_bank;
+            p1_field_cfg1 <= rd_copy_field & rd_bank;
         end
     end
 
     // Select the word read, or the word written by a commit
-    assign p1_cfg = p1_commit ? {p1_commit_high, staged_low} : (p1_bank ? cfg1_word : cfg0_word);
+    wire [63:0] commit_word = {p1_commit_high, staged_low};
+    wire [63:0] general_word = ({64{p1_select_commit}} & commit_word) | ({64{p1_select_cfg0}} & cfg0_word) | ({64{p1_select_cfg1}} & cfg1_word);
+    wire [63:0] field_word = ({64{p1_field_cfg0}} & cfg0_word) | ({64{p1_field_cfg1}} & cfg1_word);
+
+    assign p1_cfg = {general_word[63], field_word[62:59], general_word[58:43], field_word[42:29], general_word[28:0]};
 
 endmodule

@@ -35,6 +35,33 @@ module mcg_counters (
     output wire [3:0]  bist_fail
 );
 
+    // Add with a parallel-prefix carry network
+    function [32:0] prefix_sum;
+        input [31:0] left;
+        input [31:0] right;
+        input        carry_in;
+        reg   [31:0] propagate_bits;
+        reg   [31:0] group_generate;
+        reg   [31:0] group_propagate;
+        integer      span;
+        integer      bit_index;
+        begin
+            propagate_bits = left ^ right;
+            group_generate = left & right;
+            group_propagate = propagate_bits;
+            group_generate[0] = group_generate[0] | (propagate_bits[0] & carry_in);
+            for (span = 1; span < 32; span = span * 2) begin
+                for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
+                    if ((bit_index & span) != 0) begin
+                        group_generate[bit_index] = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[(bit_index & ~(2 * span - 1)) + span - 1]);
+                        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[(bit_index & ~(2 * span - 1)) + span - 1];
+                    end
+                end
+            end
+            prefix_sum = {group_generate[31], propagate_bits ^ {group_generate[30:0], carry_in}};
+        end
+    endfunction
+
     // Stage registers, read in A, update in C, write back in D
     reg        b_valid;
     reg [8:0]  b_session;
@@ -50,7 +77,8 @@ module mcg_counters (
     reg [13:0] c_bytes;
     reg        c_read;
     reg        c_read_drop;
-    reg [2:0]  c_match;
+    reg [2:0]  c_take_ahead;
+    reg [3:0]  c_take_bank;
 
     reg        d_valid;
     reg [8:0]  d_session;
@@ -161,29 +189,40 @@ module mcg_counters (
         .bist_fail  (bist_fail[3])
     );
 
-    // Select the current word
-    reg [63:0] memory_word;
+    // Decide the source of the current word one stage early
+    // The selects are registered one-hot, so that C starts with an AND-OR rather than a priority chain
+    // and a bank select that fan out across the four banks.
+    wire [2:0] b_take_ahead;
+    wire [3:0] b_take_bank;
 
-    always @* begin
-        case (c_session[1:0])
-            2'd0: memory_word = bank0_word;
-            2'd1: memory_word = bank1_word;
-            2'd2: memory_word = bank2_word;
-            default: memory_word = bank3_word;
-        endcase
+    assign b_take_ahead[0] = b_match[0];
+    assign b_take_ahead[1] = b_match[1] & ~b_match[0];
+    assign b_take_ahead[2] = b_match[2] & ~b_match[1] & ~b_match[0];
+    assign b_take_bank[0] = ~|b_match & (b_session[1:0] == 2'd0);
+    assign b_take_bank[1] = ~|b_match & (b_session[1:0] == 2'd1);
+    assign b_take_bank[2] = ~|b_match & (b_session[1:0] == 2'd2);
+    assign b_take_bank[3] = ~|b_match & (b_session[1:0] == 2'd3);
+
+    always @(posedge clk) begin
+        c_take_ahead <= b_take_ahead;
+        c_take_bank <= b_take_bank;
     end
 
-    wire [63:0] current_word = c_match[0] ? d_word
-                             : c_match[1] ? e_word
-                             : c_match[2] ? f_word
-                             : memory_word;
+    // Select the current word
+    wire [63:0] current_word = ({64{c_take_ahead[0]}} & d_word)
+                             | ({64{c_take_ahead[1]}} & e_word)
+                             | ({64{c_take_ahead[2]}} & f_word)
+                             | ({64{c_take_bank[0]}} & bank0_word)
+                             | ({64{c_take_bank[1]}} & bank1_word)
+                             | ({64{c_take_bank[2]}} & bank2_word)
+                             | ({64{c_take_bank[3]}} & bank3_word);
 
     wire [31:0] admitted = current_word[31:0];
     wire [31:0] dropped = current_word[63:32];
 
     // Add with saturation
     wire [31:0] addend = c_dropped ? dropped : admitted;
-    wire [32:0] sum = {1'b0, addend} + {19'd0, c_bytes};
+    wire [32:0] sum = prefix_sum(addend, {18'd0, c_bytes}, 1'b0);
     wire        saturate = sum[32];
     wire [31:0] bounded = saturate ? 32'hFFFF_FFFF : sum[31:0];
 
@@ -216,7 +255,6 @@ module mcg_counters (
             c_bytes <= 14'd0;
             c_read <= 1'b0;
             c_read_drop <= 1'b0;
-            c_match <= 3'd0;
             d_valid <= 1'b0;
             d_session <= 9'd0;
             d_word <= 64'd0;
@@ -236,7 +274,6 @@ module mcg_counters (
             c_bytes <= b_bytes;
             c_read <= b_read;
             c_read_drop <= b_read_drop;
-            c_match <= b_match;
             d_valid <= c_valid;
             d_session <= c_session;
             d_word <= next_word;

@@ -49,16 +49,69 @@ module mcg_meter (
     localparam [2:0] OP_COMMIT     = 3'd3;
     localparam [2:0] OP_STATE_READ = 3'd4;
 
-    // Sum the shifted rows of a 16 x 8 product
-    function [23:0] rate_times_byte;
+    // Reduce the shifted rows of a 16 x 8 product to a sum word and a carry word
+    // Carry-save adders take the eight rows to two in four levels, so only one carry chain follows.
+    function [47:0] rate_times_byte;
         input [15:0] rate;
         input [7:0]  factor;
-        integer row;
+        reg   [23:0] rows [0:7];
+        reg   [23:0] sum_a;
+        reg   [23:0] carry_a;
+        reg   [23:0] sum_b;
+        reg   [23:0] carry_b;
+        reg   [23:0] sum_c;
+        reg   [23:0] carry_c;
+        reg   [23:0] sum_d;
+        reg   [23:0] carry_d;
+        reg   [23:0] sum_e;
+        reg   [23:0] carry_e;
+        reg   [23:0] sum_f;
+        reg   [23:0] carry_f;
+        integer      row;
         begin
-            rate_times_byte = 24'd0;
             for (row = 0; row < 8; row = row + 1) begin
-                rate_times_byte = rate_times_byte + (({8'd0, rate} << row) & {24{factor[row]}});
+                rows[row] = ({8'd0, rate} << row) & {24{factor[row]}};
             end
+            sum_a = rows[0] ^ rows[1] ^ rows[2];
+            carry_a = ((rows[0] & rows[1]) | (rows[0] & rows[2]) | (rows[1] & rows[2])) << 1;
+            sum_b = rows[3] ^ rows[4] ^ rows[5];
+            carry_b = ((rows[3] & rows[4]) | (rows[3] & rows[5]) | (rows[4] & rows[5])) << 1;
+            sum_c = sum_a ^ carry_a ^ sum_b;
+            carry_c = ((sum_a & carry_a) | (sum_a & sum_b) | (carry_a & sum_b)) << 1;
+            sum_d = carry_b ^ rows[6] ^ rows[7];
+            carry_d = ((carry_b & rows[6]) | (carry_b & rows[7]) | (rows[6] & rows[7])) << 1;
+            sum_e = sum_c ^ carry_c ^ sum_d;
+            carry_e = ((sum_c & carry_c) | (sum_c & sum_d) | (carry_c & sum_d)) << 1;
+            sum_f = sum_e ^ carry_e ^ carry_d;
+            carry_f = ((sum_e & carry_e) | (sum_e & carry_d) | (carry_e & carry_d)) << 1;
+            rate_times_byte = {carry_f, sum_f};
+        end
+    endfunction
+
+    // Add with a parallel-prefix carry network
+    function [32:0] prefix_sum;
+        input [31:0] left;
+        input [31:0] right;
+        input        carry_in;
+        reg   [31:0] propagate_bits;
+        reg   [31:0] group_generate;
+        reg   [31:0] group_propagate;
+        integer      span;
+        integer      bit_index;
+        begin
+            propagate_bits = left ^ right;
+            group_generate = left & right;
+            group_propagate = propagate_bits;
+            group_generate[0] = group_generate[0] | (propagate_bits[0] & carry_in);
+            for (span = 1; span < 32; span = span * 2) begin
+                for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1) begin
+                    if ((bit_index & span) != 0) begin
+                        group_generate[bit_index] = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[(bit_index & ~(2 * span - 1)) + span - 1]);
+                        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[(bit_index & ~(2 * span - 1)) + span - 1];
+                    end
+                end
+            end
+            prefix_sum = {group_generate[31], propagate_bits ^ {group_generate[30:0], carry_in}};
         end
     endfunction
 
@@ -186,6 +239,7 @@ module mcg_meter (
     reg  [13:0] p1_length;
     reg         p1_forced_drop;
     reg  [15:0] p1_now;
+    reg  [3:0]  p1_bank_select;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -202,14 +256,19 @@ module mcg_meter (
         p1_length <= rd_length;
         p1_forced_drop <= rd_forced_drop;
         p1_now <= rd_now;
+        p1_bank_select[0] <= rd_session[1:0] == 2'd0;
+        p1_bank_select[1] <= rd_session[1:0] == 2'd1;
+        p1_bank_select[2] <= rd_session[1:0] == 2'd2;
+        p1_bank_select[3] <= rd_session[1:0] == 2'd3;
     end
 
-    // Select the bank
-    wire [63:0] p1_state = bank_data[p1_session[1:0] * 64 +: 64];
+    // Select the bank with a registered one-hot select
+    wire [63:0] p1_state = ({64{p1_bank_select[0]}} & bank_data[63:0]) | ({64{p1_bank_select[1]}} & bank_data[127:64]) | ({64{p1_bank_select[2]}} & bank_data[191:128]) | ({64{p1_bank_select[3]}} & bank_data[255:192]);
     wire [23:0] p1_tokens = p1_state[63:40];
     wire [23:0] p1_occupancy = p1_state[39:16];
     wire [15:0] p1_stamp = p1_state[15:0];
-    wire [15:0] p1_elapsed = p1_now - p1_stamp;
+    wire [32:0] p1_elapsed_sum = prefix_sum({16'd0, p1_now}, {16'd0, ~p1_stamp}, 1'b1);
+    wire [15:0] p1_elapsed = p1_elapsed_sum[15:0];
 
     // Unpack the configuration
     wire        p1_enable = p1_cfg[63];
@@ -308,16 +367,23 @@ module mcg_meter (
     end
 
     // Multiply by each byte of the elapsed time
-    // The eight rows of each product are summed as one tree of adders.
-    wire [23:0] p2_product_low = rate_times_byte(p2_rate, p2_elapsed[7:0]);
-    wire [23:0] p2_product_high = rate_times_byte(p2_rate, p2_elapsed[15:8]);
+    wire [47:0] p2_rows_low = rate_times_byte(p2_rate, p2_elapsed[7:0]);
+    wire [47:0] p2_rows_high = rate_times_byte(p2_rate, p2_elapsed[15:8]);
+    wire [32:0] p2_sum_low = prefix_sum({8'd0, p2_rows_low[23:0]}, {8'd0, p2_rows_low[47:24]}, 1'b0);
+    wire [32:0] p2_sum_high = prefix_sum({8'd0, p2_rows_high[23:0]}, {8'd0, p2_rows_high[47:24]}, 1'b0);
+    wire [23:0] p2_product_low = p2_sum_low[23:0];
+    wire [23:0] p2_product_high = p2_sum_high[23:0];
 
     // Compute the margins against the charge
     wire [23:0]        p2_burst_bytes = {p2_burst, 13'd0};
-    wire signed [25:0] p2_rate_over = $signed({10'd0, p2_rate}) - $signed({2'd0, p2_burst_bytes});
-    wire signed [25:0] p2_rate_after = $signed({10'd0, p2_rate}) - $signed({12'd0, p2_charge});
-    wire signed [24:0] p2_burst_margin = $signed({1'b0, p2_burst_bytes}) - $signed({11'd0, p2_charge});
-    wire signed [24:0] p2_room = $signed({1'b0, p2_threshold, 8'd0}) - $signed({11'd0, p2_charge});
+    wire [32:0]        p2_rate_over_sum = prefix_sum({16'd0, p2_rate}, {6'd0, ~{2'd0, p2_burst_bytes}}, 1'b1);
+    wire [32:0]        p2_rate_after_sum = prefix_sum({16'd0, p2_rate}, {6'd0, ~{12'd0, p2_charge}}, 1'b1);
+    wire [32:0]        p2_burst_margin_sum = prefix_sum({8'd0, p2_burst_bytes}, {7'd0, ~{11'd0, p2_charge}}, 1'b1);
+    wire [32:0]        p2_room_sum = prefix_sum({8'd0, p2_threshold, 8'd0}, {7'd0, ~{11'd0, p2_charge}}, 1'b1);
+    wire signed [25:0] p2_rate_over = $signed(p2_rate_over_sum[25:0]);
+    wire signed [25:0] p2_rate_after = $signed(p2_rate_after_sum[25:0]);
+    wire signed [24:0] p2_burst_margin = $signed(p2_burst_margin_sum[24:0]);
+    wire signed [24:0] p2_room = $signed(p2_room_sum[24:0]);
 
     // Choose the occupancy change
     wire signed [14:0] p2_delta = p2_copy ? $signed({1'b0, p2_charge}) :
@@ -380,13 +446,25 @@ module mcg_meter (
     // Sum the partial products and saturate to 24 bits
     // The burst and the charge are taken off in parallel, so that UP adds only the tokens.
     // Both differences are wanted only below saturation, where 26 bits hold them.
-    wire [31:0]        p3_product = {p3_product_high, 8'd0} + {8'd0, p3_product_low};
-    wire [25:0]        p3_product_over = {p3_product_high[17:0], 8'd0} + {2'd0, p3_product_low} - {2'd0, p3_burst_bytes};
-    wire [25:0]        p3_product_after = {p3_product_high[17:0], 8'd0} + {2'd0, p3_product_low} - {12'd0, p3_charge};
-    wire               p3_saturated = p3_product[31:24] != 8'd0;
-    wire [23:0]        p3_memory_refill = p3_saturated ? 24'hFFFFFF : p3_product[23:0];
-    wire signed [25:0] p3_memory_over = p3_saturated ? $signed({2'd0, ~p3_burst_bytes}) : $signed(p3_product_over);
-    wire signed [25:0] p3_memory_after = p3_saturated ? $signed(26'hFFFFFF - {12'd0, p3_charge}) : $signed(p3_product_after);
+    wire [32:0] p3_product_sum = prefix_sum({p3_product_high, 8'd0}, {8'd0, p3_product_low}, 1'b0);
+    wire [31:0] p3_product = p3_product_sum[31:0];
+    wire        p3_saturated = p3_product[31:24] != 8'd0;
+    wire [23:0] p3_memory_refill = p3_saturated ? 24'hFFFFFF : p3_product[23:0];
+
+    // Take off the burst and the charge with a carry-save step
+    wire [25:0] p3_product_part = {p3_product_high[17:0], 8'd0};
+    wire [25:0] p3_low_part = {2'd0, p3_product_low};
+    wire [25:0] p3_burst_inverse = ~{2'd0, p3_burst_bytes};
+    wire [25:0] p3_charge_inverse = ~{12'd0, p3_charge};
+    wire [25:0] p3_over_sum = p3_product_part ^ p3_low_part ^ p3_burst_inverse;
+    wire [25:0] p3_over_carry = ((p3_product_part & p3_low_part) | (p3_product_part & p3_burst_inverse) | (p3_low_part & p3_burst_inverse)) << 1;
+    wire [25:0] p3_after_sum = p3_product_part ^ p3_low_part ^ p3_charge_inverse;
+    wire [25:0] p3_after_carry = ((p3_product_part & p3_low_part) | (p3_product_part & p3_charge_inverse) | (p3_low_part & p3_charge_inverse)) << 1;
+    wire [32:0] p3_over_total = prefix_sum({6'd0, p3_over_sum}, {6'd0, p3_over_carry}, 1'b1);
+    wire [32:0] p3_after_total = prefix_sum({6'd0, p3_after_sum}, {6'd0, p3_after_carry}, 1'b1);
+
+    wire signed [25:0] p3_memory_over = p3_saturated ? $signed({2'd0, ~p3_burst_bytes}) : $signed(p3_over_total[25:0]);
+    wire signed [25:0] p3_memory_after = p3_saturated ? $signed(26'hFFFFFF - {12'd0, p3_charge}) : $signed(p3_after_total[25:0]);
 
     // Select the nearest history value
     reg  [23:0] p3_history_tokens;
@@ -479,35 +557,49 @@ module mcg_meter (
         up_delta <= p3_delta;
     end
 
+    // Evaluate the loop for both sources of the state
+    // Both the forwarded result of the event ahead and the value from P3 are evaluated in parallel, and
+    // the forwarding select comes after the adders, so that its fanout is not ahead of the carry chains.
+    wire [32:0] filled_forward = prefix_sum({8'd0, writeback_tokens}, {8'd0, up_refill}, 1'b0);
+    wire [32:0] filled_base = prefix_sum({8'd0, up_base_tokens}, {8'd0, up_refill}, 1'b0);
+    wire [32:0] over_forward = prefix_sum({8'd0, writeback_tokens}, {6'd0, up_refill_over}, 1'b0);
+    wire [32:0] over_base = prefix_sum({8'd0, up_base_tokens}, {6'd0, up_refill_over}, 1'b0);
+    wire [32:0] after_forward = prefix_sum({8'd0, writeback_tokens}, {6'd0, up_refill_after}, 1'b0);
+    wire [32:0] after_base = prefix_sum({8'd0, up_base_tokens}, {6'd0, up_refill_after}, 1'b0);
+    wire [32:0] slack_forward = prefix_sum({6'd0, up_room[24], up_room}, {6'd0, ~{2'd0, writeback_occupancy}}, 1'b1);
+    wire [32:0] slack_base = prefix_sum({6'd0, up_room[24], up_room}, {6'd0, ~{2'd0, up_base_occupancy}}, 1'b1);
+    wire [32:0] sum_forward = prefix_sum({8'd0, writeback_occupancy}, {6'd0, {11{up_delta[14]}}, up_delta}, 1'b0);
+    wire [32:0] sum_base = prefix_sum({8'd0, up_base_occupancy}, {6'd0, {11{up_delta[14]}}, up_delta}, 1'b0);
+
+    // Clamp and consume for each source
+    wire        clamp_forward = ~over_forward[25];
+    wire        clamp_base = ~over_base[25];
+    wire        meter_ok_forward = clamp_forward ? ~up_burst_margin[24] : ~after_forward[25];
+    wire        meter_ok_base = clamp_base ? ~up_burst_margin[24] : ~after_base[25];
+    wire [23:0] refilled_forward = clamp_forward ? up_burst_bytes : filled_forward[23:0];
+    wire [23:0] refilled_base = clamp_base ? up_burst_bytes : filled_base[23:0];
+    wire [23:0] consumed_forward = clamp_forward ? up_burst_margin[23:0] : after_forward[23:0];
+    wire [23:0] consumed_base = clamp_base ? up_burst_margin[23:0] : after_base[23:0];
+
     // Take the last result when the event ahead is in the same session
-    wire [23:0] up_tokens = up_forward ? writeback_tokens : up_base_tokens;
+    wire        up_meter_ok = up_forward ? meter_ok_forward : meter_ok_base;
+    wire        up_session_ok = up_forward ? ~slack_forward[25] : ~slack_base[25];
+    wire [23:0] up_refilled = up_forward ? refilled_forward : refilled_base;
+    wire [23:0] up_consumed = up_forward ? consumed_forward : consumed_base;
     wire [23:0] up_occupancy = up_forward ? writeback_occupancy : up_base_occupancy;
-
-    // Refill, clamp and consume in parallel
-    wire [23:0]        up_filled = up_tokens + up_refill;
-    wire signed [25:0] up_over_burst = $signed({2'd0, up_tokens}) + up_refill_over;
-    wire signed [25:0] up_after_charge = $signed({2'd0, up_tokens}) + up_refill_after;
-    wire               up_clamp = ~up_over_burst[25];
-    wire               up_meter_ok = up_clamp ? ~up_burst_margin[24] : ~up_after_charge[25];
-    wire [23:0]        up_refilled = up_clamp ? up_burst_bytes : up_filled;
-    wire [23:0]        up_consumed = up_clamp ? up_burst_margin[23:0] : up_after_charge[23:0];
-
-    // Check the session threshold
-    wire signed [25:0] up_slack = {up_room[24], up_room} - $signed({2'd0, up_occupancy});
-    wire               up_session_ok = ~up_slack[25];
-
-    // Apply the occupancy change
-    wire signed [25:0] up_occupancy_sum = $signed({2'd0, up_occupancy}) + $signed({{11{up_delta[14]}}, up_delta});
+    wire [25:0] up_occupancy_sum = up_forward ? sum_forward[25:0] : sum_base[25:0];
 
     assign up_admit = up_eligible & up_meter_ok & up_session_ok & up_pool_ok;
 
-    // Pick the new word
-    wire [23:0] up_next_tokens = up_commit_enable ? up_burst_bytes :
-                                 up_admit ? up_consumed :
-                                 up_refilled;
-    wire [23:0] up_next_occupancy = (up_copy & ~up_admit) ? up_occupancy :
-                                    up_occupancy_sum[25] ? 24'd0 :
-                                    up_occupancy_sum[23:0];
+    // Prepare the new word for both outcomes
+    wire [23:0] up_tokens_admitted = up_commit_enable ? up_burst_bytes : up_consumed;
+    wire [23:0] up_tokens_dropped = up_commit_enable ? up_burst_bytes : up_refilled;
+    wire [23:0] up_occupancy_changed = up_occupancy_sum[25] ? 24'd0 : up_occupancy_sum[23:0];
+    wire [23:0] up_occupancy_dropped = up_copy ? up_occupancy : up_occupancy_changed;
+
+    // Pick the new word by the admit
+    wire [23:0] up_next_tokens = up_admit ? up_tokens_admitted : up_tokens_dropped;
+    wire [23:0] up_next_occupancy = up_admit ? up_occupancy_changed : up_occupancy_dropped;
 
     // Write-back and history
 
