@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Setup is at SS in functional mode with 5% OCV and 30 ps of
+uncertainty; before the clock tree the clocks are ideal. Every slack rests on the macros' typical-only timing views,
+so all are estimates. A dash means the stage was not reached. The record of each run is named in the last column.
+
+==================== ================ ========== ========== ========== ========== ========== ============ =========================
+run                  stage reached    WNS (ps)   TNS (ps)   hold (ps)  overflow   DRC count  area (um2)   record
+==================== ================ ========== ========== ========== ========== ========== ============ =========================
+depth 64, aeefa5e    detailed place   -108       -52,600    --         --         --         10,041       flow-first-placement.rst
+depth 64, SLVT trial detailed place   -3.3       -44        --         --         --         --           place-slvt.rst
+depth 64, a0d1b4f    detailed place   -11.3      -153       --         --         --         10,108       place-slvt.rst
+depth 96, a0d1b4f    detailed place   -127.7     -45,402    --         --         --         11,384       synth-depth.rst
+depth 92, a0d1b4f    detailed place   -88.6      -20,011    --         --         --         11,219       synth-depth.rst
+depth 92, 94c8b6c    detailed place   -3.1       -34        --         --         --         11,279       place-stage-paths.txt
+==================== ================ ========== ========== ========== ========== ========== ============ =========================
+
+Area is the design area that OpenROAD reports after detailed placement (cells and macros).
