@@ -10,7 +10,8 @@ and an IEEE 1149.1 TAP.
 
 ![Placed Skyros-MCG](runs/flow-placed.png)
 
-The picture is the placed database of the first full placement (macro row along the north edge, logic band below).
+The picture is the placed database of the first full placement at depth 64 (macro row along the north edge, logic band
+below).
 
 ## Targets and results
 
@@ -19,17 +20,20 @@ made it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, placed, func | 909 ps, WNS no worse than -45 ps at placement | see `runs/table.rst` (est.) | runs/table.rst |
-| throughput | 1,000 events per 1,000 cycles | see bench results below | bench `workload` |
-| verdict latency, uncontended | at most 12 cycles | 9 cycles by design; bench figure below | bench `latency` |
-| BIST run time | under 5,000 core cycles | about 2,570 cycles | bench `bist` |
-| cells | about 50,000 | 44,377 synthesized at depth 92, about 49,800 with hold buffers (est.) | runs/synth-depth.rst |
-| utilization at floorplan | 54% | 54.0% | runs/flow-first-placement.rst |
-| outline | 4.5:1 | 292.7 x 65.1 um at depth 64; see runs/table.rst | runs/table.rst |
-| SLVT share | at most 28% of instances | 3.2% at depth 64 | runs/place-slvt.rst |
+| core clock at SS, func, after placement | 909 ps; WNS no worse than -45 ps at placement | WNS -3.1 ps, TNS -34 ps, ideal clocks (est.) | runs/table.rst, commit 94c8b6c |
+| throughput | 1,000 events per 1,000 cycles | 1000 | bench `workload`, signoff bench at 94c8b6c |
+| verdict latency, uncontended | at most 12 cycles | 9 | bench `latency` |
+| BIST run time | under 5,000 core cycles | 2,681 (bench upper bound) | bench `bist` |
+| cells | about 50,000 | 44,377 synthesized at depth 92; about 49,800 with the hold-buffer estimate | runs/synth-depth.rst |
+| utilization at floorplan | 54% | 54.00% | build of 94c8b6c, `flow/check_targets.tcl` |
+| outline | 4.5:1 | die 307.5 x 68.6 um (21,087 um2), aspect 4.48 | build of 94c8b6c |
+| SLVT share | at most 28% of instances | 3.7% after placement | runs/table.rst |
+| line and branch coverage | 90% each | 98.6% and 97.9% | signoff coverage at e3d6522 |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | signoff mutants at e3d6522 |
 | scan chains | 16, lengths within 5 flops | not stitched yet | |
+| hold at FF | met | not run yet (no clock tree) | |
 | IR drop | 2.4% at the workload's power | not run yet | |
-| sign-off | SIGNOFF PASS in every mode | not run yet: the design is not signed off | |
+| sign-off | SIGNOFF PASS in every mode | not run yet: the design is not signed off | signoff/pending |
 
 ## What is closed and what is open
 
