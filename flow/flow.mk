@@ -83,3 +83,28 @@ flow-check-tests: $(FLOW_BUILD)/5_1_global_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.log
+
+# Stages after placement: scan chains, clock trees, routing and the final views
+.PHONY: scan-stitch clock-tree route final bumps
+
+scan-stitch: $(FLOW_BUILD)/6_1_scan.odb
+$(FLOW_BUILD)/6_1_scan.odb: $(FLOW_BUILD)/5_place.odb flow/scan_stitch.tcl $(FLOW_SOURCES)
+	$(FLOW_RUN) -log $(FLOW_BUILD)/6_1_scan.log flow/scan_stitch.tcl
+
+clock-tree: $(FLOW_BUILD)/6_2_cts.odb
+$(FLOW_BUILD)/6_2_cts.odb: $(FLOW_BUILD)/6_1_scan.odb flow/clock_tree.tcl $(TIMING_SOURCES)
+	$(FLOW_RUN) -log $(FLOW_BUILD)/6_2_cts.log flow/clock_tree.tcl
+
+route: $(FLOW_BUILD)/6_3_route.odb
+$(FLOW_BUILD)/6_3_route.odb: $(FLOW_BUILD)/6_2_cts.odb flow/route.tcl $(TIMING_SOURCES)
+	$(FLOW_RUN) -log $(FLOW_BUILD)/6_3_route.log flow/route.tcl
+
+final: $(FLOW_BUILD)/6_final.odb
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_3_route.odb flow/final.tcl $(TIMING_SOURCES)
+	$(FLOW_ENV) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+		-log $(FLOW_BUILD)/6_final.log flow/final.tcl
+
+# Bump feed points for the sign-off configuration's [power] table
+bumps: $(FLOW_BUILD)/power_sources.toml
+$(FLOW_BUILD)/power_sources.toml: $(FLOW_BUILD)/4_power_grid.odb flow/bumps.tcl $(FLOW_SOURCES)
+	$(FLOW_RUN) -log $(FLOW_BUILD)/bumps.log flow/bumps.tcl

@@ -1,0 +1,175 @@
+# Skyros-MCG clock trees and timing repair
+
+source flow/flow_settings.tcl
+read_db $build/6_1_scan.odb
+read_corner_libraries
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# Give each clock's latency at its registers and macros: the earliest, the mean and the latest arrival, and the skew
+proc report_clock_tree {title} {
+  global macro_clock_pins
+  set sinks [sta::all_registers -clock_pins]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name $macro_clock_pins {
+        lappend sinks {*}[get_pins -quiet "[$inst getName]/$name"]
+      }
+    }
+  }
+  set figures {}
+  foreach pin $sinks {
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+          continue
+        }
+        set key [list $clock $corner $side]
+        set time [expr {[$path arrival] * 1e12}]
+        dict lappend figures $key $time
+      }
+      $paths finish
+    }
+  }
+  puts "Clock latency $title, in ps"
+  puts [format "%-6s %-6s %7s %7s %7s %7s %7s" clock corner sinks earliest mean latest skew]
+  foreach clock {clk pclk tck} {
+    foreach corner {slow fast} {
+      if {![dict exists $figures [list $clock $corner max]]} {
+        puts [format "%-6s %-6s no propagated clock at any sink" $clock $corner]
+        continue
+      }
+      set late [dict get $figures [list $clock $corner max]]
+      set early [dict get $figures [list $clock $corner min]]
+      set earliest [tcl::mathfunc::min {*}$early]
+      set latest [tcl::mathfunc::max {*}$late]
+      set mean [expr {[tcl::mathfunc::sum {*}$late] / [llength $late]}]
+      puts [format "%-6s %-6s %7d %7.1f %7.1f %7.1f %7.1f" $clock $corner [llength $late] \
+        $earliest $mean $latest [expr {$latest - $earliest}]]
+    }
+  }
+}
+proc tcl::mathfunc::sum {args} {
+  return [::tcl::mathop::+ 0.0 {*}$args]
+}
+
+# Take the macros' clock pins off their nets, since the tree builder would put them on a tree of their own
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name $macro_clock_pins {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set neighbours {}
+    foreach sink [$net getITerms] {
+      set master [[$sink getInst] getMaster]
+      if {[[$sink getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend neighbours [$sink getInst]
+      }
+    }
+    if {[llength $neighbours] == 0} {
+      error "[$inst getName]/$name shares its clock net [$net getName] with no register"
+    }
+    lappend macro_clocks [list $iterm $neighbours]
+    $iterm disconnect
+  }
+}
+puts "Took [llength $macro_clocks] macro clock pins off the clock nets"
+
+# Free the wrappers' kit cells for the tree builder, which must move their clock pins onto the tree, and keep
+# them untouched again for repair
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend kept $inst
+  }
+}
+puts "Freed [llength $kept] untouchable cells for the tree builder"
+
+# Build the trees for clk, pclk and tck. Dummy loads are left out, because the builder picks an SLVT inverter
+# for them and then finds no layout for it (CTS-0118).
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+
+# Hang each macro clock pin on the leaf net of the nearest register that shared its clock net
+proc distance {inst iterm} {
+  set box [$inst getBBox]
+  set pin [$iterm getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2) \
+    + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]
+}
+foreach entry $macro_clocks {
+  lassign $entry iterm neighbours
+  set nearest ""
+  foreach register $neighbours {
+    set span [distance $register $iterm]
+    if {$nearest eq "" || $span < $best} {
+      set nearest $register
+      set best $span
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  $iterm connect $leaf
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName] beside [$nearest getName]"
+}
+global_connect
+
+# Legalize the tree's buffers before timing
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again with the tree built, so that the port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "Before repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_tree "after the tree"
+
+# Repair timing with scan_en free, so that the shift paths along the chains get hold buffers too
+repair_design
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "After repair, functional mode"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_tree "after repair"
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 \
+  > $build/6_2_cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
+  > $build/6_2_cts_hold_paths.txt
+report_design_area
+
+write_db $build/6_2_cts.odb

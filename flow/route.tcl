@@ -1,0 +1,96 @@
+# Skyros-MCG routing
+
+source flow/flow_settings.tcl
+read_db $build/6_2_cts.odb
+read_corner_libraries
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+# Report setup at the slow corner and hold at the fast one
+proc report_slack {title} {
+  puts "$title"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+# Route the global nets; overflow stops the stage, since detailed routing a congested design only hides it
+proc route_globally {args} {
+  global build
+  if {[catch {global_route {*}$args -congestion_report_file $build/6_3_congestion.rpt} message]} {
+    write_db $build/6_3_global_route_failed.odb
+    error "global routing left overflow, see $build/6_3_congestion.rpt: $message"
+  }
+}
+
+# Keep signals on M2 to M7 over M1 pins, and the clocks on M4 and up
+set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_clock_layer_min-$route_layer_max
+set_global_routing_layer_adjustment $route_layer_min-$route_layer_max $route_layer_adjustment
+
+# Route globally
+route_globally -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+report_slack "After global routing"
+
+# Repair on the global routes. Only timing repair runs with scan_en free, for the shift paths' hold, because
+# the electrical repair would try to buffer scan_en at the clock gates that the wrappers keep untouched (RSZ-3006).
+repair_design
+global_route -start_incremental
+detailed_placement
+route_globally -end_incremental
+
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+route_globally -end_incremental
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+
+estimate_parasitics -global_routing
+report_slack "After repair on the global routes"
+
+# Repair antennas only where the technology's rules find some
+set antenna_nets [check_antennas]
+puts "Antenna violations after global routing: $antenna_nets"
+if {$antenna_nets > 0} {
+  repair_antennas
+  check_placement -verbose
+}
+
+# Keep the globally routed design, from which detailed routing can start again
+write_db $build/6_3_global_route.odb
+
+# Route in detail
+detailed_route -output_drc $build/6_3_route_drc.rpt -verbose 1
+
+set violations 0
+if {[file exists $build/6_3_route_drc.rpt]} {
+  set file [open $build/6_3_route_drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $file
+}
+puts "Routing violations after detailed routing: $violations"
+puts "Antenna violations after detailed routing: [check_antennas]"
+
+# Fill the rows and connect the fill to the supplies
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+report_design_area
+
+write_db $build/6_3_route.odb
+if {$violations > 0} {
+  error "detailed routing left $violations violations"
+}
