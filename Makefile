@@ -6,11 +6,12 @@ JOBS ?= 8
 VERILATOR ?= verilator
 
 include flow/flow.mk
+include tests/checks.mk
 
 .PHONY: ci test bench mutants coverage refresh-test cases early signoff clean
 
 # Checks that run on every landing
-ci: bench refresh-test cases mutants coverage flow-ci early
+ci: bench refresh-test cases check-four-state-rtl mutants coverage flow-ci early
 
 test: ci
 
@@ -44,6 +45,7 @@ early: $(FLOW_BUILD)/5_1_global_place.odb
 # Every check from a clean checkout
 signoff: $(FLOW_BUILD)/6_final.odb
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+	$(MAKE) own-checks
 
 clean:
 	rm -rf build/signoff build/refresh

@@ -345,6 +345,8 @@ macro read     218 ps plus 10% derate into a capture flop in the channel
 latency        9 cycles uncontended, bound 12
 throughput     one event per cycle; an APB access, an entry wait, the sweep or a forced refresh takes a cycle
 BIST           about 2,600 core cycles, bound 5,000
+IR drop        3% per rail at 1.25 times the sustained full-load power, which is 2.4% at the workload's power
+               because static drop is linear in current; 2 mW for each macro
 SLVT           at most 28% of instances; synthesis maps to LVT and RVT, and SLVT is used only where a path needs it
 ============== ==================================================================================================
 

@@ -1,0 +1,106 @@
+# Damaged copies of a database for the own checks
+
+source [file join [file dirname [info script]] .. targets trace_chains.tcl]
+set kind $::env(DAMAGE_KIND)
+read_db $::env(DAMAGE_SOURCE)
+set block [ord::get_db_block]
+
+switch $kind {
+  skip_flop {
+    # Take the 300th flop of chain 5 out of the shift path, so the chain is one flop short
+    lassign [trace_chain $block 5] flops
+    set skipped [lindex $flops 299]
+    set feed [[$skipped findITerm SI] getNet]
+    set next [lindex $flops 300]
+    set scan_input [$next findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $feed
+    [$skipped findITerm SI] disconnect
+    puts "Chain 5 now skips [$skipped getName]"
+  }
+  bist_gate {
+    # Tie the scan_mode input of the gate ahead of u_bist_mode_buf low, so bist_mode follows its flop
+    set scan_mode [[[$block findInst u_scan_mode_buf.u_cell] findITerm Y] getNet]
+    set gated [[[$block findInst u_bist_mode_buf.u_cell] findITerm A] getNet]
+    set gate ""
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] damage_tie]
+    set low [odb::dbNet_create $block damage_low]
+    [$tie findITerm L] connect $low
+    set cut 0
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq $scan_mode} {
+        $iterm disconnect
+        $iterm connect $low
+        incr cut
+      }
+    }
+    if {$cut != 1} {
+      error "found $cut scan_mode pins on [$gate getName]"
+    }
+    puts "[$gate getName] no longer sees scan_mode"
+  }
+  short_chain {
+    # Bypass six flops of chain 0, so the chains differ by seven
+    lassign [trace_chain $block 0] flops
+    set feed [[[lindex $flops 100] findITerm SI] getNet]
+    set scan_input [[lindex $flops 106] findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $feed
+    [[lindex $flops 100] findITerm SI] disconnect
+    puts "Chain 0 now skips six flops"
+  }
+  open_scan_enable {
+    # Tie the scan enable of one flop of chain 7 low
+    lassign [trace_chain $block 7] flops
+    set flop [lindex $flops 200]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] damage_tie]
+    set low [odb::dbNet_create $block damage_low]
+    [$tie findITerm L] connect $low
+    [$flop findITerm SE] disconnect
+    [$flop findITerm SE] connect $low
+    puts "[$flop getName] no longer sees scan_en"
+  }
+  slvt_swap {
+    # Swap a third of the logic cells to their SLVT twins
+    set swapped 0
+    set count 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        continue
+      }
+      incr count
+      if {$count % 3 != 0} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$twin ne "NULL" && ![$inst isDoNotTouch] && [$inst swapMaster $twin]} {
+        incr swapped
+      }
+    }
+    puts "Swapped $swapped cells to SLVT"
+  }
+  remove_cells {
+    # Take a tenth of the standard cells out of the floorplan
+    set removed 0
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [incr count] % 10 != 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    puts "Removed $removed cells"
+  }
+  default {
+    error "unknown damage $kind"
+  }
+}
+
+write_db $::env(DAMAGE_TARGET)

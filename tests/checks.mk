@@ -1,0 +1,43 @@
+# Own checks that sign-off does not make
+
+CHECK_DATABASE ?= build/flow/6_final.odb
+CHECK_FLOORPLAN ?= build/flow/3_scan.odb
+SCAN_DESCRIPTION ?= doc/scan_chains.txt
+SIGNOFF_REPORT ?= build/signoff/skyros_mcg/report.json
+CHECK_THREADS ?= 4
+PYTHON_EXE ?= python3
+
+CHECK_ENV = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) \
+	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION) CHECK_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(PYTHON_EXE)
+
+.PHONY: own-checks check-scan-shift check-four-state check-four-state-rtl check-four-state-netlist \
+	check-targets check-ir check-bad-inputs
+
+# Every own check on the final database and the sign-off report
+own-checks: check-scan-shift check-four-state check-targets check-ir
+
+# Shift a walking one and random words through every chain, then capture with scan_mode set
+check-scan-shift:
+	$(CHECK_ENV) tests/scan_shift/run.sh
+
+# Reset from all flops unknown, on the RTL (for CI) and on the netlist
+check-four-state: check-four-state-rtl check-four-state-netlist
+
+check-four-state-rtl:
+	$(CHECK_ENV) tests/four_state/run.sh rtl
+
+check-four-state-netlist:
+	$(CHECK_ENV) tests/four_state/run.sh netlist
+
+# Utilization at the floorplan, chain count and balance, SLVT share
+check-targets:
+	mkdir -p build/checks
+	$(CHECK_ENV) openroad -exit -no_init -no_splash -threads 1 -log build/checks/targets.log tests/targets/check_final.tcl
+
+# Static drop scaled to 1.25 times the workload's power
+check-ir:
+	$(PYTHON_EXE) tests/ir/check_ir.py $(SIGNOFF_REPORT)
+
+# Each check above must fail on a damaged input
+check-bad-inputs:
+	$(CHECK_ENV) tests/bad/run_bad_inputs.sh
