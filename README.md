@@ -10,8 +10,8 @@ and an IEEE 1149.1 TAP.
 
 ![Placed Skyros-MCG](runs/flow-placed.png)
 
-The picture is the placed database of the first full placement at depth 64 (macro row along the north edge, logic band
-below).
+The picture is the placed database at depth 92 (commit 94c8b6c): the macro row along the north edge, configuration
+macros at the west end, each pair facing across its channel, and the logic band below.
 
 ## Targets and results
 
@@ -30,18 +30,21 @@ made it.
 | SLVT share | at most 28% of instances | 3.7% after placement | runs/table.rst |
 | line and branch coverage | 90% each | 98.6% and 97.9% | signoff coverage at e3d6522 |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 | signoff mutants at e3d6522 |
-| scan chains | 16, lengths within 5 flops | not stitched yet | |
-| hold at FF | met | not run yet (no clock tree) | |
+| scan chains | 16, lengths within 5 flops | 16 chains of 622 or 623 flops; shift simulation passes through every chain | runs/flow-route.rst |
+| setup at SS and hold at FF after the clock tree, func | met | setup -18.4 ps, hold +9.3 ps after global-route repair (est.) | runs/flow-route.rst |
+| detailed routing | no markers | first pass left 20,639 markers; not finished | runs/flow-route.rst |
 | IR drop | 2.4% at the workload's power | not run yet | |
 | sign-off | SIGNOFF PASS in every mode | not run yet: the design is not signed off | signoff/pending |
 
 ## What is closed and what is open
 
 Closed: the specification and interface specification (doc/), the design review table, the full RTL at its chosen
-table depth, the reference model with its directed cases, the constraints for the four modes, and the flow through
-detailed placement with its own checks.
+table depth, the reference model with its directed cases, the testbench with mutants and coverage in CI, the
+constraints for the four modes, and the flow through detailed placement, which meets the placement timing bound.
 
-Open: the clock trees, chain stitching, routing, GDS and the whole sign-off run, listed in `signoff/pending`.
+Open: detailed routing (its first pass left 20,639 markers), the GDS, the whole sign-off run in every mode, hold in
+shift mode at FF (three misses), and the own checks on a final database. Each open sign-off item is listed in
+`signoff/pending`. The RTL is not frozen yet. The design is not signed off.
 
 ## Using the repository
 
@@ -54,6 +57,8 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 | `make bench` | `signoff run signoff/skyros_mcg.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, global placement, timing repair and detailed placement, each saving a database under `build/flow/` |
 | `make flow-picture` | the layout picture of the placed database |
+| `make scan-stitch clock-tree route final` | the stages after placement: chains, clock trees, routing and the final views |
+| `make own-checks` | scan shift simulation, four-state reset simulation, targets and the IR restatement on the final database |
 | `make cases` | regenerates the directed cases with the reference model and compares them |
 
 `build/` may be a link to a cache folder; every stage is rebuilt from committed files.
