@@ -204,3 +204,45 @@ Second reading
      - serious
      - Interface rule 1: all copies of one original are consecutive on the copy stream. The testbench asserts it.
      - every testbench run (assertion on the stimulus)
+
+Found during the work
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The interface specification had ``apb_pready`` high while ``presetn`` was asserted, so a transfer could
+       complete while the slave was in reset.
+     - moderate
+     - ``apb_pready`` is low in reset and for the two cycles of the synchronizer; the specification was corrected.
+     - ``resets``
+   * - W2
+     - A table entry costs about 220 cells, not 130, so the plan's depth estimate was off by a third.
+     - minor
+     - The depth was set from measured synthesis counts (92).
+     - first synthesis run record
+   * - W3
+     - The configuration bank select fanned out to 100 loads across the strip in P1, and the sub-pool and token
+       loops had adders after the admit decision, so placement missed the clock by 89 ps at depth 92.
+     - serious
+     - Registered one-hot selects, and both outcomes summed before the admit.
+     - placed timing record
+   * - W4
+     - Chains 10 to 13 end on counter read-data capture flops without reset, so ``scan_out[13:10]`` is unknown after
+       reset in functional mode.
+     - minor
+     - Open: end each chain on a flop with a reset, in the stitching stage.
+     - four-state netlist simulation (listed as open)
+   * - W5
+     - The ``clk`` tree's skew at the gated branches (149 ps at SS) put about 4,160 hold buffers on scan inputs, and
+       the first detailed route left 20,639 markers, mostly on M2 and M3.
+     - serious
+     - Open: lower the skew at the gated branches and repair hold with delay cells.
+     - routing run record (listed as open)
