@@ -648,7 +648,7 @@ def apb_regs():
     return c
 
 
-# issue cases on the table
+# Table fill and drain
 def fill(c, session, base, count, length=1000):
     for index in range(count):
         c.cpy(session, length, base + index, gap=1)
