@@ -14,8 +14,12 @@ depth 64, a0d1b4f    detailed place   -11.3      -153       --         --       
 depth 96, a0d1b4f    detailed place   -127.7     -45,402    --         --         --         11,384       synth-depth.rst
 depth 92, a0d1b4f    detailed place   -88.6      -20,011    --         --         --         11,219       synth-depth.rst
 depth 92, 94c8b6c    detailed place   -3.1       -34        --         --         --         11,279       place-stage-paths.txt
+depth 92, 94c8b6c    clock tree       -23.4      -530       +9.5       --         --         12,218       flow-route.rst
 depth 92, 94c8b6c    global route     -18.4      -255       +9.3       0          --         12,269       flow-route.rst
+depth 92, 94c8b6c    detailed route   --         --         --         0          20,639     12,269       flow-route.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
 hold is at FF. A run that stops at global routing gives the slacks after its repair, with global-route parasitics.
+The detailed-route row gives the markers after the router's first pass; the run had not finished when it was
+recorded.
