@@ -14,7 +14,8 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 
 [power]
-# 2 mW for each SRAM macro, for IR
+# 2 mW for each SRAM macro, for IR. The command adds this to each macro's own Liberty power,
+# so the IR check counts more macro power than the specification assumes.
 macro_mw.fakeregfile_32x46 = 2.0
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeregfile_128x64 = 2.0
@@ -93,3 +94,8 @@ max = 12
 [[goal]]
 figure = "bench_bist_cycles"
 max = 4999
+
+# outline fixed at RTL freeze by 54% utilization at floorplan: die 307.638 x 68.580 um
+[[goal]]
+figure = "die_area_um2"
+max = 21100
