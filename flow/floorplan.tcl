@@ -49,18 +49,15 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set macro_row_pitch 0.048
 
-# Lay out the die, rows, macros and taps for a given core area, in a 4.5:1 die
-proc lay_out {core_area} {
-  global outline_aspect core_margin row_height site_width macro_row_pitch macro_row west_keepout channel_min
+# Lay out the die, rows, macros and taps around the frozen core
+proc lay_out {core_width core_height} {
+  global core_margin row_height site_width macro_row_pitch macro_row west_keepout channel_min
   global macro_halo tap_distance tap_master platform_dir layout
 
-  set a $outline_aspect
   set m $core_margin
-  set b [expr {2.0 * $m * ($a + 1.0)}]
-  set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * (4.0 * $m * $m - $core_area))) / (2.0 * $a)}]
-  set rows [expr {round(($die_height - 2.0 * $m) / $row_height)}]
+  set rows [expr {round($core_height / $row_height)}]
   set core_height [expr {$rows * $row_height}]
-  set sites [expr {round($core_area / $core_height / $site_width)}]
+  set sites [expr {round($core_width / $site_width)}]
   set core_width [expr {$sites * $site_width}]
   set core_lx $m
   set core_ly $m
@@ -122,25 +119,16 @@ proc tap_area {} {
   return $area
 }
 
-# Size the core once without taps, measure their share, and size it again with them
-lay_out [expr {($cell_area + $macro_area) / $utilization_target}]
-set tap_share [expr {[tap_area] / [dict get $layout core_area]}]
-puts [format "Taps take %.2f%% of the first core" [expr {100.0 * $tap_share}]]
-
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
-    odb::dbInst_destroy $inst
-  }
-}
-lay_out [expr {($cell_area + $macro_area) / ($utilization_target - $tap_share)}]
+# Take the outline frozen at RTL freeze, so that a netlist change keeps the die
+lay_out $frozen_core_width $frozen_core_height
 
 set taps [tap_area]
 set utilization [expr {($cell_area + $macro_area + $taps) / [dict get $layout core_area]}]
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um, channels %.3f um" \
   [dict get $layout die_width] [dict get $layout die_height] \
   [dict get $layout core_width] [dict get $layout core_height] [dict get $layout channel]]
-puts [format "Utilization after the scan swap: %.2f%% (cells %.1f, taps %.1f, macros %.1f um2)" \
-  [expr {100.0 * $utilization}] $cell_area $taps $macro_area]
+puts [format "Utilization after the scan swap: %.2f%% of the frozen core, against %.0f%% at RTL freeze (cells %.1f, taps %.1f, macros %.1f um2)" \
+  [expr {100.0 * $utilization}] [expr {100.0 * $utilization_target}] $cell_area $taps $macro_area]
 
 # Pin positions on the tracks of the pin layers
 proc on_track {value offset pitch} {

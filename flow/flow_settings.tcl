@@ -4,9 +4,10 @@ set build $::env(FLOW_BUILD)
 set platform_dir $::env(PLATFORM_DIR)
 set_thread_count $::env(FLOW_THREADS)
 
-# Floorplan
+# Floorplan. The outline was frozen at RTL freeze from 54% utilization in a 4.5:1 die: die 307.638 x 68.580 um.
 set utilization_target 0.54
-set outline_aspect 4.5
+set frozen_core_width 305.478
+set frozen_core_height 66.420
 set core_margin 1.08
 set west_keepout 25.0
 set channel_min 12.0
