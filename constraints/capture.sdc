@@ -18,8 +18,16 @@ set_case_analysis 0 [get_pins u_bist_mode_buf.u_cell/Y]
 
 source constraints/ports.sdc
 
-# Leave the scan ports untimed, since they reach only scan inputs, deselected while scan_en is 0
-set_false_path -from [get_ports scan_in*]
+# Leave the scan inputs untimed into the core clock's chain heads, since they reach only scan inputs,
+# deselected while scan_en is 0 (held by the case analysis above)
+set_false_path -from [get_ports scan_in*] -to [get_clocks clk]
+
+# Bound the scan inputs into chain heads clocked by pclk, a crossing from the tester's clk timing, by the pclk
+# period with no hold check. They carry shift data only, deselected while scan_en is 0.
+set_max_delay $pclk_period -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks pclk]
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks pclk]
+
+# Leave the scan outputs untimed in capture, since the tester strobes them only while shifting
 set_false_path -to [get_ports scan_out*]
 
 # Bound the chains' crossings through the lockup latches by the core period, with no hold check. They carry
