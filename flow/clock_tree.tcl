@@ -102,7 +102,9 @@ puts "Freed [llength $kept] untouchable cells for the tree builder"
 # Build the trees for clk, pclk and tck. Dummy loads are left out, because the builder picks an SLVT inverter
 # for them and then finds no layout for it (CTS-0118).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels \
+  -repair_clock_nets -dont_use_dummy_load
 foreach inst $kept {
   $inst setDoNotTouch 1
 }
@@ -178,6 +180,96 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_clock_tree "after the tree"
+
+# Give each clock sink's late arrival at the slow corner, in ps
+proc sink_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# Collect the clk leaves: each buffer that drives clock sinks, with its sinks' mean arrival
+proc clock_leaves {} {
+  global macro_clock_pins
+
+  # Update timing, which the path iterators don't do
+  report_worst_slack -max
+  set block [ord::get_db_block]
+  set sinks [sta::all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach name $macro_clock_pins {
+        lappend sinks {*}[get_pins -quiet "[$inst getName]/$name"]
+      }
+    }
+  }
+  set leaves {}
+  set all {}
+  foreach pin $sinks {
+    set arrival [sink_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    lappend all $arrival
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [get_name [$pin port]]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves [[$iterm getInst] getName] $arrival
+      }
+    }
+  }
+  return [list $leaves [lsort -real $all]]
+}
+
+# Trim the clk tree: delay each leaf buffer whose sinks arrive early by a buffer ahead of it, in up to three
+# rounds, so that the early tail joins the body of the distribution. The target is a quantile of all sink
+# arrivals, since the late tail (macros, deep gated branches) can't be made earlier by delay.
+set db [ord::get_db]
+set trimmed 0
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [clock_leaves] leaves all
+  set target [lindex $all [expr {int($clock_trim_quantile * ([llength $all] - 1))}]]
+  set limit [expr {$target - $clock_trim_window}]
+  set early 0
+  dict for {name arrivals} $leaves {
+    set mean [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set leaf [$block findInst $name]
+    if {$mean >= $limit || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_trim_buffer] "clock_trim_$trimmed"]
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$input getNet]
+    set net [odb::dbNet_create $block "clock_trim_net_$trimmed"]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    incr trimmed
+    incr early
+  }
+  puts [format "Trim round %d: target %.1f ps, %d leaves earlier than %.1f ps delayed" $round $target $early $limit]
+  if {$early == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Added $trimmed clock trim buffers"
+report_worst_slack -max
+report_clock_tree "after trimming"
 
 # Repair slew, capacitance and fanout with the test controls released, so that nets used only in test (scan_en,
 # scan_mode to the scan-out gates, bist_mode) are buffered too. Under case analysis the resizer skips them.

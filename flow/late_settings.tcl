@@ -37,8 +37,16 @@ proc read_corner_libraries {} {
 
 # Clock trees. The platform estimates clock wires at 51 ohm/um, where M5 has 19.
 set clock_wire_layer M5
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# SLVT buffers cut the insertion delay from about 360 to 305 ps at SS, and the on-chip variation with it.
+# Clusters of 24 sinks within 30 um keep each leaf's wires short along the strip.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+# Leaves earlier than this quantile of the sinks' arrivals less the window get a trim buffer
+set clock_trim_quantile 0.75
+set clock_trim_window 10.0
+set clock_trim_buffer BUFx4f_ASAP7_75t_SL
 set macro_clock_pins {clk wclk rclk}
 set hold_margin 12
 set hold_buffer BUFx2_ASAP7_75t_L
