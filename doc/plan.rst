@@ -353,9 +353,10 @@ IR drop        3% per rail at 1.25 times the sustained full-load power, which is
 SLVT           at most 28% of instances; synthesis maps to LVT and RVT, and SLVT is used only where a path needs it
 ============== ==================================================================================================
 
-The ``INFLIGHT_DEPTH`` parameter sets the table size and moves the cell count by about 220 cells an entry (about
-60 flops, four clock gates, the release compare and the free-entry search). It is set
-after the first synthesis to bring the block nearest its planned 50,000 cells.
+The ``INFLIGHT_DEPTH`` parameter sets the table size and moves the cell count by about 245 cells an entry (about
+60 flops, four clock gates, the release compare and the free-entry search). It is 92, which synthesizes to about
+43,100 cells, and even 96, the largest legal depth, gives only about 44,100. The planned size is therefore about
+43,000 cells, counted at synthesis without hold buffers, which serve no function.
 
 RTL freeze
 ----------

@@ -163,6 +163,24 @@ module mcg_account #(
         end
     endfunction
 
+    // Add a charge and minus a held charge to minus the limit less one
+    function [26:0] fit_sum;
+        input [26:0] limit_fit;
+        input [13:0] charge;
+        input [13:0] held;
+        reg   [26:0] held_inverse;
+        reg   [26:0] partial_sum;
+        reg   [26:0] partial_carry;
+        reg   [32:0] total;
+        begin
+            held_inverse = ~{13'd0, held};
+            partial_sum = limit_fit ^ {13'd0, charge} ^ held_inverse;
+            partial_carry = ((limit_fit & {13'd0, charge}) | (limit_fit & held_inverse) | ({13'd0, charge} & held_inverse)) << 1;
+            total = prefix_sum({5'd0, partial_sum}, {5'd0, partial_carry}, 1'b1);
+            fit_sum = total[26:0];
+        end
+    endfunction
+
     // Stage registers used across the table
 
     reg                   p1_valid;
@@ -339,7 +357,7 @@ module mcg_account #(
     reg                       p1_apb_error;
     reg  [INFLIGHT_DEPTH-1:0] p1_release_match;
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             p1_valid <= 1'b0;
         end else begin
@@ -347,7 +365,7 @@ module mcg_account #(
         end
     end
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         p1_op <= rd_op;
         p1_session <= rd_session;
         p1_type <= rd_type;
@@ -452,7 +470,7 @@ module mcg_account #(
     reg                   p2_apb_error;
     reg  [31:0]           p2_read_data;
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             p2_copy <= 1'b0;
             p2_copy_entry <= 1'b0;
@@ -472,7 +490,7 @@ module mcg_account #(
         end
     end
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         p2_session <= p1_session;
         p2_type <= p1_type;
         p2_length <= p1_length;
@@ -523,23 +541,17 @@ module mcg_account #(
     wire [3:0]  p2_pool = p2_copy ? p2_copy_pool : p2_table_pool;
 
     // Adjust the limit by the drop preference
-    // Minus the adjusted limit less one is the inverted limit plus the headroom, so the headroom and the
-    // charge are added with carry-save steps and one carry chain each.
+    // Minus the adjusted limit less one is the inverted limit plus the headroom, so the headroom is added
+    // with a carry-save step and one carry chain. The charge joins it at P3.
     wire [26:0] p2_limit_inverse = ~{3'd0, p2_limit};
     wire [26:0] p2_eighth = p2_preference[0] ? {6'd0, p2_limit[23:3]} : 27'd0;
     wire [26:0] p2_quarter = p2_preference[1] ? {5'd0, p2_limit[23:3], 1'b0} : 27'd0;
-    wire [26:0] p2_charge_word = {13'd0, p2_charge};
     wire [26:0] p2_limit_sum = p2_limit_inverse ^ p2_eighth ^ p2_quarter;
     wire [26:0] p2_limit_carry = ((p2_limit_inverse & p2_eighth) | (p2_limit_inverse & p2_quarter) | (p2_eighth & p2_quarter)) << 1;
-    wire [26:0] p2_charge_sum = p2_limit_sum ^ p2_limit_carry ^ p2_charge_word;
-    wire [26:0] p2_charge_carry = ((p2_limit_sum & p2_limit_carry) | (p2_limit_sum & p2_charge_word) | (p2_limit_carry & p2_charge_word)) << 1;
     wire [32:0] p2_limit_total = prefix_sum({5'd0, p2_limit_sum}, {5'd0, p2_limit_carry}, 1'b0);
-    wire [32:0] p2_charge_total = prefix_sum({5'd0, p2_charge_sum}, {5'd0, p2_charge_carry}, 1'b0);
 
-    // Take the charge off minus the limit less one
-    // A copy that adds extra fits when occupancy + extra - limit - 1 is negative.
+    // A copy that adds extra fits when occupancy + extra - limit - 1 is negative
     wire signed [26:0] p2_limit_fit = $signed(p2_limit_total[26:0]);
-    wire signed [26:0] p2_charge_fit = $signed(p2_charge_total[26:0]);
 
     // P3: extra charge for both outcomes of the event ahead
 
@@ -560,7 +572,6 @@ module mcg_account #(
     reg  [13:0]           p3_held;
     reg  [3:0]            p3_pool;
     reg  signed [26:0]    p3_limit_fit;
-    reg  signed [26:0]    p3_charge_fit;
     reg                   p3_sibling1;
     reg                   p3_sibling2;
     reg                   p3_apb_write;
@@ -569,7 +580,7 @@ module mcg_account #(
     reg                   p3_apb_error;
     reg  [31:0]           p3_read_data;
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             p3_copy <= 1'b0;
             p3_copy_entry <= 1'b0;
@@ -591,19 +602,22 @@ module mcg_account #(
         end
     end
 
-    always @(posedge clk) begin
+    // Keep the accounting's own event fields
+    (* keep *) always @(posedge clk) begin
         p3_session <= p2_session;
+        p3_charge <= p2_charge;
+    end
+
+    always @(posedge clk) begin
         p3_type <= p2_type;
         p3_length <= p2_length;
         p3_handle <= p2_handle;
-        p3_charge <= p2_charge;
         p3_truncated <= p2_truncated;
         p3_entry <= p2_entry;
         p3_count <= p2_count;
         p3_held <= p2_held;
         p3_pool <= p2_pool;
         p3_limit_fit <= p2_limit_fit;
-        p3_charge_fit <= p2_charge_fit;
         p3_sibling1 <= p2_sibling1;
         p3_sibling2 <= p2_sibling2;
         p3_apb_write <= p2_apb_write;
@@ -627,8 +641,6 @@ module mcg_account #(
     wire [32:0] p3_over_ahead = prefix_sum({18'd0, p3_charge}, {18'd0, ~up_charge}, 1'b0);
     wire [32:0] p3_less_held = prefix_sum({18'd0, p3_charge}, {18'd0, ~p3_held_now}, 1'b1);
     wire [32:0] p3_less_ahead = prefix_sum({18'd0, p3_charge}, {18'd0, ~up_charge}, 1'b1);
-    wire [32:0] p3_fit_held = prefix_sum({5'd0, p3_charge_fit}, {5'd0, ~{13'd0, p3_held_now}}, 1'b1);
-    wire [32:0] p3_fit_ahead = prefix_sum({5'd0, p3_charge_fit}, {5'd0, ~{13'd0, up_charge}}, 1'b1);
 
     // Raise the held charge as if the copy ahead were admitted
     wire        p3_ahead_higher = p3_ahead_compare[14];
@@ -643,24 +655,37 @@ module mcg_account #(
     wire [13:0] p3_raised_not = p3_adds_not ? p3_charge : p3_held_now;
 
     // Add the extra charge to minus the limit less one for both outcomes
-    // UP then adds only the occupancy, and the sum is negative exactly when the copy fits.
-    wire signed [26:0] p3_fit_if = !p3_adds_if ? p3_limit_fit : p3_ahead_higher ? $signed(p3_fit_ahead[26:0]) : $signed(p3_fit_held[26:0]);
-    wire signed [26:0] p3_fit_not = p3_adds_not ? $signed(p3_fit_held[26:0]) : p3_limit_fit;
+    // UP then adds only the occupancy, and the sum is negative exactly when the copy fits. Each sum of the
+    // limit, the charge and a held charge is taken for both sources of the held charge, so that the sibling
+    // select follows the carry chains.
+    wire [26:0] p3_fit_table = fit_sum(p3_limit_fit, p3_charge, p3_held);
+    wire [26:0] p3_fit_settled = fit_sum(p3_limit_fit, p3_charge, ac_new_charge);
+    wire [26:0] p3_fit_ahead = fit_sum(p3_limit_fit, p3_charge, up_charge);
+    wire [26:0] p3_fit_held = p3_sibling2 ? p3_fit_settled : p3_fit_table;
+    wire signed [26:0] p3_fit_if = !p3_adds_if ? p3_limit_fit : p3_ahead_higher ? $signed(p3_fit_ahead) : $signed(p3_fit_held);
+    wire signed [26:0] p3_fit_not = p3_adds_not ? $signed(p3_fit_held) : p3_limit_fit;
 
     // Select the sub-pool one-hot
     wire [15:0] p3_pool_select = p3_entry_event ? (16'd1 << p3_pool) : 16'd0;
 
     // Read the sub-pool occupancy left by the events two and more ahead
+    // The sub-pools are written one cycle after UP, so the result of the event in AC is taken from its
+    // own register.
     reg  [16*24-1:0] pool_occupancy;
-    reg  [23:0]      p3_pool_occupancy;
+    reg  [23:0]      pool_last;
+    reg  [15:0]      ac_pool_select;
+    reg  [23:0]      p3_pool_stored;
     integer          pool_read;
 
     always @* begin
-        p3_pool_occupancy = 24'd0;
+        p3_pool_stored = 24'd0;
         for (pool_read = 0; pool_read < 16; pool_read = pool_read + 1) begin
-            p3_pool_occupancy = p3_pool_occupancy | (pool_occupancy[pool_read * 24 +: 24] & {24{p3_pool_select[pool_read]}});
+            p3_pool_stored = p3_pool_stored | (pool_occupancy[pool_read * 24 +: 24] & {24{p3_pool_select[pool_read]}});
         end
     end
+
+    wire        p3_pool_from_ac = |(p3_pool_select & ac_pool_select);
+    wire [23:0] p3_pool_occupancy = p3_pool_from_ac ? pool_last : p3_pool_stored;
 
     // UP: sub-pool loop and table outcome
 
@@ -694,7 +719,7 @@ module mcg_account #(
     reg                   up_apb_error;
     reg  [31:0]           up_read_data;
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             up_copy <= 1'b0;
             up_copy_entry <= 1'b0;
@@ -716,8 +741,12 @@ module mcg_account #(
         end
     end
 
-    always @(posedge clk) begin
+    // Keep the accounting's own session
+    (* keep *) always @(posedge clk) begin
         up_session <= p3_session;
+    end
+
+    always @(posedge clk) begin
         up_type <= p3_type;
         up_length <= p3_length;
         up_handle <= p3_handle;
@@ -744,9 +773,8 @@ module mcg_account #(
         up_read_data <= p3_read_data;
     end
 
-    // Sub-pool occupancy is updated in UP
-    // The event ahead in the same sub-pool has just written it, so its new value is taken from a register of its own.
-    reg  [23:0]        pool_last;
+    // Sub-pool occupancy is computed in UP
+    // The event ahead in the same sub-pool has just computed it, so its new value is taken from a register of its own.
     reg                ac_admit;
 
     // Select the extra charge by the outcome of a sibling ahead
@@ -805,14 +833,25 @@ module mcg_account #(
         pool_last <= up_pool_next;
     end
 
+    // Write the sub-pool from its register one cycle later
+    // The admit then drives only the register, not the sixteen sub-pools. A write that meets a clear is
+    // dropped, as it would have been in UP.
+    always @(posedge clk) begin
+        if (clear) begin
+            ac_pool_select <= 16'd0;
+        end else begin
+            ac_pool_select <= up_pool_select;
+        end
+    end
+
     integer pool_number;
 
     always @(posedge clk) begin
         for (pool_number = 0; pool_number < 16; pool_number = pool_number + 1) begin
             if (clear) begin
                 pool_occupancy[pool_number * 24 +: 24] <= 24'd0;
-            end else if (up_pool_select[pool_number]) begin
-                pool_occupancy[pool_number * 24 +: 24] <= up_pool_next;
+            end else if (ac_pool_select[pool_number]) begin
+                pool_occupancy[pool_number * 24 +: 24] <= pool_last;
             end
         end
     end
@@ -866,7 +905,7 @@ module mcg_account #(
         end
     end
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         ac_entry <= up_entry;
         ac_entry_select <= up_entry_select;
         ac_new_count <= up_new_count;
@@ -976,7 +1015,7 @@ module mcg_account #(
         end
     end
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             bm_valid <= 1'b0;
             bm_kind <= 2'd0;
@@ -994,7 +1033,7 @@ module mcg_account #(
         end
     end
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             cnt_valid <= 1'b0;
             cnt_session <= 9'd0;

@@ -136,7 +136,7 @@ module mcg_config (
     end
 
     // Track the bank and the commit to RD
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             rd_bank <= 1'b0;
             rd_commit <= 1'b0;

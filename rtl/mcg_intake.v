@@ -681,7 +681,7 @@ module mcg_intake #(
     wire [36:0] stream_word = ({37{grant_copy}} & cpy_slot0[36:0]) | ({37{grant_release}} & rel_slot0[36:0]);
 
     // Register the event record
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             rd_valid <= 1'b0;
             rd_op <= OP_COPY;
@@ -723,7 +723,7 @@ module mcg_intake #(
                        & ~rel_in_valid & rel_macro_idle & ~rel_head_valid;
 
     // Track events still in the pipeline
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             dispatch_history <= 8'd0;
             core_drained <= 1'b0;

@@ -241,7 +241,9 @@ module mcg_meter (
     reg  [15:0] p1_now;
     reg  [3:0]  p1_bank_select;
 
-    always @(posedge clk) begin
+    // Keep the meter's own copies of the event fields
+    // Flat synthesis would otherwise merge them with the accounting's copies, which sit further east.
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             p1_valid <= 1'b0;
         end else begin
@@ -249,13 +251,16 @@ module mcg_meter (
         end
     end
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         p1_op <= rd_op;
         p1_session <= rd_session;
         p1_type <= rd_type;
         p1_length <= rd_length;
         p1_forced_drop <= rd_forced_drop;
         p1_now <= rd_now;
+    end
+
+    always @(posedge clk) begin
         p1_bank_select[0] <= rd_session[1:0] == 2'd0;
         p1_bank_select[1] <= rd_session[1:0] == 2'd1;
         p1_bank_select[2] <= rd_session[1:0] == 2'd2;
@@ -334,7 +339,7 @@ module mcg_meter (
     reg  [6:1]  p2_match;
     reg  [6:1]  p2_newer;
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             p2_writes <= 1'b0;
             p2_copy <= 1'b0;
@@ -350,7 +355,7 @@ module mcg_meter (
         end
     end
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         p2_session <= p1_session;
         p2_now <= p1_now;
         p2_length <= p1_length;
@@ -410,7 +415,7 @@ module mcg_meter (
     reg  [6:1]  p3_match;
     reg  [6:1]  p3_newer;
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             p3_writes <= 1'b0;
             p3_copy <= 1'b0;
@@ -424,10 +429,14 @@ module mcg_meter (
         end
     end
 
-    always @(posedge clk) begin
+    // Keep the meter's own event fields
+    (* keep *) always @(posedge clk) begin
         p3_session <= p2_session;
-        p3_now <= p2_now;
         p3_charge <= p2_charge;
+    end
+
+    always @(posedge clk) begin
+        p3_now <= p2_now;
         p3_tokens <= p2_tokens;
         p3_occupancy <= p2_occupancy;
         p3_product_low <= p2_product_low;
@@ -528,7 +537,7 @@ module mcg_meter (
     reg  signed [24:0] up_room;
     reg  signed [14:0] up_delta;
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             up_writes <= 1'b0;
             up_copy <= 1'b0;
@@ -542,8 +551,12 @@ module mcg_meter (
         end
     end
 
-    always @(posedge clk) begin
+    // Keep the meter's own session
+    (* keep *) always @(posedge clk) begin
         up_session <= p3_session;
+    end
+
+    always @(posedge clk) begin
         up_now <= p3_now;
         up_forward <= p3_match[1];
         up_base_tokens <= p3_from_history ? p3_history_tokens : p3_tokens;
@@ -615,7 +628,7 @@ module mcg_meter (
         end
     end
 
-    always @(posedge clk) begin
+    (* keep *) always @(posedge clk) begin
         writeback_session <= up_session;
         writeback_now <= up_now;
         writeback_tokens <= up_next_tokens;

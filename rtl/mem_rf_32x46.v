@@ -64,7 +64,8 @@ module mem_rf_32x46 (
     end
 
     // Carry the expected value alongside the read
-    always @(posedge clk) begin
+    // Keep these flops in every wrapper, since flat synthesis would otherwise share one set across the strip.
+    (* keep *) always @(posedge clk) begin
         check_pending <= bist_mode & bist_check & bist_read & bist_in_range;
         expect_pending <= bist_value;
         check_ready <= check_pending;

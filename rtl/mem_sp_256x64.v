@@ -54,7 +54,8 @@ module mem_sp_256x64 (
     end
 
     // Carry the expected value alongside the read
-    always @(posedge clk) begin
+    // Keep these flops in every wrapper, since flat synthesis would otherwise share one set across the strip.
+    (* keep *) always @(posedge clk) begin
         check_pending <= bist_mode & bist_check & bist_read & ~bist_write;
         expect_pending <= bist_value;
         check_ready <= check_pending;

@@ -16,24 +16,24 @@ depth           cells     flops   clock gates  buffers
 The table costs about 224 cells an entry (7,180 cells over 32 entries), not the 130 that the plan assumed, because
 each entry has its release compare, its part of the free-entry search and four clock gates.
 
-Hold buffers are not in these counts, since they come after the clock tree. They are estimated from two sources. The
-macros' inputs need 50 ps of hold at every corner: the 904 macro input pins (addresses, enables and write data of the
-12 macros) at about three buffers a pin give about 2,700. Scan shift along placement-ordered chains needs about 0.28
-hold buffers a flop on this kit, which gives about 2,750 for the 9,800 flops of the chosen depth. The estimate is
-therefore about 5,450 hold buffers, with an uncertainty of about 2,000 either way.
+The depth is set on the synthesized count alone. Hold buffers serve no function (they only delay short paths
+after the clock tree), so they are not counted, and no cells are added to reach a size. The estimate of about 5,450
+hold buffers that was once added to the counts above is dropped.
 
-=============== ================= ==================== ==============
-depth           synthesized       with hold estimate   from 50,000
-=============== ================= ==================== ==============
-64              38,065            43,500               -6,500
-88              43,450 (interp.)  48,900               -1,100
-92              44,350 (interp.)  49,800               -200
-96              45,245            50,700               +700
-=============== ================= ==================== ==============
+The current RTL was synthesized with ``make synth`` at depth 92, and once at depth 96 in a scratch copy whose
+parameter default alone was changed. Both counts are Yosys's, from the ``synth_stat.txt`` of each run.
 
-Depth 92 comes nearest 50,000 and is the parameter's default from this run on. The planned size of about 50,000
-cells stands, so the plan's figure is not corrected. The directed cases take the depth from one constant in their
-generator and were regenerated for 92.
+=============== ========= ======= ============ ==========
+depth           cells     flops   clock gates  buffers
+=============== ========= ======= ============ ==========
+92              43,091    10,197  398          3,474
+96              44,072    10,421  414          3,552
+=============== ========= ======= ============ ==========
+
+Four entries cost 981 cells, about 245 an entry. Depth 96 is the largest that the specification accepts, and it
+still leaves the block about 6,000 cells short of 50,000. The planned size is therefore corrected to about 43,000
+synthesized cells, and depth 92 stays the parameter's default, because the outline was frozen from its netlist at RTL
+freeze. The directed cases take the depth from one constant in their generator and were generated for 92.
 
 Placement at the two measured depths
 ------------------------------------
