@@ -280,7 +280,7 @@ set_case_analysis 0 $test_controls
 
 # Repair timing with scan_en free, so that the shift paths along the chains get hold buffers too
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $tree_setup_margin
 repair_hold
 set_case_analysis 0 [get_ports scan_en]
 

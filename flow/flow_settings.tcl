@@ -39,6 +39,7 @@ set route_layer_max M7
 
 # Placement and repair
 set place_density 0.62
+set place_setup_margin 40
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # SLVT cells join at timing repair only, where a path needs them; the specification allows at most 28% of instances

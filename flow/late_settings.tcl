@@ -49,6 +49,8 @@ set clock_trim_window 10.0
 set clock_trim_buffer BUFx4f_ASAP7_75t_SL
 set macro_clock_pins {clk wclk rclk}
 set hold_margin 12
+# Setup margin of the repair after the tree, for the cost of routing
+set tree_setup_margin 20
 set hold_buffer BUFx2_ASAP7_75t_L
 # Delay buffers, freed for hold repair only (the platform's *xp* pattern bars them elsewhere)
 set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

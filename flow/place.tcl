@@ -37,8 +37,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Kept [llength $kept] kit cell instances untouched, such as [lrange $kept 0 2]"
 
-# Repair setup at the slow corner in functional mode
-repair_timing -setup -repair_tns 100
+# Repair setup at the slow corner in functional mode, with a margin for the clock tree and routing, which
+# together cost 20 to 25 ps on the first full pass
+repair_timing -setup -repair_tns 100 -setup_margin $place_setup_margin
 
 detailed_placement
 optimize_mirroring
