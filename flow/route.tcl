@@ -50,9 +50,12 @@ route_globally -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 report_slack "After global routing"
 
-# Repair on the global routes. Only timing repair runs with scan_en free, for the shift paths' hold, because
-# the electrical repair would try to buffer scan_en at the clock gates that the wrappers keep untouched (RSZ-3006).
+# Repair on the global routes, the electrical repair with the test controls released as after the tree, so
+# that nets used only in test keep their buffering; timing repair with scan_en free, for the shift paths' hold
+set test_controls [list [get_ports scan_en] [get_pins u_scan_mode_buf.u_cell/Y] [get_pins u_bist_mode_buf.u_cell/Y]]
+unset_case_analysis $test_controls
 repair_design
+set_case_analysis 0 $test_controls
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental
