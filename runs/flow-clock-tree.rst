@@ -1,0 +1,73 @@
+Clock tree: from the stock builder to a trimmed SLVT tree
+=========================================================
+
+The first full pass clocked ``clk`` with the stock tree builder (LVT ``BUFx12f``, default sink clusters). Its
+registers and macros saw 126 ps between the earliest early and the latest late arrival at SS, and sign-off read a
+clock skew of 94.7 ps. The skew was the common cause of the hold buffers (7,013 on that pass), the port register
+``bm_handle[8]`` at 55 ps from the mean, and part of the loss from placement to routing.
+
+Every trial below started from the same stitched database (RTL of commit fdf79d8, flow of commit a49392b, the
+rebuild after the first pass) and ran the clock-tree stage up to the end of the tree, without timing repair. The
+figure is the spread of the late arrivals at SS over every ``clk`` register and macro clock pin (9,878 sinks), read
+from the timer after the macros were hung on the tree.
+
+Diagnosis
+---------
+
+Walking the slowest leaves back to the root showed where the time went:
+
+.. code-block:: text
+
+   clkbuf_leaf_95_clk_regs     BUFx12f_ASAP7_75t_L  fanout  26 at (198, 38) arrival 394.2
+   clkbuf_4_6__f_clk_regs      BUFx12f_ASAP7_75t_L  fanout  14 at (126, 41) arrival 300.3
+   clkbuf_3_3_0_clk_regs       BUFx12_ASAP7_75t_L   fanout   2 at (126, 42) arrival 272.2
+
+The last branch of the H-tree drove 14 leaf buffers up to 72 um away, so its far leaves arrived 94 ps after the
+branch, while gated branches a level shorter arrived at 325 ps. On a 4.5:1 strip the builder's regions are long,
+and the LVT buffers made the whole insertion (360 ps) large, so 5% on-chip variation alone spread early and late
+arrivals by about 36 ps.
+
+Trials
+------
+
+===== ======================================================= ========= ========== =================
+trial change                                                  mean (ps) range (ps) spread (ps)
+===== ======================================================= ========= ========== =================
+base  stock tree of the rebuild                               358.3     324.9-405.7 80.8
+t1    level balancing                                         360.6     329.0-406.7 77.7
+t2    level balancing, buffers every 60 um                    342.5     308.3-389.9 81.6
+t3    level balancing, clusters of 24 sinks within 30 um      358.9     329.0-394.8 65.8
+t4    level balancing, SLVT buffers                           316.5     290.9-348.3 57.4
+t5    t3 with SLVT buffers                                    315.9     287.3-346.8 59.5
+t6    t5 without level balancing                              315.9     287.3-346.8 59.5
+t7    t5 with ``BUFx16f`` as well                             306.6     278.1-332.6 54.6
+t8    t7, then early leaves trimmed                           313.8     300.1-328.0 27.9
+===== ======================================================= ========= ========== =================
+
+Level balancing changed nothing on its own (t5 and t6 are the same tree). Short clusters and SLVT buffers helped,
+and the rest was a long early tail of leaves near the H-tree's branch points. The trim delays each leaf buffer
+whose sinks arrive more than 10 ps before the 75% quantile of all sink arrivals by a ``BUFx4f`` SLVT buffer ahead
+of it, in up to three rounds (207, 111 and 113 leaves, 431 buffers). The late tail (macro twins and deep gated
+branches) can't be made earlier by delay, which is why the target is a quantile, not the mean.
+
+The t8 tree then went through the whole stage, with the same repairs as before (run g):
+
+=========================================== ================ ================
+figure, at the clock-tree stage             stock tree       trimmed tree
+=========================================== ================ ================
+earliest early to latest late, SS           126.2 ps         71.6 ps
+late arrival spread, SS                     80.8 ps          27.9 ps
+setup WNS before repair, func SS            -233.2 ps        -202.6 ps
+hold WNS before repair, func FF             -55.3 ps         -40.8 ps
+hold buffers, functional repair             2,172            737
+hold buffers, shift repair                  7                225
+hold buffers, BIST repair                   237              0
+setup WNS after repair, func SS             -87.9 ps         -85.1 ps
+setup WNS after repair, BIST SS             -85.5 ps         -82.8 ps
+=========================================== ================ ================
+
+Setup after repair is about equal because this netlist is the one with the P3 charge-fit path, which no tree can
+help. The hold buffers fell from 2,416 to 962. The shift repair adds more than before (225 against 7); the cause
+was not looked into.
+
+Not measured here: the clock pin slew at TT and the port skew, which only sign-off reads on the routed layout.
