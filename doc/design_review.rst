@@ -268,3 +268,73 @@ Found during the work
      - moderate
      - A shift-mode hold repair session follows the functional repair after the clock tree.
      - runs/flow-scan-hold.rst
+
+Reading the first full pass
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The stock clock tree spread ``clk`` over 126 ps at SS (sign-off: 94.7 ps of skew). Its last H-tree branches
+       drove leaves up to 72 um away, which drove the hold buffers (7,013 on that pass), the router's first-pass
+       markers on M2 and M3 and the port register ``bm_handle[8]`` at 55 ps from the mean arrival.
+     - serious
+     - SLVT clock buffers in clusters of 24 sinks within 30 um, level balancing, and a trim that delays every leaf
+       more than 10 ps ahead of the 75% quantile of the sink arrivals. Late arrival spread 80.8 to 27.9 ps, hold
+       buffers at the tree 2,416 to 962, on the same placement.
+     - runs/flow-clock-tree.rst, sign-off clocks
+   * - C2
+     - The design had no setup margin against synthesis noise. Placed WNS at SS moved from -3.1 to -67.9 ps over
+       RTL changes of no function, and the routed layout missed by 90 ps on the P3 charge-fit path
+       (``p2_limit[8]`` to ``p3_charge_fit``, 25 levels after a 90 ps rebuffer).
+     - serious
+     - P3 adds the limit, the charge and the held charge in one carry-save step for both sources of the held charge
+       and selects after the adders; the sub-pool occupancy is written a cycle later from ``pool_last``. Placed WNS
+       -67.9 to -3.6 ps with no margin; placement and the tree now repair with 40 and 20 ps of margin.
+     - placed and routed WNS, runs/rtl-timing.rst, sign-off slack
+   * - C3
+     - Flat synthesis merged the wrappers' BIST compare registers (``expect_ready``, ``check_ready`` and their
+       pending bits) into one or three copies, so BIST compare paths crossed the strip and missed by 369 ps at SS.
+       The same merge took the meter's pipeline copies into the accounting unit's and three more pairs.
+     - serious
+     - Each wrapper's BIST registers and each unit's pipeline copies are kept by a keep attribute on their
+       ``always`` blocks. ``u_mbist.issue_read`` and ``bist_read`` still merge into ``issue_check`` and
+       ``bist_check``, which carry the same signal to the same wrappers and are not copies.
+     - netlist search of the synthesized registers, sign-off slack in BIST mode
+   * - C4
+     - The IR check counts each macro's own Liberty power (about 5.6 mW at 1.1 GHz from its clock pins) plus the
+       specification's 2 mW, about 7.6 mW a macro and 91 of the 113 mW in all.
+     - moderate
+     - The limit stands. The plan states how the check's macro power differs from the specification's assumption,
+       and the grid is sized for the check's figure.
+     - sign-off ir, plan (power grid)
+   * - C5
+     - The floorplan derived the outline from the netlist's cell area, so any netlist change after freeze would
+       move the die.
+     - moderate
+     - The floorplan takes the frozen core of 305.478 x 66.420 um and reports the utilization that results.
+     - sign-off goal ``die_area_um2``, own targets check
+   * - C6
+     - The table depth of 92 was chosen by counting estimated hold buffers toward the planned 50,000 cells. Hold
+       buffers serve no function and fall with a better tree.
+     - lesser
+     - The sizing is restated at synthesis without hold buffers: about 43,100 cells at 92 and 44,100 at 96, the
+       largest legal depth. The depth stays 92 and the planned size is about 43,000 cells.
+     - runs/synth-depth.rst
+   * - C7
+     - The ECO stage had never completed on a routed database, so the last fixes had no scripted stage.
+     - moderate
+     - See runs/flow-eco.rst.
+     - runs/flow-eco.rst
+   * - C8
+     - No ``make signoff`` had run as one from a clean checkout.
+     - moderate
+     - One closing run from a clean checkout with ``build/`` empty, timed.
+     - runs/closing.rst
