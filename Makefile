@@ -6,6 +6,7 @@ JOBS ?= 8
 VERILATOR ?= verilator
 
 include flow/flow.mk
+include flow/views.mk
 include tests/checks.mk
 
 .PHONY: ci test bench mutants coverage refresh-test cases early signoff clean
@@ -45,7 +46,8 @@ early: $(FLOW_BUILD)/5_1_global_place.odb
 # Every check from a clean checkout: the own checks run even when sign-off fails
 signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/power_sources.toml
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
-	$(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) -j 4 handoff-views || status=1; exit $$status
 
 clean:
 	rm -rf build/signoff build/refresh

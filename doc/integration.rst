@@ -1,48 +1,191 @@
 Skyros-MCG integration notes
 ============================
 
-These notes are for the chip team that places four Skyros-MCG instances, one per egress pipeline. The ports, registers
-and procedures are in the interface specification (doc/interface.rst).
+Skyros-MCG is the egress mirror and copy-to-CPU buffer governor of the switch. The chip carries four instances,
+one for each egress pipeline. Each is a hardened ASAP7 block of 307.638 x 68.580 um with 12 SRAM macros in a row
+along its north edge, clocked at 1.1 GHz. These notes give what you need to place, connect, time, power and test
+the four instances. The ports and registers are in the interface specification, the test procedures in the test
+mode guide.
 
-Clocks and resets
------------------
+Hand-off views
+--------------
 
-``clk``, ``pclk`` and ``tck`` are asynchronous to each other in functional mode. Each has its own reset, which may be
-asserted at any time and alone. ``rst_n`` and ``presetn`` are synchronized inside the block, so they need no timing
-at the chip level beyond a pulse of at least two cycles of their clock. ``trst_n`` resets the TAP asynchronously.
-Its release is not synchronized, so you must hold ``jtag_tms`` high (or keep ``tck`` still) while ``trst_n`` is
-released. The TAP then stays in Test-Logic-Reset, where every TAP register, the sampled BIST status included, keeps
-its reset value.
+``make views`` writes the views from the final database and the sign-off run into ``build/views``. None of them is
+committed. The scan chain description is committed as ``doc/scan_chains.txt``.
 
-In scan shift the tester must drive ``clk`` and ``pclk`` in phase at the same period (10 ns). Lockup latches are placed
-where a chain passes between the two domains.
+=============================================== ====================================================================
+file                                            content
+=============================================== ====================================================================
+``gds/skyros_mcg.gds``                          filled layout with the kit's cells; the fake SRAM macros are empty cells
+``verilog/skyros_mcg.v``                        scan-inserted netlist, without taps and fill
+``verilog/skyros_mcg.pg.v``                     the same netlist with the supply pins of every cell
+``lef/skyros_mcg.lef``                          abstract: outline, signal pins, VDD and VSS on M8 and M9, obstructions on M1 to M7
+``lib/skyros_mcg.{SS,TT,FF}.lib``               functional-mode timing models, one corner each
+``spef/skyros_mcg.{SS,TT,FF}.spef``             the sign-off extraction of the routed block
+``sdc/skyros_mcg.MODE.CORNER.sdc``              standalone constraints for ``func``, ``shift``, ``capture`` and ``bist`` at each corner
+=============================================== ====================================================================
 
-JTAG
-----
+The kit has one extraction rule set, so the three SPEF files are the same. They are the sign-off run's own
+extraction, which counts the via resistances that the flow's extraction leaves out, so the Liberty models and a
+timing run on the netlist see the parasitics that sign-off timed.
 
-The block launches ``jtag_tdo`` from a rising-edge flop of ``tck``. IEEE 1149.1 requires TDO to change on the falling
-edge at the chip's pin, so the chip-level TAP logic must retime it on the falling edge of ``tck`` before the pad. All
-JTAG port budgets of the block (10 ns) are taken against the rising edge of ``tck``.
+Each timing model is written in a session with only its own corner loaded, from the functional constraints of that
+corner without the input drivers. With several corners loaded, the fast model takes the slow clock-to-output, and a
+driver on the clock port is counted into every arc. The macros have only a typical timing view, derated by 10%,
+so every arc that passes a macro is an estimate.
 
-The block's TAP has its own IDCODE (0x0534D001). At the chip level it is reached through the chip's TAP network; the
-block does not implement boundary scan.
+The abstract's obstructions cover the whole outline on M1 to M7, which the block uses for signals. M8 and M9 carry
+only the supply mesh, and their straps are the abstract's VDD and VSS pins. The block's supply terminals hold only
+the M9 straps, so the view script adds the M8 straps to the pins and checks that both supplies have pins on both
+layers.
 
-Buffer manager port
--------------------
+Outline and pins
+----------------
 
-The ``bm_*`` outputs have no back-pressure. The buffer manager must take one verdict or free in every cycle in which
-``bm_valid`` is high. Verdicts and frees leave in dispatch order.
+Signal pins sit on M4 on the west and east edges and on M5 on the north and south edges. Within each group the
+placer chose the order, following the logic behind the pins, so bits of one bus are interleaved with others. The
+abstract gives every pin's position.
+
+======= ======================================================================= ==================================
+edge    pins                                                                    span (um from the south-west corner)
+======= ======================================================================= ==================================
+north   ``eg_cpy_*`` and ``eg_rel_*``, 96 pins, above the FIFO macros           x 115.8 to 124.9
+north   ``clk``, then ``rst_n`` 0.96 um to its east, at the centre of the edge  x 153.8 and 154.8
+south   ``bm_*``, 49 pins, under the accounting logic                           x 207.3 to 211.9
+west    ``scan_in[15:0]``, one for each chain's band                            y 3.1 to 65.4
+west    ``scan_en``, JTAG (``tck``, ``trst_n``, ``jtag_*``), APB (``pclk``,       y 31.5 to 40.4
+        ``presetn``, ``apb_*``)
+east    ``scan_out[15:0]``, each at the height of its ``scan_in``               y 3.1 to 65.4
+======= ======================================================================= ==================================
+
+The spans are those of the first full pass. A rebuild can move pins within their groups, but not between edges.
+
+Clocks
+------
+
+====== ================= ================= ==========================================================
+clock  period            shift mode        relation
+====== ================= ================= ==========================================================
+clk    909 ps (1.1 GHz)  10 ns             asynchronous to ``pclk`` and ``tck``, except in shift mode
+pclk   5 ns (200 MHz)    10 ns, with clk   asynchronous to ``clk`` and ``tck``, except in shift mode
+tck    20 ns (50 MHz)    20 ns             asynchronous in every mode
+====== ================= ================= ==========================================================
+
+Each clock enters at its own pin and has its own tree inside the block. The constraints give every clock 30 ps of
+setup and 8 ps of hold uncertainty, and derate cells and nets by 5% early and late. Every crossing between clocks is
+a synchronizer, or a word held stable under a synchronized request, and is bounded by the faster clock's period
+with no hold check. No clock groups are used. In shift mode the tester drives ``clk`` and ``pclk`` in phase, and the
+chains cross between them through lockup latches.
+
+Resets
+------
+
+======== ========= ================================================================================
+reset    domain    behaviour at the pin
+======== ========= ================================================================================
+rst_n    ``clk``   asserts asynchronously, released through a two-flop synchronizer
+presetn  ``pclk``  asserts asynchronously, released through a two-flop synchronizer
+trst_n   ``tck``   resets the TAP asynchronously, released without a synchronizer
+======== ========= ================================================================================
+
+Each reset may be asserted at any time and alone. The interface specification gives the outcome of each one. The
+logic behind ``rst_n`` and ``presetn`` resets synchronously, on the edges of its clock while the synchronizer holds
+reset, so the clock must run through the release. The ready outputs are gated by ``rst_n`` itself and fall in the
+same cycle.
+
+No release order is required. The testbenches release ``presetn``, then ``trst_n``, then ``rst_n``. Release
+``trst_n`` with ``jtag_tms`` high, or with ``tck`` still. The TAP then stays in Test-Logic-Reset, where every TAP
+register, the sampled BIST status included, keeps its reset value. After ``rst_n`` the block runs a 256-cycle
+initialization sweep and raises its ready outputs about 260 cycles after the release. An APB access in most of the
+sweep completes at once with ``apb_pslverr``, as the interface specification details.
+
+In the scan modes ``scan_mode`` bypasses both synchronizers, and ``rst_n`` and ``presetn`` drive the resets
+directly. The chip's test logic must then control them as the pattern requires.
+
+JTAG and the TDO retiming
+-------------------------
+
+The block launches ``jtag_tdo`` from a flop on the rising edge of ``tck``. IEEE 1149.1 requires TDO to change on the
+falling edge at the chip's pin, so the chip-level TAP logic must retime ``jtag_tdo`` with a flop on the falling edge
+of ``tck`` before the pad. All JTAG budgets of the block are taken against the rising edge: ``jtag_tms`` and
+``jtag_tdi`` may arrive up to 10 ns after it, which lets the chip launch them on the falling edge, and ``jtag_tdo`` is
+valid within 10 ns of it, which is when the falling-edge retiming flop takes it.
+
+Each instance has its own TAP, with the IDCODE 0x0534D001 and no boundary scan. The four instances return the same
+IDCODE, so the chip's TAP network tells them apart by their position in it.
+
+Port budgets
+------------
+
+================================================================================= ===== ====== ==========================
+ports                                                                             clock budget kind
+================================================================================= ===== ====== ==========================
+``eg_*_valid``, ``eg_*_session``, ``eg_*_type``, ``eg_*_length``, ``eg_*_handle`` clk   350 ps input delay
+``eg_*_ready``, ``bm_*``                                                          clk   400 ps output delay
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``      pclk  2.5 ns input delay
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``                      pclk  2.5 ns output delay
+``jtag_tms``, ``jtag_tdi``                                                        tck   10 ns  input delay, rising edge
+``jtag_tdo``                                                                      tck   10 ns  output delay, rising edge
+``scan_in``                                                                       clk   3 ns   input delay, shift mode
+``scan_out``                                                                      clk   3 ns   output delay, shift mode
+================================================================================= ===== ====== ==========================
+
+Every minimum delay is 0. The budgets are the specification's, except the scan ones, which leave the tester 3 ns at
+each end of the 10 ns shift cycle. Each is the time outside the block, counted from the mean arrival of its clock
+at the block's registers. The constraints take that arrival from the register nearest the mean at each corner,
+named as the delay's reference pin, so each corner has its own constraint file. Inputs are driven by a
+BUFx2_ASAP7_75t_R and outputs carry 3 fF.
+
+The mean arrivals of the first full pass, with the sign-off extraction, were:
+
+====== ========= ========= =========
+clock  SS (ps)   TT (ps)   FF (ps)
+====== ========= ========= =========
+clk    345.8     247.1     193.7
+pclk   143.1     101.9     79.3
+tck    73.8      52.8      41.4
+====== ========= ========= =========
+
+So at SS an egress input must reach its pin within 350 + 346 = 696 ps of the ``clk`` edge at the block's ``clk``
+pin, and a verdict is valid at its pin 909 - 400 + 346 = 855 ps after that edge. The chip's clock tree must reach
+the four instances' ``clk`` pins in step with the egress pipelines and the buffer manager to within what their own
+budgets leave.
 
 Power
 -----
 
-The static IR-drop limit of the block is 2.4% of the supply at the power of the sustained workload, which is the
-specification's 3% at 1.25 times full-load power. That share is the block's own, from the bumps above it. A package or
-chip-level drop to the bumps comes on top of it and must be budgeted by the chip team.
+The block's grid has M1 and M2 rails, M5 to M7 straps and a mesh of 1.6 um straps on a 4.8 um pitch on M8
+(horizontal) and M9 (vertical), alternating VDD and VSS, so that each rail covers a third of each layer. The chip
+grid connects to the M8 and M9 straps that the abstract gives as pins.
 
-Scan
-----
+The IR analysis assumes C4 bumps at a 50 um pitch for each rail over the block: two rows across the strip, 25 um
+apart at y 21.79 and 46.79 um, each with bumps every 25 um from x 16.32 um, the two rails alternating along a row
+and swapped between the rows (12 bumps for each rail). Each bump is modelled as feed points on the M9 straps under
+a 16 um pad. Place the instances so that the chip's bump grid falls on these positions, or run the IR analysis
+again with the chip's own bumps.
 
-The 16 chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. The scan chain description
-gives each chain's flops in shift order and whether each inverts. ``scan_mode`` is set through the TAP's TEST_CTRL
-register before a scan test and must stay set for the whole test.
+The specification's limit is a static drop of 3% per rail at 1.25 times the sustained full-load power, with 2 mW
+for each SRAM macro. The limit is for the whole path from the bumps, so in the chip it is shared between the
+package and chip-level grid and this block's own drop.
+
+========================================= =====================================================================
+item                                      figure
+========================================= =====================================================================
+static drop at 1.25 x sustained power     to be filled from the release run
+========================================= =====================================================================
+
+The first full pass read 2.43% on VDD and 2.91% on VSS at the workload's 113 mW, which is 3.64% at 1.25 times that
+power, over the limit. It is listed as open, and the macro power in it is an estimate.
+
+Test modes
+----------
+
+Scan and BIST are controlled through each instance's TAP. The chip's TAP network must reach the four TAPs, and
+the tester drives ``scan_en``, ``scan_in`` and ``clk`` and ``pclk`` in phase at 100 MHz during a scan test.
+``scan_mode`` is a bit of the TAP's TEST_CTRL register and must stay set for the whole scan test, so the chip must
+not pass the block's TAP through Test-Logic-Reset meanwhile. ``scan_out`` is held at 0 while ``scan_mode`` is 0, so
+the scan outputs are constant in functional mode.
+
+BIST is started through TEST_CTRL, runs at ``clk`` and takes about 2,600 core cycles. The instance stops taking
+words while it drains and runs, and every SRAM word reads zero afterwards, so software must write the session
+configuration again. The test mode guide gives both procedures and their cycle counts.

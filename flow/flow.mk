@@ -123,7 +123,7 @@ scan-stitch: $(FLOW_BUILD)/6_1_scan.odb
 
 # Copy the generated hand-off views into the checkout, to be committed with their generators
 .PHONY: views
-views: $(FLOW_BUILD)/6_1_scan.odb $(FLOW_BUILD)/power_sources.toml
+views: $(FLOW_BUILD)/6_1_scan.odb $(FLOW_BUILD)/power_sources.toml handoff-views
 	cp $(FLOW_BUILD)/scan_chains.txt doc/scan_chains.txt
 	cp $(FLOW_BUILD)/power_sources.toml signoff/skyros_mcg.sources.toml
 $(FLOW_BUILD)/6_1_scan.odb: $(FLOW_BUILD)/5_place.odb $(STAMPS)/scan_stitch.sum

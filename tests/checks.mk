@@ -14,7 +14,7 @@ CHECK_ENV = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) 
 	check-targets check-ir check-bad-inputs
 
 # Every own check on the final database and the sign-off report
-own-checks: check-scan-shift check-four-state check-targets check-ir
+own-checks: check-scan-shift check-four-state check-targets check-ir check-bist-netlist
 
 # Shift a walking one and random words through every chain, then capture with scan_mode set
 check-scan-shift:
@@ -39,5 +39,5 @@ check-ir:
 	$(PYTHON_EXE) tests/ir/check_ir.py $(SIGNOFF_REPORT)
 
 # Each check above must fail on a damaged input
-check-bad-inputs:
+check-bad-inputs: check-bist-netlist-bad
 	$(CHECK_ENV) tests/bad/run_bad_inputs.sh

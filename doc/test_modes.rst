@@ -1,0 +1,176 @@
+Skyros-MCG test modes
+=====================
+
+Skyros-MCG has full scan with 16 chains and a March C- memory BIST that covers all 12 SRAM macros. Both are
+controlled through the block's IEEE 1149.1 TAP, which runs on ``tck`` with its own reset ``trst_n``. The TAP, the
+``bist_mode`` flop and the reset synchronizer flops hold the test setup, so they are not on the scan chains.
+
+This guide gives the procedures for the tester. The ports and the register map are in the interface specification;
+the chain order is in the scan chain description, which the flow writes when it stitches the chains.
+
+Test modes
+----------
+
+=========== ========== ============= ============= =================================================
+mode        scan_en    scan_mode     bist_mode     what runs
+=========== ========== ============= ============= =================================================
+func        0          0             0             traffic, APB, TAP
+shift       1          1             0             16 chains at 100 MHz, clock gates open
+capture     0          1             0             one capture at the functional periods
+bist        0          0             1             March C- on all 12 macros at ``clk``
+=========== ========== ============= ============= =================================================
+
+``scan_en`` is a port. ``scan_mode`` and the BIST request are the two bits of the TAP's TEST_CTRL register.
+``bist_mode`` is a ``clk`` flop that the block sets itself once it has drained its traffic after a BIST request.
+It is forced to 0 while ``scan_mode`` is 1, so a BIST request has no effect during a scan test.
+
+TAP access
+----------
+
+The TAP has a 4-bit instruction register. Capture-IR loads 0b0001. Data shifts in at ``jtag_tdi`` least significant
+bit first, and appears at ``jtag_tdo`` in Shift-IR and Shift-DR. Drive ``jtag_tms`` and ``jtag_tdi`` on the falling
+edge of ``tck``. The block launches ``jtag_tdo`` on the rising edge of ``tck``, one half period before the falling
+edge on which you sample it.
+
+=========== ======== ======= ============================================================================
+instruction code     length  data register
+=========== ======== ======= ============================================================================
+IDCODE      0b0001   32      0x0534D001, selected in Test-Logic-Reset
+TEST_CTRL   0b0010   2       [0] BIST request, [1] ``scan_mode``; updated at Update-DR, read back at Capture-DR
+BIST_STATUS 0b0011   14      [0] done, [1] BIST mode active (0 while ``scan_mode`` is set), [13:2] fail bits
+BYPASS      0b1111   1       bypass bit, captures 0; every code not listed also selects it
+=========== ======== ======= ============================================================================
+
+From Run-Test/Idle an instruction load takes 10 ``tck`` cycles, and a data register scan of n bits takes n + 5
+cycles, both ending in Run-Test/Idle. A BIST_STATUS poll therefore takes 19 cycles (380 ns at 50 MHz).
+
+TEST_CTRL is cleared by ``trst_n`` and in Test-Logic-Reset. Five ``tck`` cycles with ``jtag_tms`` high, or ``trst_n``
+low, therefore end a scan test or a BIST run. Keep ``trst_n`` high and leave the TAP in Run-Test/Idle (``jtag_tms``
+low) for as long as a test mode must hold. ``tck`` may stop there.
+
+Scan test
+---------
+
+Selecting scan mode
+~~~~~~~~~~~~~~~~~~~
+
+1. Release ``trst_n`` with ``jtag_tms`` high, then take the TAP to Run-Test/Idle with one cycle of ``jtag_tms`` low.
+2. Load TEST_CTRL and shift in 0b10. ``scan_mode`` rises at Update-DR.
+3. Return to Run-Test/Idle and keep the TAP there for the whole test.
+
+``scan_mode`` is static during the test, so it enters the ``clk`` and ``pclk`` logic without a synchronizer. It
+bypasses both reset synchronizers, so ``rst_n`` and ``presetn`` reach the flops' reset logic directly and a pattern
+can control them. Hold them high wherever a capture should see the functional logic.
+
+Shift
+~~~~~
+
+Drive ``clk`` and ``pclk`` in phase at 100 MHz (10 ns) and hold ``scan_en`` high. Every clock gate is an ICGx1 cell
+whose test enable is ``scan_en``, so all gated registers shift. The shift timing allows the tester 3 ns after the
+clock edge to change ``scan_in`` and 3 ns before the next edge to sample ``scan_out``.
+
+The chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. In the first full pass
+each holds 622 or 623 flops. The flops are SDFH cells, whose only output is QN, so a bit is inverted at every flop it passes. The
+scan chain description lists each chain's flops in shift order with their clocks, and gives each chain's overall
+polarity: a 622-flop chain delivers its scan-in data true, a 623-flop chain inverted.
+
+A chain that passes from the ``pclk`` flops to the ``clk`` flops has a DLLx1 lockup latch between the two runs. The
+latch is clocked by ``pclk`` and is transparent while it is low, so it holds the last ``pclk`` bit through the
+rising edge at which the first ``clk`` flop takes it. The latch costs no shift cycle and is not counted in the
+chain length. It works only with the two clocks in phase, which is why they must be driven so.
+
+Each ``scan_out`` leaves its chain through an AND gate with ``scan_mode``, so it reads 0 until TEST_CTRL has set
+``scan_mode``. In functional mode the chains end on flops that no reset clears, and the gate keeps an unknown value
+from leaving the block.
+
+Capture
+~~~~~~~
+
+Lower ``scan_en`` and give one pulse of each domain's clock at its functional period (``clk`` 909 ps, ``pclk`` 5 ns),
+then raise ``scan_en`` again for the unload. Capture mode is timed at these periods.
+
+Pulse the two domains one after the other, and give the pattern generator that order. A path between ``clk`` and
+``pclk`` is timed as an asynchronous crossing, bounded at 909 ps with no hold check, so a capture of both domains
+on one edge is not timed. The timing holds ``scan_en`` constant in each mode, so its own transition is checked in
+none. Change it while the clocks are stopped, or at least one shift period (10 ns) before the next edge.
+
+Cycle counts
+~~~~~~~~~~~~
+
+The longest chains (623 flops in the first full pass) set the shift count. The TAP setup is one cycle to
+Run-Test/Idle, the TEST_CTRL load and its 2-bit scan. The unload of one pattern overlaps the load of the next.
+
+====================== ============================= =================
+step                   cycles                        time
+====================== ============================= =================
+TAP setup              18 ``tck`` cycles             360 ns
+load (first pattern)   623 shift cycles              6.23 us
+capture                one pulse of each clock       set by the tester
+unload and next load   623 shift cycles              6.23 us
+====================== ============================= =================
+
+Leaving scan mode
+~~~~~~~~~~~~~~~~~
+
+Load TEST_CTRL with 0b00, or reset the TAP. Every flop on the chains then holds pattern data. Assert ``rst_n`` and
+``presetn`` before functional traffic. After ``rst_n`` rises the block runs its 256-cycle initialization sweep, which
+writes zeros to every configuration, state and counter word, and raises the ready outputs at its end.
+
+Memory BIST
+-----------
+
+The March C- sequencer tests all 12 macros at once at ``clk``, each macro wrapper comparing its own read data. The
+elements are: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). Each read and each write
+takes a cycle on every macro, so the sequence runs over 256 addresses in 10 x 256 = 2,560 cycles. A macro with
+fewer words takes no part at addresses beyond its depth. The 1R1W macros are written through their write port and
+read through their read port, so both ports are tested.
+
+Running BIST
+~~~~~~~~~~~~
+
+Start from Test-Logic-Reset with ``rst_n`` released and the initialization sweep finished.
+
+1. Take the TAP to Run-Test/Idle, load TEST_CTRL and shift in 0b01.
+2. The request is synchronized into ``clk``. The block lowers both ready outputs and drains: each accepted copy gets
+   its verdict, the pipeline and counter pipeline finish, and an APB access already taken completes. Copies that
+   wait for a free table entry are dispatched as drops. The block then sets ``bist_mode``, which switches the macro
+   inputs to the sequencer.
+3. Load BIST_STATUS and poll it until bit 0 (done) reads 1. Bit 1 reads 1 while BIST mode is active.
+4. Read the fail bits [13:2]. A set bit marks a macro that failed.
+5. Load TEST_CTRL and shift in 0b00 to leave BIST mode.
+
+While the block drains and while it is in BIST mode, every APB access completes at once with ``apb_pslverr`` and
+has no effect. A request withdrawn during the drain, before BIST mode is entered, lets the block resume as it was,
+with no sweep, because no macro has been touched.
+
+=========== ==================
+status bit  macro
+=========== ==================
+2           ``u_cfg0``
+3           ``u_cfg1``
+4           ``u_fifo_cpy``
+5           ``u_fifo_rel``
+6 to 9      ``u_state0`` to ``u_state3``
+10 to 13    ``u_count0`` to ``u_count3``
+=========== ==================
+
+The TAP samples the fail bits once, as it sees done rise. They keep that result until the next run's done or until
+``trst_n``. Done and active return to 0 when the request is withdrawn.
+
+Run time
+~~~~~~~~
+
+The bound is 5,000 core cycles. In the BIST simulation on the final netlist of the first full pass, with no
+traffic, ``bist_mode`` rose 4 core cycles after the request and stayed set for 2,566 cycles before done rose: the
+2,560 cycles of the sequence and the sequencer's pipeline and flush. The TAP saw done 3,146 cycles after the request,
+on its seventh poll. The self-checking testbench on the RTL measures 2,681 cycles (``bist_cycles``) from the last poll before BIST
+mode to the poll that finds done. Both figures rest on the project's behavioural macro models.
+
+Leaving BIST and the state afterwards
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the request is withdrawn the block leaves BIST mode. March C- has overwritten every macro, so the block resets
+its FIFO pointers, the in-flight table, the sub-pool occupancies and its error counts, and runs the 256-cycle
+initialization sweep. The ready outputs rise at the end of the sweep, about 260 cycles after the request falls.
+Every configuration, state and counter word then reads zero, so software must write the session configuration
+again. The sub-pool limits are cleared only by ``rst_n`` and keep their values.
