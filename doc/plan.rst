@@ -327,9 +327,36 @@ the counter banks. Egress pins sit on the north edge above the FIFOs, with ``clk
 edge, and verdict pins on the south edge under the accounting logic. APB, JTAG and scan inputs sit on the west edge,
 scan outputs on the east edge. Input pins route over the macros on M5 to M7.
 
-Signals use M1 to M7. The power grid uses M1 and M2 rails, M5 to M7 straps, and an M8 and M9 mesh fed from C4 bumps at
-50 um pitch for each rail, with M5 straps crossing the macros' M4 supply pins. Each bump is modelled as feed points
-over its pad (about 16 um).
+Signals use M1 to M7. The power grid has M1 and M2 rails under the cell rows, pairs of VDD and VSS straps on M5
+(0.12 um every 5.4 um), M6 (0.288 um every 5.4 um) and M7 (0.544 um every 10.8 um), and a mesh of 1.6 um straps
+every 4.8 um on M8 and M9, so that each rail covers a third of each of those two layers. Over each macro the core
+straps on M5 to M7 give way to the macro's own. M5 straps every 2.16 um cross its M4 supply pins, and M6 and M7
+straps every 2.7 um carry its current up to the M8 mesh. The mesh is fed from C4 bumps at 50 um pitch for each
+rail, two rows across the strip, and each bump is modelled as feed points over its pad (about 16 um).
+
+The specification assumes 2 mW for each SRAM macro. Sign-off's IR check adds those 2 mW to the macro's own power
+from its Liberty view at 1.1 GHz, about 3.1 mW for a configuration macro and 6.1 mW for each of the others. It
+therefore counts 5.1 to 8.1 mW a macro, 91 mW of the 113 mW total, where the specification's figure gives 24 mW.
+The FIFO macros (32x46) need the closest grid. Each draws as much as a state bank from a quarter of the area, and
+with only the core's M6 and M7 straps it had one M7 strap and three M6 crossings for each rail, so its drop was
+nearly twice that of any other macro. The macro straps on M6 and M7 take about 21% of the M6 tracks and 42% of the
+M7 tracks over the macros (13% and 10% with the core straps alone). Global routing used 1.7% of the M7 capacity in
+the first full pass.
+
+The drop is given at the workload's power, where the specification's limit (3% at 1.25 times full-load power) is
+2.4%. The first row is sign-off's IR check on the first full pass. The second is OpenROAD's analyze_power_grid on
+the same routed database with its grid rebuilt by the power grid script, using sign-off's feed points, instance
+power and layer resistances. On the first pass's own grid that analysis gives sign-off's figures exactly. The macro
+power rests on the macros' typical-only Liberty, so both rows are estimates.
+
+=================================== ================ ================ ===========
+grid                                VDD drop         VSS drop         worst place
+=================================== ================ ================ ===========
+core straps over the macros         2.43% (17.0 mV)  2.91% (20.4 mV)  FIFO macros
+macro straps on M5 to M7            1.79% (12.5 mV)  1.73% (12.1 mV)  FIFO macros
+=================================== ================ ================ ===========
+
+At 1.25 times the workload's power the rebuilt grid gives 2.24% on VDD and 2.17% on VSS, against 3%.
 
 Budgets
 -------

@@ -28,12 +28,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Cross each macro's M4 supply pins with M5 straps and join them to the M6 straps above
+# Give each macro its own M5 to M7 straps, from its M4 supply pins up to the M8 mesh.
+# A FIFO macro draws as much as a state bank from a quarter of the area, and the core pitches left it one M7 strap
+# and three M6 crossings for each rail, so the macro's M6 and M7 straps are at 2.7 um. The M6 offset keeps the
+# top strap inside the FIFO macros, where pdngen would otherwise drop its vias.
 define_pdn_grid -name macros -macro -cells {fakeregfile_32x46 fakeram_256x64 fakeregfile_128x64} \
   -voltage_domains CORE -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch {0.08 0.08}
 
 pdngen
 
