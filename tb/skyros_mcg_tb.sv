@@ -1654,13 +1654,19 @@ module skyros_mcg_tb;
     end
   end
 
+  // A nonzero tck_stretch lengthens the next low phase of tck once, which moves the TAP against clk and pclk
+  real tck_stretch = 0.0;
+
   initial begin
+    real stretch_now;
     #5.3;
     forever begin
       tck = 1'b1;
       #10.0;
       tck = 1'b0;
-      #10.0;
+      stretch_now = tck_stretch;
+      tck_stretch = 0.0;
+      #(10.0 + stretch_now);
     end
   end
 
@@ -3550,6 +3556,122 @@ module skyros_mcg_tb;
     m.finish_run();
   endtask
 
+  // Request BIST as an APB counter read or a copy request arrives
+  // Each read trial stretches tck by a quarter nanosecond, so 20 trials move the TAP across one pclk period and the
+  // read's arrival across the drain start in steps of about a quarter core cycle. Copies are offered a nanosecond
+  // later in each trial. Each access must either be refused or be carried out in full before BIST mode, and each
+  // sweep must see both outcomes.
+  task automatic drain_race_trial(bit use_copy, real delay, real stretch, output bit served_first);
+    logic [63:0] d;
+    logic [31:0] rd;
+    bit          err;
+    bit          done;
+    bit          active;
+    bit          served;
+    bit          carried;
+    longint      expect_admit;
+    longint      verdicts;
+    longint      start;
+    int          s;
+    s = 4;
+    tck_stretch = stretch;
+
+    // Load a known count into the session
+    m.plain_session(s, 0);
+    for (int i = 0; i < 3; i++) void'(m.send_single(s, 0, 300 + 40 * i));
+    m.wait_verdicts();
+    m.settle();
+    expect_admit = m.m_cum_admit[s] - m.m_base_admit[s];
+    if (expect_admit == 0) m.fail("bench: no admitted bytes before the drain trial");
+    verdicts = m.copies_out;
+
+    // Arm the access and request BIST
+    tap_ir(IR_TEST_CTRL);
+    served = 1'b0;
+    carried = 1'b0;
+    fork
+      begin
+        #(delay);
+        if (use_copy) begin
+          void'(m.send_single(s, 0, 1000));
+          served = 1'b1;
+        end else begin
+          m.apb_raw(1'b0, a_count(s), 32'h0, rd, err);
+          served = 1'b1;
+          carried = !err;
+          if (!err && longint'(rd) != expect_admit)
+            m.fail($sformatf("COUNT_ADMIT[%0d] completed at the BIST request with %0d, the counter holds %0d",
+                             s, rd, expect_admit));
+        end
+      end
+    join_none
+    tap_dr(2, 64'h1, d);
+    m.bist_req = 1'b1;
+
+    // Wait for BIST mode and check that the access was settled first
+    tap_ir(IR_BIST_STATUS);
+    active = 1'b0;
+    start = cycle;
+    while (!active && !m.failed) begin
+      bist_poll(done, active);
+      if (cycle - start > 5000) m.fail("BIST mode never entered");
+    end
+    while (!served && !m.failed) @(posedge clk);
+    if (use_copy) begin
+      carried = (m.copies_out > verdicts);
+      if (m.copy_q.size() != 0)
+        m.fail($sformatf("%0d accepted copies had no verdict when BIST mode began", m.copy_q.size()));
+    end
+
+    served_first = carried;
+    m.resolve_all_releases();
+    drop_stimulus(1'b0);
+
+    // Leave BIST mode and wait for the sweep
+    tap_ir(IR_TEST_CTRL);
+    tap_dr(2, 64'h0, d);
+    core_up = 1'b0;
+    m.model_core_clear(1'b0);
+    m.bist_req = 1'b0;
+    wait_core_ready(0, 600, "the BIST request was withdrawn");
+    m.wait_verdicts();
+    m.settle();
+    m.reg_write(A_IRQ_STATUS, 32'h7);
+  endtask
+
+  task automatic run_drain_race();
+    bit served_first;
+    int n_served;
+    int n_after;
+    start_up();
+    tap_reset_tms();
+
+    // Race a counter read with the request
+    note("counter read against the BIST request");
+    n_served = 0;
+    n_after = 0;
+    for (int k = 0; k < 20 && !m.failed; k++) begin
+      drain_race_trial(1'b0, 130.0, 0.25, served_first);
+      if (served_first) n_served++;
+      else n_after++;
+    end
+    note($sformatf("%0d reads carried out, %0d refused", n_served, n_after));
+    if (!m.failed && (n_served == 0 || n_after == 0)) m.fail("bench: the read sweep did not cross the drain start");
+
+    // Race a copy request with the request
+    note("copy request against the BIST request");
+    n_served = 0;
+    n_after = 0;
+    for (int k = 0; k < 14 && !m.failed; k++) begin
+      drain_race_trial(1'b1, 136.0 + 1.0 * k, 0.0, served_first);
+      if (served_first) n_served++;
+      else n_after++;
+    end
+    note($sformatf("%0d copies served before BIST mode, %0d after", n_served, n_after));
+    if (!m.failed && (n_served == 0 || n_after == 0)) m.fail("bench: the copy sweep did not cross the drain start");
+    m.finish_run();
+  endtask
+
   // Run selection
 
   initial begin
@@ -3579,6 +3701,7 @@ module skyros_mcg_tb;
       "resets": run_resets();
       "random": run_random();
       "dropped_first": run_dropped_first();
+      "drain_race": run_drain_race();
       default: m.fail($sformatf("unknown test %s", test_name));
     endcase
     if (m.debug)
