@@ -162,6 +162,105 @@ foreach entry $macro_clocks {
   puts "$pin_name on [$net getName], a twin of [$driver getName] beside [$nearest getName]"
 }
 puts "Added [dict size $macro_buffers] macro clock buffers"
+
+# Split the tree's long last branches. The builder's last branches drove up to 13 leaves over 100 um of the strip
+# from one end, and on global routes those leaves arrived 90 ps after the others. Each last branch longer than the
+# limit gets a buffer for each run of its loads along the strip, at the middle of the run, and its driver moves to
+# the middle of its new loads. The gated branches' trunk is left alone, since its levels are balanced.
+proc load_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$ys]]
+}
+set db [ord::get_db]
+set split_master [$db findMaster $clock_split_buffer]
+set limit [expr {int($clock_split_span * 1000)}]
+set split 0
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match $clock_branch_nets [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  # Only nets whose loads are all tree buffers are branch nets. The H-tree's own two-way branches are symmetric.
+  if {[llength $loads] < 3 || [llength $loads] != [$net getITermCount] - 1} {
+    continue
+  }
+  lassign [load_span $loads] x_low x_high y_low y_high
+  if {$x_high - $x_low + $y_high - $y_low <= $limit} {
+    continue
+  }
+
+  # Cut the loads, in order along the strip, into runs no longer than the limit
+  set ordered [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $loads]
+  set runs {}
+  set run {}
+  set start ""
+  foreach iterm $ordered {
+    set x [lindex [[$iterm getInst] getLocation] 0]
+    if {$start ne "" && $x - $start > $clock_split_span * 500} {
+      lappend runs $run
+      set run {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start $x
+    }
+    lappend run $iterm
+  }
+  lappend runs $run
+  if {[llength $runs] < 2} {
+    continue
+  }
+  incr split_nets
+  set centres {}
+  foreach run $runs {
+    lassign [load_span $run] rx_low rx_high ry_low ry_high
+    set x [expr {($rx_low + $rx_high) / 2}]
+    set y [expr {($ry_low + $ry_high) / 2}]
+    set buffer [odb::dbInst_create $block $split_master "clock_split_$split"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set run_net [odb::dbNet_create $block "clock_split_net_$split"]
+    $run_net setSigType CLOCK
+    foreach iterm $run {
+      $iterm disconnect
+      $iterm connect $run_net
+    }
+    [$buffer findITerm Y] connect $run_net
+    [$buffer findITerm A] connect $net
+    lappend centres $x $y
+    incr split
+  }
+  set xs {}
+  set ys {}
+  foreach {x y} $centres {
+    lappend xs $x
+    lappend ys $y
+  }
+  $driver setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+puts "Split $split_nets long branch nets with $split buffers"
 global_connect
 
 # Legalize the tree's buffers before timing
