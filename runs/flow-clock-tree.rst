@@ -71,3 +71,45 @@ help. The hold buffers fell from 2,416 to 962. The shift repair adds more than b
 was not looked into.
 
 Not measured here: the clock pin slew at TT and the port skew, which only sign-off reads on the routed layout.
+
+On global routes
+----------------
+
+The first rebuild with the trimmed tree and the new RTL (run f) met setup at placement (+14.7 ps, TNS 0, with the
+40 ps repair margin) and missed by 10.2 ps after the tree's repair, but by 56.1 ps after global routing. Timing the
+same database with placement parasitics gave +19.1 ps, so the loss was in the routed wires. The late sinks on
+global routes were all below two last branches of the register tree:
+
+.. code-block:: text
+
+   leaf clkbuf_leaf_88_clk_regs  input net clknet_4_6__leaf_clk_regs  driver clkbuf_4_6__f_clk_regs at (125.8, 42.4)
+     fanout 13, half-perimeter 99.7 um, 146 route guides on M1 to M7
+
+The builder's last branch drove 13 leaves over 100 um of the strip from its west end, and its far leaves arrived up
+to 450 ps, against a mean of 336 ps. Timing with placement parasitics, which estimates clock wires on M5, showed
+only a 44 ps spread there. The clock-tree stage now splits every last-branch net whose loads span more than 40 um
+into runs along the strip, each with a buffer at its middle, and moves the driver to the middle of the new buffers.
+Only the builder's last-branch nets are split, because splitting the gated branches' balanced trunk made them
+late instead. Each trial below ran the stage to the end of the trim, then global routing without repair, on run
+f's stitched database:
+
+===== ================================================ =============== =============== ===============
+trial change                                           spread, estimate spread, routes  trim buffers
+===== ================================================ =============== =============== ===============
+u0    trimmed tree as in run f                         38.0 ps          89.1 ps         419
+u1    u0 with buffers every 30 um                      39.5 ps          102.0 ps        349
+u3    u0 with every long branch net split              55.1 ps          92.2 ps         501
+u4    u0 with the last branches split                  34.4 ps          62.7 ps         899
+===== ================================================ =============== =============== ===============
+
+The trim still works from placement parasitics, so on global routes the mean moves 27 ps later and the gated
+branches of the ``pending`` registers and two macros form the late tail (390 ps against a mean of 363 ps).
+
+Hold buffers
+------------
+
+Run f's clock-tree stage added 3,067 hold buffers in functional repair, 324 in shift repair and 35 in BIST repair,
+against 7,013 on the first full pass. Following each chain of hold buffers to its sink: 2,698 end on scan inputs,
+which the functional repair times with ``scan_en`` free; 668 on functional gate inputs; 47 on flop data inputs and
+6 on macro pins. The chains are stitched by placement before the tree is built, so neighbours on a chain can sit on
+different leaves; a chain reordered by leaf after the tree was not tried.
