@@ -110,6 +110,6 @@ Hold buffers
 
 Run f's clock-tree stage added 3,067 hold buffers in functional repair, 324 in shift repair and 35 in BIST repair,
 against 7,013 on the first full pass. Following each chain of hold buffers to its sink: 2,698 end on scan inputs,
-which the functional repair times with ``scan_en`` free; 668 on functional gate inputs; 47 on flop data inputs and
+which the functional repair times with ``scan_en`` free; 675 on functional gate inputs; 47 on flop data inputs and
 6 on macro pins. The chains are stitched by placement before the tree is built, so neighbours on a chain can sit on
 different leaves; a chain reordered by leaf after the tree was not tried.
