@@ -370,18 +370,17 @@ puts "Added $trimmed clock trim buffers"
 report_worst_slack -max
 report_clock_tree "after trimming"
 
-# Repair slew, capacitance and fanout with the test controls released, so that nets used only in test (scan_en,
-# scan_mode to the scan-out gates, bist_mode) are buffered too. Under case analysis the resizer skips them.
-set test_controls [list [get_ports scan_en] [get_pins u_scan_mode_buf.u_cell/Y] [get_pins u_bist_mode_buf.u_cell/Y]]
-unset_case_analysis $test_controls
-repair_design
-set_case_analysis 0 $test_controls
+# Repair slew, capacitance and fanout, with the test controls released
+repair_electrical
 
 # Repair timing with scan_en free, so that the shift paths along the chains get hold buffers too
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -setup_margin $tree_setup_margin
 repair_hold
 set_case_analysis 0 [get_ports scan_en]
+
+# Repair slew again, since the hold repair's delay cells can drive long wires
+repair_electrical
 
 detailed_placement
 optimize_mirroring

@@ -1,8 +1,4 @@
 # Skyros-MCG timing ECO on the routed database
-#
-# Extracts the routed parasitics, repairs setup at the slow corner and hold at the fast one in functional
-# mode (scan_en free, so that shift paths keep their hold too), legalizes only the new and resized cells,
-# and routes again the nets whose pins changed or moved. Fill is taken out first and put back last.
 
 source flow/late_settings.tcl
 read_db $build/6_3_route.odb
@@ -15,93 +11,132 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-proc extract_and_read {name} {
-  global platform_dir build
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/$name.spef
-  read_spef -corner slow $build/$name.spef
-  read_spef -corner fast $build/$name.spef
+# Read the extracted parasitics at both corners
+proc read_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
 
+# Report setup at the slow corner, hold at the fast one, and the electrical limits
 proc report_slack {title} {
   puts $title
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
   report_tns -min
+  puts "Setup violations: [sta::endpoint_violation_count max], hold violations: [sta::endpoint_violation_count min]"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-extract_and_read 6_4_eco_before
+# Give a master's layout: a threshold swap keeps the same cell outline and pins
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {} name
+  return $name
+}
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_4_eco.spef
+read_parasitics $build/6_4_eco.spef
 report_slack "Before the ECO, functional mode, extracted parasitics"
 
-# Note every instance's master and place, to find what the repair changes
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Start incremental global routing ahead of the repair, whose moves read the global router's pin grid. The
-# moves are judged on placement estimates: with the routed design's guides the resizer could not rebuild a net's
-# tree from them (RSZ-0074).
-remove_fillers
-set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_clock_layer_min-$route_layer_max
-global_route -start_incremental
-estimate_parasitics -placement
+# Note hold with scan_en free before any swap: the swaps must not make it worse
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -skip_last_gasp
-repair_hold
+set hold_before [sta::worst_slack_cmd min]
 set_case_analysis 0 [get_ports scan_en]
 
-# Legalize with every unchanged cell locked, so that only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
+# Take the fill out, since a swap can change the threshold flavour beside it
+remove_fillers
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set touched {}
+# Note every cell's layout and place
+set before {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [footprint [$inst getMaster]] [$inst getLocation]]
+}
+
+# Repair setup by threshold swaps alone, which keep every wire and so the extracted parasitics. Moves that
+# change a net or a cell outline need the nets routed again, and on this block the detailed router then
+# worked on every net, far beyond an ECO. The resizer's own swaps were judged on estimates of the swapped nets
+# and left the worst path as it was, so the cells on the failing paths are swapped here and timed exactly.
+proc failing_cells {min_max} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      foreach cell [get_cells -quiet -of_objects $pin] {
+        dict set cells [get_full_name $cell] $cell
+      }
     }
   }
+  return $cells
 }
-puts "ECO: [llength $locked] cells unchanged, [dict size $touched] nets to route again"
 
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Swap the logic cells on the 400 worst setup paths to SLVT, twice. Flops keep their threshold: swapping them
+# too gained another 18 ps of setup, but left hold at 0.0 ps on a path that swapping back did not reach.
+set swaps {}
+for {set round 1} {$round <= 2} {incr round} {
+  dict for {name cell} [failing_cells max] {
+    set master [get_property $cell ref_name]
+    if {[dict exists $swaps $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} $master]} {
+      continue
+    }
+    if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} target]} {
+      replace_cell $cell [lindex [get_lib_cells */$target] 0]
+      dict set swaps $name $master
+    }
+  }
+  puts "ECO: [dict size $swaps] swaps, setup [sta::worst_slack_cmd max] s, hold [sta::worst_slack_cmd min] s"
+}
+
+# Swap back the cells on failing hold paths, judged with scan_en free as in the flow's hold repair
+unset_case_analysis [get_ports scan_en]
+set hold_floor [expr {min(0.0, $hold_before)}]
+for {set round 1} {$round <= 5 && [sta::worst_slack_cmd min] < $hold_floor} {incr round} {
+  dict for {name cell} [failing_cells min] {
+    if {[dict exists $swaps $name]} {
+      replace_cell $cell [lindex [get_lib_cells */[dict get $swaps $name]] 0]
+      dict unset swaps $name
+    }
+  }
+  puts "ECO: [dict size $swaps] swaps kept, hold [sta::worst_slack_cmd min] s"
+}
+set hold [sta::worst_slack_cmd min]
+set_case_analysis 0 [get_ports scan_en]
+if {$hold < $hold_floor} {
+  error "threshold swaps left hold at [expr {$hold * 1e12}] ps, from [expr {$hold_before * 1e12}] ps before"
+}
+
+# Check that every cell kept its outline and place, and count the swaps
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "the ECO added $name"
+  }
+  lassign [dict get $before $name] master layout location
+  if {$layout ne [footprint [$inst getMaster]] || $location ne [$inst getLocation]} {
+    error "the ECO changed the outline or place of $name"
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr swapped
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $build/6_4_eco_drc.rpt -verbose 1
+if {[dict size $before] != [llength [$block getInsts]]} {
+  error "the ECO removed cells"
+}
+puts "ECO: $swapped threshold swaps, no wire changed"
 
+# Fill the rows again and connect the fill to the supplies
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-extract_and_read 6_4_eco_after
+# Time the result on the same wires
+read_parasitics $build/6_4_eco.spef
 report_slack "After the ECO, functional mode, extracted parasitics"
+unset_case_analysis [get_ports scan_en]
+report_slack "After the ECO, functional mode with scan_en free, extracted parasitics"
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/6_4_eco_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/6_4_eco_hold_paths.txt
 report_design_area

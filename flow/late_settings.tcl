@@ -56,6 +56,33 @@ set macro_clock_pins {clk wclk rclk}
 set hold_margin 12
 # Setup margin of the repair after the tree, for the cost of routing
 set tree_setup_margin 20
+# Slew and capacitance margins (%) of the electrical repairs: on the first rebuild the scan_en net to the clock
+# gates' test enables passed on estimated wires and reached 0.40 ns against 0.32 ns once extracted
+set repair_slew_margin 25
+set repair_cap_margin 15
+
+# Repair slew, capacitance and fanout with the test controls released, so that nets used only in test (scan_en,
+# scan_mode, bist_mode) are buffered too: under case analysis the resizer skips them. The wrappers' kit cells are
+# freed meanwhile, since the resizer stops on a net whose loads it may not touch (RSZ-3006 on scan_en at the clock
+# gates' test enables), and kept untouched again for timing repair. The controls return to the functional values.
+proc repair_electrical {} {
+  global repair_slew_margin repair_cap_margin
+  set controls [list [get_ports scan_en] [get_pins u_scan_mode_buf.u_cell/Y] [get_pins u_bist_mode_buf.u_cell/Y]]
+  unset_case_analysis $controls
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
+  repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  set_case_analysis 0 $controls
+}
+
 set hold_buffer BUFx2_ASAP7_75t_L
 # Delay buffers, freed for hold repair only (the platform's *xp* pattern bars them elsewhere)
 set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -50,24 +50,30 @@ route_globally -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 report_slack "After global routing"
 
-# Repair on the global routes, the electrical repair with the test controls released as after the tree, so
-# that nets used only in test keep their buffering; timing repair with scan_en free, for the shift paths' hold
-set test_controls [list [get_ports scan_en] [get_pins u_scan_mode_buf.u_cell/Y] [get_pins u_bist_mode_buf.u_cell/Y]]
-unset_case_analysis $test_controls
-repair_design
-set_case_analysis 0 $test_controls
+# Repair on the global routes, the electrical repair with the test controls released as after the tree, and
+# timing repair with scan_en free, for the shift paths' hold
+repair_electrical
 global_route -start_incremental
 detailed_placement
 route_globally -end_incremental
 
 estimate_parasitics -global_routing
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 repair_hold
-global_route -start_incremental
+
+# Repair BIST mode too, whose constraints differ from the functional ones only in the BIST mode buffer's value
+set_case_analysis 1 [get_pins u_bist_mode_buf.u_cell/Y]
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_hold
+set_case_analysis 0 [get_pins u_bist_mode_buf.u_cell/Y]
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair slew again, since the hold repair's delay cells can drive long wires
+repair_electrical
 detailed_placement
 route_globally -end_incremental
-set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 estimate_parasitics -global_routing
