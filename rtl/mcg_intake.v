@@ -723,6 +723,8 @@ module mcg_intake #(
                        & ~rel_in_valid & rel_macro_idle & ~rel_head_valid;
 
     // Track events still in the pipeline
+    // The drained flag waits for the closed core ready register, because in the drain's first cycle ready and
+    // the APB grant are still open and a word or access taken then is not yet in the pipeline.
     (* keep *) always @(posedge clk) begin
         if (!reset_n) begin
             dispatch_history <= 8'd0;
@@ -730,7 +732,7 @@ module mcg_intake #(
             core_clear <= 1'b0;
         end else begin
             dispatch_history <= {dispatch_history[6:0], ds_valid};
-            core_drained <= streams_empty & ~sweep_active & ~ds_valid & ~|dispatch_history & ~counters_busy;
+            core_drained <= ~core_ready_reg & streams_empty & ~sweep_active & ~ds_valid & ~|dispatch_history & ~counters_busy;
             core_clear <= bist_exit;
         end
     end
