@@ -338,3 +338,12 @@ Reading the first full pass
      - moderate
      - One closing run from a clean checkout with ``build/`` empty, timed.
      - runs/closing.rst
+   * - C9
+     - The BIST drain took the core as drained from the previous cycle's idle state while the core's ready and the
+       APB grant were still open, so an APB read granted in the drain's first cycle ran after BIST mode had started
+       (``COUNT_ADMIT`` returned a stale word without ``pslverr``), and a copy accepted the cycle before had no
+       verdict before BIST mode.
+     - serious
+     - The drained flag also needs the core's ready register low, so it is taken only once ready has been closed
+       for a cycle. BIST mode starts at most two cycles later.
+     - ``bist`` (the drain race sweeps, also ``+test=drain_race`` alone)

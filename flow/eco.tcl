@@ -59,9 +59,10 @@ foreach inst [$block getInsts] {
 # change a net or a cell outline need the nets routed again, and on this block the detailed router then
 # worked on every net, far beyond an ECO. The resizer's own swaps were judged on estimates of the swapped nets
 # and left the worst path as it was, so the cells on the failing paths are swapped here and timed exactly.
-proc failing_cells {min_max} {
+proc failing_cells {min_max {margin 0.0}} {
   set cells {}
-  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 400 -endpoint_path_count 1 \
+      -slack_max $margin] {
     foreach pin [[$path_end path] pins] {
       foreach cell [get_cells -quiet -of_objects $pin] {
         dict set cells [get_full_name $cell] $cell
@@ -71,11 +72,13 @@ proc failing_cells {min_max} {
   return $cells
 }
 
-# Swap the logic cells on the 400 worst setup paths to SLVT, twice. Flops keep their threshold: swapping them
-# too gained another 18 ps of setup, but left hold at 0.0 ps on a path that swapping back did not reach.
+# Swap the logic cells on the 400 worst setup paths within the margin (ps, the libraries' unit) to SLVT, twice.
+# The margin covers small differences between this extraction and sign-off's. Flops keep their threshold: swapping
+# them too gained another 18 ps of setup, but left hold at 0.0 ps on a path that swapping back did not reach.
+set eco_setup_margin 5.0
 set swaps {}
 for {set round 1} {$round <= 2} {incr round} {
-  dict for {name cell} [failing_cells max] {
+  dict for {name cell} [failing_cells max $eco_setup_margin] {
     set master [get_property $cell ref_name]
     if {[dict exists $swaps $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} $master]} {
       continue

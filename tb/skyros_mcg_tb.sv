@@ -2827,6 +2827,11 @@ module skyros_mcg_tb;
     m.gen_rel_on = 1'b1;
     m.wait_cycles(1500);
     m.finish_run();
+
+    // Race accesses with the BIST request
+    if (m.failed) return;
+    drain_race_sweeps();
+    m.finish_run();
   endtask
 
   task automatic run_apb_traffic();
@@ -3639,11 +3644,11 @@ module skyros_mcg_tb;
     m.reg_write(A_IRQ_STATUS, 32'h7);
   endtask
 
-  task automatic run_drain_race();
+  // Sweep counter reads and copy requests across the drain start
+  task automatic drain_race_sweeps();
     bit served_first;
     int n_served;
     int n_after;
-    start_up();
     tap_reset_tms();
 
     // Race a counter read with the request
@@ -3669,6 +3674,11 @@ module skyros_mcg_tb;
     end
     note($sformatf("%0d copies served before BIST mode, %0d after", n_served, n_after));
     if (!m.failed && (n_served == 0 || n_after == 0)) m.fail("bench: the copy sweep did not cross the drain start");
+  endtask
+
+  task automatic run_drain_race();
+    start_up();
+    drain_race_sweeps();
     m.finish_run();
   endtask
 
