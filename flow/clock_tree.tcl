@@ -166,7 +166,7 @@ puts "Added [dict size $macro_buffers] macro clock buffers"
 # Split the tree's long last branches. The builder's last branches drove up to 13 leaves over 100 um of the strip
 # from one end, and on global routes those leaves arrived 90 ps after the others. Each last branch longer than the
 # limit gets a buffer for each run of its loads along the strip, at the middle of the run, and its driver moves to
-# the middle of its new loads. The gated branches' trunk is left alone, since its levels are balanced.
+# the middle of its new loads. Some leaves spanned 50 to 80 um and broke the clock slew limit at TT.
 proc load_span {iterms} {
   set xs {}
   set ys {}
@@ -183,24 +183,44 @@ set split_master [$db findMaster $clock_split_buffer]
 set limit [expr {int($clock_split_span * 1000)}]
 set split 0
 set split_nets 0
+set strong 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match $clock_branch_nets [$net getName]]} {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
     continue
   }
   set driver ""
-  set loads {}
+  set buffers {}
+  set sinks {}
   foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      lappend loads $iterm
+    } elseif {[string match BUF* [$master getName]]} {
+      lappend buffers $iterm
+    } elseif {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+      lappend sinks $iterm
     }
   }
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     continue
   }
-  # Only nets whose loads are all tree buffers are branch nets. The H-tree's own two-way branches are symmetric.
-  if {[llength $loads] < 3 || [llength $loads] != [$net getITermCount] - 1} {
+
+  # Drive a long leaf, whose loads are all registers and macros, from the strongest clock buffer instead, since
+  # another level there made the tree later on global routes than the slew it saves
+  if {[llength $sinks] > 0 && [llength $sinks] == [$net getITermCount] - 1} {
+    lassign [load_span $sinks] x_low x_high y_low y_high
+    if {$x_high - $x_low + $y_high - $y_low > $limit} {
+      $driver swapMaster [$db findMaster $clock_leaf_strong_buffer]
+      incr strong
+    }
+    continue
+  }
+
+  # Split a last branch, whose loads are all tree buffers. The H-tree's own two-way branches are symmetric, and
+  # the nets to the clock gates are balanced by level.
+  set loads $buffers
+  if {[llength $loads] < 3 || [llength $loads] != [$net getITermCount] - 1 \
+      || ![string match $clock_branch_nets [$net getName]]} {
     continue
   }
   lassign [load_span $loads] x_low x_high y_low y_high
@@ -260,7 +280,7 @@ foreach net [$block getNets] {
   $driver setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 }
-puts "Split $split_nets long branch nets with $split buffers"
+puts "Split $split_nets long branch nets with $split buffers, and drove $strong long leaves from $clock_leaf_strong_buffer"
 global_connect
 
 # Legalize the tree's buffers before timing

@@ -50,6 +50,7 @@ set clock_trim_buffer BUFx4f_ASAP7_75t_SL
 # Branch nets whose loads span more than this (um, half-perimeter) are split into runs along the strip
 set clock_split_span 40.0
 set clock_split_buffer BUFx12f_ASAP7_75t_SL
+set clock_leaf_strong_buffer BUFx24_ASAP7_75t_SL
 # The builder names the nets of each tree's last branch level so
 set clock_branch_nets clknet_*__leaf_*
 set macro_clock_pins {clk wclk rclk}
