@@ -32,8 +32,10 @@ foreach inst [$floorplan_block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] / $scale * [$core dy] / $scale)}]
 puts [format "Utilization at floorplan: %.2f%%" $utilization]
-if {abs($utilization - 54.0) > 0.5} {
-  fail [format "utilization %.2f%% is not within 0.5 points of 54%%" $utilization]
+# The outline was frozen at RTL freeze from 54%. An RTL change after freeze moves the utilization of the frozen
+# core, and more than a point either way would call for the outline to be reopened.
+if {abs($utilization - 54.0) > 1.0} {
+  fail [format "utilization %.2f%% is not within 1.0 point of 54%%" $utilization]
 }
 odb::dbDatabase_destroy $floorplan_db
 

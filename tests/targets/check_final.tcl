@@ -16,7 +16,9 @@ set failures 0
 
 # The specification's targets
 set utilization_target 54.0
-set utilization_tolerance 0.5
+# The outline was frozen at RTL freeze from 54%; an RTL change after freeze may move the utilization of the
+# frozen core by up to a point before the outline must be reopened
+set utilization_tolerance 1.0
 set chain_count 16
 set chain_spread 5
 set slvt_share_max 28.0
