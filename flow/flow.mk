@@ -95,9 +95,10 @@ $(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/5_1_global_place.odb $(STAMPS)/place.su
 flow-picture: $(FLOW_BUILD)/5_place.odb flow/picture.tcl
 	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init -no_splash -log $(FLOW_BUILD)/picture.log flow/picture.tcl
 
-final-picture: $(FLOW_BUILD)/6_final.odb flow/picture.tcl
-	$(FLOW_ENV) PICTURE_STAGE=6_final PICTURE_FILE=runs/flow-final.png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -gui -exit -no_init -no_splash -log $(FLOW_BUILD)/final_picture.log flow/picture.tcl
+# Floorplan picture of the final database for the README: macros by wrapper, cell density and pins, no wiring
+final-picture: $(FLOW_BUILD)/6_final.odb flow/picture_data.tcl flow/picture.py
+	$(FLOW_RUN) -log $(FLOW_BUILD)/picture_data.log flow/picture_data.tcl
+	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/picture.csv runs/flow-final.png
 
 # Constraints and layout checks on the globally placed design
 flow-checks: $(FLOW_BUILD)/5_1_global_place.odb
