@@ -391,4 +391,11 @@ RTL freeze
 The RTL is frozen as of the commit that declares it in the README. The floorplan that the 54% utilization gives for
 that RTL is a die of 307.638 x 68.580 um (21,097.8 um2) with a core of 305.478 x 66.420 um, an aspect of 4.49.
 After freeze, an RTL change needs a reason from a report, a review row or a failing test, and is listed in the review
-table.
+table. The floorplan takes this outline as given, so such a change keeps the die and moves the utilization of the
+frozen core instead, which may drift by up to one point.
+
+Three changes followed the freeze, each with its review row: the P3 charge fit and the delayed sub-pool write (C2,
+from the routed timing report), the keep attribute on the wrappers' BIST registers and the units' pipeline copies
+(C3, from the BIST-mode timing report), and the drained flag of the BIST drain (C9, from a failing test). Together
+they raised the synthesized count from 42,385 to about 43,100 cells and the utilization of the frozen core from
+54.00% to 54.59%.
