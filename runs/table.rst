@@ -26,6 +26,12 @@ depth 92, 13eacf7    clock tree       -87.9      -10,889    +4.2       --       
 depth 92, 99e3b1a    global route     -116.2     -24,445    +12.0      0          --         --           flow-scan-hold.rst
 depth 92, 219fd51    detailed route   --         --         --         0          0          12,153       signoff-first.rst
 depth 92, 1c70b84    final, sign-off  -90.2      -11,228    +3.1       0          0          12,153       signoff-first.rst
+depth 92, 6182aff    detailed place   +14.7      0          --         --         --         11,397       flow-clock-tree.rst
+depth 92, 6182aff    clock tree       -10.2      -24        -4.9       --         --         12,214       flow-clock-tree.rst
+depth 92, 1e92ff0    global route     -56.1      -1,203     +9.0       0          --         --           flow-clock-tree.rst
+depth 92, 1e92ff0    detailed route   --         --         --         0          0          12,317       flow-clock-tree.rst
+depth 92, 1e92ff0    final, sign-off  -20.2      -149       +2.2       0          0          12,317       flow-clock-tree.rst
+depth 92, 22886be    ECO on that DB   +6.2       0          +2.2       0          0          12,317       flow-eco.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
