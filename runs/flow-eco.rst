@@ -122,3 +122,20 @@ and the final stage was not run from ``6_4_eco.odb``. Implant spacing next to th
 the deck at sign-off. The shift-mode hold figures above do not reproduce sign-off's -163 ps on this layout, which
 was judged with the mode constraints of that time. A repair that adds buffers stays open until detailed routing
 can be kept to the changed nets; the stage's detailed route of trials 1, 4 and 5 was never finished.
+
+On the first rebuild
+--------------------
+
+The stage ran again, unchanged but for the setup margin and the hold floor below, on the routed database of the
+first rebuild (new P3 logic and trimmed tree), which read -20.23 ps of setup at SS in functional mode:
+
+================================= ============ ============ ============ ============
+run                               setup before setup after  hold after   swaps
+================================= ============ ============ ============ ============
+swaps on paths with slack < 0     -20.23 ps    +0.02 ps     +2.19 ps     87
+swaps on paths with slack < 5 ps  -20.23 ps    +6.18 ps     +2.19 ps     107
+================================= ============ ============ ============ ============
+
+The stage now swaps on the paths within 5 ps of failing, to cover small differences between its extraction and
+sign-off's, and it stops only when the swaps leave hold worse than it was before them, or below zero if it was
+met. The final stage starts from its database, so ``make signoff`` passes through it.
