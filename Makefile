@@ -3,6 +3,8 @@
 SIGNOFF ?= signoff
 CONFIG = signoff/skyros_mcg.toml
 JOBS ?= 8
+# Extra sign-off flags for make signoff, such as --release --record
+SIGNOFF_ARGS ?=
 VERILATOR ?= verilator
 
 include flow/flow.mk
@@ -45,7 +47,7 @@ early: $(FLOW_BUILD)/5_1_global_place.odb
 
 # Every check from a clean checkout: the own checks run even when sign-off fails
 signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/power_sources.toml
-	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) -j 4 handoff-views || status=1; exit $$status
 

@@ -152,15 +152,17 @@ detail-route-stage:
 	$(FLOW_RUN) -log $(FLOW_BUILD)/6_3_route.log flow/detail_route.tcl
 
 final: $(FLOW_BUILD)/6_final.odb
-# Timing ECO on the routed database: threshold swaps on the failing paths, timed on extracted parasitics, with no
-# change of wiring (runs/flow-eco.rst). The final views start from its database.
+# Timing ECO on the routed database: threshold swaps on the failing paths, timed on extracted parasitics. It is off
+# the way to the final views: on the closing run its database streamed a GDS with thousands of minimum-area and
+# corner-spacing markers and wire pieces missing, where the same routed database without it was clean
+# (runs/flow-eco.rst). Start the final stage from it with FINAL_INPUT=6_4_eco.odb.
 eco: $(FLOW_BUILD)/6_4_eco.odb
 $(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb $(STAMPS)/eco.sum
 	$(FLOW_RUN) -log $(FLOW_BUILD)/6_4_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_4_eco.odb $(STAMPS)/final.sum
-	$(FLOW_ENV) FINAL_INPUT=6_4_eco.odb PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -exit -no_init -no_splash \
-		-threads $(FLOW_THREADS) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_3_route.odb $(STAMPS)/final.sum
+	$(FLOW_ENV) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS) \
+		-log $(FLOW_BUILD)/6_final.log flow/final.tcl
 
 # Bump feed points for the sign-off configuration's [power] table
 bumps: $(FLOW_BUILD)/power_sources.toml
