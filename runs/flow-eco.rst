@@ -139,3 +139,24 @@ swaps on paths with slack < 5 ps  -20.23 ps    +6.18 ps     +2.19 ps     107
 The stage now swaps on the paths within 5 ps of failing, to cover small differences between its extraction and
 sign-off's, and it stops only when the swaps leave hold worse than it was before them, or below zero if it was
 met. The final stage starts from its database, so ``make signoff`` passes through it.
+
+On the closing run
+------------------
+
+The closing run passed through the stage: setup at SS went from -31.09 ps (6 endpoints) to -26.08 ps (1 endpoint,
+``u_account.ac_entry_write`` to ``table_full``, which a clock skew of 53 ps decides) with 118 swaps, and hold
+stayed met. But the final views built from its database failed sign-off's layout checks, where the same routed
+database without the ECO passed them (its LVS run in a scratch build: 7 of 7 items):
+
+.. code-block:: text
+
+   FAIL  lvs      fail gds/wires: 12 wires, vias or pins of the database are missing from the GDS: on M2 at
+                  132.816 18.315 um, on M2 at 84.936 20.637 um, ...
+   FAIL  routing  rules/Min_Area/M2: 15939 ... rules/Corner_Spacing/M3: 3655 ...
+   FAIL  drc      rule/V1.M2.EN.2: 13218 of 'enclosure of V1 by M2 on one side : 5nm' ...
+
+The missing pieces sit at flops that were not swapped, so the swaps alone don't explain them; the wiring that the
+stage writes back differs from what it read, and the cause was not found in this pass. The stage is therefore off
+the way to the final views again (``make eco`` still runs it), and the release is built from the routed database
+without it. The next trial should write only the swapped masters back onto an untouched copy of the routed
+database, and compare its wires with the input's before streaming.
