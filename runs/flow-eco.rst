@@ -155,8 +155,9 @@ database without the ECO passed them (its LVS run in a scratch build: 7 of 7 ite
    FAIL  routing  rules/Min_Area/M2: 15939 ... rules/Corner_Spacing/M3: 3655 ...
    FAIL  drc      rule/V1.M2.EN.2: 13218 of 'enclosure of V1 by M2 on one side : 5nm' ...
 
-The missing pieces sit at flops that were not swapped, so the swaps alone don't explain them; the wiring that the
-stage writes back differs from what it read, and the cause was not found in this pass. The stage is therefore off
+The missing pieces sit at flops that were not swapped, so the swaps alone don't explain them. The DEF written from
+the ECO's database already differs from the one written from the routed database in the wiring of its first net
+(segments missing); the cause was not found in this pass. The stage is therefore off
 the way to the final views again (``make eco`` still runs it), and the release is built from the routed database
 without it. The next trial should write only the swapped masters back onto an untouched copy of the routed
 database, and compare its wires with the input's before streaming.
