@@ -18,7 +18,7 @@ placement and repair                        2.1        WNS +21.9 ps, TNS 0, 3.4%
 scan stitching                              0.1        16 chains, 4 lockup latches
 clock trees and repair (three modes)        8.9        func +17.7 / hold +9.2 ps; shift hold +11.7; BIST +19.5 / +12.0
 global routing and repair                   7.6        -42.5 ps, TNS -134 ps, hold +6.8 ps, no overflow
-detailed routing and fill                   33.5       0 markers after 26 iterations
+detailed routing and fill                   33.5       0 markers at the end
 ECO                                         4.6        -31.1 to -26.1 ps, 118 threshold swaps
 final views and GDS                         0.7
 bump feed points                            1.5
