@@ -171,11 +171,14 @@ package and chip-level grid and this block's own drop.
 ========================================= =====================================================================
 item                                      figure
 ========================================= =====================================================================
-static drop at 1.25 x sustained power     to be filled from the release run
+static drop at the workload's 116.2 mW     1.80% on VDD, 1.74% on VSS (limit 2.4%)
+static drop at 1.25 x that power          2.25% on VDD, 2.17% on VSS (limit 3%)
 ========================================= =====================================================================
 
-The first full pass read 2.43% on VDD and 2.91% on VSS at the workload's 113 mW, which is 3.64% at 1.25 times that
-power, over the limit. It is listed as open, and the macro power in it is an estimate.
+The figures come from sign-off's IR check on the closing run (runs/closing.rst), scaled linearly to 1.25 times
+the power. They are estimates, since the macros' power comes from their typical-only views, and the check counts
+each macro's own power plus the specification's 2 mW. The worst places are the FIFO macros, whose own straps on
+M6 and M7 carry their current up to the mesh.
 
 Test modes
 ----------
