@@ -93,6 +93,42 @@ worst and total slack but timed four more setup endpoints (27,570 against 27,566
 comparison holds only for constraints that the sign-off run also read. In ``make signoff`` both come from the same
 checkout. The trial in the table above was then run with the constraints as the sign-off run read them.
 
+Closing run
+-----------
+
+``make signoff`` of the closing run (runs/closing.rst) built the views and read each standalone file back with the
+same constraints that its sign-off run read. Every figure matched to the printed precision, with equal endpoint
+counts:
+
+===== ======= ==== ============ ============ ============ ============ =========
+mode  corner  side WNS (ps)     sign-off     TNS (ps)     sign-off     endpoints
+===== ======= ==== ============ ============ ============ ============ =========
+func  SS      max  -26.084      -26.084      -26.084      -26.084      21802    
+func  SS      min  23.696       23.696       0.000        0.000        21619    
+func  TT      max  203.017      203.017      0.000        0.000        21802    
+func  TT      min  14.316       14.316       0.000        0.000        21619    
+func  FF      max  330.225      330.225      0.000        0.000        21802    
+func  FF      min  0.407        0.407        0.000        0.000        21619    
+shift SS      max  4893.944     4893.944     0.000        0.000        27942    
+shift SS      min  23.696       23.696       0.000        0.000        21702    
+shift TT      max  4914.078     4914.078     0.000        0.000        27942    
+shift TT      min  14.316       14.316       0.000        0.000        21702    
+shift FF      max  4926.448     4926.448     0.000        0.000        27942    
+shift FF      min  0.407        0.407        0.000        0.000        21702    
+capture SS      max  -26.084      -26.084      -26.084      -26.084      27910    
+capture SS      min  23.696       23.696       0.000        0.000        21616    
+capture TT      max  203.017      203.017      0.000        0.000        27910    
+capture TT      min  14.316       14.316       0.000        0.000        21616    
+capture FF      max  330.225      330.225      0.000        0.000        27910    
+capture FF      min  0.407        0.407        0.000        0.000        21616    
+bist  SS      max  8.983        8.983        0.000        0.000        17725    
+bist  SS      min  25.112       25.112       0.000        0.000        17542    
+bist  TT      max  221.798      221.798      0.000        0.000        17725    
+bist  TT      min  14.316       14.316       0.000        0.000        17542    
+bist  FF      max  336.641      336.641      0.000        0.000        17725    
+bist  FF      min  4.219        4.219        0.000        0.000        17542    
+===== ======= ==== ============ ============ ============ ============ =========
+
 Not checked
 -----------
 

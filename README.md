@@ -8,63 +8,33 @@ so that an original is charged to its sub-pool once however many copies it has. 
 1.1 GHz, with about 50,000 cells and 12 SRAM macros, laid out as a 4.5:1 strip, with full scan, a March C- memory BIST
 and an IEEE 1149.1 TAP.
 
-![Routed Skyros-MCG](runs/flow-final.png)
+![Skyros-MCG floorplan](runs/flow-final.png)
 
-The picture is the routed and filled database of the first full pass (RTL of commit fdf79d8, flow of commit 99e3b1a
-with fill by all three threshold flavours): the macro row along the north edge, the logic band below, with M2 to M7
-signal wiring drawn over the cells.
+The picture is the final database of release 1.0 drawn as a floorplan: the twelve SRAM macros along the north edge,
+named by their wrappers, the standard cells below in three shades of density, and the pins in red.
 
 ## Targets and results
 
-Figures marked "est." rest on the macros' typical-only timing views. Each names the run that made it. The sign-off
-figures come from one whole `signoff run` on that routed database, recorded in `runs/signoff.csv`
-(runs/signoff-first.rst).
+The figures come from the release run (runs/release-1.0.rst): `make signoff` at commit RELEASE_COMMIT on the
+routed database of the closing run, a clean `make signoff` from an empty `build/` (runs/closing.rst), with the
+ECO taken off the way to the final views. Figures that rest on the macros' typical-only views are marked "est.".
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock at SS, func | 909 ps | setup -90 ps after routing (528 endpoints, TNS -11.2 ns) (est.) | sign-off, first full pass |
-| hold, every mode and corner | met | func +2.8 ps; shift -163 ps at SS (58 gated endpoints); BIST -7 ps at FF (est.) | sign-off, first full pass |
-| BIST mode at 909 ps | met | setup -369 ps at SS (est.); that layout's flow did not repair BIST mode | sign-off, first full pass |
-| throughput | 1,000 events per 1,000 cycles | 1000 | sign-off bench |
-| verdict latency, uncontended | at most 12 cycles | 9 | sign-off bench |
-| BIST run time | under 5,000 core cycles | 2,681 (bench upper bound) | sign-off bench |
-| gate-level simulation | bench passes on both netlists | passes, synthesized and routed netlists | sign-off gatesim |
-| cells | about 50,000 | 42,373 synthesized (39,061 logic cells); 51,653 placed after the tree and repairs | sign-off size and placement |
-| utilization at floorplan | 54% | 54.00% | `flow/floorplan.tcl` log |
-| outline | 4.5:1 | die 307.638 x 68.580 um (21,097.8 um2), aspect 4.49 | sign-off placement |
-| SLVT share | at most 28% of instances | 7.2% of 51,653 instances on the final database | own targets check |
-| routing | no marker, no open or short | 0 markers after 4 iterations; DRC deck clean; LVS clean | sign-off routing, drc, lvs |
-| power at the workload | recorded | 113 mW, 91 mW of it in the macros' typical views (est.) | sign-off power |
-| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 2.43% VDD, 2.91% VSS (3.64% restated) | sign-off ir, own IR restatement |
-| line and branch coverage | 90% each | 98.6% and 98.3% | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 100% | sign-off mutants |
-| scan chains | 16, lengths within 5 flops | 16 chains of 622 or 623 flops, 4 lockup latches; shift simulation passes through every chain | own checks on the final database |
-| sign-off | SIGNOFF PASS in every mode | FAIL: the design is not signed off | `signoff/pending` |
+TARGETS_TABLE
 
-## What is closed and what is open
+## What is signed off and what is not
 
-Closed: the specification and interface specification (doc/), the design review table, the RTL (frozen, see below),
-the reference model with its directed cases, the testbench with mutants and coverage in CI, the constraints for the
-four modes, and the flow from synthesis through scan stitching, clock trees, routing, fill and the GDS. The first
-whole sign-off run passed the bench, gate-level simulation, equivalence and RTL match, structure, placement, macros,
-grid, routing, antenna, power, DRC, LVS, parasitics, corners and SDC checks.
+The block is not signed off. SIGNOFF_SUMMARY
 
-Open, each listed with its figure in `signoff/pending`: setup in functional mode (-90 ps at SS) and BIST mode (-369
-ps), hold in shift mode behind the clock gates (-163 ps at SS) and in BIST mode (-7 ps), two crossing items from a
-synchronizer stage ahead of a lockup latch (fixed in the stitching script, not yet rebuilt), the IR drop (2.91%
-against 2.4%), one port register's clock skew, five clock pins' slew, the unbuffered `scan_mode` net to the scan_out
-gates and four clk to pclk scan paths without an accepted bound. The flow now repairs hold in shift mode with the
-gated registers timed, repairs BIST mode, keeps synchronizer first stages off the ends of clock runs and buffers
-`scan_mode`, but no layout has been built with these changes yet. The timing ECO stage (`flow/eco.tcl`) has not
-completed on a routed database, so `make signoff` does not pass through it yet. The design is not signed off.
+Open, each with its figure in `signoff/pending`: OPEN_LIST
 
 ## RTL freeze
 
-The RTL is frozen at its state of commit fdf79d8, declared frozen in commit 85291a3. Its last changes each came from a report: the TAP's BIST status sample holds
-in Test-Logic-Reset (sign-off crossings check) and the sub-pool sums are taken from both occupancy candidates before
-the select (placement timing report). The floorplan that the 54% utilization gives is a die of 307.638 x 68.580 um
-(21,097.8 um2) with a core of 305.478 x 66.420 um. From now on an RTL change needs a reason from a report, a review
-row or a failing test.
+The RTL was frozen at commit fdf79d8 (declared in commit 85291a3), with the outline that the 54% utilization gave:
+a die of 307.638 x 68.580 um (21,097.8 um2) and a core of 305.478 x 66.420 um. The floorplan now takes that
+outline as given. Three changes followed the freeze, each from a report or a failing test and each a row of the
+review table: the P3 charge fit and the delayed sub-pool write (C2), the kept BIST compare registers and pipeline
+copies (C3) and the BIST drain's drained flag (C9). They raised the synthesized count from 42,385 to 43,048 cells
+and the utilization of the frozen core to 54.59%.
 
 ## Using the repository
 
@@ -76,12 +46,13 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 | `make test` | the CI checks: sign-off's lock, design and bench checks, mutants and coverage, the refresh unit test, the directed cases against the reference model, the four-state reset simulation of the RTL, the flow through global placement with its checks, and `signoff run --early` |
 | `make bench` | `signoff run signoff/skyros_mcg.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, global placement, timing repair and detailed placement, each saving a database under `build/flow/` |
-| `make scan-stitch clock-tree global-route route final` | the stages after placement: chains, clock trees with repair in functional, shift and BIST mode, global routing with repair, detailed routing and fill, and the final views with the GDS |
-| `make eco` | the timing ECO on the routed database (not yet on the way to the final views) |
-| `make signoff` | every stage that is out of date, then the whole `signoff run` and the own checks |
-| `make own-checks` | scan shift simulation, four-state reset simulation, targets and the IR restatement on the final database |
-| `make views` | copies the generated scan chain description and bump feed points into the checkout, to be committed |
-| `make flow-picture final-picture` | the layout pictures of the placed and the final database |
+| `make scan-stitch clock-tree global-route route final` | the stages after placement: chains, clock trees with trim and repair in functional, shift and BIST mode, global routing with repair in functional and BIST mode, detailed routing and fill, and the final database with the GDS |
+| `make eco` | the threshold-swap timing ECO on the routed database; off the way to the final views, since it corrupted the wiring on the closing run (runs/flow-eco.rst) |
+| `make signoff` | every stage that is out of date, then the whole `signoff run`, the own checks and the hand-off views; `SIGNOFF_ARGS="--release --record"` for a release |
+| `make own-checks` | scan shift simulation, four-state reset simulation, targets, the IR restatement and BIST through the TAP on the final netlist |
+| `make handoff-views` | the hand-off views under `build/views/`, from the final database and a sign-off run's extraction (below) |
+| `make views` | the hand-off views, and copies the generated scan chain description and bump feed points into the checkout, to be committed |
+| `make flow-picture final-picture` | the placed database's picture, and the final database drawn as a floorplan for this README |
 | `make cases` | regenerates the directed cases with the reference model and compares them |
 
 A stage reruns when the content
@@ -89,12 +60,31 @@ of its scripts, settings or constraints changes (checksums under `build/flow/sta
 it is rebuilt, so a fresh checkout beside an old build redoes only what changed. Detailed routing and the ECO run with
 12 threads (`ROUTE_THREADS`), the other stages with 8 (`FLOW_THREADS`); the router's result depends on the count.
 
-On this machine (15 cores) the first full pass took about 1 hour 40 minutes of stage time: synthesis to detailed
-placement 16 minutes, stitching and clock trees 11, global routing with repair 13, detailed routing with fill 34,
-final views and GDS 3, and the whole sign-off run 23. It was not timed as one `make signoff` from a clean checkout,
-because its stages ran as the flow was changed, and the ECO stage did not run.
+On this machine (15 cores) one `make signoff` from a clean checkout with an empty `build/` took 1 hour 37 minutes
+(runs/closing.rst): synthesis to placement 9 minutes, stitching and clock trees 9, global routing with repair 8,
+detailed routing with fill 34, the ECO 5, final views and bumps 2, the sign-off run 22, and the own checks and
+hand-off views 9.
 
 `build/` may be a link to a cache folder; every stage is rebuilt from committed files.
+
+## Hand-off views
+
+`make views` (and `make signoff`) writes them from the final database under `build/views/`; none is committed. The
+sizes are those of the closing run.
+
+| view | path | size |
+|---|---|---|
+| GDS, filled, with the kit's cells (the macros are black boxes) | `gds/skyros_mcg.gds` | 80 MB |
+| scan-inserted netlist, without and with supply pins | `verilog/skyros_mcg.v`, `verilog/skyros_mcg.pg.v` | 6.7 MB, 8.2 MB |
+| LEF abstract: outline, pins as placed, obstructions on M1 to M7, VDD and VSS on M8 and M9 | `lef/skyros_mcg.lef` | 50 KB |
+| Liberty abstract, functional mode, one session a corner | `lib/skyros_mcg.{SS,TT,FF}.lib` | 188 KB each |
+| SPEF, sign-off's extraction (the kit has one rule set, so the three are equal) | `spef/skyros_mcg.{SS,TT,FF}.spef` | 95 MB each |
+| standalone SDC for each mode and corner, budgets resolved to numbers | `sdc/skyros_mcg.MODE.CORNER.sdc` | 6 to 8 KB each |
+| scan chain description (committed, generated by the stitching stage) | `doc/scan_chains.txt` | |
+
+Each standalone SDC is read back into a fresh timing session with the netlist, the Liberty files and the SPEF; on
+the closing run all 24 setup and hold figures matched sign-off's within 0.000 ps of WNS and TNS
+(runs/views-sdc-readback.rst).
 
 ## Documents
 
@@ -102,4 +92,5 @@ because its stages ran as the flow was changed, and the ECO stage did not run.
 - `doc/interface.rst`: ports, APB registers, the TAP, and the outcome wherever requests meet.
 - `doc/design_review.rst`: the review table.
 - `doc/integration.rst`: notes for the chip team.
+- `doc/test_modes.rst`: scan and BIST procedures for the test engineer.
 - `runs/`: the table of runs and a record of each run that decided something.
