@@ -69,10 +69,10 @@ Drive ``clk`` and ``pclk`` in phase at 100 MHz (10 ns) and hold ``scan_en`` high
 whose test enable is ``scan_en``, so all gated registers shift. The shift timing allows the tester 3 ns after the
 clock edge to change ``scan_in`` and 3 ns before the next edge to sample ``scan_out``.
 
-The chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. In the first full pass
-each holds 622 or 623 flops. The flops are SDFH cells, whose only output is QN, so a bit is inverted at every flop it passes. The
+The chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. In release 1.0
+each holds 632 or 633 flops. The flops are SDFH cells, whose only output is QN, so a bit is inverted at every flop it passes. The
 scan chain description lists each chain's flops in shift order with their clocks, and gives each chain's overall
-polarity: a 622-flop chain delivers its scan-in data true, a 623-flop chain inverted.
+polarity: a 632-flop chain delivers its scan-in data true, a 633-flop chain inverted.
 
 A chain that passes from the ``pclk`` flops to the ``clk`` flops has a DLLx1 lockup latch between the two runs. The
 latch is clocked by ``pclk`` and is transparent while it is low, so it holds the last ``pclk`` bit through the
@@ -97,16 +97,16 @@ none. Change it while the clocks are stopped, or at least one shift period (10 n
 Cycle counts
 ~~~~~~~~~~~~
 
-The longest chains (623 flops in the first full pass) set the shift count. The TAP setup is one cycle to
+The longest chains (633 flops in release 1.0) set the shift count. The TAP setup is one cycle to
 Run-Test/Idle, the TEST_CTRL load and its 2-bit scan. The unload of one pattern overlaps the load of the next.
 
 ====================== ============================= =================
 step                   cycles                        time
 ====================== ============================= =================
 TAP setup              18 ``tck`` cycles             360 ns
-load (first pattern)   623 shift cycles              6.23 us
+load (first pattern)   633 shift cycles              6.33 us
 capture                one pulse of each clock       set by the tester
-unload and next load   623 shift cycles              6.23 us
+unload and next load   633 shift cycles              6.33 us
 ====================== ============================= =================
 
 Leaving scan mode

@@ -5,7 +5,7 @@ pipeline asks to make of a packet (a mirror, a sample or a CPU trap), it decides
 admitted truncated or dropped. It meters each of 512 mirror sessions with a token bucket, holds each session and each
 of 16 sub-pools to an occupancy limit, and keeps a table of the original packets whose copies are still in the buffer,
 so that an original is charged to its sub-pool once however many copies it has. The block is one flat level in ASAP7 at
-1.1 GHz, with about 50,000 cells and 12 SRAM macros, laid out as a 4.5:1 strip, with full scan, a March C- memory BIST
+1.1 GHz, with about 43,000 synthesized cells (52,700 placed) and 12 SRAM macros, laid out as a 4.5:1 strip, with full scan, a March C- memory BIST
 and an IEEE 1149.1 TAP.
 
 ![Skyros-MCG floorplan](runs/flow-final.png)
@@ -15,17 +15,52 @@ named by their wrappers, the standard cells below in three shades of density, an
 
 ## Targets and results
 
-The figures come from the release run (runs/release-1.0.rst): `make signoff` at commit RELEASE_COMMIT on the
-routed database of the closing run, a clean `make signoff` from an empty `build/` (runs/closing.rst), with the
-ECO taken off the way to the final views. Figures that rest on the macros' typical-only views are marked "est.".
+The figures come from the release database and its sign-off run: `make signoff SIGNOFF_ARGS=--record` at commit
+3b49785 in the build of the closing run, a clean `make signoff` from an empty `build/` (runs/closing.rst), where it
+rebuilt only the final views, now without the ECO. The release run with the release bars is in
+runs/release-1.0.rst. Figures that rest on the macros' typical-only views are marked "est.".
 
-TARGETS_TABLE
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, func and capture | 909 ps | setup -31.1 ps on 6 endpoints (TNS -72 ps) after routing (est.) | release sign-off |
+| core clock at SS, BIST | 909 ps | setup +2.8 ps (est.) | release sign-off |
+| hold, every mode and corner | met | +4.2 ps at FF, worst of all modes (est.) | release sign-off |
+| clock skew and port registers | port registers within 5% of the period of the mean arrival | skew 79.3 ps; port registers within 19.7 ps | release sign-off |
+| clock pin slew at TT | at most 60 ps | 118 ps, 17 pins over | release sign-off |
+| slew, capacitance, fanout | Liberty's limits | capacitance and fanout met; 41 to 95 pins over the slew limit, worst 0.357 ns at FF | release sign-off |
+| throughput | 1,000 events per 1,000 cycles | 1000 | release sign-off bench |
+| verdict latency, uncontended | at most 12 cycles | 9 | release sign-off bench |
+| BIST run time | under 5,000 core cycles | 2,681 (bench); 2,566 in BIST mode on the routed netlist | sign-off bench, own BIST netlist check |
+| gate-level simulation | bench passes on both netlists | passes, synthesized and routed netlists | release sign-off gatesim |
+| cells | about 50,000 planned; restated at about 43,000 (runs/synth-depth.rst) | 43,048 synthesized (39,578 logic cells); 52,653 placed | release sign-off |
+| outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | release sign-off goals |
+| utilization at floorplan | 54% at RTL freeze | 54.59% of the frozen core | own targets check |
+| SLVT share | at most 28% of instances | 9.07% of 52,653 instances | own targets check |
+| routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | release sign-off |
+| power at the workload | recorded | 116.2 mW, 90.8 mW of it in the macros (est.) | release sign-off |
+| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.80% VDD, 1.74% VSS; 2.25% at 1.25 times (est.) | release sign-off ir, own IR restatement |
+| line and branch coverage | 90% each | 99.1% and 98.7% | release sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (one survivor) and 100% | release sign-off |
+| scan chains | 16, lengths within 5 flops | 16 chains of 632 or 633 flops, 4 lockup latches; shift simulation passes through every chain | own checks |
+| four-state reset | no control output unknown | passes on the RTL and the routed netlist | own checks |
+| sign-off | SIGNOFF PASS in every mode | OPEN: not signed off | `signoff/pending` |
 
 ## What is signed off and what is not
 
-The block is not signed off. SIGNOFF_SUMMARY
+The block is not signed off. The release database's sign-off run reads `SIGNOFF OPEN skyros_mcg (not signed off): 26
+passed; open: slack, clocks, electrical`. Lock, design, bench, coverage, mutants, gate-level simulation, size,
+equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
+parasitics, SDC, constrained, exceptions, rebuilt views and goals pass, and the own checks (scan shift, four-state
+reset, targets, IR restatement, BIST through the TAP on the routed netlist) pass. The release run itself, with the
+release bars, fails on the three open items (runs/release-1.0.rst).
 
-Open, each with its figure in `signoff/pending`: OPEN_LIST
+Open, each with its figure in `signoff/pending`: setup at SS in functional and capture mode (-31.1 ps on 6 endpoints,
+worst `u_account.ac_entry_write` to `table_full`, decided by 53 ps of clock skew between a trimmed leaf and an
+early one), the clock pin slew at TT (118 ps on 17 pins against 60 ps) and the slew of `scan_en` at scan inputs
+(up to 0.357 ns at FF against 0.32 ns). The threshold-swap ECO took setup to -26.1 ps on the closing run but
+corrupted the routed wiring there, so it is off the way to the final views (runs/flow-eco.rst). One mutant
+survives (`read_pending` stuck at 1 in a counter wrapper): after the BIST drain fix it is visible only through
+that race, and no test kills it yet.
 
 ## RTL freeze
 
