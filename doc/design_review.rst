@@ -331,12 +331,14 @@ Reading the first full pass
    * - C7
      - The ECO stage had never completed on a routed database, so the last fixes had no scripted stage.
      - moderate
-     - See runs/flow-eco.rst.
-     - runs/flow-eco.rst
+     - The stage now completes: threshold swaps on the failing paths, timed on extracted parasitics, with no new
+       cell. On the closing run it took setup from -31.1 to -26.1 ps, but the final views built from its database
+       failed routing, DRC and LVS, so it is off the way to the final views until its wiring is fixed.
+     - runs/flow-eco.rst, runs/closing.rst
    * - C8
      - No ``make signoff`` had run as one from a clean checkout.
      - moderate
-     - One closing run from a clean checkout with ``build/`` empty, timed.
+     - One closing run from a clean checkout with ``build/`` empty: 1 h 37 min on 15 cores.
      - runs/closing.rst
    * - C9
      - The BIST drain took the core as drained from the previous cycle's idle state while the core's ready and the

@@ -32,6 +32,12 @@ depth 92, 1e92ff0    global route     -56.1      -1,203     +9.0       0        
 depth 92, 1e92ff0    detailed route   --         --         --         0          0          12,317       flow-clock-tree.rst
 depth 92, 1e92ff0    final, sign-off  -20.2      -149       +2.2       0          0          12,317       flow-clock-tree.rst
 depth 92, 22886be    ECO on that DB   +6.2       0          +2.2       0          0          12,317       flow-eco.rst
+depth 92, 75303fe    detailed place   +21.9      0          --         --         --         --           closing.rst
+depth 92, 75303fe    clock tree       +17.7      0          +9.2       --         --         --           closing.rst
+depth 92, 75303fe    global route     -42.5      -134       +6.8       0          --         --           closing.rst
+depth 92, 75303fe    detailed route   --         --         --         0          0          12,390       closing.rst
+depth 92, 75303fe    ECO, sign-off    -26.1      -26        +0.4       0          thousands  12,390       closing.rst
+depth 92, 3b49785    final, sign-off  -31.1      -72        +4.2       0          0          12,390       release-1.0.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
