@@ -43,7 +43,7 @@ runs/release-1.0.rst. Figures that rest on the macros' typical-only views are ma
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (one survivor) and 100% | release sign-off |
 | scan chains | 16, lengths within 5 flops | 16 chains of 632 or 633 flops, 4 lockup latches; shift simulation passes through every chain | own checks |
 | four-state reset | no control output unknown | passes on the RTL and the routed netlist | own checks |
-| sign-off | SIGNOFF PASS in every mode | OPEN: not signed off | `signoff/pending` |
+| sign-off | SIGNOFF PASS in every mode | not signed off: OPEN on the release database (26 passed), FAIL under the release bars (27 passed; slack, clocks, electrical failed) | `signoff/pending`, runs/release-1.0.rst |
 
 ## What is signed off and what is not
 
