@@ -113,3 +113,23 @@ against 7,013 on the first full pass. Following each chain of hold buffers to it
 which the functional repair times with ``scan_en`` free; 675 on functional gate inputs; 47 on flop data inputs and
 6 on macro pins. The chains are stitched by placement before the tree is built, so neighbours on a chain can sit on
 different leaves; a chain reordered by leaf after the tree was not tried.
+
+On the closing run
+------------------
+
+The closing run built the tree with the trim, the split last branches and the BUFx24 drive on leaves longer than
+40 um (172 leaves, 36 split buffers, 777 trim buffers). Sign-off read:
+
+=================================== ================ ================
+figure                              first full pass  closing run
+=================================== ================ ================
+clock skew, sign-off figure          94.7 ps          79.3 ps
+port registers from the mean        55 ps (limit 45) 19.7 ps
+hold buffers after the tree         7,013 in all     2,949 + 261 + 8
+clock pin slew at TT                67 ps, 5 pins    118 ps, 17 pins
+=================================== ================ ================
+
+The skew is still far from the 50 ps aimed at: the trim works from placement parasitics, and the routed wires move
+the late tail. The slew misses are new and sit on a few leaves (worst ``u_meter.u_state0.rd_data[41]``); the
+stage does not check clock slew on global routes, which is the next step, together with a trim judged on global
+routes and a chain order by leaf after the tree.
