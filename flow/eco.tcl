@@ -11,6 +11,27 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Give each routed net's wire a checksum over its opcodes and data, patches included
+proc wire_sums {block} {
+  set sums {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set words {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+      lappend words [$wire getOpcode $index] [$wire getData $index]
+    }
+    dict set sums [$net getName] [zlib crc32 $words]
+  }
+  return $sums
+}
+
+# Note the routed wiring as read
+set wires_before [wire_sums $block]
+puts "ECO: [dict size $wires_before] routed nets read"
+
 # Read the extracted parasitics at both corners
 proc read_parasitics {spef} {
   read_spef -corner slow $spef
@@ -34,10 +55,7 @@ proc footprint {master} {
   return $name
 }
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_4_eco.spef
+# Read the parasitics that flow/eco_extract.tcl extracted from the same routed database
 read_parasitics $build/6_4_eco.spef
 report_slack "Before the ECO, functional mode, extracted parasitics"
 
@@ -91,11 +109,14 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "ECO: [dict size $swaps] swaps, setup [sta::worst_slack_cmd max] s, hold [sta::worst_slack_cmd min] s"
 }
 
-# Swap back the cells on failing hold paths, judged with scan_en free as in the flow's hold repair
+# Swap back the cells on hold paths below the floor, judged with scan_en free as in the flow's hold repair. The
+# floor keeps 3 ps of hold, or the hold as read where that is less: on the release database the swaps alone took
+# hold from +4.2 to +0.4 ps at a macro's read enable, whose view is typical only.
+set eco_hold_margin 3.0
 unset_case_analysis [get_ports scan_en]
-set hold_floor [expr {min(0.0, $hold_before)}]
+set hold_floor [expr {min($eco_hold_margin * 1e-12, $hold_before)}]
 for {set round 1} {$round <= 5 && [sta::worst_slack_cmd min] < $hold_floor} {incr round} {
-  dict for {name cell} [failing_cells min] {
+  dict for {name cell} [failing_cells min [expr {$hold_floor * 1e12}]] {
     if {[dict exists $swaps $name]} {
       replace_cell $cell [lindex [get_lib_cells */[dict get $swaps $name]] 0]
       dict unset swaps $name
@@ -127,7 +148,7 @@ foreach inst [$block getInsts] {
 if {[dict size $before] != [llength [$block getInsts]]} {
   error "the ECO removed cells"
 }
-puts "ECO: $swapped threshold swaps, no wire changed"
+puts "ECO: $swapped threshold swaps, every cell kept its outline and place"
 
 # Fill the rows again and connect the fill to the supplies
 filler_placement $filler_cells
@@ -143,5 +164,24 @@ set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $build/6_4_eco_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/6_4_eco_hold_paths.txt
 report_design_area
+
+# Check that every routed net kept its wire exactly
+set wires_after [wire_sums $block]
+set changed {}
+dict for {name sum} $wires_before {
+  if {![dict exists $wires_after $name] || [dict get $wires_after $name] != $sum} {
+    lappend changed $name
+  }
+}
+dict for {name sum} $wires_after {
+  if {![dict exists $wires_before $name]} {
+    lappend changed $name
+  }
+}
+if {[llength $changed]} {
+  error "the ECO changed the wires of [llength $changed] of [dict size $wires_before] routed nets,\
+    first [lrange $changed 0 4]"
+}
+puts "ECO: all [dict size $wires_after] routed nets kept their wires"
 
 write_db $build/6_4_eco.odb

@@ -2,11 +2,13 @@ Timing ECO on the routed database
 =================================
 
 The ECO stage (``flow/eco.tcl``) starts from the routed and filled database of the first full pass, the layout
-judged in the record "First full pass and sign-off run". It extracts the routed wires with the kit's rules, which
-gives the same functional-mode figures as sign-off (worst setup -90.15 ps at SS, worst hold +2.81 ps at FF),
-repairs on those parasitics and writes ``6_4_eco.odb``. Every run below took ``6_3_route.odb`` of that
-pass as input and ran OpenROAD 26Q2 on 4 threads in its own build folder. All slacks rest on the macros'
-typical-only views, so they are estimates.
+judged in the record "First full pass and sign-off run". The routed wires are extracted with the kit's rules,
+which gives the same functional-mode figures as sign-off (worst setup -90.15 ps at SS, worst hold +2.81 ps at FF).
+The stage repairs on those parasitics and writes ``6_4_eco.odb``, from which the final stage builds the views.
+Since the closing run, the extraction is a separate OpenROAD run (``flow/eco_extract.tcl``) that writes only the
+SPEF, as described in the last section. Every run below took ``6_3_route.odb`` of its pass as input and ran
+OpenROAD 26Q2 on 4 threads in its own build folder. All slacks rest on the macros' typical-only views, so they are
+estimates.
 
 Result
 ------
@@ -14,7 +16,8 @@ Result
 The stage now repairs setup by threshold swaps alone. They keep every wire, so the extracted parasitics stay
 exact, no net is routed again and the routing keeps its 0 markers. The swapped cells are those on the 400 worst
 setup paths, taken to SLVT in two rounds. Swaps on paths that then fail hold (judged with ``scan_en`` free) are
-undone. The stage stops with an error if a cell was added, removed, moved or changed outline, or if hold fails.
+undone. The stage stops with an error if a cell was added, removed, moved or changed outline, if hold fails, or if
+the wire of any routed net differs from the database as read.
 
 The figures below are from the last run of the stage (4 min 15 s, 2.8 GB peak). Functional mode is timed
 with both corners loaded, as in the stage; the shift and BIST rows come from one session a corner on the same
@@ -157,7 +160,129 @@ database without the ECO passed them (its LVS run in a scratch build: 7 of 7 ite
 
 The missing pieces sit at flops that were not swapped, so the swaps alone don't explain them. The DEF written from
 the ECO's database already differs from the one written from the routed database in the wiring of its first net
-(segments missing); the cause was not found in this pass. The stage is therefore off
-the way to the final views again (``make eco`` still runs it), and the release is built from the routed database
-without it. The next trial should write only the swapped masters back onto an untouched copy of the routed
-database, and compare its wires with the input's before streaming.
+(segments missing). The stage was taken off the way to the final views, and release 1.0 is built from the routed
+database without it. The next section gives the cause and the fix.
+
+Wiring lost to the extraction
+-----------------------------
+
+The extractor rewrites the wires of the database that it works on. The stage extracted in the same OpenROAD run
+that later wrote ``6_4_eco.odb``, so the database that it wrote carried the extractor's wires in place of the
+router's. On the release routed database, a DEF written before and after ``extract_parasitics`` shows the loss:
+
+============================================ ============ ============
+routed database of release 1.0               before       after
+============================================ ============ ============
+RECT patches in the DEF's NETS               90,990       280
+DEF NETS lines that differ                   (none)       1.12 million
+wire shapes of routed nets in the database   2,595,851    480,389
+nets whose wire checksum changed             (none)       53,553 of 53,553
+============================================ ============ ============
+
+The router adds such patches to meet minimum area and spacing, so their loss matches the Min_Area and
+Corner_Spacing markers on M2 to M6 and the V1.M2.EN.2 enclosure errors of the closing run. The sign-off command's
+layout help says the same in its section "routing": write the database and the DEF before
+``extract_parasitics``, which drops the router's patches. The final stage already does so.
+
+The extraction now runs on its own in ``flow/eco_extract.tcl``, which reads ``6_3_route.odb``, writes
+``6_4_eco.spef`` and never writes a database. ``flow/eco.tcl`` reads the routed database afresh, reads that SPEF
+at the slow and fast corners, and keeps its checks on cells and hold. Before it writes its database, it also
+compares a CRC-32 of each routed net's wire (every opcode and data word, patches included) with the one taken just
+after reading, and stops with an error if any net differs. ``make eco`` runs both scripts, and their content
+checksums share the stage's stamp. ``6_final.odb`` depends on ``6_4_eco.odb`` again, and the final stage reads it
+(``FINAL_INPUT=6_4_eco.odb``).
+
+Trial on the release routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both scripts and the final stage ran on a copy of release 1.0's ``6_3_route.odb`` in a scratch build, with the
+environment of ``make eco`` and 4 threads. Sign-off then ran on the result with
+``--only routing,drc,lvs,slack -j 4``. The "before" column is release 1.0's own sign-off run, on the same routed
+database without the ECO.
+
+.. code-block:: text
+
+   ECO: 53553 routed nets read
+   ECO: 118 swaps, setup -2.6083468718240965e-11 s, hold 4.0686898294950424e-13 s
+   ECO: 118 threshold swaps, every cell kept its outline and place
+   ECO: all 53553 routed nets kept their wires
+
+   PASS  lvs          7 of 7 items passed, 146 s
+   OPEN  slack        82 of 84 items passed, 610 s
+           fail setup/func/SS: -0.026084 ns (at least 0), u_account.ac_entry_write$_SDFF_PN0_/QN to
+           u_account.table_full$_SDFF_PN0_/D; 1 of 21591 endpoints miss, by 0.02608 ns in all
+   PASS  routing      5 of 5 items passed, 800 s
+   PASS  drc          3 of 3 items passed, 956 s
+
+======================================= ================ ================
+check                                   before           after
+======================================= ================ ================
+setup WNS, functional and capture, SS   -31.09 ps        -26.08 ps
+failing setup endpoints, SS             6                1
+setup TNS, functional, SS (stage)       -71.99 ps        -26.08 ps
+setup WNS, functional, TT               +195.8 ps        +203.0 ps
+setup WNS, BIST, SS                     +2.8 ps          +9.0 ps
+hold WNS, worst mode, SS                +23.7 ps         +23.7 ps
+hold WNS, functional, FF                +4.22 ps         +0.41 ps
+routing, sign-off                       pass, 5 of 5     pass, 5 of 5
+DRC, sign-off                           pass, 3 of 3     pass, 3 of 3
+LVS, sign-off                           pass, 7 of 7     pass, 7 of 7
+signal wire length                      413,450 um       413,450 um
+vias                                    574,319          574,319
+SLVT share of the final netlist         9.07% (4,776)    9.29% (4,894)
+======================================= ================ ================
+
+The stage swapped 118 cells (101 in the first round) and undid none. Its own figures, on the separate extraction,
+equal those of the closing run and sign-off's before and after. The extraction took 24 s (0.46 GB peak), the ECO
+3 min 51 s (2.8 GB peak), the final stage 1 min 57 s and the sign-off subset 16 min.
+
+The one setup miss left is ``u_account.ac_entry_write`` to ``table_full``, which the clock skew of 53 ps decides
+and a threshold swap can't reach. Hold at FF fell to +0.41 ps in functional, shift and capture modes, on
+``u_intake.cpy_slot0[37]`` to the read enable of ``u_meter.u_state1``. It still meets the stage's floor and
+sign-off, but with almost no margin, and it ends at a macro whose view is typical only.
+
+Hold floor
+~~~~~~~~~~
+
+The stage's hold floor then became 3 ps, or the hold as read where that is less, in place of 0 ps: the cells on
+hold paths below the floor are swapped back. The same trial with that floor kept 116 of the 118 swaps; setup stayed
+at -26.08 ps on one endpoint and hold at FF in functional mode rose from +0.41 to +4.22 ps, its value before the
+ECO. Every routed net kept its wire.
+
+Check of the wiring guard
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The guard was run once on a bad input: the unchanged stage, with an extraction put back into the same run ahead
+of its first ``read_spef`` by this wrapper script in a scratch build:
+
+.. code-block:: tcl
+
+   rename read_spef read_spef_file
+   proc read_spef {args} {
+     global platform_dir
+     if {![info exists ::extracted]} {
+       define_process_corner -ext_model_index 0 X
+       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+       set ::extracted 1
+     }
+     read_spef_file {*}$args
+   }
+   source flow/eco.tcl
+
+The swaps and timing came out as in the trial, and the stage then stopped before writing its database (exit
+status 1, no ``6_4_eco.odb``):
+
+.. code-block:: text
+
+   Error: eco_inprocess.tcl, 12 the ECO changed the wires of 53553 of 53553 routed nets, first _00000_ _00001_
+   _00002_ _00003_ _00004_
+
+Not checked
+~~~~~~~~~~~
+
+The guard covers the wires of signal and clock nets, and not the supply nets' special wires, which the stage only
+connects to the new fill. It compares the database in memory before ``write_db`` and does not read the written file
+back. The DRC deck ran on 44 of the die's 217 windows, as in the release run, and 49,031 markers in the 18 rules
+that stock blocks break too were not judged (the same count as release 1.0). The rest of sign-off (electrical,
+clocks, power, IR and the other groups) was not run on the ECO's views, and ``make eco`` itself was not run: the
+scripts were started by hand with its environment, because the scratch build holds no earlier stages.
