@@ -349,3 +349,37 @@ Reading the first full pass
      - The drained flag also needs the core's ready register low, so it is taken only once ready has been closed
        for a cycle. BIST mode starts at most two cycles later.
      - ``bist`` (the drain race sweeps, also ``+test=drain_race`` alone)
+   * - C10
+     - The global router keeps only the clock tree's upper nets on M4 and up (the clock layer range applies to
+       nets that drive no register) and routes the leaves as signals on M2 and M3. A leaf of 24 registers in two
+       groups 27 um apart, driven from BUFx24 at 13 ps, reached 118 ps of slew at TT once extracted (limit 60 ps),
+       where every other leaf stayed under 41 ps.
+     - moderate
+     - A leaf longer than 55 um whose registers lie in two groups more than 12 um apart is cut at the gap, each
+       group with its own leaf buffer; shorter long leaves keep BUFx24.
+     - sign-off clocks (clock pin slew at TT)
+   * - C11
+     - The resizer's repeaters on ``scan_en`` drove 60 to 90 scan inputs a net, which passed on estimated and
+       global-route wires and reached 0.34 to 0.36 ns once extracted, against 0.32 ns.
+     - moderate
+     - The scan enable gets its own buffer tree after stitching: its loads grouped by place, at most 16 to a
+       buffer, in three levels below the port buffer (703 buffers in place of 144 repeaters).
+     - sign-off electrical
+   * - C12
+     - The ECO stage extracted parasitics in the run that then wrote its database. The extractor rewrites the
+       wires and drops the router's patches (90,990 fell to 280), so the closing run's GDS failed routing, DRC and
+       LVS.
+     - serious
+     - The extraction runs on its own and writes only the SPEF; the ECO reads the routed database afresh and
+       compares a checksum of every net's wire before it writes. The ECO is back on the way to the final views.
+     - runs/flow-eco.rst, sign-off routing, drc, lvs
+   * - C13
+     - The BIST drain (C9) holds only while the synchronized BIST request does not fall and rise again within about
+       two core cycles: a drained flag left from a first drain then lets ready reopen for a cycle and an APB access
+       be granted as BIST mode starts. The TAP raises its TEST_CTRL bits only at Update-DR, at most every 22 core
+       cycles at 50 MHz, so it cannot make that sequence. This was found by a bounded proof of the intake and BIST
+       controller in a scratch folder, which is not part of the project's checks.
+     - lesser
+     - None in the RTL. The integration notes state that the BIST request must stay high for at least 16 core
+       cycles once raised.
+     - doc/integration.rst (test controls)

@@ -191,4 +191,8 @@ the scan outputs are constant in functional mode.
 
 BIST is started through TEST_CTRL, runs at ``clk`` and takes about 2,600 core cycles. The instance stops taking
 words while it drains and runs, and every SRAM word reads zero afterwards, so software must write the session
-configuration again. The test mode guide gives both procedures and their cycle counts.
+configuration again. The test mode guide gives both procedures and their cycle counts. Once the BIST start bit is
+set it must stay set for at least 16 core cycles: the drain that empties the core before BIST mode assumes that the
+synchronized request does not fall and rise again within two cycles (design review, finding C13). The TAP sets its
+TEST_CTRL bits only at Update-DR, at most once every 22 core cycles with ``tck`` at 50 MHz, so a TAP access meets
+this.

@@ -99,6 +99,122 @@ foreach inst [$block getInsts] {
 }
 puts "Freed [llength $kept] untouchable cells for the tree builder"
 
+# Split loads, given as {iterm x y}, into groups of at most limit, each cut made across the longer side of the
+# loads' extent, in proportion to the groups on each side, so that the groups stay compact and near equal
+proc split_loads {loads limit} {
+  set count [llength $loads]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  if {$groups <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set first [expr {$groups / 2}]
+  set cut [expr {int(round(double($count) * $first / $groups))}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_loads [lrange $sorted $cut end] $limit]]
+}
+proc load_entry {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Build the scan enable's buffer tree. The repeaters that the placement repair put on it are taken out, from the
+# port buffer down, and its loads are grouped by place, at most scan_enable_fanout to a buffer, level by level.
+proc build_scan_enable_tree {} {
+  global scan_enable_fanout scan_enable_leaf_buffer scan_enable_buffer
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set root ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {$root ne "" || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        error "scan_en drives more than its port buffer"
+      }
+      set root [$iterm getInst]
+    }
+  }
+  set root_net [[$root findITerm Y] getNet]
+
+  # Walk the repeaters below the port buffer
+  set repeaters {}
+  set nets [list $root_net]
+  set loads {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match INV* $master]} {
+        error "the scan enable tree holds an inverter, [$inst getName]"
+      }
+      if {[string match BUF* $master]} {
+        lappend repeaters $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend loads [load_entry $iterm]
+      }
+    }
+  }
+  foreach inst $repeaters {
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach net [lrange $nets 1 end] {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+  }
+  set removed [llength $repeaters]
+  set total [llength $loads]
+
+  # Group the loads level by level until the port buffer can drive what is left
+  set level 0
+  set added 0
+  while {[llength $loads] > $scan_enable_fanout} {
+    set master [$db findMaster [expr {$level == 0 ? $scan_enable_leaf_buffer : $scan_enable_buffer}]]
+    set next {}
+    foreach group [split_loads $loads $scan_enable_fanout] {
+      set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      set buffer [odb::dbInst_create $block $master "scan_enable_buffer_$added"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "scan_enable_net_$added"]
+      [$buffer findITerm Y] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr added
+    }
+    set loads $next
+    incr level
+  }
+  foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  puts "Scan enable tree: $total loads, $removed repeaters taken out, $added buffers in $level levels below\
+    [$root getName]"
+}
+build_scan_enable_tree
+
 # Build the trees for clk, pclk and tck. Dummy loads are left out, because the builder picks an SLVT inverter
 # for them and then finds no layout for it (CTS-0118).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -184,6 +300,7 @@ set limit [expr {int($clock_split_span * 1000)}]
 set split 0
 set split_nets 0
 set strong 0
+set leaf_splits 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
     continue
@@ -205,14 +322,50 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Drive a long leaf, whose loads are all registers and macros, from the strongest clock buffer instead, since
-  # another level there made the tree later on global routes than the slew it saves
+  # A long leaf, whose loads are all registers and macros, is driven from the strongest clock buffer instead, since
+  # another level there made the tree later on global routes than the slew it saves. A longer leaf still, whose
+  # registers lie in two groups along its longer side with a gap wider than clock_leaf_gap between them, is cut at
+  # the gap instead: the second group gets a twin of the leaf buffer, fed from the same net, and each buffer moves
+  # to the middle of its group.
   if {[llength $sinks] > 0 && [llength $sinks] == [$net getITermCount] - 1} {
     lassign [load_span $sinks] x_low x_high y_low y_high
-    if {$x_high - $x_low + $y_high - $y_low > $limit} {
+    if {$x_high - $x_low + $y_high - $y_low <= $limit} {
+      continue
+    }
+    set index [expr {$x_high - $x_low >= $y_high - $y_low ? 1 : 2}]
+    set ordered [lsort -integer -index $index [lmap iterm $sinks {load_entry $iterm}]]
+    set gap 0
+    set cut 0
+    for {set i 1} {$i < [llength $ordered]} {incr i} {
+      set step [expr {[lindex $ordered $i $index] - [lindex $ordered [expr {$i - 1}] $index]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $i
+      }
+    }
+    if {$x_high - $x_low + $y_high - $y_low <= $clock_leaf_gap_span * 1000 || $gap <= $clock_leaf_gap * 1000} {
       $driver swapMaster [$db findMaster $clock_leaf_strong_buffer]
       incr strong
+      continue
     }
+    set twin [odb::dbInst_create $block [$driver getMaster] "clock_leaf_twin_$leaf_splits"]
+    set twin_net [odb::dbNet_create $block "clock_leaf_twin_net_$leaf_splits"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    foreach group [list [lrange $ordered 0 [expr {$cut - 1}]] [lrange $ordered $cut end]] inst [list $driver $twin] {
+      foreach load $group {
+        if {$inst eq $twin} {
+          [lindex $load 0] disconnect
+          [lindex $load 0] connect $twin_net
+        }
+      }
+      set x [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr leaf_splits
     continue
   }
 
@@ -280,7 +433,8 @@ foreach net [$block getNets] {
   $driver setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 }
-puts "Split $split_nets long branch nets with $split buffers, and drove $strong long leaves from $clock_leaf_strong_buffer"
+puts "Split $split_nets long branch nets with $split buffers, drove $strong long leaves from $clock_leaf_strong_buffer\
+  and cut $leaf_splits long leaves at a gap"
 global_connect
 
 # Legalize the tree's buffers before timing

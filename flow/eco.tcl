@@ -55,6 +55,124 @@ proc footprint {master} {
   return $name
 }
 
+# The leaf buffer that clocks a path's register, or "" where the path starts or ends at a port, a macro or a clock
+# gate, or where the leaf drives anything but registers' clock pins
+proc leaf_of {pin} {
+  if {$pin eq "" || [$pin is_top_level_port]} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[regexp {^(ICG|BUF|HB)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+    return ""
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return ""
+  }
+  set leaf ""
+  foreach iterm [[$clock getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      if {![string match BUF* [$master getName]]} {
+        return ""
+      }
+      set leaf [$iterm getInst]
+    } elseif {[$master isBlock] || [regexp {^(ICG|BUF)} [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return ""
+    }
+  }
+  return $leaf
+}
+
+# The worst setup slack (s) of the paths launched (from) or captured (to) at a leaf's registers
+proc leaf_slack {leaf side} {
+  set cells {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend cells [sta::find_instance [[$iterm getInst] getName]]
+    }
+  }
+  set paths [find_timing_paths -path_delay max -$side $cells -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return 1.0
+  }
+  return [[lindex $paths 0] slack]
+}
+
+# Useful skew for the setup paths that the swaps leave failing. Where such a path is launched from a trimmed leaf,
+# the trim buffer just ahead of that leaf comes out; where it is still short, a trim buffer goes in ahead of the
+# leaf that captures it. Each move shifts a leaf's registers by one trim buffer's delay and is made only where the
+# paths on the leaf's other side keep at least the failing path's slack plus twice that delay. Hold is patched
+# afterwards. Returns the nets whose pins changed.
+proc adjust_skew_for_setup {} {
+  global clock_trim_buffer clock_trim_delay skew_paths
+  set block [ord::get_db_block]
+  set step [expr {$clock_trim_delay * 1e-12}]
+  global skew_done
+  set changed {}
+  set removed 0
+  set added 0
+  # Read the failing paths before any change, since a change to the netlist ends the timer's paths
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count $skew_paths -endpoint_path_count 1 \
+      -slack_max 0.0] {
+    lappend failing [list [$path_end slack] [leaf_of [get_property $path_end startpoint]] [leaf_of [$path_end pin]]]
+  }
+  foreach entry $failing {
+    lassign $entry slack launch capture
+    if {$launch eq $capture} {
+      continue
+    }
+    if {$launch ne "" && ![dict exists $skew_done [$launch getName]]} {
+      dict set skew_done [$launch getName] 1
+      set input [$launch findITerm A]
+      set trim ""
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^clock_(skew_)?trim_} [[$iterm getInst] getName]]} {
+          set trim [$iterm getInst]
+        }
+      }
+      if {$trim ne "" && [leaf_slack $launch to] >= $slack + 2 * $step} {
+        set trim_name [$trim getName]
+        set upstream [[$trim findITerm A] getNet]
+        set between [$input getNet]
+        $input disconnect
+        odb::dbInst_destroy $trim
+        odb::dbNet_destroy $between
+        $input connect $upstream
+        lappend changed [$upstream getName]
+        incr removed
+        puts "ECO: took $trim_name out ahead of [$launch getName], which launches a path at\
+          [format %.1f [expr {$slack * 1e12}]] ps"
+        set slack [expr {$slack + $step}]
+      }
+    }
+    if {$slack < 0 && $capture ne "" && ![dict exists $skew_done [$capture getName]]} {
+      dict set skew_done [$capture getName] 1
+      if {[leaf_slack $capture from] >= $slack + 2 * $step} {
+        set input [$capture findITerm A]
+        set upstream [$input getNet]
+        set name "clock_skew_trim_[incr ::skew_trims]"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trim_buffer] $name]
+        $buffer setLocation {*}[$capture getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $upstream
+        set net [odb::dbNet_create $block "clock_skew_trim_net_$::skew_trims"]
+        $net setSigType CLOCK
+        $input disconnect
+        $input connect $net
+        [$buffer findITerm Y] connect $net
+        lappend changed [$upstream getName] [$net getName]
+        incr added
+        puts "ECO: put $name ahead of [$capture getName], which captures a path at\
+          [format %.1f [expr {$slack * 1e12}]] ps"
+      }
+    }
+  }
+  puts "ECO: useful skew took $removed trim buffers out and put $added in"
+  return $changed
+}
+
 # Read the parasitics that flow/eco_extract.tcl extracted from the same routed database
 read_parasitics $build/6_4_eco.spef
 report_slack "Before the ECO, functional mode, extracted parasitics"
@@ -95,47 +213,100 @@ proc failing_cells {min_max {margin 0.0}} {
 # them too gained another 18 ps of setup, but left hold at 0.0 ps on a path that swapping back did not reach.
 set eco_setup_margin 5.0
 set swaps {}
-for {set round 1} {$round <= 2} {incr round} {
-  dict for {name cell} [failing_cells max $eco_setup_margin] {
-    set master [get_property $cell ref_name]
-    if {[dict exists $swaps $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE)} $master]} {
-      continue
+proc swap_for_setup {rounds} {
+  global swaps eco_setup_margin
+  for {set round 1} {$round <= $rounds} {incr round} {
+    dict for {name cell} [failing_cells max $eco_setup_margin] {
+      set master [get_property $cell ref_name]
+      if {[dict exists $swaps $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE|HB)} $master]} {
+        continue
+      }
+      if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} target]} {
+        replace_cell $cell [lindex [get_lib_cells */$target] 0]
+        dict set swaps $name $master
+      }
     }
-    if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} target]} {
-      replace_cell $cell [lindex [get_lib_cells */$target] 0]
-      dict set swaps $name $master
-    }
+    puts "ECO: [dict size $swaps] swaps, setup [sta::worst_slack_cmd max] s, hold [sta::worst_slack_cmd min] s"
   }
-  puts "ECO: [dict size $swaps] swaps, setup [sta::worst_slack_cmd max] s, hold [sta::worst_slack_cmd min] s"
 }
+swap_for_setup 2
 
 # Swap back the cells on hold paths below the floor, judged with scan_en free as in the flow's hold repair. The
 # floor keeps 3 ps of hold, or the hold as read where that is less: on the release database the swaps alone took
 # hold from +4.2 to +0.4 ps at a macro's read enable, whose view is typical only.
 set eco_hold_margin 3.0
-unset_case_analysis [get_ports scan_en]
 set hold_floor [expr {min($eco_hold_margin * 1e-12, $hold_before)}]
-for {set round 1} {$round <= 5 && [sta::worst_slack_cmd min] < $hold_floor} {incr round} {
-  dict for {name cell} [failing_cells min [expr {$hold_floor * 1e12}]] {
-    if {[dict exists $swaps $name]} {
-      replace_cell $cell [lindex [get_lib_cells */[dict get $swaps $name]] 0]
-      dict unset swaps $name
+proc swap_back_for_hold {} {
+  global swaps hold_floor hold_before
+  unset_case_analysis [get_ports scan_en]
+  for {set round 1} {$round <= 5 && [sta::worst_slack_cmd min] < $hold_floor} {incr round} {
+    dict for {name cell} [failing_cells min [expr {$hold_floor * 1e12}]] {
+      if {[dict exists $swaps $name]} {
+        replace_cell $cell [lindex [get_lib_cells */[dict get $swaps $name]] 0]
+        dict unset swaps $name
+      }
     }
+    puts "ECO: [dict size $swaps] swaps kept, hold [sta::worst_slack_cmd min] s"
   }
-  puts "ECO: [dict size $swaps] swaps kept, hold [sta::worst_slack_cmd min] s"
+  set hold [sta::worst_slack_cmd min]
+  set_case_analysis 0 [get_ports scan_en]
+  if {$hold < $hold_floor} {
+    error "threshold swaps left hold at [expr {$hold * 1e12}] ps, from [expr {$hold_before * 1e12}] ps before"
+  }
 }
-set hold [sta::worst_slack_cmd min]
+swap_back_for_hold
+
+set skew_done {}
+set skew_trims 0
+# Where setup or hold still fails, move the clock of the failing setup paths' leaves and patch hold up to the
+# margin with delay cells. These change nets, which are then routed again below: the detailed router reads every
+# net and reroutes the changed ones among the kept wires. Without them every wire is kept.
+set changed_nets {}
+unset_case_analysis [get_ports scan_en]
+set hold_now [sta::worst_slack_cmd min]
 set_case_analysis 0 [get_ports scan_en]
-if {$hold < $hold_floor} {
-  error "threshold swaps left hold at [expr {$hold * 1e12}] ps, from [expr {$hold_before * 1e12}] ps before"
+if {[sta::worst_slack_cmd max] < 0 || $hold_now < 0} {
+  set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_clock_layer_min-$route_layer_max
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  for {set round 1} {$round <= 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
+    set moved [adjust_skew_for_setup]
+    if {![llength $moved]} {
+      break
+    }
+    lappend changed_nets {*}$moved
+  }
+  if {[llength $changed_nets]} {
+    report_slack "After the useful skew moves, extracted parasitics where the nets kept their pins"
+  }
+  # Patch hold up to the margin, where the moves or the layout left it short
+  set patched [patch_hold [expr {$eco_hold_margin * 1e-12}] eco_hold]
+  lappend changed_nets {*}$patched
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::worst_slack_cmd min]
+  set_case_analysis 0 [get_ports scan_en]
+  if {$hold < $hold_floor} {
+    error "the hold patches left hold at [expr {$hold * 1e12}] ps"
+  }
+  if {[llength $changed_nets]} {
+    swap_for_setup 1
+    swap_back_for_hold
+  }
 }
 
-# Check that every cell kept its outline and place, and count the swaps
+# Check that every other cell kept its outline and place, and count the swaps and the cells added and removed
 set swapped 0
+set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    error "the ECO added $name"
+    if {![regexp {^(clock_skew_trim_|eco_hold_)} $name]} {
+      error "the ECO added $name"
+    }
+    lappend added $inst
+    continue
   }
   lassign [dict get $before $name] master layout location
   if {$layout ne [footprint [$inst getMaster]] || $location ne [$inst getLocation]} {
@@ -145,17 +316,74 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-if {[dict size $before] != [llength [$block getInsts]]} {
-  error "the ECO removed cells"
+set removed 0
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    if {![string match clock_*trim_* $name]} {
+      error "the ECO removed $name"
+    }
+    incr removed
+  }
 }
-puts "ECO: $swapped threshold swaps, every cell kept its outline and place"
+puts "ECO: $swapped threshold swaps, [llength $added] cells added and $removed removed; every other cell kept its\
+  outline and place"
+
+if {[llength $changed_nets]} {
+  # Place the new cells with every other cell locked, so that only they move
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Route the changed nets again: their old wires go, the global router routes them, and detailed routing
+  # connects them among the kept wires
+  set rerouted {}
+  foreach name [lsort -unique $changed_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  puts "ECO: [llength $rerouted] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $build/6_4_eco_drc.rpt -verbose 1
+  set violations 0
+  if {[file exists $build/6_4_eco_drc.rpt]} {
+    set file [open $build/6_4_eco_drc.rpt]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $file
+  }
+  # Markers are kept in the database, as after the first detailed route, so that sign-off shows them
+  puts "ECO: routing violations after detailed routing: $violations"
+  puts "ECO: antenna violations after detailed routing: [check_antennas]"
+  if {$violations > 0} {
+    puts "WARNING: detailed routing of the ECO left $violations violations, listed in $build/6_4_eco_drc.rpt"
+  }
+}
 
 # Fill the rows again and connect the fill to the supplies
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Time the result on the same wires
+# Time the result: on the same wires where no net changed; the changed nets have no extracted parasitics, so
+# sign-off's extraction judges them
 read_parasitics $build/6_4_eco.spef
 report_slack "After the ECO, functional mode, extracted parasitics"
 unset_case_analysis [get_ports scan_en]
@@ -165,7 +393,8 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $build/6_4_eco_hold_paths.txt
 report_design_area
 
-# Check that every routed net kept its wire exactly
+# Check the wiring: every routed net keeps its wire exactly where no net was changed; otherwise count the nets
+# whose wires the detailed router changed besides those routed again
 set wires_after [wire_sums $block]
 set changed {}
 dict for {name sum} $wires_before {
@@ -178,10 +407,15 @@ dict for {name sum} $wires_after {
     lappend changed $name
   }
 }
-if {[llength $changed]} {
-  error "the ECO changed the wires of [llength $changed] of [dict size $wires_before] routed nets,\
-    first [lrange $changed 0 4]"
+if {![llength $changed_nets]} {
+  if {[llength $changed]} {
+    error "the ECO changed the wires of [llength $changed] of [dict size $wires_before] routed nets,\
+      first [lrange $changed 0 4]"
+  }
+  puts "ECO: all [dict size $wires_after] routed nets kept their wires"
+} else {
+  set others [llength [lmap name $changed {expr {$name in $rerouted ? [continue] : $name}}]]
+  puts "ECO: [llength $rerouted] nets routed again; the detailed router changed the wires of $others other nets"
 }
-puts "ECO: all [dict size $wires_after] routed nets kept their wires"
 
 write_db $build/6_4_eco.odb

@@ -47,20 +47,39 @@ set clock_cluster_diameter 30
 set clock_trim_quantile 0.75
 set clock_trim_window 10.0
 set clock_trim_buffer BUFx4f_ASAP7_75t_SL
+# A trim buffer's delay at SS (ps; 21.7 on the closing run's worst path), and how many failing setup paths the
+# ECO's useful-skew moves read
+set clock_trim_delay 22.0
+set skew_paths 200
 # Branch nets whose loads span more than this (um, half-perimeter) are split into runs along the strip
 set clock_split_span 40.0
 set clock_split_buffer BUFx12f_ASAP7_75t_SL
 set clock_leaf_strong_buffer BUFx24_ASAP7_75t_SL
+# A leaf longer than clock_leaf_gap_span (um, half-perimeter) whose registers lie in two groups with a gap wider
+# than clock_leaf_gap (um) between them is cut at the gap, each group with its own leaf buffer. The global router
+# keeps only the tree's upper nets on M4 and up and routes the leaves as signals on M2 and M3: a leaf of 24
+# registers in two groups 27 um apart, 62 um in all, driven from BUFx24 at 13 ps, reached 118 ps at TT once
+# extracted, where the other leaves stayed under 41 ps. Cutting every leaf over 45 um (112 of them, most behind
+# clock gates) made global routing stop in the timing repair (GRT-0228), so only the longest are cut.
+set clock_leaf_gap_span 55.0
+set clock_leaf_gap 12.0
 # The builder names the nets of each tree's last branch level so
 set clock_branch_nets clknet_*__leaf_*
 set macro_clock_pins {clk wclk rclk}
 set hold_margin 12
-# Setup margin of the repair after the tree, for the cost of routing
-set tree_setup_margin 20
+# Setup margin of the repair after the tree, for the cost of routing. The closing run lost 60 ps from the tree's
+# estimate to the first global route (+17.7 to -42.5 ps after the repair there), so the tree's repair keeps more.
+set tree_setup_margin 40
 # Slew and capacitance margins (%) of the electrical repairs: on the first rebuild the scan_en net to the clock
 # gates' test enables passed on estimated wires and reached 0.40 ns against 0.32 ns once extracted
 set repair_slew_margin 25
 set repair_cap_margin 15
+# The scan enable's own buffer tree. The resizer's repeaters drove 60 to 90 scan inputs a net, which passed on
+# estimated and global-route wires and reached 0.34 to 0.36 ns against 0.32 ns once extracted. Each buffer now
+# drives at most this many loads, grouped by place.
+set scan_enable_fanout 16
+set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_buffer BUFx12f_ASAP7_75t_R
 
 # Repair slew, capacitance and fanout with the test controls released, so that nets used only in test (scan_en,
 # scan_mode, bist_mode) are buffered too: under case analysis the resizer skips them. The wrappers' kit cells are
@@ -85,6 +104,10 @@ proc repair_electrical {} {
 }
 
 set hold_buffer BUFx2_ASAP7_75t_L
+# Delay cells for the hold patches, least delay first, and the hold that the patches after the repair on the
+# global routes keep (ps)
+set hold_patch_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_patch_margin 8.0
 # Delay buffers, freed for hold repair only (the platform's *xp* pattern bars them elsewhere)
 set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -98,6 +121,62 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $hold_margin
   set_opt_config -disable_buffer_pruning false
   set_dont_use $hold_delay_cells
+}
+
+# Patch the hold paths below the floor (s), judged with scan_en free, with a delay cell ahead of each endpoint:
+# the least delay that lifts the endpoint's hold to the floor and keeps its setup at zero or at its value before,
+# where that was less. The resizer's hold repair leaves a few endpoints so (RSZ-0064), and the ECO's clock moves
+# need it. The cells are named from the prefix. Returns the nets whose pins changed.
+proc patch_hold {floor prefix} {
+  global hold_patch_cells
+  set changed {}
+  set count 0
+  unset_dont_use $hold_patch_cells
+  unset_case_analysis [get_ports scan_en]
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max [expr {$floor * 1e12}]] {
+      set pin [$path_end pin]
+      if {![$pin is_top_level_port] && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach name $pins {
+      set pin [get_pins $name]
+      set setup_before [get_property $pin slack_max]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      set original [[[$inst findITerm [get_name [$pin port]]] getNet] getName]
+      if {[$inst isDoNotTouch] || [catch {insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $hold_patch_cells 0]] 0] \
+          -load_pins $pin -buffer_name "${prefix}_$count" -net_name "${prefix}_net_$count" \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]} buffer]} {
+        puts "No hold patch at $name"
+        continue
+      }
+      set chosen [lindex $hold_patch_cells 0]
+      foreach cell $hold_patch_cells {
+        replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+        if {[get_property $pin slack_max] < min(0.0, $setup_before)} {
+          break
+        }
+        set chosen $cell
+        if {[get_property $pin slack_min] >= $floor * 1e12} {
+          break
+        }
+      }
+      replace_cell $buffer [lindex [get_lib_cells */$chosen] 0]
+      lappend changed $original [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] getName]
+      incr count
+    }
+    puts "Hold patch round $round, $count delay cells, hold [sta::worst_slack_cmd min] s"
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $hold_patch_cells
+  return $changed
 }
 
 # Routing

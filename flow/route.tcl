@@ -70,6 +70,9 @@ repair_hold
 set_case_analysis 0 [get_pins u_bist_mode_buf.u_cell/Y]
 set_case_analysis 0 [get_ports scan_en]
 
+# Patch the few hold endpoints that the repair leaves (RSZ-0064: one shift path at -12.7 ps on a trial)
+patch_hold [expr {$hold_patch_margin * 1e-12}] hold_patch
+
 # Repair slew again, since the hold repair's delay cells can drive long wires
 repair_electrical
 detailed_placement
