@@ -71,8 +71,9 @@ set hold_margin 12
 # estimate to the first global route (+17.7 to -42.5 ps after the repair there), so the tree's repair keeps more.
 set tree_setup_margin 40
 # Slew and capacitance margins (%) of the electrical repairs: on the first rebuild the scan_en net to the clock
-# gates' test enables passed on estimated wires and reached 0.40 ns against 0.32 ns once extracted
-set repair_slew_margin 25
+# gates' test enables passed on estimated wires and reached 0.40 ns against 0.32 ns once extracted; with 25% and the
+# scan enable's own tree, a decoder net of ten loads (_37838_) still reached 0.347 ns at SS
+set repair_slew_margin 35
 set repair_cap_margin 15
 # The scan enable's own buffer tree. The resizer's repeaters drove 60 to 90 scan inputs a net, which passed on
 # estimated and global-route wires and reached 0.34 to 0.36 ns against 0.32 ns once extracted. Each buffer now
@@ -108,6 +109,7 @@ set hold_buffer BUFx2_ASAP7_75t_L
 # global routes keep (ps)
 set hold_patch_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_patch_margin 8.0
+set shift_crossing_hold_margin 25.0
 # Delay buffers, freed for hold repair only (the platform's *xp* pattern bars them elsewhere)
 set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -126,8 +128,9 @@ proc repair_hold {} {
 # Patch the hold paths below the floor (s), judged with scan_en free, with a delay cell ahead of each endpoint:
 # the least delay that lifts the endpoint's hold to the floor and keeps its setup at zero or at its value before,
 # where that was less. The resizer's hold repair leaves a few endpoints so (RSZ-0064), and the ECO's clock moves
-# need it. The cells are named from the prefix. Returns the nets whose pins changed.
-proc patch_hold {floor prefix} {
+# need it. The cells are named from the prefix; crossings_only keeps to paths between two clocks. Returns the nets
+# whose pins changed.
+proc patch_hold {floor prefix {crossings_only 0}} {
   global hold_patch_cells
   set changed {}
   set count 0
@@ -138,6 +141,9 @@ proc patch_hold {floor prefix} {
     foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max [expr {$floor * 1e12}]] {
       set pin [$path_end pin]
+      if {$crossings_only && [get_name [get_property $path_end startpoint_clock]] eq [get_name [$path_end target_clk]]} {
+        continue
+      }
       if {![$pin is_top_level_port] && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
         lappend pins [get_full_name $pin]
       }

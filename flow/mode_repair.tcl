@@ -35,6 +35,14 @@ if {$mode eq "bist"} {
 }
 repair_hold
 
+# In shift mode clk and pclk run in phase, so the APB crossings between them are timed for hold. On a trial their
+# hold fell by up to 16 ps from this stage's estimate to sign-off (-4.5 ps at FF on apb_req_wdata[0]), so these
+# paths are patched up to a wider margin. Their functional bound has some 450 ps to spare.
+if {$mode eq "shift"} {
+  patch_hold [expr {$shift_crossing_hold_margin * 1e-12}] shift_crossing_hold 1
+  unset_case_analysis [get_ports scan_en]
+}
+
 detailed_placement
 optimize_mirroring
 global_connect

@@ -133,3 +133,40 @@ The skew is still far from the 50 ps aimed at: the trim works from placement par
 the late tail. The slew misses are new and sit on a few leaves (worst ``u_meter.u_state0.rd_data[41]``); the
 stage does not check clock slew on global routes, which is the next step, together with a trim judged on global
 routes and a chain order by leaf after the tree.
+
+Leaf slew, the scan enable and the tree's margin
+------------------------------------------------
+
+Reading the release database with sign-off's TT parasitics: all 17 clock pins over 60 ps sat on one leaf,
+``clknet_leaf_39_clk_regs``, whose ``BUFx24`` drove 13 ps at its output and 118 ps at its 24 registers. Its
+registers lay in two groups 27 um apart (62 um in all), and its wire ran 58 um on M3 and 43 um on M2 with 82 V2
+vias, against 15 um on M4. The global router keeps the tree's upper nets on M4 and up but routes the leaves, which
+drive registers, as signals; the next worst leaf read 40.7 ps. The worst ``scan_en`` pins at SS sat on repeaters
+of the placement repair that drove 79 to 88 scan inputs each over about 26 um: 28 ps at the repeater's output and
+339 ps at the pins.
+
+Three trials ran from the release build's stitched database (same placement) to global routing, 4 to 8 threads
+each, with the tree stage and the global-route stage as noted. The useful-skew step named in the table was then a
+step of the global-route stage; it is now part of the ECO (runs/flow-eco.rst).
+
+===== ================================================ ============== ============== ==================
+trial change at the tree stage                          first global   after the      outcome
+                                                        route (setup,  repair on
+                                                        hold, ps)      global routes
+===== ================================================ ============== ============== ==================
+A     scan enable tree; every leaf over 45 um cut in    -114.1, -74.2  --             stopped in the
+      two (112 leaves, most behind clock gates)                                       repair (GRT-0228)
+B     scan enable tree only                             -107.9, -62.1  -64.2, -1.1    useful skew at
+                                                                                      global route made
+                                                                                      it -80.0; stopped
+                                                                                      (EST-0104)
+C     scan enable tree; leaves over 55 um with a gap    -72.9, -43.2   +0.04, -12.7   routed, ECO, sign-off
+      over 12 um cut at the gap (27 leaves); tree
+      repair margin 40 ps (was 20)
+===== ================================================ ============== ============== ==================
+
+The release build read -89.3 and -25.6 ps after the first global route and -42.5 and +6.8 ps after its repair.
+Trial C's tree stage reported +20.8 ps and +9.1 ps after its repair (release: +17.7 and +9.2), 873 trim buffers
+and 2,989 + 264 + 9 hold buffers in functional, shift and BIST repair. The one hold endpoint left after its
+global-route repair was the scan input of ``u_intake.cpy_slot0[6]`` (the resizer stopped with RSZ-0064); the
+global-route stage now patches such endpoints with a delay cell each.
