@@ -59,9 +59,11 @@ set clock_leaf_strong_buffer BUFx24_ASAP7_75t_SL
 # than clock_leaf_gap (um) between them is cut at the gap, each group with its own leaf buffer. The global router
 # keeps only the tree's upper nets on M4 and up and routes the leaves as signals on M2 and M3: a leaf of 24
 # registers in two groups 27 um apart, 62 um in all, driven from BUFx24 at 13 ps, reached 118 ps at TT once
-# extracted, where the other leaves stayed under 41 ps. Cutting every leaf over 45 um (112 of them, most behind
-# clock gates) made global routing stop in the timing repair (GRT-0228), so only the longest are cut.
-set clock_leaf_gap_span 55.0
+# extracted, where the other leaves stayed under 41 ps. Cutting every leaf over 45 um in two halves by count (112
+# of them, most behind clock gates) made global routing stop in the timing repair (GRT-0228). Cutting at a gap only
+# the leaves over 55 um (27) left three gated leaves of 43 to 57 um at 63 to 72 ps, so leaves over 40 um with a gap
+# are cut.
+set clock_leaf_gap_span 40.0
 set clock_leaf_gap 12.0
 # The builder names the nets of each tree's last branch level so
 set clock_branch_nets clknet_*__leaf_*
