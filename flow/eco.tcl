@@ -258,14 +258,20 @@ swap_back_for_hold
 
 set skew_done {}
 set skew_trims 0
-# Where setup or hold still fails, move the clock of the failing setup paths' leaves and patch hold up to the
-# margin with delay cells. These change nets, which are then routed again below: the detailed router reads every
-# net and reroutes the changed ones among the kept wires. Without them every wire is kept.
+# Where setup or hold still fails and ECO_ROUTE=1, move the clock of the failing setup paths' leaves and patch hold
+# up to the margin with delay cells. These change nets, which are then routed again below: the detailed router reads
+# every net and reroutes the changed ones among the kept wires. Without them every wire is kept.
+# The routed repair is off unless ECO_ROUTE=1: on the closing database its detailed route stopped after 25 minutes
+# with DRT-1231 (a pin without access point) on a net that it had not changed (runs/flow-eco.rst).
+set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
 set changed_nets {}
 unset_case_analysis [get_ports scan_en]
 set hold_now [sta::worst_slack_cmd min]
 set_case_analysis 0 [get_ports scan_en]
-if {[sta::worst_slack_cmd max] < 0 || $hold_now < 0} {
+if {([sta::worst_slack_cmd max] < 0 || $hold_now < 0) && !$eco_route} {
+  puts "ECO: setup [sta::worst_slack_cmd max] s and hold $hold_now s after the swaps; the routed repair is off"
+}
+if {([sta::worst_slack_cmd max] < 0 || $hold_now < 0) && $eco_route} {
   set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_clock_layer_min-$route_layer_max
   foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -82,7 +82,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 | `make bench` | `signoff run signoff/skyros_mcg.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, global placement, timing repair and detailed placement, each saving a database under `build/flow/` |
 | `make scan-stitch clock-tree global-route route final` | the stages after placement: chains, clock trees with trim and repair in functional, shift and BIST mode, global routing with repair in functional and BIST mode, detailed routing and fill, and the final database with the GDS |
-| `make eco` | the threshold-swap timing ECO on the routed database; off the way to the final views, since it corrupted the wiring on the closing run (runs/flow-eco.rst) |
+| `make eco` | the timing ECO on the routed database, on the way to the final views: parasitics extracted in a run of their own, threshold swaps on the failing paths, and where setup or hold still fails, clock moves at the failing paths' leaves and hold patches with delay cells, with the changed nets routed again (runs/flow-eco.rst) |
 | `make signoff` | every stage that is out of date, then the whole `signoff run`, the own checks and the hand-off views; `SIGNOFF_ARGS="--release --record"` for a release |
 | `make own-checks` | scan shift simulation, four-state reset simulation, targets, the IR restatement and BIST through the TAP on the final netlist |
 | `make handoff-views` | the hand-off views under `build/views/`, from the final database and a sign-off run's extraction (below) |
@@ -92,8 +92,9 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 
 A stage reruns when the content
 of its scripts, settings or constraints changes (checksums under `build/flow/stamps/`), or when the database before
-it is rebuilt, so a fresh checkout beside an old build redoes only what changed. Detailed routing and the ECO run with
-12 threads (`ROUTE_THREADS`), the other stages with 8 (`FLOW_THREADS`); the router's result depends on the count.
+it is rebuilt, so a fresh checkout beside an old build redoes only what changed. Detailed routing runs with 12 threads
+(`ROUTE_THREADS`), the other stages, the ECO among them, with 8 (`FLOW_THREADS`); the router's result depends on the
+count.
 
 On this machine (15 cores) one `make signoff` from a clean checkout with an empty `build/` took 1 hour 37 minutes
 (runs/closing.rst): synthesis to placement 9 minutes, stitching and clock trees 9, global routing with repair 8,
