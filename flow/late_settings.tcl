@@ -60,10 +60,10 @@ set clock_leaf_strong_buffer BUFx24_ASAP7_75t_SL
 # keeps only the tree's upper nets on M4 and up and routes the leaves as signals on M2 and M3: a leaf of 24
 # registers in two groups 27 um apart, 62 um in all, driven from BUFx24 at 13 ps, reached 118 ps at TT once
 # extracted, where the other leaves stayed under 41 ps. Cutting every leaf over 45 um in two halves by count (112
-# of them, most behind clock gates) made global routing stop in the timing repair (GRT-0228). Cutting at a gap only
-# the leaves over 55 um (27) left three gated leaves of 43 to 57 um at 63 to 72 ps, so leaves over 40 um with a gap
-# are cut.
-set clock_leaf_gap_span 40.0
+# of them, most behind clock gates) made global routing stop in the timing repair (GRT-0228). Cutting at a gap the
+# leaves over 55 um (27) met setup after routing but left three gated leaves of 43 to 57 um at 63 to 72 ps; cutting
+# those over 40 um (106) left setup 22.7 ps short after the repair on global routes, so the limit stays at 55 um.
+set clock_leaf_gap_span 55.0
 set clock_leaf_gap 12.0
 # The builder names the nets of each tree's last branch level so
 set clock_branch_nets clknet_*__leaf_*

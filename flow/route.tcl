@@ -70,9 +70,6 @@ repair_hold
 set_case_analysis 0 [get_pins u_bist_mode_buf.u_cell/Y]
 set_case_analysis 0 [get_ports scan_en]
 
-# Patch the few hold endpoints that the repair leaves (RSZ-0064: one shift path at -12.7 ps on a trial)
-patch_hold [expr {$hold_patch_margin * 1e-12}] hold_patch
-
 # Repair slew again, since the hold repair's delay cells can drive long wires
 repair_electrical
 detailed_placement
@@ -81,6 +78,19 @@ global_connect
 
 estimate_parasitics -global_routing
 report_slack "After repair on the global routes"
+
+# Patch the few hold endpoints that the repair leaves (RSZ-0064: one scan input at -12.7 ps on a trial), judged on
+# the final global routes, since a patch made before the last electrical repair read +10.4 ps there and -4.5 ps after
+global_route -start_incremental
+if {[llength [patch_hold [expr {$hold_patch_margin * 1e-12}] hold_patch]]} {
+  detailed_placement
+  route_globally -end_incremental
+  global_connect
+  estimate_parasitics -global_routing
+  report_slack "After the hold patches"
+} else {
+  route_globally -end_incremental
+}
 
 # Repair antennas only where the technology's rules find some
 set antenna_nets [check_antennas]
