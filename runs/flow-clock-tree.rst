@@ -170,3 +170,22 @@ Trial C's tree stage reported +20.8 ps and +9.1 ps after its repair (release: +1
 and 2,989 + 264 + 9 hold buffers in functional, shift and BIST repair. The one hold endpoint left after its
 global-route repair was the scan input of ``u_intake.cpy_slot0[6]`` (the resizer stopped with RSZ-0064); the
 global-route stage now patches such endpoints with a delay cell each.
+
+Trial C went on through detailed routing (0 markers), the threshold-swap ECO (74 swaps) and a whole sign-off run.
+Setup met in every mode (worst +6.4 ps, BIST at SS; functional +12.6 ps), the scan enable's pins and the cut leaf
+passed, and sign-off failed on:
+
+- hold, every mode: the scan input of ``cpy_slot0[6]`` at -9.8 ps at FF, and in shift mode 15 more endpoints down
+  to -4.5 ps on the APB crossings between ``pclk`` and ``clk`` (in phase in shift mode), which lost up to 16 ps from
+  the tree stage's estimate;
+- clock pin slew at TT: 26 pins on three gated leaves of 43 to 57 um (``entry[28].handle_clock``, ``entry[57].
+  count_clock`` and ``entry[58].handle_clock``), worst 71.7 ps, whose ``BUFx24`` or ``BUFx12f`` drove 7 to 14 ps;
+- slew at SS: three pins of one decoder net (``_37838_``, ten loads) at 0.347 ns.
+
+Its sign-off clock skew figure was 122.5 ps (release 1.0: 79.3 ps) and the port registers stayed within 16.7 ps of
+the mean. The shift repair now patches the crossing endpoints up to 25 ps, the electrical repairs keep 35% of slew
+margin, and the global-route stage patches the hold endpoints that its repair leaves, on its final routes.
+
+Trial D cut the leaves over 40 um with a gap (106 leaves). Its tree repair stopped at +1.6 ps against the 40 ps
+margin (trial C: +20.8 ps), and the repair on global routes ended at -22.7 ps (TNS -248 ps), so the limit stays at
+55 um and the three gated leaves remain a known risk for the clock pin slew at TT.

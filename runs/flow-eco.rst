@@ -286,3 +286,41 @@ back. The DRC deck ran on 44 of the die's 217 windows, as in the release run, an
 that stock blocks break too were not judged (the same count as release 1.0). The rest of sign-off (electrical,
 clocks, power, IR and the other groups) was not run on the ECO's views, and ``make eco`` itself was not run: the
 scripts were started by hand with its environment, because the scratch build holds no earlier stages.
+
+Clock moves, hold patches and routing again (off by default)
+------------------------------------------------------------
+
+With the wiring kept intact, the stage gained a second part for what threshold swaps can't reach. Where setup or
+hold still fails after the swaps and ``ECO_ROUTE=1`` is given, it:
+
+- moves clocks for the failing setup paths: where a path is launched from a leaf with a trim buffer just ahead of
+  it, that trim buffer comes out; where it is still short, a trim buffer goes in ahead of the leaf that captures
+  it. A move is made only where the paths on the leaf's other side keep the failing path's slack plus twice a trim
+  buffer's delay (22 ps), and only on leaves that clock registers alone;
+- patches hold below 3 ps, judged with ``scan_en`` free, with one delay cell ahead of each endpoint, the least
+  delay (``BUFx2``, then ``HB1`` to ``HB4``) that lifts its hold to 3 ps and keeps its setup;
+- swaps again for setup, places the new cells with every other cell locked, destroys the wires of the changed nets,
+  routes them globally (incremental) and runs the detailed router, whose markers stay in the database for sign-off.
+
+It is off by default because neither trial of its detailed route finished:
+
+===================================== =============================================== ==============================
+database                              edits and timing on extracted parasitics        detailed route
+===================================== =============================================== ==============================
+release 1.0, routed (setup -31.1 ps)  118 swaps, then ``clock_trim_11`` out ahead of   stopped by hand in pin access
+                                      the launch leaf of ``ac_entry_write`` (+22 ps)  and guides at 21.3 GB, with
+                                      and a trim buffer in ahead of the capture leaf  another route at 21.9 GB
+                                      of ``table_full``, 1 hold patch, 6 more swaps:  beside it and 5 GB left
+                                      setup +6.0 ps, hold +4.1 ps
+trial C of the tree (runs/            74 swaps (setup +12.6 ps), 1 hold patch at the  stopped after 25 min with
+flow-clock-tree.rst), routed          scan input of ``cpy_slot0[6]``: hold -9.8 to    DRT-1231, a pin without
+                                      +5.0 ps                                         access point, on
+                                                                                      ``entry[15].pending[0]/SE``,
+                                                                                      whose net it had not changed
+===================================== =============================================== ==============================
+
+The closing help of the sign-off command reports the same stop on another block and a way past it (destroy the
+wires of the named nets too and route again, about 15 minutes a round); that was not tried. The second trial also
+reported one net to route again where the patch changed two (the endpoint's net and the new cell's), which was not
+explained before the run stopped. The global-route stage now patches such hold endpoints itself, on its final
+routes, so that the ECO's swaps are left to finish the last picoseconds of setup.

@@ -38,10 +38,17 @@ depth 92, 75303fe    global route     -42.5      -134       +6.8       0        
 depth 92, 75303fe    detailed route   --         --         --         0          0          12,390       closing.rst
 depth 92, 75303fe    ECO, sign-off    -26.1      -26        +0.4       0          thousands  12,390       closing.rst
 depth 92, 3b49785    final, sign-off  -31.1      -72        +4.2       0          0          12,390       release-1.0.rst
+depth 92, trial C    clock tree       +20.8      0          +9.1       --         --         12,353       flow-clock-tree.rst
+depth 92, trial C    global route     +0.0       0          -12.7      0          --         --           flow-clock-tree.rst
+depth 92, trial C    ECO, sign-off    +6.4       0          -9.8       0          0          12,438       flow-clock-tree.rst
+depth 92, trial D    clock tree       +1.6       0          +9.2       --         --         12,386       flow-clock-tree.rst
+depth 92, trial D    global route     -22.7      -248       -4.5       0          --         --           flow-clock-tree.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
 hold is at FF. A run that stops at global routing gives the slacks after its repair, with global-route parasitics.
 The detailed-route row of 94c8b6c gives the markers after the router's first pass; that run had not finished when it
 was recorded. The final row is functional mode with extracted parasitics, as the final stage and sign-off read it;
-sign-off's other modes are in signoff-first.rst.
+sign-off's other modes are in signoff-first.rst. Trials C and D ran the flow of commit 1efe1bd with the tree stage's
+changes of commit cd592bc (D with leaves over 40 um cut) from the release build's stitched database; their ECO and
+sign-off row gives the worst setup of all modes at SS (BIST) and the worst hold (FF).
