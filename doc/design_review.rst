@@ -333,7 +333,8 @@ Reading the first full pass
      - moderate
      - The stage now completes: threshold swaps on the failing paths, timed on extracted parasitics, with no new
        cell. On the closing run it took setup from -31.1 to -26.1 ps, but the final views built from its database
-       failed routing, DRC and LVS, so it is off the way to the final views until its wiring is fixed.
+       failed routing, DRC and LVS. The cause was its extraction (C12); since that fix it is on the way to the
+       final views again.
      - runs/flow-eco.rst, runs/closing.rst
    * - C8
      - No ``make signoff`` had run as one from a clean checkout.
