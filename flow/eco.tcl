@@ -231,6 +231,13 @@ proc swap_for_setup {rounds} {
 }
 swap_for_setup 2
 
+# Swap for BIST mode too, whose constraints differ from the functional ones only in the BIST mode buffer's value:
+# its compare paths inside the wrappers run at the functional period (-17.3 ps at SS on count3 in a closing run)
+set_case_analysis 1 [get_pins u_bist_mode_buf.u_cell/Y]
+puts "ECO: BIST mode, setup [sta::worst_slack_cmd max] s"
+swap_for_setup 2
+set_case_analysis 0 [get_pins u_bist_mode_buf.u_cell/Y]
+
 # Swap back the cells on hold paths below the floor, judged with scan_en free as in the flow's hold repair. The
 # floor keeps 3 ps of hold, or the hold as read where that is less: on the release database the swaps alone took
 # hold from +4.2 to +0.4 ps at a macro's read enable, whose view is typical only.
