@@ -43,6 +43,11 @@ depth 92, trial C    global route     +0.0       0          -12.7      0        
 depth 92, trial C    ECO, sign-off    +6.4       0          -9.8       0          0          12,438       flow-clock-tree.rst
 depth 92, trial D    clock tree       +1.6       0          +9.2       --         --         12,386       flow-clock-tree.rst
 depth 92, trial D    global route     -22.7      -248       -4.5       0          --         --           flow-clock-tree.rst
+depth 92, f5f0b47    clock tree       +20.8      0          +9.1       --         --         --           closing-2.rst
+depth 92, f5f0b47    global route     -1.4       -1         +9.1       0          --         --           closing-2.rst
+depth 92, f5f0b47    detailed route   --         --         --         0          0          --           closing-2.rst
+depth 92, f5f0b47    ECO, sign-off    -17.3      -17        +3.6       0          0          12,463       closing-2.rst
+depth 92, 8eef957    ECO, sign-off    +5.5       0          +3.6       0          0          12,463       closing-2.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
@@ -51,4 +56,5 @@ The detailed-route row of 94c8b6c gives the markers after the router's first pas
 was recorded. The final row is functional mode with extracted parasitics, as the final stage and sign-off read it;
 sign-off's other modes are in signoff-first.rst. Trials C and D ran the flow of commit 1efe1bd with the tree stage's
 changes of commit cd592bc (D with leaves over 40 um cut) from the release build's stitched database; their ECO and
-sign-off row gives the worst setup of all modes at SS (BIST) and the worst hold (FF).
+sign-off row gives the worst setup of all modes at SS (BIST) and the worst hold (FF), as do the ECO and sign-off rows
+of the second closing run (f5f0b47, then 8eef957 for the ECO in the same build).

@@ -10,57 +10,60 @@ and an IEEE 1149.1 TAP.
 
 ![Skyros-MCG floorplan](runs/flow-final.png)
 
-The picture is the final database of release 1.0 drawn as a floorplan: the twelve SRAM macros along the north edge,
+The picture is the final database of the second closing run drawn as a floorplan: the twelve SRAM macros along the north edge,
 named by their wrappers, the standard cells below in three shades of density, and the pins in red.
 
 ## Targets and results
 
-The figures come from the release database and its sign-off run: `make signoff SIGNOFF_ARGS=--record` at commit
-3b49785 in the build of the closing run, a clean `make signoff` from an empty `build/` (runs/closing.rst), where it
-rebuilt only the final views, now without the ECO. The release run with the release bars is in
-runs/release-1.0.rst. Figures that rest on the macros' typical-only views are marked "est.".
+The figures come from the second closing run (runs/closing-2.rst): `make signoff SIGNOFF_ARGS=--record` from a clean
+clone of commit f5f0b47 with an empty `build/`, then again at commit 8eef957 in the same build, where only the ECO
+(now swapping for BIST mode too), the final views, sign-off, the own checks and the hand-off views were redone.
+Figures that rest on the macros' typical-only views are marked "est.".
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, func and capture | 909 ps | setup -31.1 ps on 6 endpoints (TNS -72 ps) after routing (est.) | release sign-off |
-| core clock at SS, BIST | 909 ps | setup +2.8 ps (est.) | release sign-off |
-| hold, every mode and corner | met | +4.2 ps at FF, worst of all modes (est.) | release sign-off |
-| clock skew and port registers | port registers within 5% of the period of the mean arrival | skew 79.3 ps; port registers within 19.7 ps | release sign-off |
-| clock pin slew at TT | at most 60 ps | 118 ps, 17 pins over | release sign-off |
-| slew, capacitance, fanout | Liberty's limits | capacitance and fanout met; 41 to 95 pins over the slew limit, worst 0.357 ns at FF | release sign-off |
-| throughput | 1,000 events per 1,000 cycles | 1000 | release sign-off bench |
-| verdict latency, uncontended | at most 12 cycles | 9 | release sign-off bench |
+| core clock at SS, func and capture | 909 ps | setup +5.5 ps after routing and the ECO (est.) | closing sign-off |
+| core clock at SS, BIST | 909 ps | setup +9.2 ps (est.) | closing sign-off |
+| hold, every mode and corner | met | +3.6 ps at FF, worst of all modes (shift) (est.) | closing sign-off |
+| clock skew and port registers | port registers within 5% of the period of the mean arrival | skew 47.1 ps; port registers within 19.3 ps | closing sign-off |
+| clock pin slew at TT | at most 60 ps | 66.8 ps, 6 pins over, on one gated leaf | closing sign-off |
+| slew, capacitance, fanout | Liberty's limits | met | closing sign-off |
+| throughput | 1,000 events per 1,000 cycles | 1000 | closing sign-off bench |
+| verdict latency, uncontended | at most 12 cycles | 9 | closing sign-off bench |
 | BIST run time | under 5,000 core cycles | 2,681 (bench); 2,566 in BIST mode on the routed netlist | sign-off bench, own BIST netlist check |
-| gate-level simulation | bench passes on both netlists | passes, synthesized and routed netlists | release sign-off gatesim |
-| cells | about 50,000 planned; restated at about 43,000 (runs/synth-depth.rst) | 43,048 synthesized (39,578 logic cells); 52,653 placed | release sign-off |
-| outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | release sign-off goals |
+| gate-level simulation | bench passes on both netlists | passes, synthesized and routed netlists | closing sign-off gatesim |
+| cells | about 50,000 planned; restated at about 43,000 (runs/synth-depth.rst) | 43,048 synthesized (39,578 logic cells); 53,575 placed | closing sign-off |
+| outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | closing sign-off goals |
 | utilization at floorplan | 54% at RTL freeze | 54.59% of the frozen core | own targets check |
-| SLVT share | at most 28% of instances | 9.07% of 52,653 instances | own targets check |
-| routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | release sign-off |
-| power at the workload | recorded | 116.2 mW, 90.8 mW of it in the macros (est.) | release sign-off |
-| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.80% VDD, 1.74% VSS; 2.25% at 1.25 times (est.) | release sign-off ir, own IR restatement |
-| line and branch coverage | 90% each | 99.1% and 98.7% | release sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (one survivor) and 100% | release sign-off |
-| scan chains | 16, lengths within 5 flops | 16 chains of 632 or 633 flops, 4 lockup latches; shift simulation passes through every chain | own checks |
+| SLVT share | at most 28% of instances | 10.27% of 53,575 instances | own targets check |
+| routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | closing sign-off |
+| power at the workload | recorded | 116.5 mW, 90.8 mW of it in the macros (est.) | closing sign-off |
+| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.80% (est.); 2.25% at 1.25 times (est.) | closing sign-off ir, own IR restatement |
+| line and branch coverage | 90% each | 99.1% and 98.7% | closing sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (one survivor) and 100% | closing sign-off |
+| scan chains | 16, lengths within 5 flops | 16 chains of 632 or 633 flops, 3 lockup latches; shift simulation passes through every chain | own checks |
 | four-state reset | no control output unknown | passes on the RTL and the routed netlist | own checks |
-| sign-off | SIGNOFF PASS in every mode | not signed off: OPEN on the release database (26 passed), FAIL under the release bars (27 passed; slack, clocks, electrical failed) | `signoff/pending`, runs/release-1.0.rst |
+| sign-off | SIGNOFF PASS in every mode | not signed off: SIGNOFF OPEN, 27 passed, open: clocks (the clock pin slew at TT) | `signoff/pending`, runs/closing-2.rst |
 
 ## What is signed off and what is not
 
-The block is not signed off. The release database's sign-off run reads `SIGNOFF OPEN skyros_mcg (not signed off): 26
-passed; open: slack, clocks, electrical`. Lock, design, bench, coverage, mutants, gate-level simulation, size,
-equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
-parasitics, SDC, constrained, exceptions, rebuilt views and goals pass, and the own checks (scan shift, four-state
-reset, targets, IR restatement, BIST through the TAP on the routed netlist) pass. The release run itself, with the
-release bars, fails on the three open items (runs/release-1.0.rst).
+The block is not signed off. The closing run's sign-off reads `SIGNOFF OPEN skyros_mcg (not signed off): 27 passed;
+open: clocks`. Design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL match, structure,
+crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, electrical, slack (setup
+and hold in functional, shift, capture and BIST mode at SS, TT and FF), SDC, constrained, exceptions, rebuilt views
+and goals pass; the lock check had nothing to judge in this checkout. The own checks pass on the closing database: scan shift through every chain, four-state reset on the RTL
+and the routed netlist, targets, the IR restatement and BIST through the TAP on the routed netlist (2,566 cycles in
+BIST mode, every macro passing).
 
-Open, each with its figure in `signoff/pending`: setup at SS in functional and capture mode (-31.1 ps on 6 endpoints,
-worst `u_account.ac_entry_write` to `table_full`, decided by 53 ps of clock skew between a trimmed leaf and an
-early one), the clock pin slew at TT (118 ps on 17 pins against 60 ps) and the slew of `scan_en` at scan inputs
-(up to 0.357 ns at FF against 0.32 ns). The threshold-swap ECO took setup to -26.1 ps on the closing run but
-corrupted the routed wiring there, so it is off the way to the final views (runs/flow-eco.rst). One mutant
-survives (`read_pending` stuck at 1 in a counter wrapper): after the BIST drain fix it is visible only through
-that race, and no test kills it yet.
+Open, with its figure in `signoff/pending`: the clock pin slew at TT, 66.8 ps against 60 ps on 6 registers of one
+gated leaf (`u_account.entry[57].count_clock`, 14 registers over about 50 um, driven from `BUFx24` at 13 ps). The
+global router routes clock leaves on M2 and M3 like signals, where a long leaf's wire alone gives the slew; the tree
+stage cuts leaves over 55 um at a gap, and cutting those over 40 um as well cost 23 ps of setup on a trial
+(runs/flow-clock-tree.rst). The ECO's routed repair, which could split such a leaf, is written but off by default,
+since its detailed route did not finish on either trial (runs/flow-eco.rst). One mutant survives (`read_pending`
+stuck at 1 in `u_counters.u_count0`): it changes the wrapper's read register only in cycles that nothing reads, so
+it could show only if a counter event reached the counters in BIST mode, which the BIST drain prevents; no port sees
+it, so no test can kill it.
 
 ## RTL freeze
 
@@ -96,10 +99,10 @@ it is rebuilt, so a fresh checkout beside an old build redoes only what changed.
 (`ROUTE_THREADS`), the other stages, the ECO among them, with 8 (`FLOW_THREADS`); the router's result depends on the
 count.
 
-On this machine (15 cores) one `make signoff` from a clean checkout with an empty `build/` took 1 hour 37 minutes
-(runs/closing.rst): synthesis to placement 9 minutes, stitching and clock trees 9, global routing with repair 8,
-detailed routing with fill 34, the ECO 5, final views and bumps 2, the sign-off run 22, and the own checks and
-hand-off views 9.
+On this machine (15 cores) one `make signoff` from a clean checkout with an empty `build/` reached sign-off's
+verdict after 1 hour 34 minutes (runs/closing-2.rst): synthesis to placement 10 minutes, stitching and clock trees
+12, global routing with repair 10, detailed routing with fill 30, the ECO 5, final views and bumps 2, and the
+sign-off run 26; the own checks and hand-off views take about 10 more.
 
 `build/` may be a link to a cache folder; every stage is rebuilt from committed files.
 
