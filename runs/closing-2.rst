@@ -111,4 +111,7 @@ the frozen core), the IR restatement (2.247% at 1.25 times the power, against 3%
 routed netlist (2,566 cycles in BIST mode, fail bits 000). The figures are recorded in runs/signoff.csv. The lock
 check had nothing to judge in the clone, which holds no locked limits beside it.
 
+This second make took 2,346 s (01:30:49 to 02:09:55) and ended with status 0, the hand-off views included; all 24
+standalone SDC read-backs matched sign-off's setup and hold figures.
+
 The one open item is the clock pin slew at TT on the gated leaf ``entry[57].count_clock`` (runs/flow-clock-tree.rst).
