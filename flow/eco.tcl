@@ -1,6 +1,7 @@
 # Skyros-MCG timing ECO on the routed database
 
 source flow/late_settings.tcl
+source flow/eco_settings.tcl
 read_db $build/6_3_route.odb
 read_corner_libraries
 set ::clock_tree_built 1
@@ -173,6 +174,95 @@ proc adjust_skew_for_setup {} {
   return $changed
 }
 
+# Give a slow leaf a second buffer near its far sinks. The sinks fall into two groups by place: those nearer the
+# leaf's buffer stay on it, and those nearer the centre of the far group, which starts at the worst sink, move to a
+# copy of the buffer placed at their centre and fed from the same net. Returns the nets whose pins changed.
+proc split_slow_leaf {driver_name sink_name} {
+  set block [ord::get_db_block]
+  set driver [$block findInst $driver_name]
+  set worst [$block findInst $sink_name]
+  if {$driver eq "NULL" || $worst eq "NULL"} {
+    error "slow leaf $driver_name or its sink $sink_name not found"
+  }
+  set output [$driver findITerm Y]
+  set input [$driver findITerm A]
+  if {$output eq "NULL" || $input eq "NULL"} {
+    error "slow leaf driver $driver_name is not a buffer"
+  }
+  set leaf [$output getNet]
+  set upstream [$input getNet]
+  set sinks [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  lassign [$driver getLocation] near_x near_y
+  lassign [$worst getLocation] far_x far_y
+  set far {}
+  for {set round 0} {$round < 8} {incr round} {
+    set group {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $near_x) + abs($y - $near_y)} {
+        lappend group $iterm
+      }
+    }
+    if {![llength $group] || $group eq $far} {
+      break
+    }
+    set far $group
+    set far_x [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $far]))}]
+    set far_y [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $far]))}]
+  }
+  if {[llength $far] < 2 || [llength $far] == [llength $sinks]} {
+    error "slow leaf $driver_name: no split of its [llength $sinks] sinks ([llength $far] far)"
+  }
+  set index [incr ::slew_splits]
+  set copy [odb::dbInst_create $block [$driver getMaster] "clock_slew_split_$index"]
+  $copy setLocation $far_x $far_y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect $upstream
+  set net [odb::dbNet_create $block "clock_slew_split_net_$index"]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "ECO: clock_slew_split_%d (%s) takes %d of the %d sinks of %s, centred at %.2f %.2f um" $index \
+    [[$driver getMaster] getName] [llength $far] [llength $sinks] [$leaf getName] [expr {$far_x / 1000.0}] \
+    [expr {$far_y / 1000.0}]]
+  return [list [$upstream getName] [$leaf getName] [$net getName]]
+}
+
+# Route detailed again. Where the router stops on a pin without access point (DRT-1231) of a net that the ECO did
+# not change, that net's wires go too and the router runs again: the closing help of the sign-off command reports
+# that stop after an ECO and this way past it.
+proc route_eco {drc_report} {
+  for {set round 1} {$round <= 4} {incr round} {
+    utl::teeStringBegin
+    set status [catch {detailed_route -output_drc $drc_report -verbose 1} result]
+    set output [utl::teeStringEnd]
+    if {!$status} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$result ne "DRT-1231" || ![llength $pins]} {
+      error "detailed routing of the ECO stopped: $result"
+    }
+    foreach {match name} $pins {
+      regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+        error "detailed routing of the ECO stopped at pin $name, which is not in the database"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend ::rerouted [$net getName]
+      puts "ECO: detailed routing round $round stopped at $name without access point; [$net getName] is routed again"
+    }
+  }
+  error "detailed routing of the ECO stopped at pins without access point in four rounds"
+}
+
 # Read the parasitics that flow/eco_extract.tcl extracted from the same routed database
 read_parasitics $build/6_4_eco.spef
 report_slack "Before the ECO, functional mode, extracted parasitics"
@@ -265,36 +355,63 @@ swap_back_for_hold
 
 set skew_done {}
 set skew_trims 0
-# Where setup or hold still fails and ECO_ROUTE=1, move the clock of the failing setup paths' leaves and patch hold
-# up to the margin with delay cells. These change nets, which are then routed again below: the detailed router reads
-# every net and reroutes the changed ones among the kept wires. Without them every wire is kept.
-# The routed repair is off unless ECO_ROUTE=1: on the closing database its detailed route stopped after 25 minutes
-# with DRT-1231 (a pin without access point) on a net that it had not changed (runs/flow-eco.rst).
+set slew_splits 0
+# The leaves with a clock pin over the split limit at TT (flow/eco_slew.tcl, on the same extraction)
+set slow_leaves {}
+set file [open $build/6_4_eco_slew.txt]
+foreach line [split [read $file] \n] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  # Split on spaces, since the database's names hold backslashes that a Tcl list would take as escapes
+  set fields [split [string trim $line] " "]
+  if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 0]]} {
+    error "unparsed line in $build/6_4_eco_slew.txt: $line"
+  }
+  lappend slow_leaves $fields
+}
+close $file
+puts "ECO: [llength $slow_leaves] clock leaves over $clock_slew_split_limit ps of slew at TT"
+
+# Slow leaves are split, and where setup or hold still fails and ECO_ROUTE=1, the clock of the failing setup
+# paths' leaves moves and hold is patched up to the margin with delay cells. These change nets, which are then
+# routed again below: the detailed router reads every net and reroutes the changed ones among the kept wires.
+# Without them every wire is kept. The useful-skew moves are off unless ECO_ROUTE=1: on the closing database their
+# detailed route stopped after 25 minutes with DRT-1231 (a pin without access point) on a net that they had not
+# changed (runs/flow-eco.rst), which route_eco now answers.
 set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
 set changed_nets {}
 unset_case_analysis [get_ports scan_en]
 set hold_now [sta::worst_slack_cmd min]
 set_case_analysis 0 [get_ports scan_en]
+set timing_repair [expr {([sta::worst_slack_cmd max] < 0 || $hold_now < 0) && $eco_route}]
 if {([sta::worst_slack_cmd max] < 0 || $hold_now < 0) && !$eco_route} {
-  puts "ECO: setup [sta::worst_slack_cmd max] s and hold $hold_now s after the swaps; the routed repair is off"
+  puts "ECO: setup [sta::worst_slack_cmd max] s and hold $hold_now s after the swaps; the useful-skew moves are off"
 }
-if {([sta::worst_slack_cmd max] < 0 || $hold_now < 0) && $eco_route} {
+if {[llength $slow_leaves] || $timing_repair} {
   set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_clock_layer_min-$route_layer_max
   foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
-  for {set round 1} {$round <= 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  foreach entry $slow_leaves {
+    lassign $entry slew driver sink
+    lappend changed_nets {*}[split_slow_leaf $driver $sink]
+  }
+  if {[llength $slow_leaves]} {
+    report_slack "After the leaf splits, extracted parasitics where the nets kept their pins"
+  }
+  for {set round 1} {$timing_repair && $round <= 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
     set moved [adjust_skew_for_setup]
     if {![llength $moved]} {
       break
     }
     lappend changed_nets {*}$moved
   }
-  if {[llength $changed_nets]} {
+  if {$timing_repair && [llength $changed_nets]} {
     report_slack "After the useful skew moves, extracted parasitics where the nets kept their pins"
   }
-  # Patch hold up to the margin, where the moves or the layout left it short
+  # Patch hold up to the margin, where the splits, the moves or the layout left it short
   set patched [patch_hold [expr {$eco_hold_margin * 1e-12}] eco_hold]
   lappend changed_nets {*}$patched
   unset_case_analysis [get_ports scan_en]
@@ -315,7 +432,7 @@ set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    if {![regexp {^(clock_skew_trim_|eco_hold_)} $name]} {
+    if {![regexp {^(clock_skew_trim_|clock_slew_split_|eco_hold_)} $name]} {
       error "the ECO added $name"
     }
     lappend added $inst
@@ -350,6 +467,8 @@ if {[llength $changed_nets]} {
       lappend locked $inst
     }
   }
+  set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] \
+    -left $eco_cell_padding -right $eco_cell_padding
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -371,7 +490,7 @@ if {[llength $changed_nets]} {
   }
   puts "ECO: [llength $rerouted] nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $build/6_4_eco_drc.rpt -verbose 1
+  route_eco $build/6_4_eco_drc.rpt
   set violations 0
   if {[file exists $build/6_4_eco_drc.rpt]} {
     set file [open $build/6_4_eco_drc.rpt]

@@ -56,7 +56,7 @@ $(eval $(call stage_stamp,scan_stitch,flow/scan_stitch.tcl $(LATE_SOURCES)))
 $(eval $(call stage_stamp,clock_tree,flow/clock_tree.tcl flow/mode_repair.tcl $(LATE_TIMING_SOURCES)))
 $(eval $(call stage_stamp,global_route,flow/route.tcl $(LATE_TIMING_SOURCES)))
 $(eval $(call stage_stamp,detail_route,flow/detail_route.tcl $(LATE_SOURCES)))
-$(eval $(call stage_stamp,eco,flow/eco_extract.tcl flow/eco.tcl $(LATE_TIMING_SOURCES)))
+$(eval $(call stage_stamp,eco,flow/eco_settings.tcl flow/eco_extract.tcl flow/eco_slew.tcl flow/eco.tcl $(LATE_TIMING_SOURCES)))
 $(eval $(call stage_stamp,final,flow/final.tcl $(LATE_TIMING_SOURCES)))
 $(eval $(call stage_stamp,bumps,flow/bumps.tcl $(LATE_SOURCES)))
 .PHONY: FORCE
@@ -152,12 +152,14 @@ detail-route-stage:
 	$(FLOW_RUN) -log $(FLOW_BUILD)/6_3_route.log flow/detail_route.tcl
 
 final: $(FLOW_BUILD)/6_final.odb
-# Timing ECO on the routed database: threshold swaps on the failing paths, timed on extracted parasitics. The
-# extraction is a separate OpenROAD run that writes only the SPEF, because the extractor drops the router's
-# patches from the database in memory (runs/flow-eco.rst). The ECO then reads the routed database afresh.
+# Timing ECO on the routed database: threshold swaps on the failing paths, timed on extracted parasitics, and a
+# second buffer for each clock leaf over the slew limit at TT (flow/eco_slew.tcl). The extraction is a separate
+# OpenROAD run that writes only the SPEF, because the extractor drops the router's patches from the database in
+# memory (runs/flow-eco.rst). The ECO then reads the routed database afresh.
 eco: $(FLOW_BUILD)/6_4_eco.odb
 $(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb $(STAMPS)/eco.sum
 	$(FLOW_RUN) -log $(FLOW_BUILD)/6_4_eco_extract.log flow/eco_extract.tcl
+	$(FLOW_RUN) -log $(FLOW_BUILD)/6_4_eco_slew.log flow/eco_slew.tcl
 	$(FLOW_RUN) -log $(FLOW_BUILD)/6_4_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_4_eco.odb $(STAMPS)/final.sum
