@@ -226,14 +226,14 @@ never held behind it. An APB access costs intake one cycle.
 Memories
 --------
 
-============================= =================== ============= ================================================
-instances                     macro               size (um)     use
-============================= =================== ============= ================================================
-``u_fifo_cpy``, ``u_fifo_rel`` ``fakeregfile_32x46``  6.08 x 16.8   copy and release FIFOs, one 46-bit word each
-``u_cfg0``, ``u_cfg1``        ``fakeram_256x64``  16.72 x 42.0  configuration; session[8] selects the macro
-``u_state0`` to ``u_state3``  ``fakeregfile_128x64`` 8.36 x 33.6 state; session[1:0] selects the bank
-``u_count0`` to ``u_count3``  ``fakeregfile_128x64`` 8.36 x 33.6 counters; session[1:0] selects the bank
-============================= =================== ============= ================================================
+============================== ====================== ============ ============================================
+instances                      macro                  size (um)    use
+============================== ====================== ============ ============================================
+``u_fifo_cpy``, ``u_fifo_rel`` ``fakeregfile_32x46``  6.08 x 16.8  copy and release FIFOs, one 46-bit word each
+``u_cfg0``, ``u_cfg1``         ``fakeram_256x64``     16.72 x 42.0 configuration; session[8] selects the macro
+``u_state0`` to ``u_state3``   ``fakeregfile_128x64`` 8.36 x 33.6  state; session[1:0] selects the bank
+``u_count0`` to ``u_count3``   ``fakeregfile_128x64`` 8.36 x 33.6  counters; session[1:0] selects the bank
+============================== ====================== ============ ============================================
 
 Each macro sits in a wrapper (``mem_rf_32x46``, ``mem_sp_256x64``, ``mem_rf_128x64``) that holds its BIST input
 multiplexers, its BIST comparator and the flops that capture its read data. Every read is captured beside the macro

@@ -10,9 +10,9 @@ from their typical-only Liberty, so the slacks are estimates. Run it with ``make
 Results
 -------
 
-========================================  ===============================================
+========================================= =======================================================
 Figure                                    Value
-========================================  ===============================================
+========================================= =======================================================
 Cells after synthesis                     38,065, of which 12 macros and 2,938 buffers
 Flops after synthesis                     8,261, of which 8,180 swapped to SDFH
 Clock gates (ICGx1)                       286
@@ -24,7 +24,7 @@ Instances after placement                 43,131 standard cells (2,729 of them t
 Cell area after placement                 6,185 um2, 15,804 LVT, 27,327 RVT, no SLVT
 Setup at SS, func, after global placement WNS -241 ps, TNS -139.1 ns
 Setup at SS, func, after repair           WNS -108 ps, TNS -52.6 ns, 912 endpoints failing
-========================================  ===============================================
+========================================= =======================================================
 
 Setup is taken with ideal clocks, 5% OCV, 30 ps uncertainty and the scan flops in place. Hold was not judged, since
 the clock tree is not built yet. The chains are not stitched, so the 8,180 scan inputs are open.

@@ -36,8 +36,8 @@ item                                 figure and cause
 slack setup/func/SS, capture/SS      -31.1 ps on 6 endpoints, TNS -72 ps; worst ``u_account.ac_entry_write`` to
                                      ``table_full``, launched 53 ps after its capture (a trimmed leaf against an
                                      early one)
-clocks slew/\*/TT                     118 ps on 17 clock pins against 60 ps, worst ``u_meter.u_state0.rd_data[41]``
-electrical slew/\*                    41 to 95 pins over 0.32 ns, worst ``scan_en`` at the scan inputs of
+clocks slew/\*/TT                    118 ps on 17 clock pins against 60 ps, worst ``u_meter.u_state0.rd_data[41]``
+electrical slew/\*                   41 to 95 pins over 0.32 ns, worst ``scan_en`` at the scan inputs of
                                      ``u_account.entry[15]`` (0.336 ns at SS, 0.357 ns at FF)
 ==================================== ============================================================================
 

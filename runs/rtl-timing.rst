@@ -47,17 +47,17 @@ Two changes of structure, with the same behaviour at the ports (bench 17/17, ver
 
 Placement on 4 threads, SS, func, ideal clocks, no setup margin (estimates, typical-only macro views):
 
-================================================= ============== ==============
-endpoint (start)                                  before (ps)    after (ps)
-================================================= ============== ==============
-``p3_charge_fit[23]`` (``p2_limit[8]``)           -67.9          removed
-``pool_occupancy[*]`` (``writeback_tokens[0]``)   -36.8          +47.1
-``entry[*].u_count_gate``                         -36.6          +27.2
-``pool_last[*]``                                  -25.0          +0.4
-``writeback_tokens``                              -32.9          -3.6 (worst)
+================================================= =============== ==============
+endpoint (start)                                  before (ps)     after (ps)
+================================================= =============== ==============
+``p3_charge_fit[23]`` (``p2_limit[8]``)           -67.9           removed
+``pool_occupancy[*]`` (``writeback_tokens[0]``)   -36.8           +47.1
+``entry[*].u_count_gate``                         -36.6           +27.2
+``pool_last[*]``                                  -25.0           +0.4
+``writeback_tokens``                              -32.9           -3.6 (worst)
 WNS / TNS                                         -67.9 / -14,145 -3.6 / -31.7
-cells at synthesis                                42,385         43,091
-================================================= ============== ==============
+cells at synthesis                                42,385          43,091
+================================================= =============== ==============
 
 Synthesis spreads slack evenly, so dozens of unrelated endpoints sit within a few ps of the worst: the meter's
 multiply at P2 and the token loop at UP are next. A scratch placement with a 40 ps setup margin in the repair

@@ -100,34 +100,34 @@ Closing run
 same constraints that its sign-off run read. Every figure matched to the printed precision, with equal endpoint
 counts:
 
-===== ======= ==== ============ ============ ============ ============ =========
-mode  corner  side WNS (ps)     sign-off     TNS (ps)     sign-off     endpoints
-===== ======= ==== ============ ============ ============ ============ =========
-func  SS      max  -26.084      -26.084      -26.084      -26.084      21802    
-func  SS      min  23.696       23.696       0.000        0.000        21619    
-func  TT      max  203.017      203.017      0.000        0.000        21802    
-func  TT      min  14.316       14.316       0.000        0.000        21619    
-func  FF      max  330.225      330.225      0.000        0.000        21802    
-func  FF      min  0.407        0.407        0.000        0.000        21619    
-shift SS      max  4893.944     4893.944     0.000        0.000        27942    
-shift SS      min  23.696       23.696       0.000        0.000        21702    
-shift TT      max  4914.078     4914.078     0.000        0.000        27942    
-shift TT      min  14.316       14.316       0.000        0.000        21702    
-shift FF      max  4926.448     4926.448     0.000        0.000        27942    
-shift FF      min  0.407        0.407        0.000        0.000        21702    
-capture SS      max  -26.084      -26.084      -26.084      -26.084      27910    
-capture SS      min  23.696       23.696       0.000        0.000        21616    
-capture TT      max  203.017      203.017      0.000        0.000        27910    
-capture TT      min  14.316       14.316       0.000        0.000        21616    
-capture FF      max  330.225      330.225      0.000        0.000        27910    
-capture FF      min  0.407        0.407        0.000        0.000        21616    
-bist  SS      max  8.983        8.983        0.000        0.000        17725    
-bist  SS      min  25.112       25.112       0.000        0.000        17542    
-bist  TT      max  221.798      221.798      0.000        0.000        17725    
-bist  TT      min  14.316       14.316       0.000        0.000        17542    
-bist  FF      max  336.641      336.641      0.000        0.000        17725    
-bist  FF      min  4.219        4.219        0.000        0.000        17542    
-===== ======= ==== ============ ============ ============ ============ =========
+======= ====== ==== ======== ======== ======== ======== =========
+mode    corner side WNS (ps) sign-off TNS (ps) sign-off endpoints
+======= ====== ==== ======== ======== ======== ======== =========
+func    SS     max  -26.084  -26.084  -26.084  -26.084  21802
+func    SS     min  23.696   23.696   0.000    0.000    21619
+func    TT     max  203.017  203.017  0.000    0.000    21802
+func    TT     min  14.316   14.316   0.000    0.000    21619
+func    FF     max  330.225  330.225  0.000    0.000    21802
+func    FF     min  0.407    0.407    0.000    0.000    21619
+shift   SS     max  4893.944 4893.944 0.000    0.000    27942
+shift   SS     min  23.696   23.696   0.000    0.000    21702
+shift   TT     max  4914.078 4914.078 0.000    0.000    27942
+shift   TT     min  14.316   14.316   0.000    0.000    21702
+shift   FF     max  4926.448 4926.448 0.000    0.000    27942
+shift   FF     min  0.407    0.407    0.000    0.000    21702
+capture SS     max  -26.084  -26.084  -26.084  -26.084  27910
+capture SS     min  23.696   23.696   0.000    0.000    21616
+capture TT     max  203.017  203.017  0.000    0.000    27910
+capture TT     min  14.316   14.316   0.000    0.000    21616
+capture FF     max  330.225  330.225  0.000    0.000    27910
+capture FF     min  0.407    0.407    0.000    0.000    21616
+bist    SS     max  8.983    8.983    0.000    0.000    17725
+bist    SS     min  25.112   25.112   0.000    0.000    17542
+bist    TT     max  221.798  221.798  0.000    0.000    17725
+bist    TT     min  14.316   14.316   0.000    0.000    17542
+bist    FF     max  336.641  336.641  0.000    0.000    17725
+bist    FF     min  4.219    4.219    0.000    0.000    17542
+======= ====== ==== ======== ======== ======== ======== =========
 
 Not checked
 -----------
