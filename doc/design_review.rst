@@ -384,3 +384,13 @@ Reading the first full pass
      - None in the RTL. The integration notes state that the BIST request must stay high for at least 16 core
        cycles once raised.
      - doc/integration.rst (test controls)
+   * - C14
+     - After the leaf cut of C10, one gated leaf of 14 registers in three groups over 30 um by 27 um,
+       ``entry[57].count_clock``, still reached 66.8 ps of slew at TT once routed and extracted: 2.4 kohm of M2/M3
+       wire and vias between its ``BUFx24`` and the far registers. No gap cut reaches it, and cutting every leaf
+       over 40 um at the tree had cost 23 ps of setup.
+     - moderate
+     - The ECO times the routed database at TT on its own extraction and gives each leaf with a clock pin over
+       54 ps a copy of its buffer at the centre of the far registers, then routes the three changed nets again.
+       The leaf's pins read 12.3 to 21.8 ps afterwards.
+     - sign-off clocks (clock pin slew at TT), runs/flow-eco.rst

@@ -30,9 +30,9 @@ arrivals by about 36 ps.
 Trials
 ------
 
-===== ======================================================= ========= ========== =================
-trial change                                                  mean (ps) range (ps) spread (ps)
-===== ======================================================= ========= ========== =================
+===== ======================================================= ========= =========== =================
+trial change                                                  mean (ps) range (ps)  spread (ps)
+===== ======================================================= ========= =========== =================
 base  stock tree of the rebuild                               358.3     324.9-405.7 80.8
 t1    level balancing                                         360.6     329.0-406.7 77.7
 t2    level balancing, buffers every 60 um                    342.5     308.3-389.9 81.6
@@ -42,7 +42,7 @@ t5    t3 with SLVT buffers                                    315.9     287.3-34
 t6    t5 without level balancing                              315.9     287.3-346.8 59.5
 t7    t5 with ``BUFx16f`` as well                             306.6     278.1-332.6 54.6
 t8    t7, then early leaves trimmed                           313.8     300.1-328.0 27.9
-===== ======================================================= ========= ========== =================
+===== ======================================================= ========= =========== =================
 
 Level balancing changed nothing on its own (t5 and t6 are the same tree). Short clusters and SLVT buffers helped,
 and the rest was a long early tail of leaves near the H-tree's branch points. The trim delays each leaf buffer
@@ -93,14 +93,14 @@ Only the builder's last-branch nets are split, because splitting the gated branc
 late instead. Each trial below ran the stage to the end of the trim, then global routing without repair, on run
 f's stitched database:
 
-===== ================================================ =============== =============== ===============
+===== ================================================ ================ =============== ===============
 trial change                                           spread, estimate spread, routes  trim buffers
-===== ================================================ =============== =============== ===============
+===== ================================================ ================ =============== ===============
 u0    trimmed tree as in run f                         38.0 ps          89.1 ps         419
 u1    u0 with buffers every 30 um                      39.5 ps          102.0 ps        349
 u3    u0 with every long branch net split              55.1 ps          92.2 ps         501
 u4    u0 with the last branches split                  34.4 ps          62.7 ps         899
-===== ================================================ =============== =============== ===============
+===== ================================================ ================ =============== ===============
 
 The trim still works from placement parasitics, so on global routes the mean moves 27 ps later and the gated
 branches of the ``pending`` registers and two macros form the late tail (390 ps against a mean of 363 ps).
@@ -189,3 +189,7 @@ margin, and the global-route stage patches the hold endpoints that its repair le
 Trial D cut the leaves over 40 um with a gap (106 leaves). Its tree repair stopped at +1.6 ps against the 40 ps
 margin (trial C: +20.8 ps), and the repair on global routes ended at -22.7 ps (TNS -248 ps), so the limit stays at
 55 um and the three gated leaves remain a known risk for the clock pin slew at TT.
+
+The tree stage is unchanged since. The one such leaf left on the second closing run (``entry[57].count_clock``,
+66.8 ps) is now split on the routed database by the ECO, which reads the slew at TT on its own extraction
+(runs/flow-eco.rst, section "Clock leaf splits").

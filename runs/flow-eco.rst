@@ -13,13 +13,15 @@ estimates.
 Result
 ------
 
-The stage now repairs setup by threshold swaps alone. They keep every wire, so the extracted parasitics stay
-exact, no net is routed again and the routing keeps its 0 markers. The swapped cells are those on the 400 worst
-setup paths, taken to SLVT in two rounds. Swaps on paths that then fail hold (judged with ``scan_en`` free) are
-undone. The stage stops with an error if a cell was added, removed, moved or changed outline, if hold fails, or if
-the wire of any routed net differs from the database as read.
+The stage as it stands: threshold swaps on the failing setup paths in functional and BIST mode, which keep every
+wire, so the extracted parasitics stay exact; swaps on paths that then fail hold (judged with ``scan_en`` free) are
+undone. Each clock leaf with a pin over 54 ps of slew at TT gets a second buffer, hold is patched where needed, and
+the changed nets alone are routed again (last section). The stage stops with an error if a cell other than its own
+new ones was added, removed, moved or changed outline, if hold falls below its floor, or, where no net was changed,
+if the wire of any routed net differs from the database as read.
 
-The figures below are from the last run of the stage (4 min 15 s, 2.8 GB peak). Functional mode is timed
+The first version of the stage repaired setup by threshold swaps alone, and stopped with an error on any added cell
+or changed wire. The figures below are from its last run (4 min 15 s, 2.8 GB peak). Functional mode is timed
 with both corners loaded, as in the stage; the shift and BIST rows come from one session a corner on the same
 wires, with the current mode constraints, before and after.
 
@@ -287,11 +289,12 @@ that stock blocks break too were not judged (the same count as release 1.0). The
 clocks, power, IR and the other groups) was not run on the ECO's views, and ``make eco`` itself was not run: the
 scripts were started by hand with its environment, because the scratch build holds no earlier stages.
 
-Clock moves, hold patches and routing again (off by default)
-------------------------------------------------------------
+Clock moves, hold patches and routing again (clock moves off by default)
+------------------------------------------------------------------------
 
 With the wiring kept intact, the stage gained a second part for what threshold swaps can't reach. Where setup or
-hold still fails after the swaps and ``ECO_ROUTE=1`` is given, it:
+hold still fails after the swaps and ``ECO_ROUTE=1`` is given, it (the hold patches and the routing also run,
+without ``ECO_ROUTE``, when a clock leaf is split; see the next section):
 
 - moves clocks for the failing setup paths: where a path is launched from a leaf with a trim buffer just ahead of
   it, that trim buffer comes out; where it is still short, a trim buffer goes in ahead of the leaf that captures
@@ -302,12 +305,12 @@ hold still fails after the swaps and ``ECO_ROUTE=1`` is given, it:
 - swaps again for setup, places the new cells with every other cell locked, destroys the wires of the changed nets,
   routes them globally (incremental) and runs the detailed router, whose markers stay in the database for sign-off.
 
-It is off by default because neither trial of its detailed route finished:
+The clock moves are off by default: neither trial of their detailed route finished.
 
 ===================================== =============================================== ==============================
 database                              edits and timing on extracted parasitics        detailed route
 ===================================== =============================================== ==============================
-release 1.0, routed (setup -31.1 ps)  118 swaps, then ``clock_trim_11`` out ahead of   stopped by hand in pin access
+release 1.0, routed (setup -31.1 ps)  118 swaps, then ``clock_trim_11`` out ahead of  stopped by hand in pin access
                                       the launch leaf of ``ac_entry_write`` (+22 ps)  and guides at 21.3 GB, with
                                       and a trim buffer in ahead of the capture leaf  another route at 21.9 GB
                                       of ``table_full``, 1 hold patch, 6 more swaps:  beside it and 5 GB left
@@ -320,7 +323,65 @@ flow-clock-tree.rst), routed          scan input of ``cpy_slot0[6]``: hold -9.8 
 ===================================== =============================================== ==============================
 
 The closing help of the sign-off command reports the same stop on another block and a way past it (destroy the
-wires of the named nets too and route again, about 15 minutes a round); that was not tried. The second trial also
+wires of the named nets too and route again, about 15 minutes a round). The stage now does so (next section),
+but no run has stopped there since, so that path has not been exercised. The second trial also
 reported one net to route again where the patch changed two (the endpoint's net and the new cell's), which was not
 explained before the run stopped. The global-route stage now patches such hold endpoints itself, on its final
 routes, so that the ECO's swaps are left to finish the last picoseconds of setup.
+
+Clock leaf splits (on the way to the final views)
+-------------------------------------------------
+
+The second closing run left one item open: 6 clock pins over 60 ps of slew at TT, worst 66.8 ps at
+``u_account.entry[57].charge[2]``, on the gated leaf ``clknet_1_0__leaf_u_account.entry[57].count_clock`` (14
+registers, ``BUFx24`` at 13 ps). Its extracted network at TT, read from sign-off's SPEF, holds 19.6 fF and 2.4 kohm
+of wire and vias between the buffer and the far registers, about 20 ps of Elmore delay; the route runs 95 um, 28 of
+them on M2 and M3, with 71 vias. Its registers lie in three groups over 30 um by 27 um, so the tree stage's cut at a
+gap (leaves over 55 um with a gap over 12 um) does not reach it, and cutting every leaf over 40 um had cost 23 ps of
+setup (runs/flow-clock-tree.rst, trial D).
+
+The ECO now answers the slew on the routed database, where the wires are known:
+
+- ``flow/eco_slew.tcl`` times the routed database on the ECO's own extraction with the TT libraries alone and lists
+  each clock net with a clock pin over 54 ps (``clock_slew_split_limit`` in ``flow/eco_settings.tcl``, 10% under
+  sign-off's 60 ps). On the second closing run's routed database it read 10,212 clock pins on 1,053 nets, worst
+  66.8 ps, the same figure as sign-off's, and listed that one leaf.
+- ``flow/eco.tcl`` gives each listed leaf a copy of its buffer, fed from the same net and placed at the centre of
+  the far sinks: the sinks fall into two groups by distance, one around the leaf buffer and one that starts at the
+  worst sink and follows its centre. The new cell is placed with every other cell locked and two free sites on each
+  side, so that its neighbours' pin access stays as routed. Hold is then patched to 3 ps with ``scan_en`` free, the
+  threshold swaps run once more, and the changed nets are routed again (incremental global route, detailed route).
+- If the detailed router stops with DRT-1231 (a pin without access point) on a net that the ECO did not change,
+  that net's wires are destroyed and the router runs again, up to four rounds. This was not exercised: no such stop
+  occurred in the run below.
+
+Trial on the second closing run's routed database, in a copy of its build (8 threads, 31 min, 22.7 GB peak in
+detailed routing):
+
+.. code-block:: text
+
+   ECO: 1 clock leaves over 54.0 ps of slew at TT
+   ECO: clock_slew_split_1 (BUFx24_ASAP7_75t_SL) takes 10 of the 14 sinks of
+        clknet_1_0__leaf_u_account.entry\[57\].count_clock, centred at 114.28 23.09 um
+   ECO: 45 threshold swaps, 1 cells added and 0 removed; every other cell kept its outline and place
+   ECO: 3 nets to route again
+   ECO: routing violations after detailed routing: 0
+   ECO: antenna violations after detailed routing: 0
+   ECO: 3 nets routed again; the detailed router changed the wires of 0 other nets
+
+The detailed router found 40 markers after its first pass over the whole die, 1 after the second and none after
+the third (19 min). No hold patch was needed: hold with ``scan_en`` free stayed at +7.75 ps and setup at +5.5 ps on
+the extracted parasitics of the unchanged nets. The final stage and a whole sign-off run on that database (without
+``--record``) then read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL skyros_mcg (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna,
+   levels, faults
+           fail pending/slew/*: nothing fails under the pending row skyros_mcg:clocks:slew/*: remove the row
+
+The clock pin slew at TT passed at 51.2 ps at worst (``u_account.entry[67].handle[18]``, 0 of 10,200 pins over),
+and every other check passed: setup +5.5 ps (func and capture, SS), +9.2 ps (BIST, SS), hold +3.6 ps (shift, FF),
+clock skew 47.1 ps, port registers 19.3 ps from the mean, IR 1.80%, power 116.5 mW. The split leaf's pins read
+12.3 to 21.8 ps at TT, where they had read up to 66.8 ps. The pending row was then removed; the third closing run
+(runs/closing-3.rst) is the run of record.

@@ -5,20 +5,20 @@ pipeline asks to make of a packet (a mirror, a sample or a CPU trap), it decides
 admitted truncated or dropped. It meters each of 512 mirror sessions with a token bucket, holds each session and each
 of 16 sub-pools to an occupancy limit, and keeps a table of the original packets whose copies are still in the buffer,
 so that an original is charged to its sub-pool once however many copies it has. The block is one flat level in ASAP7 at
-1.1 GHz, with about 43,000 synthesized cells (52,700 placed) and 12 SRAM macros, laid out as a 4.5:1 strip, with full scan, a March C- memory BIST
+1.1 GHz, with about 43,000 synthesized cells (53,600 placed) and 12 SRAM macros, laid out as a 4.5:1 strip, with full scan, a March C- memory BIST
 and an IEEE 1149.1 TAP.
 
 ![Skyros-MCG floorplan](runs/flow-final.png)
 
-The picture is the final database of the second closing run drawn as a floorplan: the twelve SRAM macros along the north edge,
+The picture is the final database of the third closing run drawn as a floorplan: the twelve SRAM macros along the north edge,
 named by their wrappers, the standard cells below in three shades of density, and the pins in red.
 
 ## Targets and results
 
-The figures come from the second closing run (runs/closing-2.rst): `make signoff SIGNOFF_ARGS=--record` from a clean
-clone of commit f5f0b47 with an empty `build/`, then again at commit 8eef957 in the same build, where only the ECO
-(now swapping for BIST mode too), the final views, sign-off, the own checks and the hand-off views were redone.
-Figures that rest on the macros' typical-only views are marked "est.".
+The figures come from the third closing run (runs/closing-3.rst): from a clean clone with an empty `build/`, `make
+route` at commit ee86cb2, then `make signoff SIGNOFF_ARGS=--record` at commit 0feb63b in the same build, where only
+the ECO (which now splits clock leaves that are slow at TT), the final views, sign-off, the own checks and the
+hand-off views were redone. Figures that rest on the macros' typical-only views are marked "est.".
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,16 +26,16 @@ Figures that rest on the macros' typical-only views are marked "est.".
 | core clock at SS, BIST | 909 ps | setup +9.2 ps (est.) | closing sign-off |
 | hold, every mode and corner | met | +3.6 ps at FF, worst of all modes (shift) (est.) | closing sign-off |
 | clock skew and port registers | port registers within 5% of the period of the mean arrival | skew 47.1 ps; port registers within 19.3 ps | closing sign-off |
-| clock pin slew at TT | at most 60 ps | 66.8 ps, 6 pins over, on one gated leaf | closing sign-off |
+| clock pin slew at TT | at most 60 ps | 51.2 ps at worst, no pin over | closing sign-off |
 | slew, capacitance, fanout | Liberty's limits | met | closing sign-off |
 | throughput | 1,000 events per 1,000 cycles | 1000 | closing sign-off bench |
 | verdict latency, uncontended | at most 12 cycles | 9 | closing sign-off bench |
 | BIST run time | under 5,000 core cycles | 2,681 (bench); 2,566 in BIST mode on the routed netlist | sign-off bench, own BIST netlist check |
 | gate-level simulation | bench passes on both netlists | passes, synthesized and routed netlists | closing sign-off gatesim |
-| cells | about 50,000 planned; restated at about 43,000 (runs/synth-depth.rst) | 43,048 synthesized (39,578 logic cells); 53,575 placed | closing sign-off |
+| cells | about 50,000 planned; restated at about 43,000 (runs/synth-depth.rst) | 43,048 synthesized (39,578 logic cells); 53,576 placed | closing sign-off |
 | outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | closing sign-off goals |
 | utilization at floorplan | 54% at RTL freeze | 54.59% of the frozen core | own targets check |
-| SLVT share | at most 28% of instances | 10.27% of 53,575 instances | own targets check |
+| SLVT share | at most 28% of instances | 10.27% of 53,576 instances | own targets check |
 | routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | closing sign-off |
 | power at the workload | recorded | 116.5 mW, 90.8 mW of it in the macros (est.) | closing sign-off |
 | IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.80% (est.); 2.25% at 1.25 times (est.) | closing sign-off ir, own IR restatement |
@@ -43,27 +43,29 @@ Figures that rest on the macros' typical-only views are marked "est.".
 | mutants | 85% of 30, 70% of 20 in control | 96.7% (one survivor) and 100% | closing sign-off |
 | scan chains | 16, lengths within 5 flops | 16 chains of 632 or 633 flops, 3 lockup latches; shift simulation passes through every chain | own checks |
 | four-state reset | no control output unknown | passes on the RTL and the routed netlist | own checks |
-| sign-off | SIGNOFF PASS in every mode | not signed off: SIGNOFF OPEN, 27 passed, open: clocks (the clock pin slew at TT) | `signoff/pending`, runs/closing-2.rst |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 28 checks passed in func, shift, capture and BIST mode at SS, TT and FF; nothing pending | runs/closing-3.rst |
 
 ## What is signed off and what is not
 
-The block is not signed off. The closing run's sign-off reads `SIGNOFF OPEN skyros_mcg (not signed off): 27 passed;
-open: clocks`. Design, bench, coverage, mutants, gate-level simulation, size, equivalence, RTL match, structure,
-crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners, parasitics, electrical, slack (setup
-and hold in functional, shift, capture and BIST mode at SS, TT and FF), SDC, constrained, exceptions, rebuilt views
-and goals pass; the lock check had nothing to judge in this checkout. The own checks pass on the closing database: scan shift through every chain, four-state reset on the RTL
-and the routed netlist, targets, the IR restatement and BIST through the TAP on the routed netlist (2,566 cycles in
-BIST mode, every macro passing).
+The block is signed off. The closing run's sign-off reads `SIGNOFF PASS skyros_mcg: 28 passed; not applicable: lock,
+frozen, antenna, levels, faults, record`. Design, bench, coverage, mutants, gate-level simulation, size,
+equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
+parasitics, electrical, slack (setup and hold in functional, shift, capture and BIST mode at SS, TT and FF), clocks,
+SDC, constrained, exceptions, rebuilt views and goals pass, and nothing is pending (`signoff/pending` was removed
+with its last row). The lock check had nothing to judge in the clone of that run; in this checkout, beside the
+locked limits, `signoff run --only lock` passes. Not applicable: frozen (nothing frozen), antenna (the kit has no
+antenna rules), levels (no hardened block), faults (none listed) and record (the run wrote the figures to
+runs/signoff.csv). The own checks pass on the closing database: scan shift through every chain, four-state reset on
+the RTL and the routed netlist, targets, the IR restatement and BIST through the TAP on the routed netlist (2,566
+cycles in BIST mode, every macro passing).
 
-Open, with its figure in `signoff/pending`: the clock pin slew at TT, 66.8 ps against 60 ps on 6 registers of one
-gated leaf (`u_account.entry[57].count_clock`, 14 registers over about 50 um, driven from `BUFx24` at 13 ps). The
-global router routes clock leaves on M2 and M3 like signals, where a long leaf's wire alone gives the slew; the tree
-stage cuts leaves over 55 um at a gap, and cutting those over 40 um as well cost 23 ps of setup on a trial
-(runs/flow-clock-tree.rst). The ECO's routed repair, which could split such a leaf, is written but off by default,
-since its detailed route did not finish on either trial (runs/flow-eco.rst). One mutant survives (`read_pending`
-stuck at 1 in `u_counters.u_count0`): it changes the wrapper's read register only in cycles that nothing reads, so
-it could show only if a counter event reached the counters in BIST mode, which the BIST drain prevents; no port sees
-it, so no test can kill it.
+Limits of what is signed off: every slack, the power and the IR drop rest on the macros' typical-only timing and
+power views, so they are estimates. The margins are small: setup +5.5 ps at SS and hold +3.6 ps at FF (shift mode).
+The ECO's handling of a detailed-routing stop on a pin without access point (DRT-1231) has not been exercised, since
+no run has stopped there since it was written (runs/flow-eco.rst). One mutant survives (`read_pending` stuck at 1
+in `u_counters.u_count0`): it changes the wrapper's read register only in cycles that nothing reads, so it could
+show only if a counter event reached the counters in BIST mode, which the BIST drain prevents; no port sees it, so
+no test can kill it.
 
 ## RTL freeze
 
@@ -85,7 +87,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 | `make bench` | `signoff run signoff/skyros_mcg.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, global placement, timing repair and detailed placement, each saving a database under `build/flow/` |
 | `make scan-stitch clock-tree global-route route final` | the stages after placement: chains, clock trees with trim and repair in functional, shift and BIST mode, global routing with repair in functional and BIST mode, detailed routing and fill, and the final database with the GDS |
-| `make eco` | the timing ECO on the routed database, on the way to the final views: parasitics extracted in a run of their own, threshold swaps on the failing paths, and where setup or hold still fails, clock moves at the failing paths' leaves and hold patches with delay cells, with the changed nets routed again (runs/flow-eco.rst) |
+| `make eco` | the timing ECO on the routed database, on the way to the final views: parasitics extracted in a run of their own, threshold swaps on the failing paths, a second buffer for each clock leaf with a pin over 54 ps of slew at TT, hold patches with delay cells, and with `ECO_ROUTE=1` clock moves at failing setup paths' leaves; changed nets are routed again (runs/flow-eco.rst) |
 | `make signoff` | every stage that is out of date, then the whole `signoff run`, the own checks and the hand-off views; `SIGNOFF_ARGS="--release --record"` for a release |
 | `make own-checks` | scan shift simulation, four-state reset simulation, targets, the IR restatement and BIST through the TAP on the final netlist |
 | `make handoff-views` | the hand-off views under `build/views/`, from the final database and a sign-off run's extraction (below) |
@@ -100,9 +102,9 @@ it is rebuilt, so a fresh checkout beside an old build redoes only what changed.
 count.
 
 On this machine (15 cores) one `make signoff` from a clean checkout with an empty `build/` reached sign-off's
-verdict after 1 hour 34 minutes (runs/closing-2.rst): synthesis to placement 10 minutes, stitching and clock trees
-12, global routing with repair 10, detailed routing with fill 30, the ECO 5, final views and bumps 2, and the
-sign-off run 26; the own checks and hand-off views take about 10 more.
+verdict after 1 hour 34 minutes in the second closing run (runs/closing-2.rst), when the ECO took 5 minutes. The ECO
+now splits slow clock leaves and routes again, which took 28 minutes in the third closing run (runs/closing-3.rst);
+there the final views took 2, the sign-off run 19, and the own checks and hand-off views 11 more.
 
 `build/` may be a link to a cache folder; every stage is rebuilt from committed files.
 
