@@ -352,8 +352,8 @@ The ECO now answers the slew on the routed database, where the wires are known:
   side, so that its neighbours' pin access stays as routed. Hold is then patched to 3 ps with ``scan_en`` free, the
   threshold swaps run once more, and the changed nets are routed again (incremental global route, detailed route).
 - If the detailed router stops with DRT-1231 (a pin without access point) on a net that the ECO did not change,
-  that net's wires are destroyed and the router runs again, up to four rounds. This was not exercised: no such stop
-  occurred in the run below.
+  that net's wires are destroyed and the router runs again, up to four rounds. The real router has not stopped so
+  since this was written; the handler was run only against a stand-in (below).
 
 Trial on the second closing run's routed database, in a copy of its build (8 threads, 31 min, 22.7 GB peak in
 detailed routing):
@@ -385,3 +385,24 @@ and every other check passed: setup +5.5 ps (func and capture, SS), +9.2 ps (BIS
 clock skew 47.1 ps, port registers 19.3 ps from the mean, IR 1.80%, power 116.5 mW. The split leaf's pins read
 12.3 to 21.8 ps at TT, where they had read up to 66.8 ps. The pending row was then removed; the third closing run
 (runs/closing-3.rst) is the run of record.
+
+Check of the DRT-1231 handler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``route_eco`` was taken from ``flow/eco.tcl`` and run in OpenROAD on the trial's ECO database, with
+``detailed_route`` replaced by a stand-in that raises the router's message for the pin of the earlier trial's stop
+(``u_account.entry\[15\].pending\[0\]$_SDFF_PP0_/SE``). The script lies outside the repository; its cases and
+what the handler printed:
+
+===================================== ===========================================================================
+stand-in router                       result
+===================================== ===========================================================================
+stops once with DRT-1231, then routes the pin's net ``scan_enable_net_396`` lost its wire and was listed to route
+                                      again; the router was called a second time and the stage went on
+stops with another error (DRT-9999)   error: ``detailed routing of the ECO stopped: DRT-9999``
+DRT-1231 on a pin not in the database error: ``... stopped at pin no_such_cell/A, which is not in the database``
+stops with DRT-1231 every time        four rounds, then error: ``... stopped at pins without access point in four
+                                      rounds``
+===================================== ===========================================================================
+
+This checks the handler's reading of the message and its rounds, not whether the real router then routes clean.

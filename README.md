@@ -61,8 +61,8 @@ cycles in BIST mode, every macro passing).
 
 Limits of what is signed off: every slack, the power and the IR drop rest on the macros' typical-only timing and
 power views, so they are estimates. The margins are small: setup +5.5 ps at SS and hold +3.6 ps at FF (shift mode).
-The ECO's handling of a detailed-routing stop on a pin without access point (DRT-1231) has not been exercised, since
-no run has stopped there since it was written (runs/flow-eco.rst). One mutant survives (`read_pending` stuck at 1
+The ECO's handling of a detailed-routing stop on a pin without access point (DRT-1231) was run only against a
+stand-in router, since no real route has stopped there since it was written (runs/flow-eco.rst). One mutant survives (`read_pending` stuck at 1
 in `u_counters.u_count0`): it changes the wrapper's read register only in cycles that nothing reads, so it could
 show only if a counter event reached the counters in BIST mode, which the BIST drain prevents; no port sees it, so
 no test can kill it.
