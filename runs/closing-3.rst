@@ -83,7 +83,7 @@ The own checks passed on the closing database: scan shift through all 16 chains 
 latches), four-state reset on the RTL and the routed netlist, targets (54.59% of the frozen core, SLVT 10.27%),
 the IR restatement (2.247% at 1.25 times the power, against 3%) and BIST through the TAP on the routed netlist
 (2,566 cycles in BIST mode, fail bits 000). All 24 standalone SDC read-backs matched sign-off's setup and hold
-figures with equal endpoint counts. The GDS is 85 MB.
+figures with equal endpoint counts. The GDS is 84.2 MiB.
 
 All slacks, the power and the IR drop rest on the macros' typical-only views, so they are estimates. The figures
 are recorded in runs/signoff.csv.
