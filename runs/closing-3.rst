@@ -87,3 +87,37 @@ figures with equal endpoint counts. The GDS is 84.2 MiB.
 
 All slacks, the power and the IR drop rest on the macros' typical-only views, so they are estimates. The figures
 are recorded in runs/signoff.csv.
+
+One make from an empty build
+----------------------------
+
+Since the closing run above came in two makes, the whole chain then ran once more as one: ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 1d41d16 (the flow of 0feb63b; the commits between change only
+records and documents) with ``build/`` an empty folder. It ended with status 0 after 6,574 s (05:30:31 to
+07:20:05), sign-off's verdict at 07:11:22, 1 h 41 min from the start:
+
+.. code-block:: text
+
+   SIGNOFF PASS skyros_mcg: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+=========================================== ========== =====================================================
+stage                                       minutes    result
+=========================================== ========== =====================================================
+synthesis                                   2.4        43,048 cells
+floorplan, scan swap, power grid            0.3
+global placement                            5.1
+placement and repair                        2.7
+scan stitching                              0.1
+clock trees and repair (three modes)        12.5
+global routing and repair                   9.1        no overflow
+detailed routing and fill                   25.1       0 markers
+ECO                                         24.8       1 leaf split, 3 nets routed again, 0 markers
+final views, GDS and bump feed points       2.1
+sign-off (-j 8)                             16.6       SIGNOFF PASS, 28 passed
+own checks and hand-off views               8.7        all pass; 24 of 24 SDC read-backs match
+=========================================== ========== =====================================================
+
+The release run of release 1.1 shared the machine for the first 27 minutes. The 18 figures that this run wrote to
+runs/signoff.csv equal those committed from the closing run above, and its detailed router and ECO logs give the
+same marker counts (40, 1 and 0 in the ECO's route).
+

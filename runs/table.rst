@@ -49,6 +49,7 @@ depth 92, f5f0b47    detailed route   --         --         --         0        
 depth 92, f5f0b47    ECO, sign-off    -17.3      -17        +3.6       0          0          12,463       closing-2.rst
 depth 92, 8eef957    ECO, sign-off    +5.5       0          +3.6       0          0          12,463       closing-2.rst
 depth 92, 0feb63b    ECO, sign-off    +5.5       0          +3.6       0          0          12,463       closing-3.rst
+depth 92, 1d41d16    ECO, sign-off    +5.5       0          +3.6       0          0          12,463       closing-3.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
@@ -59,4 +60,5 @@ sign-off's other modes are in signoff-first.rst. Trials C and D ran the flow of 
 changes of commit cd592bc (D with leaves over 40 um cut) from the release build's stitched database; their ECO and
 sign-off row gives the worst setup of all modes at SS (BIST) and the worst hold (FF), as do the ECO and sign-off rows
 of the second closing run (f5f0b47, then 8eef957 for the ECO in the same build) and of the third (routed at
-ee86cb2, then 0feb63b for the ECO with its leaf split in the same build).
+ee86cb2, then 0feb63b for the ECO with its leaf split in the same build; 1d41d16 is the same flow in one make from
+an empty build).

@@ -18,7 +18,8 @@ named by their wrappers, the standard cells below in three shades of density, an
 The figures come from the third closing run (runs/closing-3.rst): from a clean clone with an empty `build/`, `make
 route` at commit ee86cb2, then `make signoff SIGNOFF_ARGS=--record` at commit 0feb63b in the same build, where only
 the ECO (which now splits clock leaves that are slow at TT), the final views, sign-off, the own checks and the
-hand-off views were redone. Figures that rest on the macros' typical-only views are marked "est.".
+hand-off views were redone. One `make signoff` from an empty `build/` at commit 1d41d16 (the same flow) then gave
+the same verdict and figures. Figures that rest on the macros' typical-only views are marked "est.".
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -105,9 +106,10 @@ it is rebuilt, so a fresh checkout beside an old build redoes only what changed.
 count.
 
 On this machine (15 cores) one `make signoff` from a clean checkout with an empty `build/` reached sign-off's
-verdict after 1 hour 34 minutes in the second closing run (runs/closing-2.rst), when the ECO took 5 minutes. The ECO
-now splits slow clock leaves and routes again, which took 28 minutes in the third closing run (runs/closing-3.rst);
-there the final views took 2, the sign-off run 19, and the own checks and hand-off views 11 more.
+verdict after 1 hour 41 minutes and ended after 1 hour 50 (runs/closing-3.rst, section "One make from an empty
+build"): synthesis to placement 11 minutes, stitching and clock trees 13, global routing with repair 9, detailed
+routing with fill 25, the ECO 25, final views and bumps 2, the sign-off run 17, and the own checks and hand-off
+views 9.
 
 `build/` may be a link to a cache folder; every stage is rebuilt from committed files.
 
