@@ -89,10 +89,10 @@ foreach inst [$block getInsts] {
 puts "Took [llength $macro_clocks] macro clock pins off the clock nets"
 
 # Free the wrappers' kit cells for the tree builder, which must move their clock pins onto the tree, and keep
-# them untouched again for repair
+# them untouched again for repair. The spare cells (flow/spares.tcl) are on no clock net and stay untouched.
 set kept {}
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
+  if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
     $inst setDoNotTouch 0
     lappend kept $inst
   }

@@ -6,6 +6,8 @@ source flow/flow_settings.tcl
 set scan_stitch_flop_pattern {^SDFHx[0-9]_ASAP7_75t_}
 set scan_off_chain {u_tap.* u_mbist.bist_mode* u_core_reset.* u_apb_reset.*}
 set sync_first_stage {*_sync.first*}
+# Spare flops (flow/spares.tcl) stay off the chains, tied and unclocked, until a metal-only change uses one
+set scan_spare_pattern spare_*
 set scan_port_buffer BUFx4_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 set scan_mode_pin u_scan_mode_buf.u_cell/Y
@@ -87,14 +89,15 @@ set scan_enable_buffer BUFx12f_ASAP7_75t_R
 # Repair slew, capacitance and fanout with the test controls released, so that nets used only in test (scan_en,
 # scan_mode, bist_mode) are buffered too: under case analysis the resizer skips them. The wrappers' kit cells are
 # freed meanwhile, since the resizer stops on a net whose loads it may not touch (RSZ-3006 on scan_en at the clock
-# gates' test enables), and kept untouched again for timing repair. The controls return to the functional values.
+# gates' test enables), and kept untouched again for timing repair. The spare cells stay untouched throughout:
+# their tie nets are dont_touch too. The controls return to the functional values.
 proc repair_electrical {} {
   global repair_slew_margin repair_cap_margin
   set controls [list [get_ports scan_en] [get_pins u_scan_mode_buf.u_cell/Y] [get_pins u_bist_mode_buf.u_cell/Y]]
   unset_case_analysis $controls
   set kept {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} {
+    if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
       $inst setDoNotTouch 0
       lappend kept $inst
     }

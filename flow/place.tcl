@@ -1,7 +1,12 @@
 # Skyros-MCG timing repair and detailed placement
 
 source flow/flow_settings.tcl
+source flow/spares.tcl
 read_db $build/5_1_global_place.odb
+
+# Spare clusters for metal-only changes, on their grid and fixed, before repair and detailed placement
+# place the logic around them (flow/spares.tcl)
+insert_spares
 
 # Add the SLVT flavour, so that repair can swap the threshold on the paths that need it
 read_lef $slvt_lef

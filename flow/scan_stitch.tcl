@@ -73,8 +73,13 @@ proc clock_gate {net} {
 
 # Collect the scan flops with their clock, the centre of their cell and their clock gate
 set flops {}
+set spares 0
 foreach inst [$block getInsts] {
   if {![regexp $scan_stitch_flop_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match $scan_spare_pattern [$inst getName]]} {
+    incr spares
     continue
   }
   foreach pattern $scan_off_chain {
@@ -89,7 +94,7 @@ foreach inst [$block getInsts] {
     [expr {0.5 * ([$box yMin] + [$box yMax]) / $units}] [clock_gate $clock_net]]
 }
 set flop_count [llength $flops]
-puts "Found $flop_count scan flops"
+puts "Found $flop_count scan flops, and $spares spare scan flops that stay off the chains"
 if {$flop_count < $scan_chain_count} {
   error "too few scan flops ($flop_count) for $scan_chain_count chains"
 }
