@@ -10,6 +10,7 @@ VERILATOR ?= verilator
 include flow/flow.mk
 include flow/views.mk
 include tests/checks.mk
+include flow/census.mk
 
 .PHONY: ci test bench mutants coverage refresh-test cases early signoff clean
 
