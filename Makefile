@@ -47,7 +47,7 @@ early: $(FLOW_BUILD)/5_1_global_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_1_global_place.odb -j $(JOBS) --out build/signoff/early
 
 # Every check from a clean checkout: the own checks run even when sign-off fails
-signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/power_sources.toml
+signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/power_sources.toml $(BASE_RECORDS)
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) -j 4 handoff-views || status=1; exit $$status

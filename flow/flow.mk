@@ -10,6 +10,7 @@ OPENROAD ?= openroad
 DESIGN_JSON ?= design.json
 
 ORFS_WORK = $(abspath $(FLOW_BUILD))/orfs
+BASE_RECORDS = $(FLOW_BUILD)/spare_inventory.txt $(FLOW_BUILD)/base_layers.txt
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/skyros_mcg/base
 
 # The platform sets DONT_USE_CELLS itself, so the full list goes on make's command line.
@@ -118,15 +119,16 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.log
 
 # Stages after placement: scan chains, clock trees, routing and the final views
-.PHONY: scan-stitch clock-tree global-route route eco final bumps
+.PHONY: scan-stitch clock-tree global-route route eco final bumps base-records
 
 scan-stitch: $(FLOW_BUILD)/6_1_scan.odb
 
 # Copy the generated hand-off views into the checkout, to be committed with their generators
 .PHONY: views
-views: $(FLOW_BUILD)/6_1_scan.odb $(FLOW_BUILD)/power_sources.toml handoff-views
+views: $(FLOW_BUILD)/6_1_scan.odb $(FLOW_BUILD)/power_sources.toml $(BASE_RECORDS) handoff-views
 	cp $(FLOW_BUILD)/scan_chains.txt doc/scan_chains.txt
 	cp $(FLOW_BUILD)/power_sources.toml signoff/skyros_mcg.sources.toml
+	cp $(BASE_RECORDS) doc/
 $(FLOW_BUILD)/6_1_scan.odb: $(FLOW_BUILD)/5_place.odb $(STAMPS)/scan_stitch.sum
 	$(FLOW_RUN) -log $(FLOW_BUILD)/6_1_scan.log flow/scan_stitch.tcl
 
@@ -165,6 +167,13 @@ $(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb $(STAMPS)/eco.sum
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_4_eco.odb $(STAMPS)/final.sum
 	$(FLOW_ENV) PYTHON_EXE=$(PYTHON_EXE) FINAL_INPUT=6_4_eco.odb \
 		$(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
+
+# Spare inventory and base-layer digest of the final database, committed in doc/ and compared by sign-off
+base-records: $(BASE_RECORDS)
+$(BASE_RECORDS) &: $(FLOW_BUILD)/6_final.odb flow/base_dump.tcl flow/base_records.py
+	DUMP_DATABASE=$(FLOW_BUILD)/6_final.odb DUMP_OUTPUT=$(FLOW_BUILD)/6_final_dump.tsv \
+		$(FLOW_RUN) -log $(FLOW_BUILD)/base_records.log flow/base_dump.tcl
+	$(PYTHON_EXE) flow/base_records.py $(FLOW_BUILD)/6_final_dump.tsv $(BASE_RECORDS)
 
 # Bump feed points for the sign-off configuration's [power] table
 bumps: $(FLOW_BUILD)/power_sources.toml

@@ -1,25 +1,9 @@
-# Skyros-MCG spare cells, for logic changes made in metal only
-#
-# Clusters of spare gates on a regular grid over the rows (the logic band under the macro row, the west end and
-# the channels between facing macros), so that a later fix finds every kind of gate near the logic that it
-# changes. The place stage sources this file and calls insert_spares on the globally placed design, ahead of
-# timing repair and detailed placement. Each cluster is put on legal sites of two neighbouring rows, clear of
-# the taps, and fixed (FIRM), so that detailed placement legalizes the logic around it; every spare but the
-# flop is dont_touch, and so is the cluster's tie net, so that repair, threshold swaps and the ECO leave
-# them as they are. The spare flop is left free of dont_touch, since such a flop stops the tree builder; its
-# clock, D, SI and SE are on the tie net, so it is on no clock tree and no timing path.
-#
-# Names: spare_<grid row>_<grid column>_<kind><n> for cells (the tie cell is tie1), spare_<grid row>_<grid
-# column>_tie for the cluster's tie net.
-# The stitcher and the own scan checks leave spare_* off the chains.
+# Skyros-MCG spare cells
 
-# The specification's spacing of about 12 um between clusters. The grid divides the core into equal cells as
-# near this size as whole numbers of columns and rows allow, and puts a cluster at the centre of each cell.
+# Cluster pitch (um)
 set spare_pitch 12.0
 
-# One cluster, as two rows of cells from west to east: {kind master}. The first row holds the tie cell in
-# its middle, so that the tie net stays short. All LVT, the flavour that synthesis maps logic to; the flop is
-# the chains' master and the delay cell is the one that hold repair uses.
+# One cluster, two rows from west to east. The tie cell sits mid-row to keep the tie net short.
 set spare_rows {
   {
     {flop1 SDFHx1_ASAP7_75t_L} {aoi22_1 AOI22x1_ASAP7_75t_L} {tie1 TIELOx1_ASAP7_75t_L}

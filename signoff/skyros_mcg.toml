@@ -74,6 +74,15 @@ built = "build/flow/power_sources.toml"
 committed = "doc/scan_chains.txt"
 built = "build/flow/scan_chains.txt"
 
+# spare cells and base layers of the final database: a rebuild that would give other masks fails
+[[rebuilt]]
+committed = "doc/spare_inventory.txt"
+built = "build/flow/spare_inventory.txt"
+
+[[rebuilt]]
+committed = "doc/base_layers.txt"
+built = "build/flow/base_layers.txt"
+
 # power window: the sustained part of the workload run, without reset, sweep or idle
 [power]
 from_ns = "window_start_ns"

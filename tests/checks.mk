@@ -11,10 +11,10 @@ CHECK_ENV = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) 
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION) CHECK_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(PYTHON_EXE)
 
 .PHONY: own-checks check-scan-shift check-four-state check-four-state-rtl check-four-state-netlist \
-	check-targets check-ir check-bad-inputs
+	check-targets check-ir check-spares check-base-layers check-bad-inputs
 
 # Every own check on the final database and the sign-off report
-own-checks: check-scan-shift check-four-state check-targets check-ir check-bist-netlist
+own-checks: check-scan-shift check-four-state check-targets check-ir check-bist-netlist check-spares
 
 # Shift a walking one and random words through every chain, then capture with scan_mode set
 check-scan-shift:
@@ -34,10 +34,18 @@ check-targets:
 	mkdir -p build/checks
 	$(CHECK_ENV) openroad -exit -no_init -no_splash -threads 1 -log build/checks/targets.log tests/targets/check_final.tcl
 
+# Spare clusters: kinds, ties, fixed and untouched, and each kind within 15 um of every logic cell
+check-spares:
+	$(CHECK_ENV) tests/spares/run.sh
+
+# Base layers of the final database against the committed digest, the start gate of a metal-only change
+check-base-layers:
+	$(CHECK_ENV) tests/spares/base_layers.sh
+
 # Static drop scaled to 1.25 times the workload's power
 check-ir:
 	$(PYTHON_EXE) tests/ir/check_ir.py $(SIGNOFF_REPORT)
 
 # Each check above must fail on a damaged input
-check-bad-inputs: check-bist-netlist-bad
+check-bad-inputs: check-bist-netlist-bad exception-census-bad
 	$(CHECK_ENV) tests/bad/run_bad_inputs.sh

@@ -98,6 +98,58 @@ switch $kind {
     }
     puts "Removed $removed cells"
   }
+  spare_gap {
+    # Take out the spare clusters of grid columns 10 to 12
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^spare_[0-9]+_1[0-2]_} [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "Removed $removed spare cells"
+  }
+  spare_swap {
+    # Swap one spare NAND2 to its RVT twin
+    set inst [$block findInst spare_1_10_nand2_1]
+    if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_R]]} {
+      error "could not swap spare_1_10_nand2_1"
+    }
+    puts "spare_1_10_nand2_1 is now RVT"
+  }
+  filler_move {
+    # Move one filler cell a site to the east, into the site of a neighbouring filler
+    set moved ""
+    foreach inst [$block getInsts] {
+      if {[string match FILLER* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + 54}] $y
+        set moved [$inst getName]
+        break
+      }
+    }
+    if {$moved eq ""} {
+      error "no filler cell found"
+    }
+    puts "Moved $moved a site east"
+  }
+  cell_swap {
+    # Swap one logic cell to another threshold
+    set swapped ""
+    foreach inst [$block getInsts] {
+      if {[regexp {^(INV|NAND2|BUF)(x[0-9]+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> kind size] &&
+          ![string match spare_* [$inst getName]]} {
+        if {[$inst swapMaster [[ord::get_db] findMaster ${kind}${size}_ASAP7_75t_SL]]} {
+          set swapped [$inst getName]
+          break
+        }
+      }
+    }
+    if {$swapped eq ""} {
+      error "no cell swapped"
+    }
+    puts "Swapped $swapped to SLVT"
+  }
   default {
     error "unknown damage $kind"
   }

@@ -53,6 +53,10 @@ damage short_chain "$database"
 damage slvt_swap "$database"
 damage open_scan_enable "$database"
 damage remove_cells "$floorplan"
+damage spare_gap "$database"
+damage spare_swap "$database"
+damage filler_move "$database"
+damage cell_swap "$database"
 
 # Scan shift: a missing database, a chain one flop short, bist_mode without its scan gate,
 # and a description that leaves out a chain's last flop
@@ -98,6 +102,23 @@ expect_failure targets_utilization "FAIL: utilization" \
   CHECK_DATABASE=$database CHECK_FLOORPLAN=$scratch/remove_cells.odb $run tests/targets/check_final.tcl
 expect_failure targets_missing_database "does not exist" \
   CHECK_DATABASE=$scratch/missing.odb CHECK_FLOORPLAN=$floorplan $run tests/targets/check_final.tcl
+
+# Spares: three columns of clusters gone, one spare swapped to RVT, a missing database
+expect_failure spares_gap "spare within 15.0 um" \
+  CHECK_DATABASE=$scratch/spare_gap.odb CHECK_WORK=$scratch/spares_gap tests/spares/run.sh
+expect_failure spares_swap "FAIL: spare_1_10_nand2_1 is NAND2x2_ASAP7_75t_R" \
+  CHECK_DATABASE=$scratch/spare_swap.odb CHECK_WORK=$scratch/spares_swap tests/spares/run.sh
+expect_failure spares_missing_database "does not exist" \
+  CHECK_DATABASE=$scratch/missing.odb CHECK_WORK=$scratch/spares_missing tests/spares/run.sh
+
+# Base layers: one filler moved a site, one cell swapped to SLVT, a missing digest
+expect_failure base_layers_filler "BASE LAYERS FAIL: 2 lines" \
+  CHECK_DATABASE=$scratch/filler_move.odb CHECK_WORK=$scratch/base_filler tests/spares/base_layers.sh
+expect_failure base_layers_swap "BASE LAYERS FAIL: 2 lines" \
+  CHECK_DATABASE=$scratch/cell_swap.odb CHECK_WORK=$scratch/base_swap tests/spares/base_layers.sh
+expect_failure base_layers_missing_digest "does not exist" \
+  CHECK_DATABASE=$database BASE_DIGEST=$scratch/missing.txt CHECK_WORK=$scratch/base_missing \
+  tests/spares/base_layers.sh
 
 # IR: no report, a report without the drop, and a drop that is over the limit once scaled
 echo '{"name": "skyros_mcg", "figures": {"power_mw": 40.0}}' > "$scratch/report_without_drop.json"

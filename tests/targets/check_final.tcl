@@ -135,7 +135,12 @@ if {[llength $lengths] > 0} {
 }
 set scan_flops 0
 set missing {}
+set spare_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops [string match SDFH* [[$inst getMaster] getName]]
+    continue
+  }
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![dict exists $on_chains [$inst getName]]} {
@@ -151,7 +156,7 @@ dict for {name count} $on_chains {
     fail "$name is on $count chains"
   }
 }
-puts "$scan_flops scan flops, [dict size $on_chains] of them on the chains"
+puts "$scan_flops scan flops, [dict size $on_chains] of them on the chains; $spare_flops spare flops off the chains"
 
 # Every scan flop and clock gate takes scan_en, through buffers only
 set enable_pins {}
@@ -177,7 +182,7 @@ while {[llength $pending] > 0} {
 set without {}
 set gates 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+  if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr gates [string match ICG* [[$inst getMaster] getName]]
     if {![dict exists $enable_pins [$inst getName]]} {
       lappend without [$inst getName]
