@@ -1,4 +1,4 @@
-"""Skyros-MCG floorplan picture: macros with their wrapper names, cell density and pins."""
+"""Skyros-MCG floorplan picture: macros with their wrapper names, cell density, spare clusters and pins."""
 
 import csv
 import sys
@@ -13,7 +13,7 @@ layout.dbu = 0.001
 top = layout.create_cell("skyros_mcg")
 layers = {
     name: layout.layer(db.LayerInfo(number, 0, name))
-    for number, name in enumerate(["die", "sparse", "medium", "dense", "macro", "pin", "text"], start=1)
+    for number, name in enumerate(["die", "sparse", "medium", "dense", "macro", "spare", "pin", "text"], start=1)
 }
 
 
@@ -25,6 +25,7 @@ def box(values):
 # Read the boxes and shade the cell bins by the share of their area that cells cover
 pins = []
 macros = []
+spares = []
 die = None
 with open(data) as handle:
     for row in csv.reader(handle):
@@ -38,6 +39,8 @@ with open(data) as handle:
             top.shapes(layers[level]).insert(box(row[2:6]))
         elif kind == "macro":
             macros.append((row[1], box(row[2:6])))
+        elif kind == "spare":
+            spares.append(box(row[2:6]))
         elif kind == "pin":
             pins.append((row[1], box(row[2:6])))
 
@@ -49,6 +52,14 @@ for index, (name, shape) in enumerate(sorted(macros, key=lambda item: item[1].le
     top.shapes(layers["text"]).insert(label)
 for name, shape in macros:
     top.shapes(layers["macro"]).insert(shape)
+
+# Draw the spare clusters larger than they are, so that they show at this scale
+for shape in spares:
+    top.shapes(layers["spare"]).insert(shape.enlarged(0.5, 0.5))
+if spares:
+    label = db.DText(f"{len(spares)} spare clusters (blue)", db.DTrans(die.left + 48.0, die.bottom + 2.0))
+    label.size = 2.2
+    top.shapes(layers["text"]).insert(label)
 
 # Draw the pins larger than they are, so that they show at this scale, and name each interface once
 for name, shape in pins:
@@ -82,7 +93,7 @@ view.set_config("text-lazy-rendering", "false")
 view.show_layout(layout, False)
 view.clear_layers()
 colours = {"die": 0x000000, "sparse": 0xdddddd, "medium": 0xaaaaaa, "dense": 0x777777, "macro": 0x6aa84f,
-           "pin": 0xcc0000, "text": 0x1f3f8f}
+           "spare": 0x1c6dd0, "pin": 0xcc0000, "text": 0x1f3f8f}
 for name, layer in layers.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layer).layer}/0"

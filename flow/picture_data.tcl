@@ -26,12 +26,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Count the standard cells' area in 2 um bins, without fill, taps and end caps
+# Give each spare cluster its outline
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[0-9]+_[0-9]+)_} [$inst getName] -> cluster]} {
+    continue
+  }
+  set rect [$inst getBBox]
+  if {[dict exists $clusters $cluster]} {
+    lassign [dict get $clusters $cluster] x0 y0 x1 y1
+    dict set clusters $cluster [list [expr {min($x0, [$rect xMin])}] [expr {min($y0, [$rect yMin])}] \
+      [expr {max($x1, [$rect xMax])}] [expr {max($y1, [$rect yMax])}]]
+  } else {
+    dict set clusters $cluster [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+}
+dict for {cluster corners} $clusters {
+  lassign $corners x0 y0 x1 y1
+  puts $out [format "spare,%s,%.3f,%.3f,%.3f,%.3f" $cluster [expr {$x0 / $scale}] [expr {$y0 / $scale}] \
+    [expr {$x1 / $scale}] [expr {$y1 / $scale}]]
+}
+
+# Count the standard cells' area in 2 um bins, without fill, taps, end caps and spares
 set bin 2.0
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y
