@@ -210,6 +210,17 @@ proc split_slow_leaf {driver_name sink_name} {
     set far_x [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $far]))}]
     set far_y [expr {round([tcl::mathop::+ {*}[lmap iterm $far {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $far]))}]
   }
+  # A leaf buffer that stands away from all its registers moves to their centre instead
+  if {[llength $far] == [llength $sinks] && [llength $sinks] >= 2} {
+    lassign [$driver getLocation] old_x old_y
+    $driver setLocation $far_x $far_y
+    $driver setPlacementStatus PLACED
+    lappend ::slew_moved $driver
+    puts [format "ECO: %s (%s) moves from %.2f %.2f to the centre of its %d sinks at %.2f %.2f um" $driver_name \
+      [[$driver getMaster] getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] [llength $sinks] \
+      [expr {$far_x / 1000.0}] [expr {$far_y / 1000.0}]]
+    return [list [$upstream getName] [$leaf getName]]
+  }
   if {[llength $far] < 2 || [llength $far] == [llength $sinks]} {
     error "slow leaf $driver_name: no split of its [llength $sinks] sinks ([llength $far] far)"
   }
@@ -356,6 +367,7 @@ swap_back_for_hold
 set skew_done {}
 set skew_trims 0
 set slew_splits 0
+set slew_moved {}
 # The leaves with a clock pin over the split limit at TT (flow/eco_slew.tcl, on the same extraction)
 set slow_leaves {}
 set file [open $build/6_4_eco_slew.txt]
@@ -439,7 +451,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before $name] master layout location
-  if {$layout ne [footprint [$inst getMaster]] || $location ne [$inst getLocation]} {
+  if {$layout ne [footprint [$inst getMaster]] || ($location ne [$inst getLocation] && $inst ni $slew_moved)} {
     error "the ECO changed the outline or place of $name"
   }
   if {$master ne [[$inst getMaster] getName]} {
@@ -455,19 +467,20 @@ dict for {name entry} $before {
     incr removed
   }
 }
-puts "ECO: $swapped threshold swaps, [llength $added] cells added and $removed removed; every other cell kept its\
-  outline and place"
+puts "ECO: $swapped threshold swaps, [llength $added] cells added, [llength $slew_moved] leaf buffers moved and\
+  $removed removed; every other cell kept its outline and place"
 
 if {[llength $changed_nets]} {
-  # Place the new cells with every other cell locked, so that only they move
+  # Place the new and moved cells with every other cell locked, so that only they move
+  set placing [concat $added $slew_moved]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $placing $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  set_placement_padding -instances [get_cells [lmap inst $added {$inst getName}]] \
+  set_placement_padding -instances [lmap inst $placing {sta::find_instance [$inst getName]}] \
     -left $eco_cell_padding -right $eco_cell_padding
   detailed_placement
   foreach inst $locked {

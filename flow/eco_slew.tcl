@@ -26,9 +26,13 @@ read_spef $build/6_4_eco.spef
 set worst {}
 set pins 0
 foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  # Spare flops hang on their tie nets, with no clock
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   incr pins
   set slew [get_property $pin slew_max]
-  set inst [sta::sta_to_db_inst [$pin instance]]
   set net [[$inst findITerm [get_name [$pin port]]] getNet]
   if {$net eq "NULL"} {
     error "clock pin [get_full_name $pin] has no net"
