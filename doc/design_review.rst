@@ -94,7 +94,8 @@ Serious findings
      - serious
      - Feed points over each bump pad, M8 and M9 straps covering a third of the area a rail, two bump rows of each
        rail across the strip, and the power window on the sustained part of the workload.
-     - signoff ``ir`` on the first routed database (not yet run)
+     - signoff ``ir``: 1.80% on the closing runs (2.247% restated at 1.25 times the power, against 3%), and again
+       on release 1.2 (runs/release-1.2.rst)
    * - R12
      - The sizing parameter moves the count by about 4,000 cells, and an estimate of 26,000 cells at depth 64 left the
        design far from 50,000 at any depth.
@@ -394,3 +395,87 @@ Reading the first full pass
        54 ps a copy of its buffer at the centre of the far registers, then routes the three changed nets again.
        The leaf's pins read 12.3 to 21.8 ps afterwards.
      - sign-off clocks (clock pin slew at TT), runs/flow-eco.rst
+
+Reading release 1.1
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The base layers hold no spare cells, so a logic fix found after the masks are made needs a full respin.
+     - serious
+     - Spare clusters on a 12 um grid in the base layers (release 1.2), reconnected in metal for later fixes. The
+       spare inventory is generated from the final database and compared by sign-off.
+     - release 1.2 sign-off (``rebuilt``), own check ``check-spares``
+   * - D2
+     - Sign-off counts 25,964 excepted endpoints of 82,964 timed, and no document says which exception covers
+       which. A reset bound in the scan modes can't be told from a blanket.
+     - moderate
+     - A census of the exceptions, each with its mode, the endpoints that it covers and its reason, generated from
+       the final database.
+     - census table in the constraints guide, from the release 1.2 database
+   * - D3
+     - Row R11 still named the IR run as not yet run, though the closing runs give 1.80%.
+     - lesser
+     - The row's covering column now names the closing runs and release 1.2.
+     - this table
+   * - D4
+     - Sign-off margins are thin (setup +5.5 ps at SS, hold +3.6 ps at FF in shift mode), on typical-only macro
+       views, and a respin with spares can lose them.
+     - moderate
+     - Release 1.2 keeps both at least at release 1.1's figures, or its run record gives the cause of each loss.
+     - runs/release-1.2.rst (before and after table)
+
+Spare cells
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare scan flops placed before stitching are taken as chain flops. The stitcher stops on a clock pin tied
+       to TIELO, then on a tied SI, and the final scan check fails an SDFH on no chain.
+     - serious
+     - The stitcher, the own scan checks and the chain description skip ``spare_*`` by name.
+     - release 1.2 stitching (126 spare flops left off), ``check-targets`` and ``check-scan-shift``
+   * - S2
+     - A spare flop joined to the nearest leaf often lands on an unrelated gated leaf or on ``pclk``, and its new
+       flop-to-flop links need hold delay, while a new delay cell would change the base layers.
+     - serious
+     - The flop takes its clock from a leaf of its own domain and gating and is stitched beside a flop on that
+       leaf. Each cluster carries an HB4xp67, and the change writes its own chain description.
+     - the first metal-only change (not yet made)
+   * - S3
+     - RVT x1 spares are slower than the LVT logic they stand in for, on a block closed at +5.5 ps, and a threshold
+       swap changes implant masks.
+     - moderate
+     - LVT spares with NAND2x2 and NOR2x2. A fix on a path with less slack than the detour costs is a base-layer
+       change.
+     - the first metal-only change's timing (not yet made)
+   * - S4
+     - Listing spares as exceptions to a frozen-layers comparison can only hide a spare that was moved, resized or
+       swapped, and the flow's repairs free ``dont_touch`` cells and swap thresholds.
+     - moderate
+     - No spare is such an exception. The spares' masters and places are compared through the inventory, and the
+       tree's and the electrical repair's freeing of ``dont_touch`` cells skips them.
+     - release 1.2 inventory (``rebuilt``), ``check-spares``
+   * - S5
+     - Routed databases aren't committed, so the release's database is whatever make rebuilds, and a change that
+       wrote over the release's final database would make start and result one file.
+     - serious
+     - A committed base-layer digest compared by sign-off. A metal-only change starts only when the rebuilt
+       database matches it (``make check-base-layers``), with its own configuration and outputs.
+     - release 1.2 ``rebuilt``, the digest's bad-input cases

@@ -196,3 +196,24 @@ set it must stay set for at least 16 core cycles: the drain that empties the cor
 synchronized request does not fall and rise again within two cycles (design review, finding C13). The TAP sets its
 TEST_CTRL bits only at Update-DR, at most once every 22 core cycles with ``tck`` at 50 MHz, so a TAP access meets
 this.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the base layers hold 126 spare clusters, placed on a grid of about 12 um over the logic band, the
+west end and the channels between facing macros. Each has 2 INVx2, 2 NAND2x2, 2 NOR2x2, an AOI22x1, an OAI22x1, an
+XOR2x1, a BUFx4f, an HB4xp67 delay cell and an SDFHx1 scan flop, all LVT, with every input on the cluster's own
+TIELO and every output open. Every logic cell has each kind within 15 um. The spare inventory lists each spare with
+its master, place, orientation and tie net, and the base-layer digest records the masks that the release was made
+with.
+
+A metal-only fix reconnects spares where they stand. It runs as a script on the rebuilt release database, once that
+database's base layers match the committed digest (``make check-base-layers``), and writes its own outputs. Its
+changed nets are routed again, with the spares' tie connections cut where they are used. A spare flop that joins
+the logic takes its clock from a leaf of its own domain and gating, is stitched beside a flop on that leaf, and
+meets hold on its D and shift links with its cluster's delay cell. The change then writes its own scan chain
+description.
+
+A fix that needs a new delay cell, a threshold swap, a resized cell or a moved cell changes the base layers, so it
+is a base-layer change and a respin, not a metal one. So is a fix on a path whose slack is smaller than the delay
+that the detour to a spare adds.
