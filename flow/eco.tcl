@@ -364,6 +364,64 @@ proc swap_back_for_hold {} {
 }
 swap_back_for_hold
 
+# The pins over their maximum slew at any corner, read from report_check_types; a line that does not parse stops
+# the ECO
+proc parse_slew_report {text} {
+  set pins {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] ||
+        [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      error "unparsed line in the slew report: $line"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  return [parse_slew_report $text]
+}
+
+# Swap the driver of each pin over its slew limit to SLVT, which keeps its outline, its place and every wire. On
+# the first build with spares, a placement buffer (BUFx3, RVT) 101 um from its only load read 328.3 ps at
+# u_account.p2_apb_error's D pin after detailed routing, against the 320 ps limit. A pin still over its limit, or
+# hold below the floor, stops the ECO.
+set slew_swaps {}
+proc swap_for_slew {} {
+  global slew_swaps hold_floor
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      error "slew violator $pin_name is not a cell pin"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} target]} {
+        replace_cell $cell [lindex [get_lib_cells */$target] 0]
+        dict set slew_swaps [get_full_name $cell] $master
+        puts "ECO: [get_full_name $cell] ($master) to SLVT for the slew at $pin_name"
+      }
+    }
+  }
+  set left [slew_violators]
+  if {[llength $left]} {
+    error "[llength $left] pins over their slew limit after the swaps: $left"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set hold [sta::worst_slack_cmd min]
+  set_case_analysis 0 [get_ports scan_en]
+  if {$hold < $hold_floor} {
+    error "the slew swaps left hold at [expr {$hold * 1e12}] ps"
+  }
+  puts "ECO: [dict size $slew_swaps] slew swaps, setup [sta::worst_slack_cmd max] s, hold $hold s"
+}
+swap_for_slew
+
 set skew_done {}
 set skew_trims 0
 set slew_splits 0
