@@ -309,14 +309,20 @@ proc failing_cells {min_max {margin 0.0}} {
   return $cells
 }
 
-# Swap the logic cells on the 400 worst setup paths within the margin (ps, the libraries' unit) to SLVT, twice.
-# The margin covers small differences between this extraction and sign-off's. Flops keep their threshold: swapping
-# them too gained another 18 ps of setup, but left hold at 0.0 ps on a path that swapping back did not reach.
-set eco_setup_margin 5.0
+# Swap the logic cells on the 400 worst setup paths within the margin (ps, the libraries' unit) to SLVT, in rounds
+# until a round finds nothing more to swap, at most six. The margin covers differences between this extraction and
+# sign-off's: on the first build with spares, sign-off read +3.8 ps at u_meter.p2_charge[4], a path of RVT cells
+# that this extraction put at +6.1 ps, above the 5 ps margin then in use. Each round takes only the worst path to
+# each endpoint, so a deep tree such as the one into u_account.table_full shows its next path only after the
+# previous one is swapped: two rounds left it at +3.6 ps, five rounds at +8.5 ps. Flops keep their threshold:
+# swapping them too gained another 18 ps of setup, but left hold at 0.0 ps on a path that swapping back did not
+# reach.
+set eco_setup_margin 8.0
 set swaps {}
 proc swap_for_setup {rounds} {
   global swaps eco_setup_margin
   for {set round 1} {$round <= $rounds} {incr round} {
+    set new 0
     dict for {name cell} [failing_cells max $eco_setup_margin] {
       set master [get_property $cell ref_name]
       if {[dict exists $swaps $name] || [regexp {^(DFF|SDF|ICG|DLL|DHL|TIE|HB)} $master]} {
@@ -325,18 +331,22 @@ proc swap_for_setup {rounds} {
       if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} target]} {
         replace_cell $cell [lindex [get_lib_cells */$target] 0]
         dict set swaps $name $master
+        incr new
       }
     }
     puts "ECO: [dict size $swaps] swaps, setup [sta::worst_slack_cmd max] s, hold [sta::worst_slack_cmd min] s"
+    if {!$new} {
+      break
+    }
   }
 }
-swap_for_setup 2
+swap_for_setup 6
 
 # Swap for BIST mode too, whose constraints differ from the functional ones only in the BIST mode buffer's value:
 # its compare paths inside the wrappers run at the functional period (-17.3 ps at SS on count3 in a closing run)
 set_case_analysis 1 [get_pins u_bist_mode_buf.u_cell/Y]
 puts "ECO: BIST mode, setup [sta::worst_slack_cmd max] s"
-swap_for_setup 2
+swap_for_setup 6
 set_case_analysis 0 [get_pins u_bist_mode_buf.u_cell/Y]
 
 # Swap back the cells on hold paths below the floor, judged with scan_en free as in the flow's hold repair. The
@@ -491,7 +501,7 @@ if {[llength $slow_leaves] || $timing_repair} {
     error "the hold patches left hold at [expr {$hold * 1e12}] ps"
   }
   if {[llength $changed_nets]} {
-    swap_for_setup 1
+    swap_for_setup 6
     swap_back_for_hold
   }
 }
