@@ -406,3 +406,40 @@ stops with DRT-1231 every time        four rounds, then error: ``... stopped at 
 ===================================== ===========================================================================
 
 This checks the handler's reading of the message and its rounds, not whether the real router then routes clean.
+
+On the first build with spare cells
+-----------------------------------
+
+The first build with the spare clusters (commit e0eac7f's flow, from an empty build) ran the ECO as on release 1.1
+and then sign-off. Two findings changed the ECO; both are scripted in ``flow/eco.tcl``.
+
+Leaf buffer away from all its registers. The leaf ``entry[44].handle_clock`` read 131.5 ps of clock pin slew at TT:
+its BUFx12f stood 41 um from its 13 registers, so every register was nearer the far sink than the buffer and no
+split existed. The ECO now moves such a buffer to its registers' centre, legalizes it with the added cells and
+routes its two nets again. On that build it moved from (87.26, 48.33) to (53.54, 41.08) um; three other leaves were
+split as before.
+
+Slew at a data pin. Sign-off's electrical check failed at SS in all four modes on one pin,
+``u_account.p2_apb_error$_DFF_P_/D``, 328.3 ps against the 320 ps limit: a placement buffer (BUFx3, RVT) 101 um
+from its only load, 38.0 fF of wire. The ECO now swaps the driver of every pin over its slew limit to SLVT, which
+keeps the outline, place and wires, and stops if a pin stays over or hold falls below the floor. On that build's
+final database and extraction the swap took the pin to 284.4 ps, with setup and hold unchanged (+4.2 and +6.9 ps,
+the ECO's estimate). The report parser was given a line with a non-numeric slew and stopped with "unparsed line in
+the slew report".
+
+Setup margin and rounds. Sign-off read setup +3.8 ps at SS (release 1.1: +5.5 ps) at ``u_meter.p2_charge[4]``, a
+path of RVT and LVT cells that the ECO's extraction put at +6.1 ps, above its 5 ps swap margin; the next path,
+into ``u_account.table_full``, read +4.4 ps. Each round of swaps takes only the worst path to each endpoint, and the
+tree into ``table_full`` gathers the counters of all 92 entries, so each round uncovers the next entry's path; two
+rounds left it at +3.6 ps. On the routed database of that build, read in OpenROAD with the ECO's extraction:
+
+=================================== ============ ============ ============
+swap margin, rounds                 swaps        setup (ps)   hold (ps)
+=================================== ============ ============ ============
+5 ps, two rounds (as before)        51           +3.6         +6.9
+8 ps, two rounds                    72           +3.6         +6.9
+8 ps, until none is left (five)     93           +8.5         +6.9
+=================================== ============ ============ ============
+
+The ECO now swaps within 8 ps, in rounds until a round finds nothing to swap, at most six, in functional and BIST
+mode and after the leaf changes. Sign-off's figures with it are in runs/release-1.2.rst.

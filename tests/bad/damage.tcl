@@ -5,6 +5,29 @@ set kind $::env(DAMAGE_KIND)
 read_db $::env(DAMAGE_SOURCE)
 set block [ord::get_db_block]
 
+# Whether a net is the target net or is driven from it through buffers only, as repair may insert them
+proc driven_from {net target} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {$net eq $target} {
+      return 1
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 switch $kind {
   skip_flop {
     # Take the 300th flop of chain 5 out of the shift path, so the chain is one flop short
@@ -19,7 +42,8 @@ switch $kind {
     puts "Chain 5 now skips [$skipped getName]"
   }
   bist_gate {
-    # Tie the scan_mode input of the gate ahead of u_bist_mode_buf low, so bist_mode follows its flop
+    # Tie the scan_mode input of the gate ahead of u_bist_mode_buf low (directly or through buffers), so bist_mode
+    # follows its flop
     set scan_mode [[[$block findInst u_scan_mode_buf.u_cell] findITerm Y] getNet]
     set gated [[[$block findInst u_bist_mode_buf.u_cell] findITerm A] getNet]
     set gate ""
@@ -33,7 +57,7 @@ switch $kind {
     [$tie findITerm L] connect $low
     set cut 0
     foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] eq $scan_mode} {
+      if {[$iterm isInputSignal] && [driven_from [$iterm getNet] $scan_mode]} {
         $iterm disconnect
         $iterm connect $low
         incr cut
@@ -99,10 +123,16 @@ switch $kind {
     puts "Removed $removed cells"
   }
   spare_gap {
-    # Take out the spare clusters of grid columns 10 to 12
+    # Take out the spare clusters of grid columns 10 to 12, freeing their dont_touch first
     set removed 0
+    foreach net [$block getNets] {
+      if {[regexp {^spare_[0-9]+_1[0-2]_} [$net getName]]} {
+        $net setDoNotTouch 0
+      }
+    }
     foreach inst [$block getInsts] {
       if {[regexp {^spare_[0-9]+_1[0-2]_} [$inst getName]]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
       }
@@ -112,9 +142,14 @@ switch $kind {
   spare_swap {
     # Swap one spare NAND2 to its RVT twin
     set inst [$block findInst spare_1_10_nand2_1]
-    if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_R]]} {
+    if {$inst eq "NULL"} {
+      error "no spare_1_10_nand2_1"
+    }
+    $inst setDoNotTouch 0
+    if {![$inst swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_R]]} {
       error "could not swap spare_1_10_nand2_1"
     }
+    $inst setDoNotTouch 1
     puts "spare_1_10_nand2_1 is now RVT"
   }
   filler_move {
