@@ -50,6 +50,12 @@ depth 92, f5f0b47    ECO, sign-off    -17.3      -17        +3.6       0        
 depth 92, 8eef957    ECO, sign-off    +5.5       0          +3.6       0          0          12,463       closing-2.rst
 depth 92, 0feb63b    ECO, sign-off    +5.5       0          +3.6       0          0          12,463       closing-3.rst
 depth 92, 1d41d16    ECO, sign-off    +5.5       0          +3.6       0          0          12,463       closing-3.rst
+depth 92, e0eac7f    ECO, sign-off    +3.8       0          +6.9       0          0          12,694       flow-eco.rst
+depth 92, 88620e6    detailed place   +21.9      0          --         --         --         --           release-1.2.rst
+depth 92, 88620e6    clock tree       +18.6      0          +9.3       --         --         12,587       release-1.2.rst
+depth 92, 88620e6    global route     -13.5      -14        +12.0      0          --         --           release-1.2.rst
+depth 92, 88620e6    detailed route   --         --         --         0          0          --           release-1.2.rst
+depth 92, 3bb0101    ECO, sign-off    +8.7        0          +6.9        0          0          12,694      release-1.2.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
@@ -61,4 +67,6 @@ changes of commit cd592bc (D with leaves over 40 um cut) from the release build'
 sign-off row gives the worst setup of all modes at SS (BIST) and the worst hold (FF), as do the ECO and sign-off rows
 of the second closing run (f5f0b47, then 8eef957 for the ECO in the same build) and of the third (routed at
 ee86cb2, then 0feb63b for the ECO with its leaf split in the same build; 1d41d16 is the same flow in one make from
-an empty build).
+an empty build). The rows of release 1.2 are one build with the spare cells: routed at 88620e6, then the ECO at
+9f059be and sign-off at 3bb0101 in the same build; e0eac7f is the first build with spares, whose sign-off failed on
+one pin's slew (runs/flow-eco.rst).
