@@ -55,7 +55,7 @@ depth 92, 88620e6    detailed place   +21.9      0          --         --       
 depth 92, 88620e6    clock tree       +18.6      0          +9.3       --         --         12,587       release-1.2.rst
 depth 92, 88620e6    global route     -13.5      -14        +12.0      0          --         --           release-1.2.rst
 depth 92, 88620e6    detailed route   --         --         --         0          0          --           release-1.2.rst
-depth 92, 3bb0101    ECO, sign-off    +8.7        0          +6.9        0          0          12,694      release-1.2.rst
+depth 92, 3bb0101    ECO, sign-off    +8.7       0          +6.9       0          0          12,694       release-1.2.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,

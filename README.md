@@ -5,69 +5,77 @@ pipeline asks to make of a packet (a mirror, a sample or a CPU trap), it decides
 admitted truncated or dropped. It meters each of 512 mirror sessions with a token bucket, holds each session and each
 of 16 sub-pools to an occupancy limit, and keeps a table of the original packets whose copies are still in the buffer,
 so that an original is charged to its sub-pool once however many copies it has. The block is one flat level in ASAP7 at
-1.1 GHz, with about 43,000 synthesized cells (53,600 placed) and 12 SRAM macros, laid out as a 4.5:1 strip, with full scan, a March C- memory BIST
-and an IEEE 1149.1 TAP.
+1.1 GHz, with about 43,000 synthesized cells (55,247 placed, 1,638 spare cells among them) and 12 SRAM macros, laid
+out as a 4.5:1 strip, with full scan, a March C- memory BIST and an IEEE 1149.1 TAP.
 
 ![Skyros-MCG floorplan](runs/flow-final.png)
 
-The picture is the final database of the third closing run drawn as a floorplan: the twelve SRAM macros along the north edge,
-named by their wrappers, the standard cells below in three shades of density, and the pins in red.
+The picture is the final database of release 1.2 drawn as a floorplan: the twelve SRAM macros along the north
+edge, named by their wrappers, the standard cells below in three shades of density, the 126 spare clusters in blue
+and the pins in red.
 
 ## Targets and results
 
-The figures come from the third closing run (runs/closing-3.rst): from a clean clone with an empty `build/`, `make
-route` at commit ee86cb2, then `make signoff SIGNOFF_ARGS=--record` at commit 0feb63b in the same build, where only
-the ECO (which now splits clock leaves that are slow at TT), the final views, sign-off, the own checks and the
-hand-off views were redone. One `make signoff` from an empty `build/` at commit 1d41d16 (the same flow) then gave
-the same verdict and figures. Figures that rest on the macros' typical-only views are marked "est.".
+The figures come from release 1.2's build (runs/release-1.2.rst): one build from an empty `build/` in a clean clone,
+through detailed routing at commit 88620e6, the ECO and final views at 9f059be, and `make signoff
+SIGNOFF_ARGS=--record` at commit 3bb0101, then `signoff run --release` on that build. "release sign-off" below is that
+run. Figures that rest on the macros' typical-only views are marked "est.".
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, func and capture | 909 ps | setup +5.5 ps after routing and the ECO (est.) | closing sign-off |
-| core clock at SS, BIST | 909 ps | setup +9.2 ps (est.) | closing sign-off |
-| hold, every mode and corner | met | +3.6 ps at FF, worst of all modes (shift) (est.) | closing sign-off |
-| clock skew and port registers | port registers within 5% of the period of the mean arrival | skew 47.1 ps; port registers within 19.3 ps | closing sign-off |
-| clock pin slew at TT | at most 60 ps | 51.2 ps at worst, no pin over | closing sign-off |
-| slew, capacitance, fanout | Liberty's limits | met | closing sign-off |
-| throughput | 1,000 events per 1,000 cycles | 1000 | closing sign-off bench |
-| verdict latency, uncontended | at most 12 cycles | 9 | closing sign-off bench |
-| BIST run time | under 5,000 core cycles | 2,681 (bench); 2,566 in BIST mode on the routed netlist | sign-off bench, own BIST netlist check |
-| gate-level simulation | bench passes on both netlists | passes, synthesized and routed netlists | closing sign-off gatesim |
-| cells | about 50,000 planned; restated at about 43,000 (runs/synth-depth.rst) | 43,048 synthesized (39,578 logic cells); 53,576 placed | closing sign-off |
-| outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | closing sign-off goals |
+| core clock at SS, func and capture | 909 ps | setup +8.7 ps after routing and the ECO (est.) | release sign-off |
+| core clock at SS, BIST | 909 ps | setup +22.8 ps (est.) | release sign-off |
+| hold, every mode and corner | met | +6.9 ps at FF, worst of all modes (func, shift and capture) (est.) | release sign-off |
+| clock skew and port registers | port registers within 5% of the period of the mean arrival | skew 44.0 ps; port registers within 12.0 ps | release sign-off |
+| clock pin slew at TT | at most 60 ps | 52.7 ps at worst, no pin over | release sign-off |
+| slew, capacitance, fanout | Liberty's limits | met | release sign-off |
+| throughput | 1,000 events per 1,000 cycles | 1000 | release sign-off bench |
+| verdict latency, uncontended | at most 12 cycles | 9 | release sign-off bench |
+| BIST run time | under 5,000 core cycles | 2,681 (bench); 2,566 in BIST mode on the routed netlist | release sign-off bench, own BIST netlist check |
+| gate-level simulation | bench passes on both netlists | passes, synthesized and routed netlists | release sign-off gatesim |
+| cells | about 50,000 planned; restated at about 43,000 (runs/synth-depth.rst) | 43,048 synthesized (39,578 logic cells); 55,247 placed, 1,638 of them spare cells | release sign-off |
+| outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | release sign-off goals |
 | utilization at floorplan | 54% at RTL freeze | 54.59% of the frozen core | own targets check |
-| SLVT share | at most 28% of instances | 10.27% of 53,576 instances | own targets check |
-| routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | closing sign-off |
-| power at the workload | recorded | 116.5 mW, 90.8 mW of it in the macros (est.) | closing sign-off |
-| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.80% (est.); 2.25% at 1.25 times (est.) | closing sign-off ir, own IR restatement |
-| line and branch coverage | 90% each | 99.1% and 98.7% | closing sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (one survivor) and 100% | closing sign-off |
+| SLVT share | at most 28% of instances | 10.53% of 55,247 instances | own targets check |
+| routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | release sign-off |
+| power at the workload | recorded | 116.5 mW, 90.8 mW of it in the macros (est.) | release sign-off |
+| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.80% (est.); 2.25% at 1.25 times (est.) | release sign-off ir, own IR restatement |
+| line and branch coverage | 90% each | 99.1% and 98.7% | release sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% (one survivor) and 100% | release sign-off |
 | scan chains | 16, lengths within 5 flops | 16 chains of 632 or 633 flops, 3 lockup latches; shift simulation passes through every chain | own checks |
 | four-state reset | no control output unknown | passes on the RTL and the routed netlist | own checks |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 28 checks passed in func, shift, capture and BIST mode at SS, TT and FF; nothing pending | runs/closing-3.rst |
+| spare cells | about 100 to 130 clusters, about 2% of the cell area, every kind within about 15 um of every logic cell | 126 clusters, 1,638 cells, 226.0 um2 (2.65% of the logic cells' area, 1.11% of the core); worst reach 13.9 um | own spare check |
+| base-layer digest | a rebuild that would give other masks fails sign-off | committed and compared (`rebuilt`); fails on one filler moved or one cell swapped | release sign-off, own bad-input cases |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS, 29 checks passed in func, shift, capture and BIST mode at SS, TT and FF, under the release bars; nothing pending | runs/release-1.2.rst |
 
 ## What is signed off and what is not
 
-The block is signed off. The closing run's sign-off reads `SIGNOFF PASS skyros_mcg: 28 passed; not applicable: lock,
-frozen, antenna, levels, faults, record`. Design, bench, coverage, mutants, gate-level simulation, size,
-equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power, IR, DRC, LVS, corners,
-parasitics, electrical, slack (setup and hold in functional, shift, capture and BIST mode at SS, TT and FF), clocks,
-SDC, constrained, exceptions, rebuilt views and goals pass, and nothing is pending (`signoff/pending` was removed
-with its last row). The lock check had nothing to judge in the clone of that run; in this checkout, beside the
-locked limits, `signoff run --only lock` passes. Not applicable: frozen (nothing frozen), antenna (the kit has no
-antenna rules), levels (no hardened block), faults (none listed) and record (the run wrote the figures to
-runs/signoff.csv). The own checks pass on the closing database: scan shift through every chain, four-state reset on
-the RTL and the routed netlist, targets, the IR restatement and BIST through the TAP on the routed netlist (2,566
-cycles in BIST mode, every macro passing).
+Release 1.2 is signed off. Its record run, `make signoff SIGNOFF_ARGS=--record` at commit 3bb0101, read `SIGNOFF PASS
+skyros_mcg: 29 passed; not applicable: frozen, antenna, levels, faults, record`: lock, rebuilt (the sign-off sources,
+the scan chain description, the spare inventory and the base-layer digest), design, bench, coverage, mutants,
+gate-level simulation, size, equivalence, RTL match, structure, crossings, placement, macros, grid, routing, power,
+IR, DRC, LVS, corners, parasitics, electrical, slack (setup and hold in functional, shift, capture and BIST mode at
+SS, TT and FF), clocks, SDC, constrained, exceptions and goals pass, and nothing is pending. Not applicable: frozen
+(nothing frozen), antenna (the kit has no antenna rules), levels (no hardened block), faults (none listed) and record
+(the run wrote the figures to runs/signoff.csv). The release run, `signoff run --release` on that build at commit
+a31c5d2 (tag v1.2), read `SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen, antenna, levels, faults`, the
+record check comparing all 20 figures with runs/signoff.csv. The own checks on the release database: scan shift
+through every chain (16 chains of 632 or 633 flops, the 126 spare flops off them), four-state reset on the RTL and the
+routed netlist, targets (54.59% utilization, 10.53% SLVT), the IR restatement (2.25% at 1.25 times the power), BIST
+through the TAP on the routed netlist (2,566 cycles in BIST mode, every macro passing) and the spare check (every kind
+within 13.9 um of every logic cell) all pass.
 
-Release 1.1 (tag v1.1) is this database under the release bars: `signoff run --release` read `SIGNOFF PASS
-skyros_mcg: 29 passed`, the record check comparing all 20 figures with runs/signoff.csv (runs/release-1.1.rst).
+Release 1.1 (tag v1.1) is the database before the spare cells (runs/release-1.1.rst).
 
 Limits of what is signed off: every slack, the power and the IR drop rest on the macros' typical-only timing and
-power views, so they are estimates. The margins are small: setup +5.5 ps at SS and hold +3.6 ps at FF (shift mode).
-The ECO's handling of a detailed-routing stop on a pin without access point (DRT-1231) was run only against a
-stand-in router, since no real route has stopped there since it was written (runs/flow-eco.rst). One mutant survives (`read_pending` stuck at 1
-in `u_counters.u_count0`): it changes the wrapper's read register only in cycles that nothing reads, so it could
+power views, so they are estimates. The margins are small: setup +8.7 ps at SS and hold +6.9 ps at FF. The release
+build was made by three make invocations at three commits, not by one `make signoff` from an empty build at the
+release commit, and the digest of its final database has not been reproduced by a second build; the routed
+databases of two builds from empty did match (runs/release-1.2.rst). The ECO's handling of a detailed-routing stop
+on a pin without access point (DRT-1231) was run only against a stand-in router, since no real route has stopped
+there since it was written (runs/flow-eco.rst). 98 clock leaves have their buffer more than 15 um from their
+registers' centre (a weakness of the tree stage, not a failed check). One mutant survives (`read_pending` stuck at
+1 in `u_counters.u_count0`): it changes the wrapper's read register only in cycles that nothing reads, so it could
 show only if a counter event reached the counters in BIST mode, which the BIST drain prevents; no port sees it, so
 no test can kill it.
 
@@ -107,11 +115,13 @@ it is rebuilt, so a fresh checkout beside an old build redoes only what changed.
 (`ROUTE_THREADS`), the other stages, the ECO among them, with 8 (`FLOW_THREADS`); the router's result depends on the
 count.
 
-On this machine (15 cores) one `make signoff` from a clean checkout with an empty `build/` reached sign-off's
-verdict after 1 hour 41 minutes and ended after 1 hour 50 (runs/closing-3.rst, section "One make from an empty
-build"): synthesis to placement 11 minutes, stitching and clock trees 13, global routing with repair 9, detailed
-routing with fill 25, the ECO 25, final views and bumps 2, the sign-off run 17, and the own checks and hand-off
-views 9.
+On a machine of 15 cores, one `make signoff` from a clean checkout with an empty `build/` reached sign-off's verdict
+after 1 hour 41 minutes and ended after 1 hour 50 on release 1.1's flow (runs/closing-3.rst, section "One make from
+an empty build"): synthesis to placement 11 minutes, stitching and clock trees 13, global routing with repair 9,
+detailed routing with fill 25, the ECO 25, final views and bumps 2, the sign-off run 17, and the own checks and
+hand-off views 9. Release 1.2's build ran on a machine of the same size, beside a second build, and took 2 h
+38 min to detailed routing, 63 min for the ECO and final views and 58 min for sign-off, own checks and hand-off
+views (runs/release-1.2.rst); it was not timed as one make.
 
 `build/` may be a link to a cache folder; every stage is rebuilt from committed files.
 
