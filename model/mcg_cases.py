@@ -7,6 +7,9 @@ import os
 TICK = 1024
 APB_STEP = 120
 
+# Cycles from a core reset to the first ready cycle, as the testbench counts them
+RESET_SPAN = 0x200
+
 ID = 0x0000
 STATUS = 0x0008
 IRQ_STATUS = 0x000C
@@ -98,6 +101,17 @@ class Case:
         self.cycle += 40
         self.put("irq")
         self.cycle += 16
+
+    def rst(self, length):
+        self.put("rst", length, RESET_SPAN)
+        self.ready_cycle = self.cycle + RESET_SPAN
+        self.cycle += length
+
+    def prst(self, length):
+        self.put("prst", length)
+
+    def ready(self):
+        self.cycle = self.ready_cycle
 
     def config(self, session, **fields):
         word = config_word(**fields)
@@ -925,10 +939,195 @@ def table_queue():
     return c
 
 
+# table-filled interrupt
+def table_irq():
+    c = Case("table_irq", "IRQ_STATUS[3]: set once as the table fills, clear while it stays full, set again on a refill")
+    c.config(90, pool=0)
+    c.config(91, pool=1)
+    c.config(94, pool=0, enable=0)
+    c.rd(ID)
+    c.rd(IRQ_STATUS)
+    c.rd(IRQ_ENABLE)
+    c.wr(IRQ_ENABLE, 8)
+    c.rd(IRQ_ENABLE)
+    c.irq()
+
+    c.note(f"{DEPTH - 1} originals leave one entry free")
+    fill(c, 90, 0x1000, DEPTH - 1)
+    c.rd(STATUS)
+    c.rd(IRQ_STATUS)
+    c.irq()
+
+    c.note("an original of two copies takes the last entry")
+    c.cpy(90, 500, 0x2000, gap=1)
+    c.cpy(91, 600, 0x2000)
+    c.wait(16)
+    c.rd(STATUS)
+    c.rd(IRQ_STATUS)
+    c.irq()
+    c.wr(IRQ_ENABLE, 7)
+    c.irq()
+    c.rd(IRQ_ENABLE)
+    c.wr(IRQ_ENABLE, 0xF)
+    c.irq()
+
+    c.note("cleared while the table stays full; a release that empties no entry and a waiting original leave it clear")
+    c.wr(IRQ_STATUS, 8)
+    c.rd(IRQ_STATUS)
+    c.irq()
+    c.rel(91, 600, 0x2000)
+    c.cpy(90, 700, 0x2001)
+    c.wait(16)
+    c.rd(STATUS)
+    c.rd(IRQ_STATUS)
+    c.irq()
+
+    c.note("an entry frees and the waiting original fills the table again")
+    c.rel(90, 1000, 0x1000, gap=40)
+    c.rd(STATUS)
+    c.rd(IRQ_STATUS)
+    c.irq()
+    c.wr(IRQ_STATUS, 7)
+    c.rd(IRQ_STATUS)
+    c.wr(IRQ_STATUS, 0xFFFFFFFF)
+    c.rd(IRQ_STATUS)
+
+    c.note("an entry freed with nothing waiting, then filled by a new original")
+    c.rel(90, 1000, 0x1001, gap=40)
+    c.rd(STATUS)
+    c.rd(IRQ_STATUS)
+    c.cpy(91, 800, 0x2002)
+    c.wait(16)
+    c.rd(IRQ_STATUS)
+    c.wr(IRQ_STATUS, 8)
+
+    c.note("a dropped first copy holds the last entry while it is in the pipeline")
+    c.rel(90, 1000, 0x1002, gap=40)
+    c.rd(IRQ_STATUS)
+    c.cpy(94, 900, 0x2003)
+    c.wait(40)
+    c.rd(STATUS)
+    c.rd(IRQ_STATUS)
+    c.irq()
+    c.wr(IRQ_ENABLE, 0)
+    c.irq()
+    c.wr(IRQ_STATUS, 8)
+
+    c.note("emptying the table sets nothing")
+    c.rel(90, 500, 0x2000, gap=2)
+    c.rel(90, 700, 0x2001, gap=2)
+    c.rel(91, 800, 0x2002, gap=2)
+    empty(c, 90, 0x1003, DEPTH - 4)
+    c.rd(STATUS)
+    c.rd(IRQ_STATUS)
+    c.rd(pool_occ(0))
+    c.rd(pool_occ(1))
+    return c
+
+
+# core reset alone
+def reset_core():
+    c = Case("reset_core", "rst_n alone in mid-traffic, an access as it ends and another in the first ready cycle")
+    c.config(95, pool=2)
+    c.config(96, pool=3)
+    c.wr(IRQ_ENABLE, 0xC)
+    fill(c, 95, 0x3000, DEPTH)
+    c.rd(IRQ_STATUS)
+    c.irq()
+    for index in range(16):
+        c.rel(95, 1000, 0x3000 + index, gap=2)
+    c.wait(16)
+
+    c.note("releases and copies alternate up to the reset; the last few are lost with an APB read")
+    for index in range(8):
+        c.rel(95, 1000, 0x3010 + index, gap=1)
+        c.cpy(96, 200 + index, 0x3100 + index, gap=1)
+    c.wait(14)
+    for index in range(3):
+        c.rel(95, 1000, 0x3018 + index, gap=1)
+        c.cpy(96, 300 + index, 0x3110 + index, gap=1)
+    c.cycle -= 1
+    c.put("rd", IRQ_STATUS)
+    c.wait(1)
+    c.rst(16)
+    c.rd(IRQ_STATUS)
+    c.irq()
+
+    c.note("first ready cycle: the write is carried out; the interrupt state and the table were reset")
+    c.ready()
+    c.wr(IRQ_ENABLE, 0xF)
+    c.rd(IRQ_ENABLE)
+    c.rd(IRQ_STATUS)
+    c.rd(STATUS)
+    c.rd(ID)
+    c.rd(pool_occ(2))
+    c.rd(cfg_hi(95))
+    c.irq()
+
+    c.note("releases of copies admitted before the reset are release errors")
+    c.rel(95, 1000, 0x3020)
+    c.rel(96, 200, 0x3100)
+    c.wait(40)
+    c.rd(ERR_RELEASE)
+    c.rd(IRQ_STATUS)
+    c.irq()
+    c.wr(IRQ_STATUS, 0xF)
+    c.config(96, pool=3)
+    c.cpy(96, 400, 0x3200)
+    c.rd(pool_occ(3))
+    c.rel(96, 400, 0x3200)
+    c.rd(pool_occ(3))
+    c.rd(IRQ_STATUS)
+    return c
+
+
+# APB reset alone
+def reset_apb():
+    c = Case("reset_apb", "presetn alone in mid-traffic: a cut write takes effect, apb_irq low, an access as it ends")
+    c.config(97, pool=4)
+    c.config(98, pool=5)
+    fill(c, 97, 0x4000, DEPTH)
+    c.rd(IRQ_STATUS)
+    c.irq()
+    for index in range(8):
+        c.rel(97, 1000, 0x4000 + index, gap=2)
+    c.wait(16)
+
+    c.note("a write of IRQ_ENABLE reaches the core, then presetn cuts it; the next access waits for presetn")
+    c.put("wr", IRQ_ENABLE, 9)
+    start = c.cycle + 20
+    c.cycle = start
+    c.prst(24)
+    c.cycle = start + 1
+    c.put("rd", IRQ_ENABLE)
+    c.cycle = start + 20
+    c.put("irq")
+
+    c.note("traffic goes on while presetn is low")
+    c.cycle = start + 64
+    for index in range(8):
+        c.rel(97, 1000, 0x4008 + index, gap=1)
+        c.cpy(98, 500 + index, 0x4100 + index, gap=1)
+    c.cycle = start + 400
+    c.irq()
+    c.rd(IRQ_STATUS)
+    c.wr(IRQ_STATUS, 8)
+    c.irq()
+    c.rd(IRQ_STATUS)
+
+    for index in range(8):
+        c.rel(98, 500 + index, 0x4100 + index, gap=2)
+    empty(c, 97, 0x4010, DEPTH - 16)
+    c.rd(pool_occ(4))
+    c.rd(pool_occ(5))
+    c.rd(IRQ_STATUS)
+    return c
+
+
 # Counter saturation needs about 262,000 copies of 16,383 bytes to one session, so no case reaches it.
 CASES = [admit_basic, meter, refill, session_threshold, pool_pref, siblings, errors_irq, counters, apb_regs,
          config_commit, subpool_change, table_siblings, dropped_first, back_to_back,
-         read_behind, table_queue]
+         read_behind, table_queue, table_irq, reset_core, reset_apb]
 
 
 def main():

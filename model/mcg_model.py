@@ -2,8 +2,12 @@
 """Skyros-MCG reference model
 
 Stimulus lines are "cycle op a b c d" in hex, op one of cpy or rel (session type length handle), wr (addr data), rd
-(addr) or irq; expected lines are "bm kind session type length handle cycle", "apb write addr rdata mask pslverr cycle"
-and "irq level cycle" in hex. A line starting with // is a comment.
+(addr), irq, rst (length span) or prst (length); expected lines are "bm kind session type length handle cycle",
+"apb write addr rdata mask pslverr cycle" and "irq level cycle" in hex. A line starting with // is a comment.
+
+rst holds rst_n low for length clk cycles, and the testbench then counts the first cycle with both ready outputs high
+as cycle + span. prst holds presetn low for length pclk cycles. A pslverr of 2 marks an access that presetn cuts, whose
+response the testbench must not see.
 """
 
 import argparse
@@ -23,6 +27,23 @@ FREE_DELAY = (6, 14)
 VERDICT_DELAY = 7
 IRQ_LAG = 60
 FIFO_WORDS = 28
+
+# Keep a table fill this many cycles clear of an IRQ_STATUS access dispatched before it, because the fill sets bit 3
+# a few cycles after its dispatch and the access reads or clears it at the end of the pipeline.
+FILL_MARGIN = 8
+
+# Core reset: words taken this close before it are lost, APB accesses this close are refused, and apb_irq has fallen
+# this long after it.
+RESET_LOST = 7
+RESET_OUT = 14
+RESET_REFUSED = 10
+RESET_SWEEP_ACCESS = 100
+RESET_IRQ = 40
+
+# APB reset: an access that starts this many cycles before presetn falls has reached the core and is cut.
+PCLK_CYCLES = 5.5
+CUT_EARLY = 22
+CUT_LATE = 16
 
 COUNTER_MAX = (1 << 32) - 1
 ERROR_MAX = (1 << 16) - 1
@@ -87,6 +108,8 @@ class Model:
         self.err_release = 0
         self.irq_status = 0
         self.irq_enable = 0
+        self.irq_access_high = -1000
+        self.origin = 0
         self.waiting_since = None
         self.freed_at = {}
         self.verdict_due = {}
@@ -94,7 +117,7 @@ class Model:
 
     # tick of an event
     def now(self, window, timed, what):
-        low, high = window
+        low, high = window[0] - self.origin, window[1] - self.origin
         if timed:
             if low // TICK_CYCLES != high // TICK_CYCLES:
                 raise CaseError(f"{what}: dispatch {low}..{high} crosses a tick boundary")
@@ -126,7 +149,9 @@ class Model:
         now = self.now(event.window, config.rate != 0, f"line {event.line}")
         self.refill(session, now)
 
-        if entry is not self.last_entry or handle != self.last_handle:
+        new_original = entry is not self.last_entry or handle != self.last_handle
+        self.table_fill(event, entry, new_original)
+        if new_original:
             entry.handle = handle
             entry.pool = config.pool
             entry.charge = 0
@@ -164,6 +189,37 @@ class Model:
             entry.free_window = (low + FREE_DELAY[0], high + FREE_DELAY[1])
         self.verdict_due[handle] = high + VERDICT_DELAY
 
+    # Set IRQ_STATUS[3] when this copy takes the last free entry
+    def table_fill(self, event, entry, new_original):
+        low, high = event.window
+        if new_original or entry.count > 0:
+            taking = new_original
+        elif high < entry.free_window[0] - 1:
+            taking = False
+        elif low > entry.free_window[1]:
+            taking = True
+        else:
+            taking = None
+
+        # Count the other entries held when the copy is dispatched, at least and at most
+        held_least = held_most = 0
+        for other in self.entries:
+            if other is entry:
+                continue
+            if other.count > 0 or high < other.free_window[0] - 1:
+                held_least += 1
+                held_most += 1
+            elif low <= other.free_window[1]:
+                held_most += 1
+
+        if taking is False or held_most < self.depth - 1:
+            return
+        if taking is None or held_least < self.depth - 1:
+            raise CaseError(f"line {event.line}: whether this copy fills the table depends on when an entry frees")
+        if low <= self.irq_access_high + FILL_MARGIN:
+            raise CaseError(f"line {event.line}: the table fills within {FILL_MARGIN} cycles of an IRQ_STATUS access")
+        self.irq_status |= 8
+
     def count_up(self, value, amount):
         if value + amount > COUNTER_MAX:
             self.irq_status |= 1
@@ -197,7 +253,7 @@ class Model:
             self.emit(f"bm 3 {session:03x} {kind:x} {length:04x} {handle:06x} {event.cycle:x}")
 
     # APB access
-    def apb(self, event):
+    def apb(self, event, cut=False):
         write, address, data = event.fields
         address &= 0xFFFC
         rdata, mask, error = 0, 0xFFFFFFFF, 0
@@ -205,7 +261,7 @@ class Model:
         what = f"line {event.line}"
 
         if address == 0x0000:
-            rdata = 0x4D010000 | self.depth
+            rdata = 0x4D030000 | self.depth
             error = write
         elif address == 0x0008:
             low, high = event.window
@@ -219,11 +275,12 @@ class Model:
             error = write
         elif address == 0x000C:
             if write:
-                self.irq_status &= ~data & 7
+                self.irq_status &= ~data & 0xF
             rdata = self.irq_status
+            self.irq_access_high = event.window[1]
         elif address == 0x0010:
             if write:
-                self.irq_enable = data & 7
+                self.irq_enable = data & 0xF
             rdata = self.irq_enable
         elif address == 0x0014:
             rdata = self.now(event.window, True, what)
@@ -247,6 +304,8 @@ class Model:
             if write and not high:
                 self.staged_low = data
             elif write:
+                if self.staged_low is None:
+                    raise CaseError(f"{what}: a high half committed with no low half written since the core reset")
                 self.commit(session, (data << 32) | self.staged_low, event)
             word = self.config[session].word
             rdata = (word >> 32) if high else (word & 0xFFFFFFFF)
@@ -272,9 +331,16 @@ class Model:
         else:
             error = 1
 
-        if write or error:
+        if write or error or cut:
             rdata, mask = 0, 0
+        if cut:
+            error = 2
         self.emit(f"apb {write:x} {address:04x} {rdata:08x} {mask:08x} {error:x} {event.cycle:x}")
+
+    # APB access refused by the core reset
+    def refused(self, event):
+        write, address, _ = event.fields
+        self.emit(f"apb {write:x} {address & 0xFFFC:04x} 00000000 00000000 1 {event.cycle:x}")
 
     def commit(self, session, word, event):
         new = Config(word)
@@ -308,9 +374,43 @@ def read_stimulus(path):
                 events.append(Event("apb", cycle, (write, values[0], values[1] if write else 0), number))
             elif op == "irq":
                 events.append(Event("irq", cycle, (), number))
+            elif op == "rst":
+                if len(values) != 2 or values[0] < 1 or values[1] < values[0] + 0x120:
+                    raise CaseError(f"line {number}: rst needs a length and a span that covers the sweep")
+                events.append(Event("reset", cycle, tuple(values), number))
+            elif op == "prst":
+                if len(values) != 1 or values[0] < 3:
+                    raise CaseError(f"line {number}: prst needs a length of at least 3 pclk cycles")
+                events.append(Event("apb_reset", cycle, tuple(values), number))
             else:
                 raise CaseError(f"line {number}: unknown op {op}")
     return events
+
+
+# Sort APB accesses and interrupt checks against each presetn pulse
+def apb_reset_effects(events):
+    resets = []
+    for event in events:
+        if event.source == "apb_reset":
+            start = event.cycle
+            end = start + int(PCLK_CYCLES * (event.fields[0] + 1) + 0.999) + 6
+            resets.append((start, end, event.line))
+    cut, after, quiet = set(), {}, set()
+    for event in events:
+        for start, end, line in resets:
+            if event.source == "apb":
+                if start - CUT_EARLY <= event.cycle <= start - CUT_LATE:
+                    cut.add(event)
+                elif start - APB_SPAN[1] - 20 < event.cycle < start:
+                    raise CaseError(f"line {event.line}: APB access may or may not reach the core before presetn")
+                elif start <= event.cycle < end:
+                    after[event] = end
+            elif event.source == "irq":
+                if start + 12 <= event.cycle <= end - 6:
+                    quiet.add(event)
+                elif start - 4 <= event.cycle < end + 30:
+                    raise CaseError(f"line {event.line}: apb_irq check too close to an edge of presetn")
+    return cut, after, quiet
 
 
 def schedule(model, events):
@@ -319,8 +419,9 @@ def schedule(model, events):
         for before, after in zip(queue, queue[1:]):
             if after.cycle < before.cycle:
                 raise CaseError(f"line {after.line}: {source} cycles go backwards")
+    cut, after_reset, quiet = apb_reset_effects(events)
     for before, after in zip(queues["apb"], queues["apb"][1:]):
-        if after.cycle - before.cycle < APB_SPACING:
+        if after.cycle - before.cycle < APB_SPACING and not (before in cut and after in after_reset):
             raise CaseError(f"line {after.line}: APB accesses closer than {APB_SPACING} cycles")
 
     position = {source: 0 for source in queues}
@@ -359,9 +460,19 @@ def schedule(model, events):
             candidates.append((low, high, source, event, entry))
         if position["apb"] < len(queues["apb"]):
             event = queues["apb"][position["apb"]]
-            candidates.append((event.cycle + APB_SPAN[0], event.cycle + APB_SPAN[1], "apb", event, None))
+            if event in after_reset:
+                # The slave holds an access after presetn until the core has finished the cut one
+                begin = max(event.cycle, after_reset[event])
+                candidates.append((begin + APB_SPAN[0], begin + 2 * APB_SPAN[1], "apb", event, None))
+            else:
+                candidates.append((event.cycle + APB_SPAN[0], event.cycle + APB_SPAN[1], "apb", event, None))
         if position["irq"] < len(queues["irq"]):
             event = queues["irq"][position["irq"]]
+            if event in quiet:
+                # apb_irq is held low while presetn is asserted
+                model.emit(f"irq 0 {event.cycle:x}")
+                position["irq"] += 1
+                continue
             candidates.append((event.cycle - IRQ_LAG, event.cycle, "irq", event, None))
         if not candidates:
             raise CaseError("a copy waits for an entry and nothing follows that can free one")
@@ -381,7 +492,7 @@ def schedule(model, events):
         elif source == "release":
             model.release(event)
         elif source == "apb":
-            model.apb(event)
+            model.apb(event, event in cut)
         else:
             model.irq(event)
         if source in previous:
@@ -398,6 +509,66 @@ def schedule(model, events):
                 raise CaseError(f"line {event.line}: {held} words queued, the stream may be held back")
 
 
+# Run the model from one core reset to the next
+def simulate(depth, events):
+    output = []
+    resets = [e for e in events if e.source == "reset"]
+    rest = [e for e in events if e.source != "reset"]
+    origin = 0
+    staged = 0
+    for reset in resets + [None]:
+        model = Model(depth)
+        model.origin = origin
+        model.staged_low = staged
+        model.output = output
+        if reset is None:
+            schedule(model, [e for e in rest if e.cycle >= origin])
+            break
+
+        start = reset.cycle
+        length, span = reset.fields
+        ready = start + span
+        if start < origin + 0x40:
+            raise CaseError(f"line {reset.line}: rst too soon after the ready outputs rise")
+        before = []
+        refused = []
+        quiet = []
+        for event in rest:
+            if event.cycle < origin:
+                continue
+            if event.cycle >= ready:
+                if event.source in ("copy", "release") and event.cycle < ready + 2:
+                    raise CaseError(f"line {event.line}: stream word in the first cycle after the sweep")
+                continue
+            stream = event.source in ("copy", "release")
+            if event.cycle < start - RESET_OUT or (event.source == "irq" and event.cycle < start):
+                if event.source == "apb" and event.cycle >= start - APB_SPAN[1] - 20:
+                    raise CaseError(f"line {event.line}: APB access may complete or be cut by rst_n")
+                before.append(event)
+            elif stream and start - RESET_LOST <= event.cycle < start:
+                # taken just before the reset and lost with the pipeline
+                continue
+            elif event.source == "apb" and start - RESET_REFUSED <= event.cycle <= start + length + RESET_SWEEP_ACCESS:
+                refused.append(event)
+            elif event.source == "irq" and start + RESET_IRQ <= event.cycle:
+                quiet.append(event)
+            else:
+                raise CaseError(f"line {event.line}: {event.source} event too close to the rst_n pulse of line {reset.line}")
+
+        # Check that everything before the reset leaves before it
+        schedule(model, before)
+        for event in before:
+            if event.source in ("copy", "release") and event.window[1] + VERDICT_DELAY > start - 3:
+                raise CaseError(f"line {event.line}: output may be cut by the rst_n pulse of line {reset.line}")
+        for event in refused:
+            model.refused(event)
+        for event in quiet:
+            model.emit(f"irq 0 {event.cycle:x}")
+        origin = ready
+        staged = None
+    return output
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stimulus")
@@ -405,16 +576,15 @@ def main():
     parser.add_argument("--depth", type=int, default=92)
     arguments = parser.parse_args()
 
-    model = Model(arguments.depth)
     try:
-        schedule(model, read_stimulus(arguments.stimulus))
+        output = simulate(arguments.depth, read_stimulus(arguments.stimulus))
     except CaseError as error:
         sys.exit(f"{arguments.stimulus}: {error}")
 
     command = f"python3 model/mcg_model.py {arguments.stimulus}"
     if arguments.depth != 92:
         command += f" --depth {arguments.depth}"
-    text = f"// generated by {command}; do not edit\n" + "".join(line + "\n" for line in model.output)
+    text = f"// generated by {command}; do not edit\n" + "".join(line + "\n" for line in output)
     if arguments.output:
         with open(arguments.output, "w") as output:
             output.write(text)

@@ -91,7 +91,7 @@ module mcg_account #(
     localparam [3:0]  REGION_CFG        = 4'h1;
 
     localparam [31:0] DEPTH_WORD = INFLIGHT_DEPTH;
-    localparam [31:0] ID_VALUE = {8'h4D, 8'h01, 8'h00, DEPTH_WORD[7:0]};
+    localparam [31:0] ID_VALUE = {8'h4D, 8'h03, 8'h00, DEPTH_WORD[7:0]};
 
     // Encode a one-hot match vector
     function [ENTRY_BITS-1:0] match_index;
@@ -466,7 +466,7 @@ module mcg_account #(
     reg  [1:0]            p2_preference;
     reg                   p2_apb_write;
     reg  [15:2]           p2_apb_addr;
-    reg  [2:0]            p2_apb_wdata;
+    reg  [3:0]            p2_apb_wdata;
     reg                   p2_apb_error;
     reg  [31:0]           p2_read_data;
 
@@ -502,7 +502,7 @@ module mcg_account #(
         p2_preference <= p1_cfg[28:27];
         p2_apb_write <= p1_apb_write;
         p2_apb_addr <= p1_apb_addr;
-        p2_apb_wdata <= p1_apb_wdata[2:0];
+        p2_apb_wdata <= p1_apb_wdata[3:0];
         p2_apb_error <= p1_apb_error;
         p2_read_data <= p1_read_data;
     end
@@ -576,7 +576,7 @@ module mcg_account #(
     reg                   p3_sibling2;
     reg                   p3_apb_write;
     reg  [15:2]           p3_apb_addr;
-    reg  [2:0]            p3_apb_wdata;
+    reg  [3:0]            p3_apb_wdata;
     reg                   p3_apb_error;
     reg  [31:0]           p3_read_data;
 
@@ -715,7 +715,7 @@ module mcg_account #(
     reg  [13:0]           up_raised_not;
     reg                   up_apb_write;
     reg  [15:2]           up_apb_addr;
-    reg  [2:0]            up_apb_wdata;
+    reg  [3:0]            up_apb_wdata;
     reg                   up_apb_error;
     reg  [31:0]           up_read_data;
 
@@ -873,7 +873,7 @@ module mcg_account #(
     reg                   ac_truncated;
     reg                   ac_apb_write;
     reg  [15:2]           ac_apb_addr;
-    reg  [2:0]            ac_apb_wdata;
+    reg  [3:0]            ac_apb_wdata;
     reg                   ac_apb_error;
     reg  [31:0]           ac_read_data;
 
@@ -952,14 +952,25 @@ module mcg_account #(
     end
 
     // Interrupt status and enables
-    reg  [2:0] irq_status;
-    reg  [2:0] irq_enable;
-    wire [2:0] irq_clear = (ac_register_write && (ac_apb_addr == WORD_IRQ_STATUS)) ? ac_apb_wdata : 3'd0;
-    wire [2:0] irq_set = {ac_release_error, ac_reserved_error, counter_saturated};
+    reg  [3:0] irq_status;
+    reg  [3:0] irq_enable;
+    reg        table_full_previous;
+    wire [3:0] irq_clear = (ac_register_write && (ac_apb_addr == WORD_IRQ_STATUS)) ? ac_apb_wdata : 4'd0;
+    wire       table_filled = table_full & ~table_full_previous;
+    wire [3:0] irq_set = {table_filled, ac_release_error, ac_reserved_error, counter_saturated};
+
+    // Register the table-full flag for its rising edge
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            table_full_previous <= 1'b0;
+        end else begin
+            table_full_previous <= table_full;
+        end
+    end
 
     always @(posedge clk) begin
         if (clear) begin
-            irq_status <= 3'd0;
+            irq_status <= 4'd0;
         end else begin
             irq_status <= (irq_status & ~irq_clear) | irq_set;
         end
@@ -967,7 +978,7 @@ module mcg_account #(
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            irq_enable <= 3'd0;
+            irq_enable <= 4'd0;
         end else if (ac_register_write && (ac_apb_addr == WORD_IRQ_ENABLE)) begin
             irq_enable <= ac_apb_wdata;
         end
@@ -988,8 +999,8 @@ module mcg_account #(
     always @* begin
         case (ac_apb_addr)
             WORD_STATUS:       ac_late_data = {30'd0, copy_waiting, table_full};
-            WORD_IRQ_STATUS:   ac_late_data = {29'd0, irq_status};
-            WORD_IRQ_ENABLE:   ac_late_data = {29'd0, irq_enable};
+            WORD_IRQ_STATUS:   ac_late_data = {28'd0, irq_status};
+            WORD_IRQ_ENABLE:   ac_late_data = {28'd0, irq_enable};
             WORD_ERR_RESERVED: ac_late_data = {16'd0, error_reserved};
             WORD_ERR_RELEASE:  ac_late_data = {16'd0, error_release};
             default:           ac_late_data = (ac_apb_addr[15:6] == BLOCK_POOL_OCC) ? {8'd0, ac_pool_read} : 32'd0;

@@ -85,7 +85,10 @@ package skyros_mcg_tb_pkg;
   localparam logic [3:0] IR_TEST_CTRL = 4'b0010;
   localparam logic [3:0] IR_BIST_STATUS = 4'b0011;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h0534D001;
+  localparam logic [31:0] IDCODE = 32'h2534D001;
+
+  // ID register's part and version fields
+  localparam logic [15:0] ID_HIGH = 16'h4D03;
 
   // Copy request or release word
   typedef struct {
@@ -122,6 +125,7 @@ package skyros_mcg_tb_pkg;
   localparam int K_ADMIT = 1000;
   localparam int K_DROP = 2000;
   localparam int K_RESERVED = 1;
+  localparam int K_FILLED = 2;
 
   // Requests to the APB server
   typedef struct {
@@ -438,9 +442,19 @@ package skyros_mcg_tb_pkg;
     longint m_pool [16];
     longint m_limit [16];
     logic [31:0] m_staged = '0;
-    bit [2:0] m_irq_status = '0;
-    bit [2:0] m_irq_enable = '0;
+    bit [3:0] m_irq_status = '0;
+    bit [3:0] m_irq_enable = '0;
     bit       m_irq_known = 1'b1;
+
+    // IRQ_STATUS[3] is unsure while the order of a table fill and a clear of the bit is not known
+    bit     m_filled_unsure = 1'b0;
+    longint m_filled_at = -1000;
+    longint m_filled_cleared = -1000;
+    int     n_fills = 0;
+    int     n_fills_unsure = 0;
+    int     n_filled_reads = 0;
+    longint m_copy_out [int];
+    longint m_emptied [int];
     longint m_cum_reserved = 0;
     longint m_base_reserved = 0;
     longint m_cum_relerr = 0;
@@ -573,15 +587,20 @@ package skyros_mcg_tb_pkg;
       m_cum_relerr = 0;
       m_base_relerr = 0;
       pw_active = 1'b0;
+      m_copy_out.delete();
+      m_emptied.delete();
       if (full_reset) begin
         m_irq_status = '0;
         m_irq_enable = '0;
         m_irq_known = 1'b1;
+        m_filled_unsure = 1'b0;
         tick_known = 1'b0;
         tick_offsets.delete();
       end else begin
         m_irq_known = 1'b0;
+        m_filled_unsure = 1'b1;
       end
+      filled_note();
       copy_q.delete();
       rel_q.delete();
     endfunction
@@ -619,6 +638,8 @@ package skyros_mcg_tb_pkg;
           hist_set(K_POOL + m_table[h].pool, m_pool[m_table[h].pool]);
           m_held--;
           m_table.delete(h);
+          m_copy_out.delete(h);
+          m_emptied[h] = cycle;
           if (h == m_prev_handle) m_prev_handle = -1;
           return 1'b1;
         end
@@ -650,6 +671,85 @@ package skyros_mcg_tb_pkg;
         j++;
       end
       return j;
+    endfunction
+
+    // Record IRQ_STATUS[3] for reads: 0, 1, or 2 while unsure
+    function void filled_note();
+      hist_set(K_FILLED, m_filled_unsure ? 2 : longint'(m_irq_status[3]));
+    endfunction
+
+    // Set IRQ_STATUS[3] for a table fill that is certain or only possible. A fill by a copy taken before a clear of
+    // the bit completed, and out within 12 cycles of it, may have come before the clear took effect.
+    function void table_filled(bit certain, longint xfer);
+      if (certain) n_fills++;
+      else n_fills_unsure++;
+      m_filled_at = cycle;
+      if (m_irq_status[3] && !m_filled_unsure) return;
+      if (certain && (xfer > m_filled_cleared || cycle - m_filled_cleared > 12)) begin
+        m_irq_status[3] = 1'b1;
+        m_filled_unsure = 1'b0;
+      end else begin
+        m_filled_unsure = 1'b1;
+      end
+      filled_note();
+    endfunction
+
+    // Clear IRQ_STATUS[3] by a write issued in cycle t0, unsure when a fill came out during the write
+    function void filled_clear(longint t0);
+      m_irq_status[3] = 1'b0;
+      m_filled_unsure = (m_filled_at >= t0 - 2);
+      m_filled_cleared = cycle;
+      filled_note();
+    endfunction
+
+    // Judge whether a copy that takes an entry fills the table. Entries emptied by a free or a dropped copy up to
+    // 2 cycles before this verdict were still held when the copy was dispatched, and those emptied 3 to 8 cycles
+    // before may have been. A first copy takes a free entry of either kind; a sibling takes its own.
+    function void check_fill(word_t cp, bit first, bit sure, longint t);
+      int     held_now;
+      int     freeing;
+      int     spare;
+      int     h;
+      longint d;
+      bit     certain;
+      bit     possible;
+      if (depth == 0) return;
+      held_now = 0;
+      freeing = 0;
+      if (m_emptied.first(h)) begin
+        do begin
+          d = t - m_emptied[h];
+          if (h != cp.handle && !(m_table.exists(h) && m_table[h].count > 0)) begin
+            if (d <= 2) held_now++;
+            else if (d <= 8) freeing++;
+          end
+        end while (m_emptied.next(h));
+      end
+      spare = depth - m_held - held_now - freeing - (first ? 0 : 1);
+      if (first) begin
+        certain = (spare == 1 && freeing == 0) || (spare == 0 && freeing == 1);
+        possible = spare <= 1 && spare + freeing >= 1;
+      end else begin
+        certain = sure && spare == 0 && freeing == 0;
+        possible = spare == 0;
+      end
+      if (debug && possible)
+        $display("%0d fill h%0d: first %0d sure %0d, %0d held, %0d just emptied, %0d emptying, %0d free%0s", cycle, cp.handle,
+                 first, sure, m_held, held_now, freeing, spare, certain ? "" : ", unsure");
+      if (certain) table_filled(1'b1, cp.xfer);
+      else if (possible) table_filled(1'b0, cp.xfer);
+    endfunction
+
+    // Forget emptied entries that can no longer matter
+    function void prune_emptied();
+      int h;
+      int old [$];
+      if (m_emptied.first(h)) begin
+        do begin
+          if (cycle - m_emptied[h] > 16) old.push_back(h);
+        end while (m_emptied.next(h));
+      end
+      foreach (old[i]) m_emptied.delete(old[i]);
     endfunction
 
     function longint trunc_charge(logic [63:0] w, int len);
@@ -700,8 +800,10 @@ package skyros_mcg_tb_pkg;
 
       // Allocate an entry for a new original
       if (first) begin
-        if (m_prev_handle >= 0 && m_table.exists(m_prev_handle) && m_table[m_prev_handle].count == 0)
+        if (m_prev_handle >= 0 && m_table.exists(m_prev_handle) && m_table[m_prev_handle].count == 0) begin
           m_table.delete(m_prev_handle);
+          m_copy_out.delete(m_prev_handle);
+        end
         m_prev_handle = cp.handle;
         if (depth > 0 && m_held >= depth) begin
           if (bist_req) begin
@@ -716,10 +818,17 @@ package skyros_mcg_tb_pkg;
         end
         if (m_table.exists(cp.handle)) fail("bench: handle of a new original is still in the table");
         m_table[cp.handle] = '{pool: cf_pool(w), charge: 0, count: 0};
+        prune_emptied();
+        check_fill(cp, 1'b1, 1'b1, t);
       end else if (!m_table.exists(cp.handle)) begin
         fail($sformatf("model: sibling copy of handle %0d has no entry", cp.handle));
         return;
+      end else if (m_table[cp.handle].count == 0 && t - m_copy_out[cp.handle] > 3) begin
+        // Every earlier copy was dropped: the entry emptied if the last one settled before this one came
+        prune_emptied();
+        check_fill(cp, 1'b0, t - m_copy_out[cp.handle] >= 12, t);
       end
+      m_copy_out[cp.handle] = t;
 
       // Charge and truncation
       B = cf_burst(w);
@@ -829,6 +938,7 @@ package skyros_mcg_tb_pkg;
           hist_set(K_RESERVED, m_cum_reserved);
         end
       end
+      if (m_table[cp.handle].count == 0) m_emptied[cp.handle] = t;
       m_stamp[s] = now;
       m_full[s] = 1'b0;
       thist_set(s);
@@ -975,7 +1085,7 @@ package skyros_mcg_tb_pkg;
     function logic [31:0] listed_bits(int a);
       if (a == A_ID) return 32'hFFFF_00FF;
       if (a == A_STATUS) return 32'h3;
-      if (a == A_IRQ_STATUS || a == A_IRQ_ENABLE) return 32'h7;
+      if (a == A_IRQ_STATUS || a == A_IRQ_ENABLE) return 32'hF;
       if (a == A_TICK || a == A_ERR_RES || a == A_ERR_REL) return 32'hFFFF;
       if (a >= 16'h0100 && a < 16'h0180) return 32'hFF_FFFF;
       if (a >= 16'h2000 && a < 16'h3000) return 32'hFF_FFFF;
@@ -1007,10 +1117,17 @@ package skyros_mcg_tb_pkg;
       if ($isunknown(data)) fail($sformatf("read of 0x%04h returned unknown bits 0x%08h", addr, data));
       if ((data & ~listed_bits(a)) != 0) fail($sformatf("read of 0x%04h sets unlisted bits, 0x%08h", addr, data));
       if (a == A_ID) begin
-        if (data[31:16] !== 16'h4D01) fail($sformatf("ID reads 0x%08h", data));
+        if (data[31:16] !== ID_HIGH) fail($sformatf("ID reads 0x%08h", data));
         if (depth != 0 && int'(data[7:0]) != depth) fail("ID depth changed");
       end else if (a == A_IRQ_ENABLE) begin
-        if (data[2:0] !== m_irq_enable) fail($sformatf("IRQ_ENABLE reads %0b, expected %0b", data[2:0], m_irq_enable));
+        if (data[3:0] !== m_irq_enable) fail($sformatf("IRQ_ENABLE reads %04b, expected %04b", data[3:0], m_irq_enable));
+      end else if (a == A_IRQ_STATUS) begin
+        hist_window(K_FILLED, t0 - 2, t1 + 8, vals, cycs);
+        ok = 1'b0;
+        foreach (vals[i]) if (vals[i] == 2 || vals[i] == longint'(data[3])) ok = 1'b1;
+        if (!ok) fail($sformatf("IRQ_STATUS[3] reads %0d, the model has %0d since cycle %0d", data[3],
+                                vals[vals.size() - 1], cycs[cycs.size() - 1]));
+        if (vals.size() == 1 && vals[0] != 2) n_filled_reads++;
       end else if (a == A_TICK) begin
         if (tick_known) begin
           int keep [$];
@@ -1369,7 +1486,10 @@ package skyros_mcg_tb_pkg;
     task check_irq_status();
       logic [31:0] d;
       reg_read(A_IRQ_STATUS, d);
-      if (m_irq_known && d[2:0] !== m_irq_status) fail($sformatf("IRQ_STATUS reads %03b, expected %03b", d[2:0], m_irq_status));
+      if (m_irq_known && d[2:0] !== m_irq_status[2:0])
+        fail($sformatf("IRQ_STATUS[2:0] reads %03b, expected %03b", d[2:0], m_irq_status[2:0]));
+      if (!m_filled_unsure && d[3] !== m_irq_status[3])
+        fail($sformatf("IRQ_STATUS[3] reads %0b, expected %0b", d[3], m_irq_status[3]));
     endtask
 
     // Find the tick boundary with a probe session that refills one copy a tick
@@ -1433,6 +1553,7 @@ package skyros_mcg_tb_pkg;
     task finish_run();
       logic [31:0] d;
       drain_all();
+      irq_writes_stop();
       if (failed) return;
       for (int p = 0; p < 16; p++) begin
         reg_read(a_pool_occ(p), d);
@@ -1446,6 +1567,9 @@ package skyros_mcg_tb_pkg;
       reg_read(A_ERR_RES, d);
       if (m_base_reserved != m_cum_reserved) fail("ERR_RESERVED lost a count");
       reg_read(A_ERR_REL, d);
+      check_irq_status();
+      note($sformatf("%0d IRQ register writes under traffic, %0d table fills (%0d more possible), %0d reads of IRQ_STATUS[3] held to one value",
+                     irq_writes, n_fills, n_fills_unsure, n_filled_reads));
     endtask
 
     // Configure sessions with varied settings
@@ -1483,6 +1607,46 @@ package skyros_mcg_tb_pkg;
       if (apb_last_waits > 2) fail($sformatf("refused APB access took %0d wait states", apb_last_waits));
     endtask
 
+    // Write both IRQ registers with bit 3 set and clear while traffic runs. Status writes leave bits 2:0 alone,
+    // because their sets under traffic have no defined order against the write.
+    bit irq_stop = 1'b1;
+    int irq_writes = 0;
+
+    task irq_writer(int gap);
+      logic [31:0] d;
+      logic [31:0] word;
+      int k;
+      k = 0;
+      while (!irq_stop && !failed) begin
+        word = rnd();
+        case (k % 4)
+          0: reg_write(A_IRQ_ENABLE, {word[31:4], 1'b1, word[2:0]});
+          1: reg_write(A_IRQ_STATUS, {word[31:4], 4'b1000});
+          2: reg_write(A_IRQ_ENABLE, {word[31:4], 1'b0, word[2:0]});
+          default: reg_write(A_IRQ_STATUS, {word[31:4], 4'b0000});
+        endcase
+        irq_writes++;
+        if (k % 2 == 1) reg_read(chance(50) ? A_IRQ_STATUS : A_IRQ_ENABLE, d);
+        k++;
+        wait_cycles(range(gap / 2, gap));
+      end
+    endtask
+
+    task irq_writes_start(int gap);
+      irq_stop = 1'b0;
+      fork
+        irq_writer(gap);
+      join_none
+    endtask
+
+    // Stop the writer and wait until its last access has completed
+    task irq_writes_stop();
+      irq_stop = 1'b1;
+      while (apb_served != apb_issued && !failed) @(tick);
+      wait_cycles(2);
+      while (apb_served != apb_issued && !failed) @(tick);
+    endtask
+
     // Make random register accesses
     task random_apb();
       logic [31:0] d;
@@ -1499,7 +1663,13 @@ package skyros_mcg_tb_pkg;
           5: reg_read(A_TICK, d);
           6: reg_read(A_ERR_RES, d);
           7: reg_read(chance(50) ? A_ID : 16'h0030, d);
-          8: random_config(s);
+          8: begin
+            if (chance(50)) random_config(s);
+            else begin
+              reg_write(chance(50) ? A_IRQ_ENABLE : A_IRQ_STATUS, rnd() & ~32'h7);
+              irq_writes++;
+            end
+          end
           9: reg_read(a_limit(p), d);
           10: reg_read(a_cfg_lo(s) + 4 * (rnd() % 2), d);
           default: reg_read(A_IRQ_ENABLE, d);
@@ -1680,6 +1850,11 @@ module skyros_mcg_tb;
   bit     gap_watch = 1'b0;
   longint gap_cycles [$];
 
+  // Verdicts of a table fill trial
+  bit     fill_watch = 1'b0;
+  longint watch_cycles [$];
+  int     watch_handles [$];
+
   // Monitor and stream drivers on the core clock
 
   int rst_edges = 0;
@@ -1732,6 +1907,10 @@ module skyros_mcg_tb;
         m.fail($sformatf("bench: the %s stream went idle inside the sustained window (%0d originals held, %0d releases ready)",
                          eg_cpy_valid ? "release" : "copy", m.held_cnt, m.rel_ready.size()));
       if (gap_watch && bm_valid !== 1'b1) gap_cycles.push_back(cycle);
+      if (fill_watch && bm_valid === 1'b1) begin
+        watch_cycles.push_back(cycle);
+        watch_handles.push_back(int'(bm_handle));
+      end
       if (m.meas_on) begin
         if (m.held_cnt < held_lo) held_lo = m.held_cnt;
         if (m.held_cnt > held_hi) held_hi = m.held_cnt;
@@ -1992,10 +2171,11 @@ module skyros_mcg_tb;
         if (a >= 16'h0100 && a < 16'h0140) begin
           if (m.pw_active) m.pw_deadline = t1 + 8;
         end else if (a == A_IRQ_ENABLE) begin
-          m.m_irq_enable = op_data[k][2:0];
+          m.m_irq_enable = op_data[k][3:0];
         end else if (a == A_IRQ_STATUS) begin
-          m.m_irq_status = m.m_irq_status & ~op_data[k][2:0];
+          m.m_irq_status[2:0] = m.m_irq_status[2:0] & ~op_data[k][2:0];
           if (op_data[k][2:0] == 3'b111) m.m_irq_known = 1'b1;
+          if (op_data[k][3]) m.filled_clear(t0);
         end else if (r.kind == RQ_CONFIG_RACE && k == 1) begin
           if (m.pc_active) m.pc_deadline = t1 + 8;
         end else if (a >= 16'h1000 && a < 16'h2000) begin
@@ -2021,11 +2201,27 @@ module skyros_mcg_tb;
     end
   end
 
-  // Compare the interrupt pin with the model once the synchronizer has settled
+  // Compare the interrupt pin with the model once the synchronizer has settled. Bit 3 may take either value
+  // while it is unsure or when a table fill came out in the last 40 cycles.
   task automatic check_irq_pin();
+    longint vals [$];
+    longint cycs [$];
+    bit     low_ok;
+    bit     high_ok;
+    bit     others;
     repeat (4) @(posedge pclk);
-    if (m.m_irq_known && apb_irq !== |(m.m_irq_status & m.m_irq_enable))
-      m.fail($sformatf("apb_irq is %b, IRQ_STATUS %03b and IRQ_ENABLE %03b", apb_irq, m.m_irq_status, m.m_irq_enable));
+    if (!m.m_irq_known) return;
+    others = |(m.m_irq_status[2:0] & m.m_irq_enable[2:0]);
+    m.hist_window(K_FILLED, cycle - 40, cycle, vals, cycs);
+    low_ok = 1'b0;
+    high_ok = others;
+    foreach (vals[i]) begin
+      if (vals[i] != 0 && m.m_irq_enable[3]) high_ok = 1'b1;
+      if (vals[i] != 1 || !m.m_irq_enable[3]) low_ok = !others;
+    end
+    if ((apb_irq === 1'b1 && !high_ok) || (apb_irq === 1'b0 && !low_ok) || $isunknown(apb_irq))
+      m.fail($sformatf("apb_irq is %b, IRQ_STATUS %04b%0s and IRQ_ENABLE %04b", apb_irq, m.m_irq_status,
+                       m.m_filled_unsure ? " (bit 3 unsure)" : "", m.m_irq_enable));
   endtask
 
   task automatic tap_step(bit tms);
@@ -2223,6 +2419,9 @@ module skyros_mcg_tb;
     $display("FIGURE events_per_kcycle %0d", figure);
     if (cycles < 15000) m.fail("workload window too short between frees");
     if (figure != 1000) m.fail($sformatf("sustained throughput %0.2f events per 1,000 cycles, expected 1000", rate));
+
+    // Write the IRQ registers while the held originals drain, after the measured window
+    m.irq_writes_start(150);
     m.finish_run();
   endtask
 
@@ -2271,6 +2470,14 @@ module skyros_mcg_tb;
     span = track_rel_last - track_rel_first + 1;
     if (m.rel_xfers - n0 != span) m.fail($sformatf("release stream took %0d words in %0d cycles", m.rel_xfers - n0, span));
     note($sformatf("single: %0d releases, one a cycle", m.rel_xfers - n0));
+
+    // Write the IRQ registers under a copy stream alone
+    note("copy stream alone with IRQ register writes");
+    m.irq_writes_start(60);
+    m.gen_on = 1'b1;
+    m.wait_cycles(600);
+    m.gen_on = 1'b0;
+    m.wait_verdicts();
     m.finish_run();
   endtask
 
@@ -2329,6 +2536,26 @@ module skyros_mcg_tb;
     note($sformatf("latency max %0d over %0d copies", m.lat_max, m.copies_out));
     $display("FIGURE verdict_latency_max %0d", m.lat_max);
     if (m.lat_max > 12) m.fail("verdict latency above 12 cycles");
+
+    // Write the IRQ registers between and during bursts
+    note("bursts with IRQ register writes");
+    m.irq_writes_start(40);
+    for (int b = 0; b < 15 && !m.failed; b++) begin
+      s.delete();
+      t.delete();
+      l.delete();
+      n = m.range(1, 6);
+      for (int i = 0; i < n; i++) begin
+        s.push_back(m.run_sessions[m.rnd() % m.run_sessions.size()]);
+        t.push_back(m.range(0, 2));
+        l.push_back(m.range(64, 9000));
+      end
+      o = m.send_original(n, s, t, l);
+      m.wait_complete(o);
+      void'(m.release_orig(o, -1));
+      m.wait_freed(o);
+      m.wait_cycles(m.range(6, 30));
+    end
     m.finish_run();
   endtask
 
@@ -2358,6 +2585,7 @@ module skyros_mcg_tb;
     fork
       m.token_reader(H, 150);
     join_none
+    m.irq_writes_start(200);
     m.gen_on = 1'b1;
     while (m.cpy_xfers < 6000) @(posedge clk);
     m.gen_on = 1'b0;
@@ -2406,6 +2634,147 @@ module skyros_mcg_tb;
     m.finish_run();
   endtask
 
+  // Read IRQ_STATUS at a quiet point and hold bit 3, and the model, to the expected value
+  task automatic check_filled(bit expected, string what);
+    logic [31:0] d;
+    m.reg_read(A_IRQ_STATUS, d);
+    if (d[3] !== expected) m.fail($sformatf("IRQ_STATUS[3] reads %b %s, expected %b", d[3], what, expected));
+    if (m.m_filled_unsure || m.m_irq_status[3] != expected)
+      m.fail($sformatf("bench: the model has IRQ_STATUS[3] %0s %s", m.m_filled_unsure ? "unsure" : "wrong", what));
+  endtask
+
+  // Place one APB access against the copy that fills the table, in a stream of verdicts one a cycle, and find
+  // its dispatch slot from the one slot without a verdict. Kind 0 reads STATUS, kind 1 reads IRQ_STATUS and kind
+  // 2 writes 1 to IRQ_STATUS[3]. The offset is the fill's slot less the access's slot, and the result is STATUS[0],
+  // IRQ_STATUS[3], or IRQ_STATUS[3] read after the write.
+  task automatic fill_trial(int kind, int delay, output int offset, output bit result, output bit placed);
+    int          singles [$];
+    int          o2;
+    int          sess;
+    int          sessions [$];
+    int          types [$];
+    int          lengths [$];
+    logic [31:0] d;
+    bit          done;
+    longint      fill_cycle;
+    longint      gap;
+    int          gaps;
+    sess = m.run_sessions[0];
+    done = 1'b0;
+    fork
+      begin
+        case (kind)
+          0: m.reg_read(A_STATUS, d);
+          1: m.reg_read(A_IRQ_STATUS, d);
+          default: m.reg_write(A_IRQ_STATUS, 32'h8);
+        endcase
+        done = 1'b1;
+      end
+    join_none
+    m.wait_cycles(delay);
+
+    // Take all free entries but one with single copies, then fill with an original of 8 copies
+    watch_cycles.delete();
+    watch_handles.delete();
+    fill_watch = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      sessions.push_back(sess);
+      types.push_back(i % 3);
+      lengths.push_back(64);
+    end
+    for (int i = 0; i < 7; i++) singles.push_back(m.send_single(sess, 0, 64));
+    o2 = m.send_original(8, sessions, types, lengths);
+    m.wait_complete(o2);
+    while (!done && !m.failed) @(posedge clk);
+    fill_watch = 1'b0;
+
+    // Find the fill and the empty slot
+    fill_cycle = 0;
+    foreach (watch_handles[i]) if (fill_cycle == 0 && watch_handles[i] == m.o_handle[o2]) fill_cycle = watch_cycles[i];
+    gaps = int'(watch_cycles[watch_cycles.size() - 1] - watch_cycles[0] + 1) - watch_cycles.size();
+    gap = 0;
+    for (int i = 1; i < watch_cycles.size(); i++) if (watch_cycles[i] != watch_cycles[i - 1] + 1) gap = watch_cycles[i - 1] + 1;
+    placed = (gaps == 1 && watch_cycles.size() == 15);
+    offset = int'(fill_cycle - gap);
+    if (m.debug) $display("%0d fill trial kind %0d delay %0d: %0d gaps, offset %0d", cycle, kind, delay, gaps, offset);
+    if (kind == 0) result = d[0];
+    else if (kind == 1) result = d[3];
+    else begin
+      m.reg_read(A_IRQ_STATUS, d);
+      result = d[3];
+    end
+
+    // Empty the entries and clear the bit with the table not full
+    foreach (singles[i]) void'(m.release_orig(singles[i], -1));
+    void'(m.release_orig(o2, -1));
+    foreach (singles[i]) m.wait_freed(singles[i]);
+    m.wait_freed(o2);
+    m.reg_write(A_IRQ_STATUS, 32'h8);
+  endtask
+
+  // Sweep each kind of access across the fill. STATUS gives the last offset at which a read sees the table full;
+  // IRQ_STATUS[3] must be seen from one offset earlier (the cycle after), and a write of 1 in the same cycle as the
+  // set must leave the bit set. The sweep repeats near the boundary until both sides of it are placed, because the
+  // phase of pclk moves the access by a few slots from one trial to the next.
+  task automatic fill_sweep();
+    int offset;
+    bit result;
+    bit placed;
+    int full_last;
+    int boundary_delay;
+    int trials;
+    int results [3][int];
+    string line;
+    full_last = -100;
+    boundary_delay = -1;
+    trials = 0;
+    for (int delay = 0; delay <= 16 && boundary_delay < 0 && !m.failed; delay++) begin
+      fill_trial(0, delay, offset, result, placed);
+      trials++;
+      if (placed) results[0][offset] = result;
+      foreach (results[0][k]) begin
+        if (results[0][k] == 1 && results[0].exists(k + 1) && results[0][k + 1] == 0) begin
+          full_last = k;
+          boundary_delay = delay;
+        end
+      end
+    end
+    if (boundary_delay < 0) begin
+      m.fail("the sweep found no offset at which STATUS turns from full to not full");
+      return;
+    end
+    for (int kind = 1; kind < 3 && !m.failed; kind++) begin
+      for (int pass = 0; pass < 4 && !(results[kind].exists(full_last - 1) && results[kind].exists(full_last)); pass++) begin
+        for (int delay = boundary_delay - 3; delay <= boundary_delay + 2 && !m.failed; delay++) begin
+          fill_trial(kind, delay, offset, result, placed);
+          trials++;
+          if (placed) results[kind][offset] = result;
+        end
+      end
+    end
+    if (m.failed) return;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      line = "";
+      for (int k = -8; k <= 8; k++) if (results[kind].exists(k)) line = {line, $sformatf(" %0d:%0d", k, results[kind][k])};
+      note($sformatf("%s by offset from the fill:%s", kind == 0 ? "STATUS[0]" : (kind == 1 ? "IRQ_STATUS[3] read" :
+                     "IRQ_STATUS[3] after a write of 1"), line));
+    end
+    note($sformatf("%0d trials; reads see the table full up to offset %0d", trials, full_last));
+    foreach (results[0][k]) if (results[0][k] != (k <= full_last))
+      m.fail($sformatf("STATUS[0] reads %0d at offset %0d, against 1 at offset %0d", results[0][k], k, full_last));
+    foreach (results[1][k]) if (results[1][k] != (k <= full_last - 1))
+      m.fail($sformatf("IRQ_STATUS[3] reads %0d at offset %0d; the table is full to reads from offset %0d, so the bit is set from %0d",
+                       results[1][k], k, full_last, full_last - 1));
+    foreach (results[2][k]) if (results[2][k] != (k >= full_last))
+      m.fail($sformatf("IRQ_STATUS[3] is %0d after a write of 1 at offset %0d; the set falls at offset %0d and wins a write in its cycle",
+                       results[2][k], k, full_last));
+    if (!results[1].exists(full_last - 1) || !results[1].exists(full_last))
+      m.fail("the sweep did not place IRQ_STATUS reads either side of the set");
+    if (!results[2].exists(full_last - 1) || !results[2].exists(full_last))
+      m.fail("the sweep did not place a write of IRQ_STATUS in the cycle of the set and the one before");
+  endtask
+
   task automatic run_table_full();
     int o;
     int x;
@@ -2436,6 +2805,8 @@ module skyros_mcg_tb;
       held.push_back(m.send_original(m.range(2, 3), s, t, l));
     end
     m.wait_verdicts();
+    m.settle();
+    check_filled(1'b0, "with one entry free");
 
     // Fill the last entry with an original whose siblings must flow
     s = '{20, 21, 22, 23, 276, 277, 20, 21};
@@ -2450,6 +2821,25 @@ module skyros_mcg_tb;
     held.push_back(x);
     m.reg_read(A_STATUS, d);
     if (d[1:0] !== 2'b01) m.fail($sformatf("STATUS reads %02b with the table full and nothing waiting, expected 01", d[1:0]));
+    m.settle();
+    check_filled(1'b1, "once the table is full");
+
+    // Follow IRQ_STATUS[3] on apb_irq with and without its enable, then clear it with the table full
+    note("table-filled interrupt with and without its enable, cleared with the table full");
+    m.reg_write(A_IRQ_ENABLE, 32'h8);
+    check_irq_pin();
+    if (apb_irq !== 1'b1) m.fail("apb_irq low with IRQ_STATUS[3] and IRQ_ENABLE[3] set");
+    m.reg_write(A_IRQ_ENABLE, 32'h7);
+    check_irq_pin();
+    if (apb_irq !== 1'b0) m.fail("apb_irq high with IRQ_STATUS[3] set and IRQ_ENABLE[3] clear");
+    m.reg_write(A_IRQ_ENABLE, 32'hF);
+    check_irq_pin();
+    m.reg_write(A_IRQ_STATUS, 32'h7);
+    check_filled(1'b1, "after a write of 1 to bits 2:0 alone");
+    m.reg_write(A_IRQ_STATUS, 32'h8);
+    check_filled(1'b0, "cleared with the table full");
+    check_irq_pin();
+    if (apb_irq !== 1'b0) m.fail("apb_irq high after IRQ_STATUS[3] was cleared");
 
     // Hold a new original back through releases that empty no entry
     y = m.send_single(22, 0, 777);
@@ -2460,6 +2850,7 @@ module skyros_mcg_tb;
     foreach (held[i]) if (i < 6 && m.release_count(held[i]) > 1) void'(m.release_orig(held[i], 1));
     m.wait_cycles(60);
     if (m.copy_q.size() != 1) m.fail("a new original went ahead of any free");
+    check_filled(1'b0, "with the table still full and an original waiting");
 
     // Empty one entry for the waiting original
     z = held.pop_front();
@@ -2467,6 +2858,10 @@ module skyros_mcg_tb;
     m.wait_freed(z);
     m.wait_verdicts();
     held.push_back(y);
+    m.settle();
+    check_filled(1'b1, "once the waiting original took the freed entry");
+    check_irq_pin();
+    if (apb_irq !== 1'b1) m.fail("apb_irq low after the table filled again");
 
     // Queue siblings in the copy FIFO behind an original that waits for an entry, then free one
     note("siblings queued behind a waiting original");
@@ -2482,6 +2877,7 @@ module skyros_mcg_tb;
         l.push_back(m.range(64, 3000));
       end
       if (m.m_held != m.depth) m.fail("bench: table not full before queueing siblings");
+      m.reg_write(A_IRQ_STATUS, 32'h8);
       w = m.send_original(n, s, t, l);
       m.wait_cycles(80);
       if (m.o_verd[w] != 0) m.fail("a new original went ahead with every entry in use");
@@ -2495,7 +2891,36 @@ module skyros_mcg_tb;
         m.fail($sformatf("%0d copies queued behind a waiting original left over %0d cycles, expected one a cycle",
                          m.copies_out - n0, track_out_last - track_out_first + 1));
       held.push_back(w);
+      m.settle();
+      check_filled(1'b1, "once a waiting original with queued siblings took the freed entry");
     end
+
+    // Free one entry with nothing waiting, then fill it
+    note("one entry freed with nothing waiting, then filled");
+    m.reg_write(A_IRQ_STATUS, 32'h8);
+    z = held.pop_front();
+    void'(m.release_orig(z, -1));
+    m.wait_freed(z);
+    m.settle();
+    m.reg_read(A_STATUS, d);
+    if (d[1:0] !== 2'b00) m.fail($sformatf("STATUS reads %02b with one entry free, expected 00", d[1:0]));
+    check_filled(1'b0, "with one entry free");
+    y = m.send_single(23, 0, 1234);
+    m.wait_complete(y);
+    held.push_back(y);
+    m.settle();
+    check_filled(1'b1, "once a new original filled the table");
+
+    // Time reads and writes against the fill, with eight entries free before each trial
+    note("APB accesses placed against the fill, cycle by cycle");
+    for (int i = 0; i < 8; i++) begin
+      z = held.pop_front();
+      void'(m.release_orig(z, -1));
+      m.wait_freed(z);
+    end
+    m.settle();
+    m.reg_write(A_IRQ_STATUS, 32'h8);
+    fill_sweep();
 
     // Interleave new originals and releases with the table full
     note("churning with the table full");
@@ -2507,6 +2932,7 @@ module skyros_mcg_tb;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
     m.gen_rel_hold_min = m.depth - 1;
+    m.irq_writes_start(120);
     for (int i = 0; i < 4000 && !m.failed; i++) begin
       @(posedge clk);
       foreach (held[k]) begin
@@ -2515,6 +2941,7 @@ module skyros_mcg_tb;
     end
 
     // Measure throughput with three to one entries free
+    m.irq_writes_stop();
     m.gen_rel_random = 0;
     m.gen_cmin = 3;
     m.gen_cmax = 8;
@@ -2656,6 +3083,7 @@ module skyros_mcg_tb;
     m.gen_rel_random = 1;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
+    m.irq_writes_start(150);
     m.wait_cycles(4000);
     m.finish_run();
   endtask
@@ -2687,7 +3115,11 @@ module skyros_mcg_tb;
         bit e;
         repeat (4) @(posedge tck);
         m.apb_raw(1'b0, A_ID, 32'h0, x, e);
-        if (!e && x[31:16] !== 16'h4D01) m.fail("APB read in flight at the BIST request returned a wrong ID");
+        if (!e && x[31:16] !== ID_HIGH) m.fail("APB read in flight at the BIST request returned a wrong ID");
+
+        // Follow it with a write of IRQ_ENABLE that flips bit 3, carried out or refused by the drain
+        m.apb_raw(1'b1, A_IRQ_ENABLE, {28'h5A5A5A5, ~m.m_irq_enable[3], m.m_irq_enable[2:0]}, x, e);
+        if (!e) m.m_irq_enable[3] = ~m.m_irq_enable[3];
       end
     join_none
     tap_dr(2, 64'h1, d);
@@ -2736,7 +3168,7 @@ module skyros_mcg_tb;
     tap_ir(IR_BIST_STATUS);
     tap_dr(14, 64'h0, d);
     if (d[1] !== 1'b0) m.fail("BIST mode still active after the request was withdrawn");
-    m.reg_write(A_IRQ_STATUS, 32'h7);
+    m.reg_write(A_IRQ_STATUS, 32'hF);
   endtask
 
   task automatic run_bist();
@@ -2783,7 +3215,9 @@ module skyros_mcg_tb;
     m.gen_cmax = 4;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
+    m.irq_writes_start(150);
     m.wait_cycles(1500);
+    m.irq_writes_stop();
     bist_session(cycles_run);
     $display("FIGURE bist_cycles %0d", cycles_run);
     note($sformatf("March C- took at most %0d cycles from the last poll before BIST mode to done", cycles_run));
@@ -2804,8 +3238,10 @@ module skyros_mcg_tb;
     m.gen_defaults();
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
+    m.irq_writes_start(150);
     m.wait_cycles(2000);
     m.drain_all();
+    m.irq_writes_stop();
 
     // Request BIST with the table full and copies queued
     note("BIST requested with the table full and copies queued");
@@ -2942,7 +3378,7 @@ module skyros_mcg_tb;
     // Send reserved-type copies at one a cycle
     note("reserved-type burst");
     m.reg_read(A_ERR_RES, d);
-    m.reg_write(A_IRQ_STATUS, 32'h7);
+    m.reg_write(A_IRQ_STATUS, 32'hF);
     check_irq_pin();
     o = m.new_orig();
     for (int i = 0; i < 120; i++) m.push_copy(o, m.run_sessions[i % 8], 3, m.range(64, 1500));
@@ -2982,6 +3418,7 @@ module skyros_mcg_tb;
     m.gen_rel_random = 1;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
+    m.irq_writes_start(100);
     for (int k = 0; k < 40 && !m.failed; k++) begin
       m.read_counters(m.run_sessions[k % 8]);
       if (k % 5 == 0) m.reg_read(a_tokens(m.run_sessions[k % 8]), d);
@@ -2992,7 +3429,7 @@ module skyros_mcg_tb;
     m.gen_on = 1'b0;
     m.finish_run();
     m.check_irq_status();
-    m.reg_write(A_IRQ_STATUS, 32'h7);
+    m.reg_write(A_IRQ_STATUS, 32'hF);
     check_irq_pin();
   endtask
 
@@ -3034,8 +3471,10 @@ module skyros_mcg_tb;
     m.gen_rel_pct = 10;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
+    m.irq_writes_start(300);
     m.wait_until_cycle(rst_release_cycle + 28 * 1024);
     m.drain_all();
+    m.irq_writes_stop();
 
     // Fill every dispatch slot from tick 31 to past tick 64 with copies of a disabled session. The refresh that falls
     // due at tick 32 then finds no idle slot and is forced at tick 64, which leaves exactly one cycle without a verdict.
@@ -3160,16 +3599,18 @@ module skyros_mcg_tb;
     m.gen_rel_pct = 80;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
+    m.irq_writes_start(150);
     m.wait_cycles(2500);
+    m.irq_writes_stop();
 
-    // Assert rst_n alone with an APB access waiting on the core
+    // Assert rst_n alone with an APB write of IRQ_ENABLE waiting on the core
     note("rst_n alone in mid-traffic");
     fork
       begin
         logic [31:0] x;
         bit e;
-        m.apb_raw(1'b0, A_ID, 32'h0, x, e);
-        if (!e && x[31:16] !== 16'h4D01) m.fail("APB read cut by rst_n returned wrong data without an error");
+        m.apb_raw(1'b1, A_IRQ_ENABLE, 32'h0000_000F, x, e);
+        if (!e) m.fail("APB write cut by rst_n completed without an error");
       end
     join_none
     repeat (3) @(posedge pclk);
@@ -3202,11 +3643,13 @@ module skyros_mcg_tb;
         bit e;
         e = 1'b1;
         while (e && !m.failed) begin
-          m.apb_raw(1'b0, A_ID, 32'h0, x, e);
+          m.apb_raw(1'b1, A_IRQ_ENABLE, 32'hFFFF_FFF9, x, e);
           if (e && m.apb_last_waits > 2) m.fail("APB access during the sweep was not refused at once");
           if (e && core_up && cycle - core_up_cycle > 40) m.fail("APB accesses still refused after the sweep ended");
         end
-        if (x[31:16] !== 16'h4D01) m.fail("first APB read after the sweep returned a wrong ID");
+        m.m_irq_enable = 4'h9;
+        m.apb_raw(1'b0, A_ID, 32'h0, x, e);
+        if (e || x[31:16] !== ID_HIGH) m.fail("first APB read after the sweep returned a wrong ID");
       end
     join_none
     wait_core_ready(256, 300, "rst_n rose");
@@ -3219,10 +3662,11 @@ module skyros_mcg_tb;
     m.settle();
     m.reg_read(A_ERR_REL, d);
     m.reg_read(A_IRQ_ENABLE, d);
+    if (d[3:0] !== 4'h9) m.fail($sformatf("IRQ_ENABLE reads %04b after the first write behind the sweep, expected 1001", d[3:0]));
     m.reg_read(a_limit(2), d);
     m.reg_read(a_cfg_lo(70) + 4, d);
     m.check_irq_status();
-    m.reg_write(A_IRQ_STATUS, 32'h7);
+    m.reg_write(A_IRQ_STATUS, 32'hF);
 
     // Release rst_n with scan_mode set, which bypasses the reset synchronizer
     note("rst_n released with scan_mode set");
@@ -3259,7 +3703,9 @@ module skyros_mcg_tb;
     m.gen_rel_pct = 80;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
+    m.irq_writes_start(150);
     m.wait_cycles(1500);
+    m.irq_writes_stop();
 
     // Assert presetn alone in the middle of a write
     note("presetn alone in mid-traffic");
@@ -3309,7 +3755,7 @@ module skyros_mcg_tb;
     m.reg_read(A_IRQ_ENABLE, d);
     check_irq_pin();
     if (apb_irq !== 1'b1) m.fail("apb_irq did not return after presetn");
-    m.reg_write(A_IRQ_STATUS, 32'h7);
+    m.reg_write(A_IRQ_STATUS, 32'hF);
 
     // Cut a write with a pulse of one pclk edge, so that the next access waits for the core to finish it
     fork
@@ -3340,6 +3786,29 @@ module skyros_mcg_tb;
     m.pw_deadline = t1 + 8;
     m.wait_cycles(10);
     m.reg_write(a_limit(2), 24'hFFFFFF);
+
+    // Cut a write of IRQ_ENABLE with bit 3 set; it takes effect, and the first access after presetn reads it
+    fork
+      begin
+        logic [31:0] x;
+        bit e;
+        m.apb_raw(1'b1, A_IRQ_ENABLE, 32'h0000_000B, x, e);
+        if (!m.apb_aborted) m.fail("bench: presetn missed the access in flight");
+      end
+    join_none
+    repeat (3) @(posedge pclk);
+    #1.3;
+    presetn = 1'b0;
+    @(posedge pclk);
+    #1.1;
+    presetn = 1'b1;
+    wait (m.apb_served == m.apb_issued);
+    m.m_irq_enable = 4'hB;
+    @(posedge pclk);
+    m.reg_read(A_IRQ_ENABLE, d);
+    if (d[3:0] !== 4'hB) m.fail($sformatf("IRQ_ENABLE reads %04b after a write cut by presetn, expected 1011", d[3:0]));
+    check_irq_pin();
+    m.reg_write(A_IRQ_ENABLE, 32'h2);
 
     // Assert trst_n alone in the middle of a scan
     note("trst_n alone in mid-traffic");
@@ -3390,11 +3859,12 @@ module skyros_mcg_tb;
     tap_ir(IR_BIST_STATUS);
     tap_dr(14, 64'h0, dj);
     if (dj[1] !== 1'b0) m.fail("BIST mode still active after trst_n");
-    m.reg_write(A_IRQ_STATUS, 32'h7);
+    m.reg_write(A_IRQ_STATUS, 32'hF);
     m.config_varied(m.run_sessions, 1'b1);
     m.gen_defaults();
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
+    m.irq_writes_start(150);
     m.wait_cycles(1500);
     m.finish_run();
   endtask
@@ -3467,7 +3937,9 @@ module skyros_mcg_tb;
     m.wait_verdicts();
     note($sformatf("%0d entries held, dropped first copies with siblings behind", m.depth - 1));
     for (int gap = 0; gap < 10 && !m.failed; gap++) begin
-      // Drop a first copy, admit a sibling a few cycles behind it, and queue a new original
+      // Drop a first copy, admit a sibling a few cycles behind it, and queue a new original. The dropped copy
+      // holds the last entry while it is in the pipeline, so it fills the table.
+      m.reg_write(A_IRQ_STATUS, 32'h8);
       a = m.new_orig();
       m.push_copy(a, (gap % 3 == 2) ? Sa : Sd, (gap % 3 == 2) ? 3 : 0, 500 + gap);
       m.gen_cpy_pct = 100;
@@ -3481,6 +3953,7 @@ module skyros_mcg_tb;
       b = m.send_single(Sb, 0, 300 + gap);
       m.wait_complete(a);
       m.wait_cycles(40);
+      check_filled(1'b1, "after a dropped first copy took the last entry");
       if (m.copy_q.size() == 0 && m.o_verd[b] != 0) m.fail("a new original took the entry of a dropped copy whose sibling was admitted");
       if (gap == 4) begin
         m.reg_read(A_STATUS, d);
@@ -3557,6 +4030,7 @@ module skyros_mcg_tb;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
     m.gen_rel_hold_min = m.depth - 2;
+    m.irq_writes_start(150);
     m.wait_cycles(3000);
     m.finish_run();
   endtask
@@ -3641,7 +4115,7 @@ module skyros_mcg_tb;
     wait_core_ready(0, 600, "the BIST request was withdrawn");
     m.wait_verdicts();
     m.settle();
-    m.reg_write(A_IRQ_STATUS, 32'h7);
+    m.reg_write(A_IRQ_STATUS, 32'hF);
   endtask
 
   // Sweep counter reads and copy requests across the drain start

@@ -35,12 +35,20 @@ module skyros_mcg_cases_tb;
     logic [31:0] rdata;
     logic [31:0] mask;
     logic        error;
+    logic        cut;
   } response_t;
 
   typedef struct packed {
     int   cycle;
     logic level;
   } level_t;
+
+  typedef struct packed {
+    int   cycle;
+    logic core;
+    int   length;
+    int   span;
+  } pulse_t;
 
   // clocks and resets
   real period_ns = 0.909;
@@ -141,6 +149,7 @@ module skyros_mcg_cases_tb;
   word_t     releases[$];
   access_t   accesses[$];
   int        irq_checks[$];
+  pulse_t    pulses[$];
   verdict_t  verdicts[$];
   response_t responses[$];
   level_t    levels[$];
@@ -184,14 +193,15 @@ module skyros_mcg_cases_tb;
     releases.delete();
     accesses.delete();
     irq_checks.delete();
+    pulses.delete();
     verdicts.delete();
     responses.delete();
     levels.delete();
     last_cycle = 0;
 
-    fd = $fopen({"tests/cases/", name, ".stim"}, "r");
+    fd = $fopen({case_dir, name, ".stim"}, "r");
     if (fd == 0) begin
-      $display("case %s: cannot open tests/cases/%s.stim", name, name);
+      $display("case %s: cannot open %s%s.stim", name, case_dir, name);
       return 1'b0;
     end
     while ($fgets(line, fd) != 0) begin
@@ -212,6 +222,10 @@ module skyros_mcg_cases_tb;
         accesses.push_back('{int'(f0), 1'b0, f1[15:0], 32'd0});
       else if (op == "irq")
         irq_checks.push_back(int'(f0));
+      else if (op == "rst")
+        pulses.push_back('{int'(f0), 1'b1, int'(f1), int'(f2)});
+      else if (op == "prst")
+        pulses.push_back('{int'(f0), 1'b0, int'(f1), 0});
       else begin
         $display("case %s: unknown stimulus line: %s", name, line);
         $fclose(fd);
@@ -220,9 +234,9 @@ module skyros_mcg_cases_tb;
     end
     $fclose(fd);
 
-    fd = $fopen({"tests/cases/", name, ".expect"}, "r");
+    fd = $fopen({case_dir, name, ".expect"}, "r");
     if (fd == 0) begin
-      $display("case %s: cannot open tests/cases/%s.expect", name, name);
+      $display("case %s: cannot open %s%s.expect", name, case_dir, name);
       return 1'b0;
     end
     while ($fgets(line, fd) != 0) begin
@@ -234,7 +248,7 @@ module skyros_mcg_cases_tb;
       if (op == "bm")
         verdicts.push_back('{int'(f5), f0[1:0], f1[8:0], f2[1:0], f3[13:0], f4[20:0]});
       else if (op == "apb")
-        responses.push_back('{int'(f5), f0[0], f1[15:0], f2[31:0], f3[31:0], f4[0]});
+        responses.push_back('{int'(f5), f0[0], f1[15:0], f2[31:0], f3[31:0], f4[0], f4 == 2});
       else if (op == "irq")
         levels.push_back('{int'(f1), f0[0]});
       else begin
@@ -307,6 +321,8 @@ module skyros_mcg_cases_tb;
   task automatic drive_accesses();
     logic [31:0] rdata;
     logic        error;
+    logic        cut;
+    bit          held;
     int          waited;
     response_t   expected;
     foreach (accesses[i]) begin
@@ -314,7 +330,14 @@ module skyros_mcg_cases_tb;
         @(negedge clk);
       if (abort)
         break;
-      if (now_cycle() > accesses[i].cycle + 8)
+
+      // Start an access that falls in presetn in the first pclk cycle after it
+      held = 1'b0;
+      while (presetn !== 1'b1 && !abort) begin
+        held = 1'b1;
+        @(presetn);
+      end
+      if (now_cycle() > accesses[i].cycle + 8 && !held)
         fail($sformatf("APB access of cycle %0d starts late, the previous one was slow", accesses[i].cycle));
       @(posedge pclk);
       #1;
@@ -327,8 +350,13 @@ module skyros_mcg_cases_tb;
       #1;
       apb_penable = 1'b1;
       waited = 0;
+      cut = 1'b0;
       forever begin
         @(negedge pclk);
+        if (presetn !== 1'b1) begin
+          cut = 1'b1;
+          break;
+        end
         if (apb_pready === 1'b1) begin
           rdata = apb_prdata;
           error = apb_pslverr;
@@ -355,12 +383,51 @@ module skyros_mcg_cases_tb;
         expected = responses[responses_seen];
         if (expected.address != (accesses[i].address & 16'hFFFC) || expected.write != accesses[i].write)
           fail($sformatf("APB response order: expected %h, accessed %h", expected.address, accesses[i].address));
-        else if (error !== expected.error || ((rdata ^ expected.rdata) & expected.mask) != 0 || $isunknown(rdata & expected.mask))
+        else if (cut != expected.cut)
+          fail($sformatf("APB access to %h (stimulus cycle %0d) %0s by presetn", accesses[i].address, expected.cycle,
+                         cut ? "cut, expected to complete" : "completed, expected to be cut"));
+        else if (!cut && (error !== expected.error || ((rdata ^ expected.rdata) & expected.mask) != 0 || $isunknown(rdata & expected.mask)))
           fail($sformatf("APB %0s %h (stimulus cycle %0d): expected data %h pslverr %0d, seen data %h pslverr %0d",
                          expected.write ? "write" : "read", expected.address, expected.cycle,
                          expected.rdata & expected.mask, expected.error, rdata & expected.mask, error));
       end
       responses_seen++;
+    end
+    drivers_done++;
+  endtask
+
+  // core and APB resets inside a case
+  task automatic drive_pulses();
+    int waited;
+    foreach (pulses[i]) begin
+      while (now_cycle() < pulses[i].cycle - 1 && !abort)
+        @(negedge clk);
+      if (abort)
+        break;
+      if (pulses[i].core) begin
+        rst_n = 1'b0;
+        repeat (pulses[i].length) @(negedge clk);
+        rst_n = 1'b1;
+
+        // Count the first cycle with both ready outputs high as the case states it
+        waited = 0;
+        while (!(eg_cpy_ready === 1'b1 && eg_rel_ready === 1'b1) && waited < 2000 && !abort) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (now_cycle() >= pulses[i].cycle + pulses[i].span - 1) begin
+          fail($sformatf("ready rose in cycle %0d, after the %0d cycles that the case allows for the sweep",
+                         now_cycle() + 1, pulses[i].span));
+          abort = 1'b1;
+          break;
+        end
+        base = edges + 1 - (pulses[i].cycle + pulses[i].span);
+      end else begin
+        @(negedge pclk);
+        presetn = 1'b0;
+        repeat (pulses[i].length) @(negedge pclk);
+        presetn = 1'b1;
+      end
     end
     drivers_done++;
   endtask
@@ -448,15 +515,16 @@ module skyros_mcg_cases_tb;
           drive_releases();
           drive_accesses();
           check_levels();
+          drive_pulses();
         join_none
 
         // wait for the drivers, then for the pipeline to empty
-        while (drivers_done < 4 && now_cycle() < last_cycle + 6000)
+        while (drivers_done < 5 && now_cycle() < last_cycle + 6000)
           @(negedge clk);
-        if (drivers_done < 4) begin
+        if (drivers_done < 5) begin
           fail("stimulus not accepted in time");
           abort = 1'b1;
-          while (drivers_done < 4)
+          while (drivers_done < 5)
             @(negedge clk);
         end
         while (now_cycle() < last_cycle + 400)
@@ -482,6 +550,9 @@ module skyros_mcg_cases_tb;
     end
   endtask
 
+  // Directed cases are read from tests/cases, or from the folder that +case_dir gives
+  string case_dir = "tests/cases/";
+
   // case list
   initial begin
     string selected;
@@ -490,12 +561,14 @@ module skyros_mcg_cases_tb;
     int    fd;
     int    n;
 
+    if ($value$plusargs("case_dir=%s", case_dir))
+      case_dir = {case_dir, "/"};
     if (!$value$plusargs("case=%s", selected))
       selected = "all";
     if (selected == "all") begin
-      fd = $fopen("tests/cases/cases.list", "r");
+      fd = $fopen({case_dir, "cases.list"}, "r");
       if (fd == 0) begin
-        $display("cannot open tests/cases/cases.list");
+        $display("cannot open %scases.list", case_dir);
         $display("BENCH FAIL");
         $finish;
       end
