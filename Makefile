@@ -11,13 +11,16 @@ include flow/flow.mk
 include flow/views.mk
 include tests/checks.mk
 include flow/census.mk
-include eco/eco1.mk
 
-.PHONY: ci test bench mutants coverage refresh-test cases early signoff clean
+.PHONY: ci ci-simulation ci-flow test bench mutants coverage refresh-test cases early signoff clean
 
-# Checks that run on every landing
-ci: bench refresh-test cases check-four-state-rtl mutants coverage flow-ci early eco1-bench eco1-cases eco1-four-state-rtl \
-	eco1-early
+# Checks that run on every landing: the simulations and the flow to global placement run side by side
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-simulation ci-flow
+
+ci-simulation: bench refresh-test cases check-four-state-rtl mutants coverage
+
+ci-flow: flow-ci early
 
 test: ci
 
@@ -48,13 +51,11 @@ cases:
 early: $(FLOW_BUILD)/5_1_global_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_1_global_place.odb -j $(JOBS) --out build/signoff/early
 
-# Every check of both levels from a clean checkout, the release then metal revision 1: the own checks run even
-# when sign-off fails
+# Every check from a clean checkout: the own checks and views run even when sign-off fails
 signoff: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/power_sources.toml $(BASE_RECORDS)
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) -j 4 handoff-views || status=1; \
-	$(MAKE) eco1-signoff || status=1; exit $$status
+	$(MAKE) -j 4 handoff-views || status=1; exit $$status
 
 clean:
 	rm -rf build/signoff build/refresh

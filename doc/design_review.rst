@@ -594,3 +594,107 @@ reach or number of spares, the chain balance, the choice of clock leaf or the fr
      - None: the APB slave holds the request word until the access is acknowledged, so no such change can occur, and
        the bench checks bit 3 of every IRQ register read against the reference model.
      - the patched bench's reads of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+
+Reading release 1.3
+-------------------
+
+Release 1.3 as built (its run record, README, the ECO's sign-off configuration, patch and log excerpts, the layout
+picture, the memory wrappers and the memories' Liberty) was read for faults. No flow was run for this reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.3's ECO level was made by later make invocations in the release build, and no build had made the
+       ECO's database again, so the metal revision's masks had never been rebuilt by one ``make signoff`` from a
+       clean checkout.
+     - serious
+     - One ``make signoff`` from an empty build at tag ``v1.3`` in a clean clone, both levels, with its wall time,
+       both verdicts, the record check, and the digest, chain description and spare inventory compared with the
+       committed ones.
+     - runs/rebuild-1.3.rst
+   * - G2
+     - A new set of base layers built from the main line's RTL would lose ``IRQ_STATUS[3]`` and the revision fields,
+       because release 1.3's function existed only as a patch on a copy, so software written for 1.3 would break.
+     - serious
+     - The RTL, reference model, testbench, directed cases and own benches carry the function as ordinary source,
+       with revision B's fields (``ID[23:16]`` 0x03, IDCODE 0x2534D001). Bit 3 of the write data is carried down the
+       pipeline, so the P1 tap and its assertion (row M6) are gone. The metal-only level left the main line and
+       release 1.3 is built from its tag.
+     - the bench's twelve runs, the directed cases and the four-state reset of the RTL on revision B's RTL
+   * - G3
+     - Every memory clock pin is clocked in every cycle: 22 pins at 1.345 pJ an edge draw 65.1 mW of 116.6 mW, while
+       the workload needs 5 to 9 of them in a cycle.
+     - serious
+     - Revision B gates each memory clock pin by its port's access. The baseline measures each pin's share of
+       needed cycles first.
+     - runs/power-baseline.rst; the gating waits for revision B's second step
+   * - G4
+     - The set and the write-1-to-clear of ``IRQ_STATUS[3]`` in one cycle were covered only by the testbench's
+       sweep, because the case format could not place an APB write in the cycle of the table filling.
+     - lesser
+     - A directed case places the write in that cycle, with the case format extended for it.
+     - the directed case ``table_irq_same_cycle``
+
+Revision B
+----------
+
+The plan of revision B was worked through case by case against release 1.3 as built (the memory wrappers, intake,
+meter, counters, configuration and their Liberty). It confirmed the plan's power arithmetic (1.345 pJ an edge, 22
+pins, 65.1 mW) and showed no fault in read data while a clock stops, the power check's activity source, a latch-based
+gate in gate-level simulation, equivalence, or the gates' test enable in shift and BIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The project's clock gate is the kit's x1 cell. Driving one 25 fF macro clock pin it gives a 329 ps edge at SS,
+       over the kit's 320 ps and the macro's 227 ps limits, and about 190 ps of delay, at all 22 pins.
+     - serious
+     - A gate of enough drive for the memories (x4 gives about 65 ps at that load), or a clock buffer after the gate,
+       with its delay counted in the enable budget.
+     - waits for revision B's second step: slew and the clock pin slew figure at every macro pin
+   * - B2
+     - Ten of the 22 enables (state reads, configuration macros, FIFO read and write) depend on the same cycle's
+       arbiter grant, and a gate's setup is taken at its own clock pin, earlier than the macro's by the gate's delay.
+       The path into a state bank's read enable had +109 ps at placement, so an x1 gate would leave it near -100 ps.
+       Deciding a cycle earlier would move arbitration, latency and the FIFO credit, which the fixed testbench
+       checks.
+     - serious
+     - Enables from registers gate exactly. The ten gate exactly only where placed timing meets the gate's setup
+       with margin, else by a registered enable that covers every access of the next cycle, while the macro's own
+       enable pins still decide exactly. The extra clocked pins are counted in the power estimate.
+     - runs/power-baseline.rst (the registered enables' cost); the enable slack table waits for revision B's second
+       step
+   * - B3
+     - The plan had the bench count internal memory pins and add cases as new runs. Sign-off's bench reads only the
+       top's ports and allows twelve runs (all used) within 40 s, and an extra bench counts at no release and runs
+       on no netlist.
+     - moderate
+     - The new cases are folded into the twelve runs within 40 s, and pin use is counted by a script of the
+       project's own on the workload's activity.
+     - the bench's twelve runs and their time; runs/power-baseline.rst for pin use
+   * - B4
+     - A split of the macros' 90.8 mW by Liberty pin class, closed by subtraction, would credit data pins with the
+       24 mW that the specification adds for IR (2 mW a macro), and send the other power work after nothing.
+     - moderate
+     - The baseline lists the 24 mW allowance on its own row. Gating cannot reduce it.
+     - runs/power-baseline.rst
+   * - B5
+     - The 1R1W model samples the write pins on ``rclk`` with a comment that both clocks are one net. Once the ports
+       are gated apart the comment is false, though the read-during-write check still sees aligned edges.
+     - lesser
+     - The models clock each port on its own pin and say so.
+     - waits for revision B's second step: the bench on RTL and netlists

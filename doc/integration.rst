@@ -25,9 +25,9 @@ file                                            content
 ``sdc/skyros_mcg.MODE.CORNER.sdc``              standalone constraints for ``func``, ``shift``, ``capture`` and ``bist`` at each corner
 =============================================== ====================================================================
 
-For release 1.3, ``make eco1-views`` writes the same files from the database of metal revision 1 into
-``build/views_eco1``, with that release's scan chain description under ``scan/``. The description is committed as
-``doc/eco1/scan_chains.txt``.
+Release 1.3's views are built from tag ``v1.3``: there ``make signoff`` builds release 1.2's database and then
+metal revision 1, whose views ``make eco1-views`` writes into ``build/views_eco1`` with that release's scan chain
+description under ``scan/``.
 
 The kit has one extraction rule set, so the three SPEF files are the same. They are the sign-off run's own
 extraction, which counts the via resistances that the flow's extraction leaves out, so the Liberty models and a
@@ -115,8 +115,8 @@ of ``tck`` before the pad. All JTAG budgets of the block are taken against the r
 ``jtag_tdi`` may arrive up to 10 ns after it, which lets the chip launch them on the falling edge, and ``jtag_tdo`` is
 valid within 10 ns of it, which is when the falling-edge retiming flop takes it.
 
-Each instance has its own TAP, with no boundary scan. Its IDCODE is 0x0534D001 in release 1.2 and 0x1534D001 in
-release 1.3. The four instances return the same IDCODE, so the chip's TAP network tells them apart by their position
+Each instance has its own TAP, with no boundary scan. Its IDCODE is 0x0534D001 in release 1.2, 0x1534D001 in
+release 1.3 and 0x2534D001 in revision B. The four instances return the same IDCODE, so the chip's TAP network tells them apart by their position
 in it.
 
 Port budgets
@@ -202,31 +202,32 @@ synchronized request does not fall and rise again within two cycles (design revi
 TEST_CTRL bits only at Update-DR, at most once every 22 core cycles with ``tck`` at 50 MHz, so a TAP access meets
 this.
 
-Release 1.3
------------
+Releases 1.3 and revision B
+---------------------------
 
 Release 1.3 is metal revision 1 of release 1.2, made in metal only on the same base layers. The outline, the pins
 and their order, and the port budgets are the same in both. The timing models and SPEF of each release come from its
-own database.
+own database. Revision B (release 1.4) carries release 1.3's function in its RTL on new base layers, with the same
+pins and budgets. It is not laid out yet, so its views do not exist yet.
 
 Software sees one new function, the table-filled interrupt. ``IRQ_STATUS[3]`` is set when the in-flight table
 becomes full and is cleared by a write of 1, and ``IRQ_ENABLE[3]`` is its enable, reset 0. The interface
-specification gives the exact rule. Software tells the two releases apart by the version field of ``ID``, and the
-tester by the version field of IDCODE:
+specification gives the exact rule. Revision B has the same function. Software tells the releases apart by the
+version field of ``ID``, and the tester by the version field of IDCODE:
 
-=============================== ======================== ========================== ===========================
-item                            release 1.2              release 1.3                read by
-=============================== ======================== ========================== ===========================
-``ID[23:16]``                   0x01                     0x02                       software, over APB
-IDCODE                          0x0534D001 (version 0)   0x1534D001 (version 1)     the tester, bits [31:28]
-``IRQ_STATUS[3]``,              read 0, writes ignored   table-filled interrupt     software
-``IRQ_ENABLE[3]``                                        and its enable
-=============================== ======================== ========================== ===========================
+=================== ======================== ======================== ======================== ==========================
+item                release 1.2              release 1.3              revision B               read by
+=================== ======================== ======================== ======================== ==========================
+``ID[23:16]``       0x01                     0x02                     0x03                     software, over APB
+IDCODE              0x0534D001 (version 0)   0x1534D001 (version 1)   0x2534D001 (version 2)   the tester, bits [31:28]
+``IRQ_STATUS[3]``,  read 0, writes ignored   table-filled interrupt   table-filled interrupt   software
+``IRQ_ENABLE[3]``                            and its enable           and its enable
+=================== ======================== ======================== ======================== ==========================
 
 Drivers must write every register bit that the interface specification does not list as 0. A driver written for
 release 1.2 that writes ones to the unlisted bits of ``IRQ_ENABLE`` (0xFFFFFFFF to enable everything, for example)
-enables bit 3 on release 1.3 and takes an interrupt each time the table fills. Set ``IRQ_ENABLE[3]`` only after
-``ID`` has returned version 0x02.
+enables bit 3 on release 1.3 and revision B and takes an interrupt each time the table fills. Set
+``IRQ_ENABLE[3]`` only after ``ID`` has returned version 0x02 or later.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -254,8 +255,9 @@ of the accounting unit, as repeaters along the write-data path to them, and at t
 over a spare whose use would leave some logic cell farther than 15 um from every free spare of its kind. It uses 29
 of the 1,638 spares in 10 clusters: 3 flops, 7 INVx2, 5 NAND2x2, 5 NOR2x2, 2 AOI22x1, 2 OAI22x1, 4 BUFx4f and one
 TIELO, and no XOR2 or delay cell. Its three spare flops are clocked from the leaves of the interrupt registers and
-stitched into the chain beside them. The spare inventory of release 1.3 (``doc/eco1/spare_inventory.txt``, written
-by the ECO) marks each spare that the change uses with its role, and its header gives the spares used and left, in
+stitched into the chain beside them. The spare inventory of release 1.3 (``doc/eco1/spare_inventory.txt`` at tag
+``v1.3``, written by the ECO) marks each spare that the change uses with its role, and its header gives the spares used and left, in
 all and by kind. A later metal change must start from that inventory, not from release 1.2's. The spare check of
 release 1.3 exempts the used spares from the tie and open-output rules and measures the reach of the free ones only:
-after metal revision 1, every kind's free spares still lie within 14.9 um of every logic cell.
+after metal revision 1, every kind's free spares still lie within 14.9 um of every logic cell. Revision B gets new
+spare clusters, a new inventory and a new digest with its base layers.

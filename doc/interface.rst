@@ -5,10 +5,20 @@ This document gives what is seen at the ports and registers of Skyros-MCG. The b
 the in-flight table, the meter) is in the design specification. Times are in cycles of the port's own clock unless
 stated.
 
-It covers releases 1.2 and 1.3. Release 1.3 is metal revision 1 of release 1.2, made in metal only on the same base
-layers. It adds the table-filled interrupt (``IRQ_STATUS[3]`` and its enable ``IRQ_ENABLE[3]``) and raises the version
-fields of ``ID`` and of the TAP's IDCODE. Everything else is the same in both, and where they differ the release is
-named.
+It covers releases 1.2, 1.3 and revision B (release 1.4). Release 1.3 is metal revision 1 of release 1.2, made in
+metal only on the same base layers. It adds the table-filled interrupt (``IRQ_STATUS[3]`` and its enable
+``IRQ_ENABLE[3]``) and raises the version fields of ``ID`` and of the TAP's IDCODE. Revision B carries release 1.3's
+function on new base layers and raises the version fields again. Everything else is the same in all three, and where
+they differ the release is named.
+
+======================= ============== ============== ==============
+field                   release 1.2    release 1.3    revision B
+======================= ============== ============== ==============
+``ID[23:16]``           0x01           0x02           0x03
+TAP IDCODE              0x0534D001     0x1534D001     0x2534D001
+``IRQ_STATUS[3]``       reads 0        table filled   table filled
+``IRQ_ENABLE[3]``       reads 0        enable         enable
+======================= ============== ============== ==============
 
 Ports
 -----
@@ -119,7 +129,7 @@ two macros addressed in one cycle              cannot happen: one event is dispa
 a FIFO written and read at one address         cannot happen: ready does not allow a word into a full FIFO
 an ``IRQ_STATUS`` bit set and written with 1   the bit stays set when its event comes in the ``clk`` cycle in which the
 in one cycle                                   write is carried out, so no event is lost. This holds for bits 2:0 and,
-                                               in release 1.3, for bit 3 when the table-full flag rises in that cycle
+                                               from release 1.3, for bit 3 when the table-full flag rises in that cycle
 ============================================== ============================================================================
 
 Resets alone
@@ -168,12 +178,12 @@ read-only or read-and-clear (RC) register, completes with ``apb_pslverr`` high a
 ============== ================= ===== ==========================================================================
 address        name              type  content
 ============== ================= ===== ==========================================================================
-0x0000         ID                RO    [31:24] 0x4D, [23:16] version (0x01 in release 1.2, 0x02 in release 1.3),
-                                       [7:0] ``INFLIGHT_DEPTH``
+0x0000         ID                RO    [31:24] 0x4D, [23:16] version (0x01 in release 1.2, 0x02 in release 1.3,
+                                       0x03 in revision B), [7:0] ``INFLIGHT_DEPTH``
 0x0008         STATUS            RO    [0] table full, [1] an original waits for an entry
 0x000C         IRQ_STATUS        W1C   [0] a counter saturated, [1] reserved-type copy, [2] release error,
-                                       [3] the in-flight table filled (release 1.3 only)
-0x0010         IRQ_ENABLE        RW    [3:0] enables for IRQ_STATUS, reset 0 (bit 3 in release 1.3 only)
+                                       [3] the in-flight table filled (from release 1.3)
+0x0010         IRQ_ENABLE        RW    [3:0] enables for IRQ_STATUS, reset 0 (bit 3 from release 1.3)
 0x0014         TICK              RO    [15:0] current tick
 0x0020         ERR_RESERVED      RC    [15:0] reserved-type copies, saturating, cleared by the read
 0x0024         ERR_RELEASE       RC    [15:0] release errors, saturating, cleared by the read
@@ -201,7 +211,7 @@ Interrupts
 Each ``IRQ_STATUS`` bit is set by its event and stays set until software writes 1 to it. A write of 0 leaves the bit
 as it is. ``rst_n`` clears every bit, and so does the block when it leaves BIST mode.
 
-In release 1.3 the block sets ``IRQ_STATUS[3]`` when the table-full flag (``STATUS[0]``) rises. The bit is set at the
+From release 1.3 the block sets ``IRQ_STATUS[3]`` when the table-full flag (``STATUS[0]``) rises. The bit is set at the
 end of the first ``clk`` cycle in which the flag is 1 after a cycle in which it was 0, so it reads 1 from the cycle
 after the flag. It is set once for each time the table fills. While the table stays full, ``STATUS[0]`` reads 1 and
 ``IRQ_STATUS[3]`` is not set again, so once a handler has cleared it, the bit reads 0 and adds nothing to ``apb_irq``
@@ -218,8 +228,9 @@ highs. Capture-IR loads 0b0001. Instructions not listed select BYPASS.
 =========== ======== ======= ============================================================================
 instruction code     length  data register
 =========== ======== ======= ============================================================================
-IDCODE      0b0001   32      0x0534D001 in release 1.2 and 0x1534D001 in release 1.3: version [31:28]
-                             0 and 1, part 0x534D, manufacturer field 0x000, bit 0 is 1
+IDCODE      0b0001   32      0x0534D001 in release 1.2, 0x1534D001 in release 1.3 and 0x2534D001 in
+                             revision B: version [31:28] 0, 1 and 2, part 0x534D, manufacturer field
+                             0x000, bit 0 is 1
 TEST_CTRL   0b0010   2       [0] BIST request, [1] ``scan_mode``; updated at Update-DR, read back at Capture-DR
 BIST_STATUS 0b0011   14      [0] done, [1] BIST mode active (0 while ``scan_mode`` is set), [13:2] fail bits
                              of the macros in the order

@@ -392,44 +392,27 @@ makes, so a rebuild that would give other masks fails.
 Metal revision 1
 ----------------
 
-Release 1.3 is the first change made in metal only, on the base layers of release 1.2. It adds an interrupt for
-the in-flight table filling up (``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``) and the revision fields that tell it apart
-(``ID[23:16]`` reads 0x02 and the TAP's IDCODE version field reads 1). The interface specification gives the
-registers, and says which release has what.
+Release 1.3 was made in metal only, on the base layers of release 1.2. It added an interrupt for the in-flight table
+filling up (``IRQ_STATUS[3]`` and ``IRQ_ENABLE[3]``) and raised the revision fields (``ID[23:16]`` 0x02, IDCODE
+version 1). The change was a patch that make applied to a copy of the tree, and an ECO script that reconnected 29
+spare cells on the rebuilt release database, with its own sign-off configuration. Both live at tag ``v1.3``, where
+one command rebuilds release 1.2's database and then the metal revision::
 
-The released RTL, tests and flow scripts stay as they are, so ``make`` still rebuilds release 1.2. The change is a
-patch (``eco/metal1.patch``) that ``make eco1-src`` applies to a copy of the tracked tree under ``build/eco1/src``:
-the RTL, the reference model, the testbench, the directed cases and every own check that reads ``ID`` or IDCODE,
-or that the used spares change. The patched RTL is synthesized again with the release's settings, and that netlist
-(``build/eco1/1_synth.v``) is the reference for equivalence. It is never placed.
+    git checkout v1.3
+    make signoff
 
-The write data of the IRQ registers is 3 bits wide from P2 on, so bit 3 is taken from ``p1_apb_wdata[3]`` at the
-AC stage rather than through four more pipeline registers. P1 still holds the write's word then, because the APB
-slave keeps the request word until the access is acknowledged, and the intake stage registers it again in every
-cycle. An assertion in the patched RTL checks, on every IRQ register write at AC, that P1's low bits equal those
-carried to AC and that P1's bit 3 equals the word that the intake stage holds. The path is timed as a normal
-single-cycle path.
+Revision B
+----------
 
-The ECO stage (``eco/metal1.tcl``) runs on a copy of the release database that ``make`` rebuilt from an empty
-build. It stops unless that database's base-layer digest equals ``doc/base_layers.txt``. It finds the registers
-and gates that the change joins from the release netlist, and takes for each new gate the nearest free spare of its
-kind to the cells that it connects. The three new registers (``irq_status[3]``, ``irq_enable[3]`` and the
-table-full flag of the cycle before) are spare flops, which have QN only and no reset pin: each holds the
-complement of its register, and its reset comes from the same reset net as its neighbours' through the spare
-gates. Each joins the free-running ``clk`` leaf of the interrupt registers whose buffer stands nearest, and is
-stitched into the chain right after an interrupt register on that leaf, taking its scan enable. Bit 3 of the write
-data crosses about 210 um of the strip from P1 to the interrupt registers through four spare buffers, one about every
-70 um. The stage then times the change on global routes, routes the touched nets again, and writes its own
-database, chain description and list of used spares under ``build/eco1/``. The release's final stage then writes
-the GDS, netlist and parasitics.
+Revision B (release 1.4) is a new set of base layers. Its RTL carries release 1.3's function as ordinary source. Bit
+3 of an IRQ register's write data is carried down the pipeline from P2 to AC like bits 2:0, so no assertion ties AC
+to the word that P1 holds. ``ID[23:16]`` reads 0x03 and the IDCODE version field reads 2. The metal-only level is
+not part of the main line. A later metal change of revision B gets a level of its own.
 
-Timing is closed in metal only: a failing path would be mended with a nearer spare, the cluster's buffer or delay
-cell, or a new route, never with a threshold swap or a new, moved or resized cell, which would change the base
-layers. The ECO has its own sign-off configuration (``signoff/skyros_mcg_eco1.toml``) with the release's limits,
-modes, corners and constraints, a frozen-layers comparison with the release database that keeps its base layers,
-placement, ports, pins and outline, and goals of no cell added, moved or resized. The ECO's spare inventory marks
-the spares in use, and the own spare check exempts exactly those from the tie rules and measures the reach over the
-free ones.
+The revision also gates each memory clock pin by its port's access, to recover the power that the macros' clock
+pins draw in every cycle. The testbench and directed cases are completed for what such gating could break before that
+work starts, and they stay fixed while it is done. The power baseline of release 1.3 (``runs/power-baseline.rst``)
+gives the share that each memory clock pin is needed over the workload.
 
 Budgets
 -------

@@ -35,8 +35,8 @@ edge on which you sample it.
 =========== ======== ======= ============================================================================
 instruction code     length  data register
 =========== ======== ======= ============================================================================
-IDCODE      0b0001   32      0x0534D001 in release 1.2, 0x1534D001 in release 1.3 (version field [31:28]
-                             0 and 1), selected in Test-Logic-Reset
+IDCODE      0b0001   32      0x0534D001 in release 1.2, 0x1534D001 in release 1.3, 0x2534D001 in
+                             revision B (version field [31:28] 0, 1 and 2), selected in Test-Logic-Reset
 TEST_CTRL   0b0010   2       [0] BIST request, [1] ``scan_mode``; updated at Update-DR, read back at Capture-DR
 BIST_STATUS 0b0011   14      [0] done, [1] BIST mode active (0 while ``scan_mode`` is set), [13:2] fail bits
 BYPASS      0b1111   1       bypass bit, captures 0; every code not listed also selects it
@@ -76,8 +76,9 @@ stitched into chain 8 beside the interrupt registers of the accounting unit, so 
 others are unchanged. The flops are SDFH cells, whose only output is QN, so a bit is inverted at every flop it passes.
 The scan chain description lists each chain's flops in shift order with their clocks, and gives each chain's overall
 polarity: a chain of an even number of flops delivers its scan-in data true, one of an odd number inverted. Use the
-description of the release under test. For release 1.3 it is ``doc/eco1/scan_chains.txt``, which the ECO writes from
-release 1.2's description with the spare flops in their places.
+description of the release under test. For release 1.3 it is ``doc/eco1/scan_chains.txt`` at tag ``v1.3``, which the
+ECO writes from release 1.2's description with the spare flops in their places. Revision B gets its own description
+when it is laid out.
 
 A chain that passes from the ``pclk`` flops to the ``clk`` flops has a DLLx1 lockup latch between the two runs. The
 latch is clocked by ``pclk`` and is transparent while it is low, so it holds the last ``pclk`` bit through the

@@ -6,9 +6,16 @@ admitted truncated or dropped. It meters each of 512 mirror sessions with a toke
 of 16 sub-pools to an occupancy limit, and keeps a table of the original packets whose copies are still in the buffer,
 so that an original is charged to its sub-pool once however many copies it has. The block is one flat level in ASAP7 at
 1.1 GHz, with about 43,000 synthesized cells (55,247 placed, 1,638 spare cells among them) and 12 SRAM macros, laid
-out as a 4.5:1 strip, with full scan, a March C- memory BIST and an IEEE 1149.1 TAP. Release 1.3 is metal revision 1
-of release 1.2: an interrupt for the in-flight table filling up and new revision fields, made from 29 spare cells
-in metal only, on release 1.2's base layers.
+out as a 4.5:1 strip, with full scan, a March C- memory BIST and an IEEE 1149.1 TAP. The signed-off release is 1.3,
+metal revision 1 of release 1.2: an interrupt for the in-flight table filling up and new revision fields, made from
+29 spare cells in metal only, on release 1.2's base layers. It is built from tag `v1.3`:
+
+    git checkout v1.3
+    make signoff
+
+The main line carries revision B (release 1.4): release 1.3's function in the RTL itself, with its own revision
+fields (`ID[23:16]` 0x03, IDCODE 0x2534D001), and a testbench completed for gating the memories' clocks. Revision B is
+not laid out yet, so the table below is release 1.3's.
 
 ![Skyros-MCG floorplan](runs/eco1-final.png)
 
@@ -30,7 +37,7 @@ typical-only views are marked "est.".
 | core clock at SS, func and capture | 909 ps | setup +9.3 ps (+8.7 ps in release 1.2) (est.) | ECO sign-off |
 | core clock at SS, BIST | 909 ps | setup +22.2 ps (est.) | ECO sign-off |
 | hold, every mode and corner | met | +6.8 ps at FF, worst of all modes (est.) | ECO sign-off |
-| the change's own paths | met in every mode and corner | setup +74.9 ps at worst (read data bit 3), hold +22.4 ps (the scan link into `irq_status[3]`) (est.) | ECO sign-off, `eco/new_paths.py` |
+| the change's own paths | met in every mode and corner | setup +74.9 ps at worst (read data bit 3), hold +22.4 ps (the scan link into `irq_status[3]`) (est.) | ECO sign-off, `eco/new_paths.py` at tag `v1.3` |
 | clock skew and port registers | port registers within 5% of the period of the mean arrival | skew 44.1 ps; port registers within 12.1 ps | ECO sign-off |
 | clock pin slew at TT | at most 60 ps | 52.7 ps at worst, no pin over | ECO sign-off |
 | slew, capacitance, fanout | Liberty's limits | met | ECO sign-off |
@@ -99,12 +106,12 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design and bench checks, mutants and coverage, the refresh unit test, the directed cases against the reference model, the four-state reset simulation of the RTL, the flow through global placement with its checks, `signoff run --early`, and the same for metal revision 1's patched copy (`eco1-*` below) |
+| `make test` | the CI checks: sign-off's lock, design and bench checks, mutants and coverage, the refresh unit test, the directed cases against the reference model and the four-state reset simulation of the RTL, side by side with the flow through global placement, its checks and `signoff run --early` |
 | `make bench` | `signoff run signoff/skyros_mcg.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, global placement, timing repair and detailed placement, each saving a database under `build/flow/` |
 | `make scan-stitch clock-tree global-route route final` | the stages after placement: chains, clock trees with trim and repair in functional, shift and BIST mode, global routing with repair in functional and BIST mode, detailed routing and fill, and the final database with the GDS |
 | `make eco` | the timing ECO on the routed database, on the way to the final views: parasitics extracted in a run of their own, threshold swaps on the failing paths, a second buffer for each clock leaf with a pin over 54 ps of slew at TT, hold patches with delay cells, and with `ECO_ROUTE=1` clock moves at failing setup paths' leaves; changed nets are routed again (runs/flow-eco.rst) |
-| `make signoff` | both levels: every stage of the release that is out of date, its whole `signoff run`, own checks and hand-off views, then metal revision 1's ECO, sign-off, own checks and views; `SIGNOFF_ARGS="--release --record"` for a release |
+| `make signoff` | every stage that is out of date, the whole `signoff run`, own checks and hand-off views; `SIGNOFF_ARGS=--record` to write the run table, `--release` for a release (at tag `v1.3` it builds both of release 1.3's levels) |
 | `make own-checks` | scan shift simulation, four-state reset simulation, targets, the IR restatement, BIST through the TAP on the final netlist, and the spare cells (kinds, ties, fixed and untouched, each kind within 15 um of every logic cell) |
 | `make check-base-layers` | the final database's base layers against the committed digest `doc/base_layers.txt`: the gate that a metal-only change starts from |
 | `make exception-census census-doc` | the endpoints that each timing exception covers in each mode on the final database, written to `doc/exception_census.rst` |
@@ -112,12 +119,6 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 | `make views` | the hand-off views, and copies the generated scan chain description, bump feed points, spare inventory and base-layer digest into the checkout, to be committed |
 | `make flow-picture final-picture` | the placed database's picture, and the final database drawn as a floorplan for this README |
 | `make cases` | regenerates the directed cases with the reference model and compares them |
-| `make eco1-src eco1-synth` | metal revision 1: the tracked tree copied to `build/eco1/src` with `eco/metal1.patch` applied, and its RTL synthesized again with the release's settings (the reference for equivalence) |
-| `make eco1` | the metal-only ECO on the release database (`eco/metal1.tcl`, refused unless the database's base-layer digest equals `doc/base_layers.txt`), routed, with the release's final stage, the ECO's digest, spare inventory and chain description under `build/eco1/` |
-| `make eco1-signoff` | `signoff run signoff/skyros_mcg_eco1.toml`, the patched copy's own checks on the ECO database and its hand-off views under `build/views_eco1/`; `make signoff` runs it after the release's |
-| `make eco1-bench eco1-cases eco1-four-state-rtl eco1-early` | the CI checks of the patched copy: sign-off's lock, design and bench checks, the directed cases, the four-state reset of the RTL, and the early check on the resynthesized netlist after the release's floorplan and scan swap |
-| `make eco1-check-tests eco1-records-copy eco1-picture` | the spare check's bad input (a used spare left unmarked), the copies of the ECO's chain description and inventory into `doc/eco1/`, and the README picture with the used spares marked |
-
 A stage reruns when the content
 of its scripts, settings or constraints changes (checksums under `build/flow/stamps/`), or when the database before
 it is rebuilt, so a fresh checkout beside an old build redoes only what changed. Detailed routing runs with 12 threads
@@ -135,9 +136,9 @@ a quiet machine, took 1 hour 50 minutes (runs/closing-3.rst).
 
 ## Hand-off views
 
-`make views` (and `make signoff`) writes them from the final database under `build/views/`, and `make eco1-signoff`
-writes release 1.3's from the ECO's database under `build/views_eco1/` (with the chain description under `scan/`);
-none is committed. The sizes are those of the third closing run's database, in binary units.
+`make views` (and `make signoff`) writes them from the final database under `build/views/`. At tag `v1.3`, `make
+signoff` also writes release 1.3's from the ECO's database under `build/views_eco1/` (with the chain description
+under `scan/`). None is committed. The sizes are those of the third closing run's database, in binary units.
 
 | view | path | size |
 |---|---|---|
@@ -147,8 +148,8 @@ none is committed. The sizes are those of the third closing run's database, in b
 | Liberty abstract, functional mode, one session a corner | `lib/skyros_mcg.{SS,TT,FF}.lib` | 184 KiB each |
 | SPEF, sign-off's extraction (the kit has one rule set, so the three are equal) | `spef/skyros_mcg.{SS,TT,FF}.spef` | 92.9 MiB each |
 | standalone SDC for each mode and corner, budgets resolved to numbers | `sdc/skyros_mcg.MODE.CORNER.sdc` | 6.3 to 7.6 KiB each |
-| scan chain description (committed, generated by the stitching stage; release 1.3's by the ECO) | `doc/scan_chains.txt`, `doc/eco1/scan_chains.txt` | |
-| spare inventory and base-layer digest (committed, generated from the final database; release 1.3's inventory marks the spares in use) | `doc/spare_inventory.txt`, `doc/eco1/spare_inventory.txt`, `doc/base_layers.txt` | |
+| scan chain description (committed, generated by the stitching stage; release 1.3's by the ECO, at tag `v1.3`) | `doc/scan_chains.txt` | |
+| spare inventory and base-layer digest (committed, generated from the final database; release 1.3's inventory, at tag `v1.3`, marks the spares in use) | `doc/spare_inventory.txt`, `doc/base_layers.txt` | |
 
 Each standalone SDC is read back into a fresh timing session with the netlist, the Liberty files and the SPEF; on
 the closing runs and on the release 1.0 database all 24 setup and hold figures matched sign-off's within 0.000 ps of
@@ -165,6 +166,4 @@ WNS and TNS, with equal endpoint counts (runs/views-sdc-readback.rst).
 - `doc/spare_inventory.txt` and `doc/base_layers.txt`: the spare cells and the base-layer digest, generated from the
   final database by `flow/base_dump.tcl` and `flow/base_records.py`; sign-off rebuilds and compares both.
 - `doc/test_modes.rst`: scan and BIST procedures for the test engineer.
-- `eco/`: metal revision 1: the patch to the RTL and tests, the ECO script, its make targets and the small scripts they call;
-  `doc/eco1/` holds its generated chain description and spare inventory, compared by its sign-off.
 - `runs/`: the table of runs and a record of each run that decided something.
