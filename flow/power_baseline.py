@@ -286,7 +286,7 @@ def registered_enables(cycle):
     return enables
 
 
-def table(headers, rows, aligns=None):
+def table(headers, rows):
     cells = [headers] + [[str(value) for value in row] for row in rows]
     widths = [max(len(row[column]) for row in cells) for column in range(len(headers))]
     rule = "  ".join("=" * width for width in widths)
