@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include tests/checks.mk
 include flow/census.mk
+include flow/power.mk
 
 .PHONY: ci ci-simulation ci-flow test bench mutants coverage refresh-test cases early signoff clean
 
