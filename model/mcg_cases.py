@@ -54,6 +54,9 @@ def count_drop(session):
 # Table depth of the design under test
 DEPTH = 92
 
+# Free entries that a race fills: its single copies and its original
+RACE_FREE = 8
+
 
 def config_word(enable=1, pool=0, threshold=0xFFFF, trunc=0, pref=0, rate=0, burst=2047):
     return (enable << 63) | (pool << 59) | (threshold << 43) | (trunc << 29) | (pref << 27) | (rate << 11) | burst
@@ -109,6 +112,10 @@ class Case:
 
     def prst(self, length):
         self.put("prst", length)
+
+    def race(self, access, offset, session, handle):
+        self.lines.append(f"{self.cycle:x} race {access} {offset} {session:x} {handle:x}")
+        self.cycle += 32
 
     def ready(self):
         self.cycle = self.ready_cycle
@@ -1025,6 +1032,41 @@ def table_irq():
     return c
 
 
+# table fill and a clear of IRQ_STATUS[3] in one cycle
+def irq_fill_clear():
+    c = Case("irq_fill_clear", "IRQ_STATUS[3]: the table fills and a write of 1 clears the bit in the same cycle")
+    c.config(88, pool=6)
+    c.config(89, pool=6)
+    c.wr(IRQ_ENABLE, 8)
+    c.rd(STATUS)
+
+    c.note(f"{DEPTH - RACE_FREE} originals leave {RACE_FREE} entries free for each race")
+    fill(c, 88, 0x6000, DEPTH - RACE_FREE)
+    c.rd(STATUS)
+    c.rd(IRQ_STATUS)
+    c.irq()
+
+    c.wait(40)
+    c.note("STATUS[0] one slot before, at and after the rise of the table-full flag")
+    for offset in (1, 0, -1):
+        c.race("status", offset, 89, 0x7000)
+    c.note("IRQ_STATUS[3] reads 1 from the slot after the rise")
+    for offset in (1, 0, -1):
+        c.race("irq", offset, 89, 0x7000)
+    c.note("a write of 1 in the slot before the rise, in the rising slot, which leaves the bit set, and after it")
+    for offset in (1, 0, -1):
+        c.race("clear", offset, 89, 0x7000)
+
+    c.rd(IRQ_STATUS)
+    c.rd(STATUS)
+    c.irq()
+    empty(c, 88, 0x6000, DEPTH - RACE_FREE)
+    c.rd(pool_occ(6))
+    c.rd(STATUS)
+    c.rd(IRQ_STATUS)
+    return c
+
+
 # core reset alone
 def reset_core():
     c = Case("reset_core", "rst_n alone in mid-traffic, an access as it ends and another in the first ready cycle")
@@ -1127,7 +1169,7 @@ def reset_apb():
 # Counter saturation needs about 262,000 copies of 16,383 bytes to one session, so no case reaches it.
 CASES = [admit_basic, meter, refill, session_threshold, pool_pref, siblings, errors_irq, counters, apb_regs,
          config_commit, subpool_change, table_siblings, dropped_first, back_to_back,
-         read_behind, table_queue, table_irq, reset_core, reset_apb]
+         read_behind, table_queue, table_irq, irq_fill_clear, reset_core, reset_apb]
 
 
 def main():

@@ -2,8 +2,18 @@
 """Skyros-MCG reference model
 
 Stimulus lines are "cycle op a b c d" in hex, op one of cpy or rel (session type length handle), wr (addr data), rd
-(addr), irq, rst (length span) or prst (length); expected lines are "bm kind session type length handle cycle",
-"apb write addr rdata mask pslverr cycle" and "irq level cycle" in hex. A line starting with // is a comment.
+(addr), irq, rst (length span), prst (length) or race (access offset session handle); expected lines are "bm kind
+session type length handle cycle", "apb write addr rdata mask pslverr cycle", "irq level cycle" and "race access
+offset value cycle" in hex. A line starting with // is a comment. The access of a race line is status, irq or clear,
+and its offset is signed decimal.
+
+A race line fills the table with a copy stream against one APB access, which the testbench places with the given
+offset in dispatch slots from the cycle in which the table-full flag rises (positive is earlier, as STATUS reads
+locate that cycle). The stream is RACE_LEAD single copies and then an original of RACE_SIBLINGS copies, 64 bytes
+each, with handles from the given one; the original takes the last of RACE_LEAD + 1 free entries. The testbench then
+releases every copy, writes 1 to IRQ_STATUS[3], and repeats the whole race until the access lands at the offset, at
+most RACE_TRIES times. The case clock stands still while it runs, and the session's tokens and counters are unknown
+afterwards.
 
 rst holds rst_n low for length clk cycles, and the testbench then counts the first cycle with both ready outputs high
 as cycle + span. prst holds presetn low for length pclk cycles. A pslverr of 2 marks an access that presetn cuts, whose
@@ -44,6 +54,14 @@ RESET_IRQ = 40
 PCLK_CYCLES = 5.5
 CUT_EARLY = 22
 CUT_LATE = 16
+
+# Copy stream of a race: single copies ahead of the original that fills the table, and that original's copies
+RACE_LEAD = 7
+RACE_SIBLINGS = 31
+RACE_LENGTH = 64
+RACE_ACCESSES = ("status", "irq", "clear")
+RACE_SETTLE = 24
+RACE_TRIES = 24
 
 COUNTER_MAX = (1 << 32) - 1
 ERROR_MAX = (1 << 16) - 1
@@ -113,6 +131,7 @@ class Model:
         self.waiting_since = None
         self.freed_at = {}
         self.verdict_due = {}
+        self.spent = set()
         self.output = []
 
     # tick of an event
@@ -145,6 +164,8 @@ class Model:
     # copy request
     def copy(self, event, entry):
         session, kind, length, handle = event.fields
+        if session in self.spent:
+            raise CaseError(f"line {event.line}: session {session} has unknown tokens after a race")
         config = self.config[session]
         now = self.now(event.window, config.rate != 0, f"line {event.line}")
         self.refill(session, now)
@@ -259,6 +280,8 @@ class Model:
         rdata, mask, error = 0, 0xFFFFFFFF, 0
         session = (address >> 3) & 0x1FF
         what = f"line {event.line}"
+        if not write and session in self.spent and (0x2000 <= address < 0x3000 or 0x4000 <= address < 0x5000):
+            raise CaseError(f"{what}: session {session} has unknown tokens and counters after a race")
 
         if address == 0x0000:
             rdata = 0x4D030000 | self.depth
@@ -342,6 +365,59 @@ class Model:
         write, address, _ = event.fields
         self.emit(f"apb {write:x} {address & 0xFFFC:04x} 00000000 00000000 1 {event.cycle:x}")
 
+    # Table fill raced against one APB access
+    def race(self, event):
+        access, offset, session, handle = event.fields
+        config = self.config[session]
+        what = f"line {event.line}"
+        low = event.window[0]
+        free = [e for e in self.entries if e.count == 0]
+        if len(free) != RACE_LEAD + 1:
+            raise CaseError(f"{what}: a race needs exactly {RACE_LEAD + 1} free entries, {len(free)} are free")
+        if any(e.free_window[1] + RACE_SETTLE > low for e in free):
+            raise CaseError(f"{what}: an entry frees too close to the race")
+        if self.irq_status & 8:
+            raise CaseError(f"{what}: IRQ_STATUS[3] must be clear before a race")
+        if not config.enable or config.rate != 0 or (config.trunc != 0 and config.trunc < RACE_LENGTH):
+            raise CaseError(f"{what}: the race session must be enabled, without refill or truncation")
+        copies = RACE_LEAD + RACE_SIBLINGS
+        if self.tokens[session] < RACE_TRIES * copies * RACE_LENGTH:
+            raise CaseError(f"{what}: the race session needs tokens for {RACE_TRIES} tries")
+        if self.occupancy[session] + copies * RACE_LENGTH > config.threshold * 256:
+            raise CaseError(f"{what}: the race session's threshold would drop copies")
+        limit = self.pool_limit[config.pool]
+        if self.pool_occupancy[config.pool] + (RACE_LEAD + 1) * RACE_LENGTH > limit - config.pref * (limit >> 3):
+            raise CaseError(f"{what}: the race sub-pool's limit would drop copies")
+        handles = [handle + index for index in range(RACE_LEAD + 1)]
+        if any(e.count > 0 and e.handle in handles for e in self.entries) or self.last_handle in handles:
+            raise CaseError(f"{what}: a race handle is in use")
+
+        # Verdicts, then frees in release order
+        for index in range(RACE_LEAD):
+            self.emit(f"bm 0 {session:03x} 0 {RACE_LENGTH:04x} {handle + index:06x} {event.cycle:x}")
+        for index in range(RACE_SIBLINGS):
+            self.emit(f"bm 0 {session:03x} {index % 3:x} {RACE_LENGTH:04x} {handle + RACE_LEAD:06x} {event.cycle:x}")
+        for index in range(RACE_LEAD):
+            self.emit(f"bm 3 {session:03x} 0 {RACE_LENGTH:04x} {handle + index:06x} {event.cycle:x}")
+        last = (RACE_SIBLINGS - 1) % 3
+        self.emit(f"bm 3 {session:03x} {last:x} {RACE_LENGTH:04x} {handle + RACE_LEAD:06x} {event.cycle:x}")
+
+        # The flag reads 1 from the filling cycle, IRQ_STATUS[3] from the cycle after, and a write of 1 in the
+        # filling cycle itself leaves the bit set
+        if access == "status":
+            value = int(offset <= 0)
+        elif access == "irq":
+            value = (self.irq_status & 7) | (8 if offset <= -1 else 0)
+        else:
+            value = (self.irq_status & 7) | (8 if offset >= 0 else 0)
+        self.emit(f"race {access} {offset} {value:08x} {event.cycle:x}")
+        self.irq_access_high = event.window[1]
+        # Keep a lower bound of the tokens for later races, since the number of tries is not known
+        self.tokens[session] -= RACE_TRIES * copies * RACE_LENGTH
+        self.spent.add(session)
+        self.last_handle = None
+        self.last_entry = None
+
     def commit(self, session, word, event):
         new = Config(word)
         if new.enable:
@@ -362,7 +438,7 @@ def read_stimulus(path):
             if not text:
                 continue
             cycle, op = int(text[0], 16), text[1]
-            values = [int(v, 16) for v in text[2:]]
+            values = [int(v, 16) for v in text[2:]] if op != "race" else []
             if op in ("cpy", "rel"):
                 source = "copy" if op == "cpy" else "release"
                 session, kind, length, handle = values[:4]
@@ -378,6 +454,13 @@ def read_stimulus(path):
                 if len(values) != 2 or values[0] < 1 or values[1] < values[0] + 0x120:
                     raise CaseError(f"line {number}: rst needs a length and a span that covers the sweep")
                 events.append(Event("reset", cycle, tuple(values), number))
+            elif op == "race":
+                if len(text) != 6 or text[2] not in RACE_ACCESSES:
+                    raise CaseError(f"line {number}: race needs an access ({', '.join(RACE_ACCESSES)}), an offset, a session and a handle")
+                offset, session, handle = int(text[3]), int(text[4], 16), int(text[5], 16)
+                if not -4 <= offset <= 4 or session >= 512 or handle + RACE_LEAD >= 1 << 21:
+                    raise CaseError(f"line {number}: race field out of range")
+                events.append(Event("race", cycle, (text[2], offset, session, handle), number))
             elif op == "prst":
                 if len(values) != 1 or values[0] < 3:
                     raise CaseError(f"line {number}: prst needs a length of at least 3 pclk cycles")
@@ -414,7 +497,7 @@ def apb_reset_effects(events):
 
 
 def schedule(model, events):
-    queues = {source: [e for e in events if e.source == source] for source in ("copy", "release", "apb", "irq")}
+    queues = {source: [e for e in events if e.source == source] for source in ("copy", "release", "apb", "irq", "race")}
     for source, queue in queues.items():
         for before, after in zip(queue, queue[1:]):
             if after.cycle < before.cycle:
@@ -466,6 +549,9 @@ def schedule(model, events):
                 candidates.append((begin + APB_SPAN[0], begin + 2 * APB_SPAN[1], "apb", event, None))
             else:
                 candidates.append((event.cycle + APB_SPAN[0], event.cycle + APB_SPAN[1], "apb", event, None))
+        if position["race"] < len(queues["race"]):
+            event = queues["race"][position["race"]]
+            candidates.append((event.cycle, event.cycle, "race", event, None))
         if position["irq"] < len(queues["irq"]):
             event = queues["irq"][position["irq"]]
             if event in quiet:
@@ -485,6 +571,8 @@ def schedule(model, events):
         for other, other_high in last_high.items():
             if other != source and other_high >= low:
                 raise CaseError(f"line {event.line}: dispatch overlaps an earlier {other} event")
+            if source == "race" and other_high + RACE_SETTLE > low:
+                raise CaseError(f"line {event.line}: a race must start {RACE_SETTLE} cycles after every earlier event")
 
         event.window = (low, high)
         if source == "copy":
@@ -493,6 +581,8 @@ def schedule(model, events):
             model.release(event)
         elif source == "apb":
             model.apb(event, event in cut)
+        elif source == "race":
+            model.race(event)
         else:
             model.irq(event)
         if source in previous:

@@ -50,6 +50,28 @@ module skyros_mcg_cases_tb;
     int   span;
   } pulse_t;
 
+  typedef struct packed {
+    int          cycle;
+    int          access;
+    int          offset;
+    logic [8:0]  session;
+    logic [20:0] handle;
+  } race_t;
+
+  typedef struct packed {
+    int          cycle;
+    int          access;
+    int          offset;
+    logic [31:0] value;
+  } race_result_t;
+
+  // Race stream: single copies, then the original that fills the table; each try may take at most RACE_TRIES
+  localparam int RACE_LEAD = 7;
+  localparam int RACE_SIBLINGS = 31;
+  localparam int RACE_COPIES = RACE_LEAD + RACE_SIBLINGS;
+  localparam int RACE_OUTPUTS = 2 * RACE_COPIES - RACE_SIBLINGS + 1;
+  localparam int RACE_TRIES = 24;
+
   // clocks and resets
   real period_ns = 0.909;
   logic clk = 1'b0;
@@ -150,6 +172,8 @@ module skyros_mcg_cases_tb;
   access_t   accesses[$];
   int        irq_checks[$];
   pulse_t    pulses[$];
+  race_t     races[$];
+  race_result_t race_results[$];
   verdict_t  verdicts[$];
   response_t responses[$];
   level_t    levels[$];
@@ -162,6 +186,7 @@ module skyros_mcg_cases_tb;
   int    verdicts_seen;
   int    responses_seen;
   int    levels_seen;
+  int    races_seen;
   bit    running = 1'b0;
   bit    abort = 1'b0;
   int    drivers_done;
@@ -172,6 +197,18 @@ module skyros_mcg_cases_tb;
 
   always @(posedge clk) edges <= edges + 1;
 
+  // Hold the case clock while a race runs
+  bit frozen = 1'b0;
+
+  always @(posedge clk) begin
+    if (frozen)
+      base <= base + 1;
+  end
+
+  realtime clk_rise = 0.0;
+
+  always @(posedge clk) clk_rise = $realtime;
+
   function automatic int now_cycle();
     return int'(edges - base);
   endfunction
@@ -181,6 +218,21 @@ module skyros_mcg_cases_tb;
     if (case_errors <= 20)
       $display("case %s cycle %0d: %s", case_name, now_cycle(), text);
   endtask
+
+  // Race accesses: 0 reads STATUS, 1 reads IRQ_STATUS, 2 writes 1 to IRQ_STATUS[3] and reads it back
+  function automatic int access_code(input string access);
+    if (access == "status")
+      return 0;
+    if (access == "irq")
+      return 1;
+    if (access == "clear")
+      return 2;
+    return -1;
+  endfunction
+
+  function automatic string access_name(input int access);
+    return access == 0 ? "status" : (access == 1 ? "irq" : "clear");
+  endfunction
 
   // read a case
   function automatic bit load_case(input string name);
@@ -194,6 +246,8 @@ module skyros_mcg_cases_tb;
     accesses.delete();
     irq_checks.delete();
     pulses.delete();
+    races.delete();
+    race_results.delete();
     verdicts.delete();
     responses.delete();
     levels.delete();
@@ -226,6 +280,17 @@ module skyros_mcg_cases_tb;
         pulses.push_back('{int'(f0), 1'b1, int'(f1), int'(f2)});
       else if (op == "prst")
         pulses.push_back('{int'(f0), 1'b0, int'(f1), 0});
+      else if (op == "race") begin
+        string access;
+        int    offset;
+        n = $sscanf(line, "%h %s %s %d %h %h", f0, op, access, offset, f1, f2);
+        if (n != 6 || access_code(access) < 0) begin
+          $display("case %s: bad race line: %s", name, line);
+          $fclose(fd);
+          return 1'b0;
+        end
+        races.push_back('{int'(f0), access_code(access), offset, f1[8:0], f2[20:0]});
+      end
       else begin
         $display("case %s: unknown stimulus line: %s", name, line);
         $fclose(fd);
@@ -251,6 +316,17 @@ module skyros_mcg_cases_tb;
         responses.push_back('{int'(f5), f0[0], f1[15:0], f2[31:0], f3[31:0], f4[0], f4 == 2});
       else if (op == "irq")
         levels.push_back('{int'(f1), f0[0]});
+      else if (op == "race") begin
+        string access;
+        int    offset;
+        n = $sscanf(line, "%s %s %d %h %h", op, access, offset, f2, f5);
+        if (n != 5 || access_code(access) < 0) begin
+          $display("case %s: bad expected race line: %s", name, line);
+          $fclose(fd);
+          return 1'b0;
+        end
+        race_results.push_back('{int'(f5), access_code(access), offset, f2[31:0]});
+      end
       else begin
         $display("case %s: unknown expected line: %s", name, line);
         $fclose(fd);
@@ -449,12 +525,282 @@ module skyros_mcg_cases_tb;
     drivers_done++;
   endtask
 
+  // One APB transfer of a race, started 1 ns after the pclk edge that the caller has waited for
+  task automatic race_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               output logic [31:0] rdata, output bit error);
+    int waited;
+    rdata = '0;
+    error = 1'b1;
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge pclk);
+      if (apb_pready === 1'b1) begin
+        rdata = apb_prdata;
+        error = apb_pslverr;
+        @(posedge pclk);
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("race access to %h never completes", address));
+        abort = 1'b1;
+        break;
+      end
+    end
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic race_register(input bit write, input logic [15:0] address, input logic [31:0] data,
+                               output logic [31:0] rdata);
+    bit error;
+    @(posedge pclk);
+    race_transfer(write, address, data, rdata, error);
+    if (error)
+      fail($sformatf("race access to %h completes with pslverr", address));
+  endtask
+
+  // Verdict cycles of a race try
+  bit     watch = 1'b0;
+  longint watch_cycles[$];
+  int     watch_handles[$];
+
+  // Filling offset found by STATUS reads: the last offset at which a read sees the table full
+  bit race_calibrated;
+  int race_full_last;
+  int race_delay;
+  int race_offset;
+
+  // One try: start the access on a pclk edge that falls early in a clk cycle, so that its dispatch slot keeps the
+  // same distance from that edge in every try, and offer the copy stream from clk edge delay after it. The slot is
+  // the one cycle without a verdict in the stream, and the offset is the fill's verdict cycle less that cycle.
+  task automatic race_try(input race_t race, input int access, input int first, input int delay, output int offset,
+                          output logic [31:0] value, output bit placed);
+    longint start;
+    longint fill;
+    longint gap;
+    logic [31:0] rdata;
+    bit     error;
+    bit     done;
+    bit     ready_seen;
+    int     waited;
+    int     gaps;
+    verdicts_seen = first;
+    watch_cycles.delete();
+    watch_handles.delete();
+    watch = 1'b1;
+    done = 1'b0;
+    do
+      @(posedge pclk);
+    while (!($realtime - clk_rise > 0.06 * period_ns && $realtime - clk_rise < 0.44 * period_ns));
+    start = edges;
+    fork
+      begin
+        race_transfer(access == 2, access == 0 ? 16'h0008 : 16'h000C, 32'h8, rdata, error);
+        done = 1'b1;
+      end
+    join_none
+
+    // Offer the copies from clk edge start + delay on
+    while (edges < start + delay - 1 && !abort)
+      @(negedge clk);
+    for (int i = 0; i < RACE_COPIES && !abort; i++) begin
+      eg_cpy_valid = 1'b1;
+      eg_cpy_session = race.session;
+      eg_cpy_type = i < RACE_LEAD ? 2'd0 : 2'((i - RACE_LEAD) % 3);
+      eg_cpy_length = 14'd64;
+      eg_cpy_handle = race.handle + 21'(i < RACE_LEAD ? i : RACE_LEAD);
+      forever begin
+        ready_seen = eg_cpy_ready;
+        @(posedge clk);
+        @(negedge clk);
+        if (ready_seen)
+          break;
+      end
+    end
+    eg_cpy_valid = 1'b0;
+
+    // Wait for the access and every verdict
+    waited = 0;
+    while ((!done || watch_cycles.size() < RACE_COPIES) && waited < 2000 && !abort) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!done || watch_cycles.size() < RACE_COPIES) begin
+      fail($sformatf("race try: %0d of %0d verdicts, access %0s", watch_cycles.size(), RACE_COPIES,
+                     done ? "done" : "not done"));
+      abort = 1'b1;
+    end
+    if (done && error)
+      fail("race access completes with pslverr");
+    if (abort) begin
+      placed = 1'b0;
+      return;
+    end
+
+    // Find the fill and the slot without a verdict
+    fill = 0;
+    gap = 0;
+    foreach (watch_handles[i])
+      if (fill == 0 && watch_handles[i] == int'(race.handle) + RACE_LEAD)
+        fill = watch_cycles[i];
+    for (int i = 1; i < watch_cycles.size(); i++)
+      if (watch_cycles[i] != watch_cycles[i - 1] + 1)
+        gap = watch_cycles[i - 1] + 1;
+    gaps = int'(watch_cycles[watch_cycles.size() - 1] - watch_cycles[0] + 1) - watch_cycles.size();
+    placed = gaps == 1 && watch_cycles.size() == RACE_COPIES;
+    offset = int'(fill - gap);
+    if (access == 2)
+      race_register(1'b0, 16'h000C, 32'h0, value);
+    else
+      value = rdata;
+
+    // Release every copy, then clear the bit with the table no longer full
+    for (int i = 0; i < RACE_COPIES && !abort; i++) begin
+      eg_rel_valid = 1'b1;
+      eg_rel_session = race.session;
+      eg_rel_type = i < RACE_LEAD ? 2'd0 : 2'((i - RACE_LEAD) % 3);
+      eg_rel_length = 14'd64;
+      eg_rel_handle = race.handle + 21'(i < RACE_LEAD ? i : RACE_LEAD);
+      forever begin
+        ready_seen = eg_rel_ready;
+        @(posedge clk);
+        @(negedge clk);
+        if (ready_seen)
+          break;
+      end
+    end
+    eg_rel_valid = 1'b0;
+    waited = 0;
+    while (verdicts_seen < first + RACE_OUTPUTS && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (verdicts_seen != first + RACE_OUTPUTS)
+      fail($sformatf("race try: %0d of %0d bm outputs", verdicts_seen - first, RACE_OUTPUTS));
+    watch = 1'b0;
+    race_register(1'b1, 16'h000C, 32'h8, rdata);
+  endtask
+
+  // Place the access of a race line at its offset from the filling cycle, locating that cycle first by STATUS reads
+  task automatic run_race(input race_t race);
+    int          first;
+    int          tries;
+    int          target;
+    logic [31:0] value;
+    bit          placed;
+    int          seen[int];
+    race_result_t expected;
+    first = verdicts_seen;
+    tries = 0;
+
+    if (!race_calibrated) begin
+      race_delay = 1;
+      target = 0;
+      while (!race_calibrated && tries < RACE_TRIES && !abort) begin
+        if (tries > 0)
+          race_delay += target - race_offset;
+        if (race_delay < 1) begin
+          fail("race: the STATUS read would need the copies to start before it");
+          abort = 1'b1;
+          break;
+        end
+        race_try(race, 0, first, race_delay, race_offset, value, placed);
+        tries++;
+        if (!placed) begin
+          fail($sformatf("race: the STATUS read of a try with delay %0d did not land inside the copy stream", race_delay));
+          abort = 1'b1;
+          break;
+        end
+        seen[race_offset] = value[0];
+        foreach (seen[k])
+          if (seen[k] == 1 && seen.exists(k + 1) && seen[k + 1] == 0) begin
+            race_calibrated = 1'b1;
+            race_full_last = k;
+          end
+        target = value[0] ? race_offset + 1 : race_offset - 1;
+        while (seen.exists(target))
+          target += value[0] ? 1 : -1;
+      end
+      if (!race_calibrated && !abort) begin
+        fail("race: STATUS reads found no offset at which the table turns full");
+        abort = 1'b1;
+      end
+      foreach (seen[k])
+        if (seen[k] != (k <= race_full_last))
+          fail($sformatf("race: STATUS[0] reads %0d at offset %0d, against 1 at offset %0d", seen[k], k, race_full_last));
+      $display("case %s: STATUS reads the table full up to offset %0d, found in %0d tries", case_name, race_full_last,
+               tries);
+    end
+
+    // Repeat the try until the access lands at the offset
+    target = race_full_last + race.offset;
+    placed = 1'b0;
+    while (!abort && tries < RACE_TRIES) begin
+      race_delay += target - race_offset;
+      if (race_delay < 1) begin
+        fail("race: the access would need the copies to start before it");
+        abort = 1'b1;
+        break;
+      end
+      race_try(race, race.access, first, race_delay, race_offset, value, placed);
+      tries++;
+      if (placed && race_offset == target)
+        break;
+      placed = 1'b0;
+    end
+    if (!abort && !placed)
+      fail($sformatf("race %0s offset %0d: not placed in %0d tries", access_name(race.access), race.offset, tries));
+
+    // compare the result
+    if (races_seen >= race_results.size()) begin
+      fail("race has no expected result");
+    end else begin
+      expected = race_results[races_seen];
+      if (expected.access != race.access || expected.offset != race.offset)
+        fail($sformatf("race order: expected %0s %0d", access_name(expected.access), expected.offset));
+      else if (placed && value !== expected.value)
+        fail($sformatf("race %0s offset %0d (stimulus cycle %0d): expected %h, seen %h", access_name(race.access),
+                       race.offset, expected.cycle, expected.value, value));
+    end
+    races_seen++;
+    $display("case %s: race %0s offset %0d, %0d slots before the fill, read %h after %0d tries", case_name,
+             access_name(race.access), race.offset, target, value, tries);
+  endtask
+
+  task automatic drive_races();
+    foreach (races[i]) begin
+      while (now_cycle() < races[i].cycle && !abort)
+        @(negedge clk);
+      if (abort)
+        break;
+      frozen = 1'b1;
+      run_race(races[i]);
+      frozen = 1'b0;
+    end
+    drivers_done++;
+  endtask
+
   // verdict monitor
   always @(negedge clk) begin
     if (running) begin
       if ($isunknown(bm_valid))
         fail("bm_valid is unknown");
       else if (bm_valid) begin
+        if (watch && bm_kind != 2'd3) begin
+          watch_cycles.push_back(edges);
+          watch_handles.push_back(int'(bm_handle));
+        end
         if (verdicts_seen >= verdicts.size()) begin
           fail($sformatf("unexpected bm output kind %0d session %0d type %0d length %0d handle %h",
                          bm_kind, bm_session, bm_type, bm_length, bm_handle));
@@ -480,6 +826,8 @@ module skyros_mcg_cases_tb;
     verdicts_seen = 0;
     responses_seen = 0;
     levels_seen = 0;
+    races_seen = 0;
+    race_calibrated = 1'b0;
     abort = 1'b0;
     drivers_done = 0;
 
@@ -516,15 +864,16 @@ module skyros_mcg_cases_tb;
           drive_accesses();
           check_levels();
           drive_pulses();
+          drive_races();
         join_none
 
         // wait for the drivers, then for the pipeline to empty
-        while (drivers_done < 5 && now_cycle() < last_cycle + 6000)
+        while (drivers_done < 6 && now_cycle() < last_cycle + 6000)
           @(negedge clk);
-        if (drivers_done < 5) begin
+        if (drivers_done < 6) begin
           fail("stimulus not accepted in time");
           abort = 1'b1;
-          while (drivers_done < 5)
+          while (drivers_done < 6)
             @(negedge clk);
         end
         while (now_cycle() < last_cycle + 400)
@@ -538,6 +887,8 @@ module skyros_mcg_cases_tb;
           fail($sformatf("%0d of %0d APB responses compared", responses_seen, responses.size()));
         if (levels_seen != levels.size())
           fail($sformatf("%0d of %0d interrupt levels compared", levels_seen, levels.size()));
+        if (races_seen != race_results.size())
+          fail($sformatf("%0d of %0d races compared", races_seen, race_results.size()));
       end
     end
 
