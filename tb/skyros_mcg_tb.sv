@@ -1850,6 +1850,14 @@ module skyros_mcg_tb;
   bit     gap_watch = 1'b0;
   longint gap_cycles [$];
 
+  // Transfers, full cycles and copy verdicts of a FIFO fill
+  bit     fifo_watch = 1'b0;
+  longint fifo_cpy_xfers [$];
+  longint fifo_cpy_full [$];
+  longint fifo_rel_xfers [$];
+  longint fifo_rel_full [$];
+  longint fifo_verdicts [$];
+
   // Verdicts of a table fill trial
   bit     fill_watch = 1'b0;
   longint watch_cycles [$];
@@ -1907,6 +1915,13 @@ module skyros_mcg_tb;
         m.fail($sformatf("bench: the %s stream went idle inside the sustained window (%0d originals held, %0d releases ready)",
                          eg_cpy_valid ? "release" : "copy", m.held_cnt, m.rel_ready.size()));
       if (gap_watch && bm_valid !== 1'b1) gap_cycles.push_back(cycle);
+      if (fifo_watch) begin
+        if (eg_cpy_valid && eg_cpy_ready === 1'b1) fifo_cpy_xfers.push_back(cycle);
+        if (eg_cpy_valid && eg_cpy_ready === 1'b0) fifo_cpy_full.push_back(cycle);
+        if (eg_rel_valid && eg_rel_ready === 1'b1) fifo_rel_xfers.push_back(cycle);
+        if (eg_rel_valid && eg_rel_ready === 1'b0) fifo_rel_full.push_back(cycle);
+        if (bm_valid === 1'b1 && bm_kind != 2'd3) fifo_verdicts.push_back(cycle);
+      end
       if (fill_watch && bm_valid === 1'b1) begin
         watch_cycles.push_back(cycle);
         watch_handles.push_back(int'(bm_handle));
@@ -2358,6 +2373,226 @@ module skyros_mcg_tb;
     track_out_last = 0;
   endfunction
 
+  // Memory cases
+
+  int memory_cases = 0;
+
+  function automatic void memory_case_done(string what);
+    memory_cases++;
+    note($sformatf("memory case %0d passed: %s", memory_cases, what));
+  endfunction
+
+  // Read both configuration macros, every state bank and every counter bank once, after an idle spell. Each
+  // macro's first access is this read, so it comes after at least idle_cycles cycles without one.
+  task automatic macro_reads(int sessions [$], int idle_cycles, string when);
+    logic [31:0] d;
+    bit cfg_done [2];
+    bit state_done [4];
+    bit count_done [4];
+    int one [$];
+    m.settle();
+    wait (m.apb_served == m.apb_issued);
+    m.wait_cycles(idle_cycles);
+
+    // Read each configuration macro
+    foreach (sessions[i]) begin
+      if (!cfg_done[sessions[i] / 256]) begin
+        cfg_done[sessions[i] / 256] = 1'b1;
+        m.reg_read(a_cfg_lo(sessions[i]), d);
+        m.reg_read(a_cfg_lo(sessions[i]) + 4, d);
+      end
+    end
+
+    // Read tokens and occupancy from each state bank
+    foreach (sessions[i]) begin
+      if (!state_done[sessions[i] % 4]) begin
+        state_done[sessions[i] % 4] = 1'b1;
+        m.reg_read(a_tokens(sessions[i]), d);
+        m.reg_read(a_tokens(sessions[i]) + 4, d);
+      end
+    end
+
+    // Read and clear a counter pair in each counter bank
+    foreach (sessions[i]) begin
+      if (!count_done[sessions[i] % 4]) begin
+        count_done[sessions[i] % 4] = 1'b1;
+        one.delete();
+        one.push_back(sessions[i]);
+        m.drain_counters(one);
+      end
+    end
+    if (!(cfg_done[0] && cfg_done[1] && state_done[0] && state_done[1] && state_done[2] && state_done[3] &&
+          count_done[0] && count_done[1] && count_done[2] && count_done[3]))
+      m.fail("bench: the sessions of a macro read miss a macro");
+    memory_case_done($sformatf("read of both configuration macros, state banks 0 to 3 and counter banks 0 to 3 after %0d idle cycles%s",
+                               idle_cycles, when));
+  endtask
+
+  // Hit one session of each bank every k slots, for k from 1 to 8, with sessions of the other banks in between.
+  // Each limited session admits five 700-byte copies under its 4,096-byte occupancy limit and drops the sixth, so a
+  // state word read before the write of an earlier hit changes a verdict, and a lost counter update changes a sum.
+  task automatic bank_hits(int limited [4], int others [4], string when);
+    int group [$];
+    int origs [$];
+    int s [$];
+    int t [$];
+    int l [$];
+    int all [$];
+    int drops;
+    int total;
+    longint n0;
+    drops = m.n_drop_session;
+    foreach (limited[b]) begin
+      if (limited[b] % 4 != b || others[b] % 4 != b) m.fail("bench: bank sessions out of order");
+      m.set_session(limited[b], 1'b1, b, 16, 0, 0, 0, 2047);
+      m.set_session(others[b], 1'b1, 8 + b, 16'hFFFF, 0, 0, 0, 2047);
+    end
+    for (int k = 1; k <= 8 && !m.failed; k++) begin
+      // Group the sessions so that each limited one recurs every k slots
+      origs.delete();
+      track_clear();
+      n0 = m.copies_out;
+      total = 0;
+      for (int g = 0; g < 4; g += (k < 4) ? k : 4) begin
+        group.delete();
+        for (int i = 0; i < k; i++) begin
+          if (k < 4) group.push_back((g + i < 4) ? limited[g + i] : others[g + i - 4]);
+          else group.push_back((i < 4) ? limited[i] : others[i - 4]);
+        end
+        s.delete();
+        t.delete();
+        l.delete();
+        for (int r = 0; r < 6; r++) begin
+          foreach (group[i]) begin
+            s.push_back(group[i]);
+            t.push_back((r + i) % 3);
+            l.push_back((group[i] == limited[group[i] % 4]) ? 700 : 100);
+          end
+        end
+        total += s.size();
+        origs.push_back(m.send_original(s.size(), s, t, l));
+      end
+      foreach (origs[i]) m.wait_complete(origs[i]);
+      if (m.copies_out - n0 != total || track_out_last - track_out_first != total - 1)
+        m.fail($sformatf("%0d copies of the bank hits left over %0d cycles, expected one a cycle", m.copies_out - n0,
+                         track_out_last - track_out_first + 1));
+      foreach (origs[i]) void'(m.release_orig(origs[i], -1));
+      foreach (origs[i]) m.wait_freed(origs[i]);
+    end
+    m.settle();
+    foreach (limited[b]) all.push_back(limited[b]);
+    foreach (others[b]) all.push_back(others[b]);
+    m.drain_counters(all);
+    drops = m.n_drop_session - drops;
+    if (drops != 32) m.fail($sformatf("bench: %0d copies dropped at the occupancy limit in the bank hits, expected one a bank and spacing", drops));
+    memory_case_done($sformatf("state and counter banks 0 to 3, one session hit every 1 to 8 slots with other banks between, %0d drops at the limit%s",
+                               drops, when));
+  endtask
+
+  // Count a stream's words taken and not yet dispatched in cycle c. A copy leaves exactly 7 cycles after its
+  // dispatch, and a release can only take a slot that no copy took, from 2 cycles after the first release.
+  function automatic int copies_held(longint c);
+    int n;
+    n = 0;
+    foreach (fifo_cpy_xfers[i]) if (fifo_cpy_xfers[i] <= c) n++;
+    foreach (fifo_verdicts[i]) if (fifo_verdicts[i] <= c + 7) n--;
+    return n;
+  endfunction
+
+  function automatic int releases_held(longint c);
+    int n;
+    longint first;
+    first = fifo_rel_xfers[0] + 2;
+    n = 0;
+    foreach (fifo_rel_xfers[i]) if (fifo_rel_xfers[i] <= c) n++;
+    if (c >= first) n -= int'(c - first + 1);
+    foreach (fifo_verdicts[i]) if (fifo_verdicts[i] >= first + 7 && fifo_verdicts[i] <= c + 7) n++;
+    return n;
+  endfunction
+
+  // Offer both streams a word every cycle from idle, so that each gets half of the slots and both FIFOs fill, then
+  // let them empty. Ready may fall only with at least 32 words held, a whole FIFO.
+  task automatic fifo_fill(int sessions [$], string when);
+    int held [$];
+    int fresh [$];
+    int s [$];
+    int t [$];
+    int l [$];
+    int cpy_low;
+    int rel_low;
+    int n;
+    for (int o = 0; o < 8; o++) begin
+      s.delete();
+      t.delete();
+      l.delete();
+      for (int i = 0; i < 12; i++) begin
+        s.push_back(sessions[(o + i) % sessions.size()]);
+        t.push_back(i % 3);
+        l.push_back(m.range(64, 1500));
+      end
+      held.push_back(m.send_original(12, s, t, l));
+    end
+    foreach (held[i]) m.wait_complete(held[i]);
+    m.settle();
+    m.wait_cycles(40);
+
+    // Offer 96 copies and 96 releases at once
+    fifo_cpy_xfers.delete();
+    fifo_cpy_full.delete();
+    fifo_rel_xfers.delete();
+    fifo_rel_full.delete();
+    fifo_verdicts.delete();
+    fifo_watch = 1'b1;
+    for (int o = 0; o < 2; o++) begin
+      s.delete();
+      t.delete();
+      l.delete();
+      for (int i = 0; i < 48; i++) begin
+        s.push_back(sessions[(o + 2 * i) % sessions.size()]);
+        t.push_back(i % 3);
+        l.push_back(m.range(64, 1500));
+      end
+      fresh.push_back(m.send_original(48, s, t, l));
+    end
+    foreach (held[i]) void'(m.release_orig(held[i], -1));
+    foreach (fresh[i]) m.wait_complete(fresh[i]);
+    foreach (held[i]) m.wait_freed(held[i]);
+    m.wait_cycles(20);
+    fifo_watch = 1'b0;
+
+    // Check the words held whenever ready was low
+    cpy_low = 1 << 30;
+    rel_low = 1 << 30;
+    foreach (fifo_cpy_full[i]) begin
+      n = copies_held(fifo_cpy_full[i]);
+      if (n < cpy_low) cpy_low = n;
+    end
+    foreach (fifo_rel_full[i]) begin
+      n = releases_held(fifo_rel_full[i]);
+      if (n < rel_low) rel_low = n;
+    end
+    if (fifo_cpy_full.size() == 0 || fifo_rel_full.size() == 0)
+      m.fail($sformatf("both streams offered every cycle: copy ready low in %0d cycles, release ready low in %0d, expected both FIFOs full",
+                       fifo_cpy_full.size(), fifo_rel_full.size()));
+    else if (cpy_low < 32 || rel_low < 32)
+      m.fail($sformatf("ready fell with %0d copies or %0d releases held, a FIFO holds 32", cpy_low, rel_low));
+
+    // Check that both FIFOs are empty again: a lone copy bypasses them
+    foreach (fresh[i]) void'(m.release_orig(fresh[i], -1));
+    foreach (fresh[i]) m.wait_freed(fresh[i]);
+    m.settle();
+    lat_list.delete();
+    lat_track = 1'b1;
+    n = m.send_single(sessions[0], 0, 100);
+    m.wait_complete(n);
+    lat_track = 1'b0;
+    if (lat_list.size() != 1 || lat_list[0] != 9) m.fail("a lone copy after the FIFOs emptied did not leave 9 cycles after its transfer");
+    void'(m.release_orig(n, -1));
+    m.wait_freed(n);
+    memory_case_done($sformatf("copy and release FIFOs from empty to full (ready low in %0d and %0d cycles, at least %0d and %0d words held) and back to empty%s",
+                               fifo_cpy_full.size(), fifo_rel_full.size(), cpy_low, rel_low, when));
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -2470,6 +2705,10 @@ module skyros_mcg_tb;
     span = track_rel_last - track_rel_first + 1;
     if (m.rel_xfers - n0 != span) m.fail($sformatf("release stream took %0d words in %0d cycles", m.rel_xfers - n0, span));
     note($sformatf("single: %0d releases, one a cycle", m.rel_xfers - n0));
+
+    // Read every macro after idle cycles, and fill both FIFOs from idle
+    macro_reads(m.run_sessions, 64, "");
+    fifo_fill('{5, 6, 7, 8, 260, 262, 263}, ", after idle");
 
     // Write the IRQ registers under a copy stream alone
     note("copy stream alone with IRQ register writes");
@@ -2881,6 +3120,14 @@ module skyros_mcg_tb;
       w = m.send_original(n, s, t, l);
       m.wait_cycles(80);
       if (m.o_verd[w] != 0) m.fail("a new original went ahead with every entry in use");
+
+      // Read and clear a counter pair in each counter bank while the copy FIFO is full and intake stalls
+      if (n > 36) begin
+        if (eg_cpy_ready !== 1'b0 || !eg_cpy_valid) m.fail("bench: the copy stream is not held back by a full FIFO");
+        m.drain_counters('{20, 21, 22, 23});
+        if (eg_cpy_ready !== 1'b0 || m.o_verd[w] != 0) m.fail("a counter read let a waiting original go ahead");
+        memory_case_done("counter read-and-clear in banks 0 to 3 while intake stalls behind a full table and a full copy FIFO");
+      end
       z = held.pop_front();
       void'(m.release_orig(z, -1));
       m.wait_freed(z);
@@ -3234,12 +3481,17 @@ module skyros_mcg_tb;
     m.settle();
     m.reg_read(A_ERR_REL, rd);
     m.orphans.delete();
+
+    // Exercise every macro after BIST
+    macro_reads(m.run_sessions, 64, ", after BIST");
+    bank_hits('{44, 45, 46, 47}, '{300, 301, 302, 303}, ", after BIST");
+    fifo_fill(m.run_sessions, ", after BIST");
     note("traffic after BIST");
     m.gen_defaults();
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
     m.irq_writes_start(150);
-    m.wait_cycles(2000);
+    m.wait_cycles(1000);
     m.drain_all();
     m.irq_writes_stop();
 
@@ -3363,17 +3615,20 @@ module skyros_mcg_tb;
     // Commit a new truncation length under that session's traffic
     note("configuration commits racing copies of their session");
     for (int k = 0; k < 6 && !m.failed; k++) begin
+      sa = (k % 4 < 2) ? 51 : 307;
       o = m.new_orig();
-      for (int i = 0; i < 400; i++) m.push_copy(o, 51, i % 3, m.range(200, 9000));
+      for (int i = 0; i < 400; i++) m.push_copy(o, sa, i % 3, m.range(200, 9000));
       m.close_orig(o);
       m.wait_cycles(m.range(20, 120));
       m.pc_seen = 1'b0;
-      m.race_session(51, cfg_word(1'b1, 6, 16'hFFFF, (k % 2 == 0) ? 100 : 0, 1, 0, 2047));
+      m.race_session(sa, cfg_word(1'b1, (sa == 51) ? 6 : 8, 16'hFFFF, (k % 2 == 0) ? 100 : 0, 1, 0, 2047));
       m.wait_complete(o);
       if (!m.pc_seen) m.fail("no copy after a configuration commit showed the new truncation length");
       void'(m.release_orig(o, -1));
       m.wait_freed(o);
     end
+    if (!m.failed)
+      memory_case_done("configuration macros 0 and 1: a commit and the next copy's read of one word in adjacent slots");
 
     // Send reserved-type copies at one a cycle
     note("reserved-type burst");
@@ -3463,7 +3718,7 @@ module skyros_mcg_tb;
     if (t64 - rst_release_cycle - 64 * 1024 > 32)
       m.fail($sformatf("tick 64 starts %0d cycles after 65,536 cycles from the release of rst_n", t64 - rst_release_cycle - 64 * 1024));
 
-    // Run other sessions until tick 28 first
+    // Run other sessions until tick 28, and enable the late sessions meanwhile
     note("light traffic on other sessions until tick 28");
     m.gen_defaults();
     m.gen_sessions = '{60, 61};
@@ -3472,38 +3727,9 @@ module skyros_mcg_tb;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
     m.irq_writes_start(300);
-    m.wait_until_cycle(rst_release_cycle + 28 * 1024);
-    m.drain_all();
-    m.irq_writes_stop();
-
-    // Fill every dispatch slot from tick 31 to past tick 64 with copies of a disabled session. The refresh that falls
-    // due at tick 32 then finds no idle slot and is forced at tick 64, which leaves exactly one cycle without a verdict.
-    note("copy stream alone filling every slot from tick 31 to past tick 64");
-    m.gen_defaults();
-    m.gen_sessions = '{62};
-    m.gen_cmin = 4;
-    m.gen_cmax = 12;
-    m.gen_src_depth = 16;
-    m.gen_on = 1'b1;
-    m.wait_until_cycle(tick_start(31));
-    gap_cycles.delete();
-    gap_watch = 1'b1;
-    m.wait_until_cycle(t64 + 300);
-    gap_watch = 1'b0;
-    m.gen_on = 1'b0;
-    m.wait_verdicts();
-    foreach (gap_cycles[i]) note($sformatf("no verdict in cycle %0d, %0d cycles from the start of tick 64", gap_cycles[i],
-                                           gap_cycles[i] - t64));
-    if (gap_cycles.size() != 1)
-      m.fail($sformatf("%0d cycles without a verdict under full load from tick 31 to past tick 64, expected one forced refresh",
-                       gap_cycles.size()));
-    else if (gap_cycles[0] != t64 && gap_cycles[0] != t64 + 1)
-      m.fail($sformatf("forced refresh took the slot leaving in cycle %0d, expected the first or second slot of tick 64 (%0d)",
-                       gap_cycles[0], t64));
-    m.settle();
 
     // Enable a session and spend its burst
-    note("late enables");
+    note("late enables under light traffic");
     m.reg_read(a_tokens(L1), d);
     if (d[23:0] != 0) m.fail("tokens of a never-enabled session after the sweep");
     m.set_session(L1, 1'b1, 3, 16'hFFFF, 0, 0, 1, 1);
@@ -3543,6 +3769,37 @@ module skyros_mcg_tb;
     o = m.send_original(3, '{L4, L4, L4}, '{0, 2, 2}, '{16383, 16383, 16383});
     m.wait_complete(o);
 
+    // Let the light traffic run out before tick 28
+    m.wait_until_cycle(rst_release_cycle + 28 * 1024);
+    m.drain_all();
+    m.irq_writes_stop();
+
+    // Fill every dispatch slot from tick 31 to past tick 64 with copies of a disabled session. The refresh that falls
+    // due at tick 32 then finds no idle slot and is forced at tick 64, which leaves exactly one cycle without a verdict.
+    note("copy stream alone filling every slot from tick 31 to past tick 64");
+    m.gen_defaults();
+    m.gen_sessions = '{62};
+    m.gen_cmin = 4;
+    m.gen_cmax = 12;
+    m.gen_src_depth = 16;
+    m.gen_on = 1'b1;
+    m.wait_until_cycle(tick_start(31));
+    gap_cycles.delete();
+    gap_watch = 1'b1;
+    m.wait_until_cycle(t64 + 300);
+    gap_watch = 1'b0;
+    m.gen_on = 1'b0;
+    m.wait_verdicts();
+    foreach (gap_cycles[i]) note($sformatf("no verdict in cycle %0d, %0d cycles from the start of tick 64", gap_cycles[i],
+                                           gap_cycles[i] - t64));
+    if (gap_cycles.size() != 1)
+      m.fail($sformatf("%0d cycles without a verdict under full load from tick 31 to past tick 64, expected one forced refresh",
+                       gap_cycles.size()));
+    else if (gap_cycles[0] != t64 && gap_cycles[0] != t64 + 1)
+      m.fail($sformatf("forced refresh took the slot leaving in cycle %0d, expected the first or second slot of tick 64 (%0d)",
+                       gap_cycles[0], t64));
+    m.settle();
+
     // Run ordinary traffic on the late sessions
     m.gen_defaults();
     m.gen_sessions = '{L1, L2, L3, L4, 60};
@@ -3550,7 +3807,7 @@ module skyros_mcg_tb;
     m.gen_cpy_pct = 60;
     m.gen_on = 1'b1;
     m.gen_rel_on = 1'b1;
-    m.wait_cycles(6000);
+    m.wait_cycles(2000);
     m.finish_run();
   endtask
 
@@ -3574,6 +3831,102 @@ module skyros_mcg_tb;
     start = cycle;
     wait_core_ready(250, 300, "rst_n rose");
     cycles_up = int'(cycle - start);
+  endtask
+
+  // Reset each domain alone on an idle block, and make accesses in the first cycle after each reset ends
+  task automatic idle_resets(int s0, int s1);
+    logic [31:0] d;
+    logic [63:0] dj;
+    int o;
+    int rel0;
+    bit taken;
+
+    // Admit a copy whose release will find no entry after rst_n, then let the memories go idle
+    m.plain_session(s0, 3);
+    o = m.send_single(s0, 0, 900);
+    m.wait_complete(o);
+    m.settle();
+    m.wait_cycles(64);
+
+    // Assert rst_n alone, offer a copy and the old release for the first ready cycle, and read a counter
+    // as soon as the core takes accesses
+    @(posedge clk);
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    @(posedge clk);
+    drop_stimulus(1'b1);
+    core_up = 1'b0;
+    m.model_core_clear(1'b1);
+    repeat (8) @(posedge clk);
+    foreach (m.orphans[i]) m.rel_src.push_back(m.orphans[i]);
+    m.orphans.delete();
+    o = m.send_single(s1, 1, 400);
+    rel0 = int'(m.rel_xfers);
+    @(negedge clk);
+    rst_n = 1'b1;
+    fork
+      begin
+        logic [31:0] x;
+        bit e;
+        e = 1'b1;
+        while (e && !m.failed) m.apb_raw(1'b0, a_count(s0), 32'h0, x, e);
+        if (x !== 32'h0) m.fail($sformatf("first counter read after rst_n gave %0d, the sweep clears it", x));
+      end
+    join_none
+    wait_core_ready(256, 300, "rst_n rose on an idle block");
+    @(posedge clk);
+    taken = m.o_xfer[o] != 0 && m.rel_xfers == rel0 + 1;
+    if (!taken) m.fail("the copy and release offered before ready rose were not taken in the first ready cycle");
+    wait (m.apb_served == m.apb_issued);
+    m.wait_complete(o);
+    m.settle();
+    m.reg_read(A_ERR_REL, d);
+    m.reg_read(a_tokens(s1) + 4, d);
+    m.reg_write(A_IRQ_STATUS, 32'hF);
+    memory_case_done("rst_n alone on an idle block: a copy and a release taken in the first ready cycle, a counter read behind the sweep");
+
+    // Give a session a configuration and counts to read after the APB reset
+    m.plain_session(s1, 5);
+    o = m.send_single(s1, 2, 1200);
+    m.wait_complete(o);
+    void'(m.release_orig(o, -1));
+    m.wait_freed(o);
+    m.settle();
+    m.wait_cycles(64);
+
+    // Assert presetn alone and read a configuration word and a counter pair from the first pclk cycle after it
+    @(posedge pclk);
+    #1.3;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #1.1;
+    presetn = 1'b1;
+    m.reg_read(a_cfg_lo(s1) + 4, d);
+    if (apb_count == 0 || m.apb_last_waits < 2) m.fail("bench: the read after presetn did not wait for the synchronizer");
+    m.read_counters(s1);
+    memory_case_done("presetn alone on an idle block: a configuration read from the first pclk cycle after, then a counter pair");
+    m.wait_cycles(64);
+
+    // Assert trst_n alone, then shift IDCODE from the first tck cycle after while a copy and a state read go in
+    @(negedge tck);
+    trst_n = 1'b0;
+    repeat (2) @(posedge tck);
+    trst_n = 1'b1;
+    o = m.send_single(s1, 0, 300);
+    fork
+      m.reg_read(a_tokens(s1), d);
+    join_none
+    @(negedge tck);
+    jtag_tms = 1'b0;
+    @(posedge tck);
+    check_idcode();
+    m.wait_complete(o);
+    wait (m.apb_served == m.apb_issued);
+    void'(m.release_orig(o, -1));
+    m.wait_freed(o);
+    m.settle();
+    m.drain_counters('{s1});
+    memory_case_done("trst_n alone on an idle block: IDCODE from the first tck cycle after, a copy and a state read at once");
   endtask
 
   task automatic run_resets();
@@ -3696,6 +4049,7 @@ module skyros_mcg_tb;
     if (up_func - up_scan != 2)
       m.fail($sformatf("ready rose %0d cycles after rst_n with scan_mode set and %0d without, expected the synchronizer's 2 fewer",
                        up_scan, up_func));
+    idle_resets(70, 327);
     m.config_varied(m.run_sessions, 1'b1);
     m.calibrate();
     m.gen_defaults();
@@ -4192,7 +4546,8 @@ module skyros_mcg_tb;
       $display("verdicts: %0d admitted, dropped by meter %0d, session %0d, sub-pool %0d, other %0d, %0d placed releases, %0d placed a limit",
                m.n_admit, m.n_drop_meter, m.n_drop_session, m.n_drop_pool, m.n_drop_other, m.n_release_hint, m.n_limit_seen);
     if (!m.failed && m.fail_count == 0) begin
-      note($sformatf("%0d verdicts, %0d frees, %0d APB accesses, %0d cycles", m.copies_out, m.frees_out, apb_count, cycle));
+      note($sformatf("%0d verdicts, %0d frees, %0d APB accesses, %0d memory cases, %0d cycles", m.copies_out, m.frees_out,
+                     apb_count, memory_cases, cycle));
       $display("BENCH PASS");
     end else if (!m.failed) begin
       $display("BENCH FAIL: %0d failures", m.fail_count);
