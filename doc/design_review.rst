@@ -640,7 +640,7 @@ picture, the memory wrappers and the memories' Liberty) was read for faults. No 
        sweep, because the case format could not place an APB write in the cycle of the table filling.
      - lesser
      - A directed case places the write in that cycle, with the case format extended for it.
-     - the directed case ``table_irq_same_cycle``
+     - the directed case ``irq_fill_clear``
 
 Revision B
 ----------
