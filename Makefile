@@ -15,9 +15,14 @@ include flow/power.mk
 
 .PHONY: ci ci-simulation ci-flow test bench mutants coverage refresh-test cases early signoff clean
 
-# Checks that run on every landing: the simulations and the flow to global placement run side by side
+# Checks that run on every landing. The flow to global placement runs beside the simulations, as a make of its own
+# without a job server, because the flow scripts' synthesis steps must not run in parallel.
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-simulation ci-flow
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-flow > build/ci-flow.log 2>&1 & flow=$$!; \
+	status=0; $(MAKE) --no-print-directory ci-simulation || status=1; \
+	wait $$flow || { echo "ci-flow failed"; status=1; }; \
+	cat build/ci-flow.log; exit $$status
 
 ci-simulation: bench refresh-test cases check-four-state-rtl mutants coverage
 

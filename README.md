@@ -119,6 +119,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 | `make views` | the hand-off views, and copies the generated scan chain description, bump feed points, spare inventory and base-layer digest into the checkout, to be committed |
 | `make flow-picture final-picture` | the placed database's picture, and the final database drawn as a floorplan for this README |
 | `make cases` | regenerates the directed cases with the reference model and compares them |
+| `make power-baseline POWER_BUILD=DIR` | release 1.3's power baseline from a build of tag `v1.3` in `DIR`: power by group, kind and source for both levels, each memory clock pin's needed cycles on the workload, and the far clock leaves, under `build/power/` |
 A stage reruns when the content
 of its scripts, settings or constraints changes (checksums under `build/flow/stamps/`), or when the database before
 it is rebuilt, so a fresh checkout beside an old build redoes only what changed. Detailed routing runs with 12 threads
