@@ -3,7 +3,7 @@ Power baseline of release 1.3
 
 Release 1.3 draws 116.5 mW at the workload, and 90.8 mW of it is in the macros. Of the macros' share, the 22
 memory clock pins take 65.0 mW, because every pin is clocked in every cycle whether its port is used or not. The
-next 24.0 mW is the fixed 2 mW a macro that the locked limits add for IR, which no design change can reduce. This
+next 24.0 mW is the fixed 2 mW a macro that the specification adds for IR, which no design change can reduce. This
 record splits the power by group, kind and source, counts the cycles in which each memory clock pin is needed, and
 gives the power that gating those pins would leave. Revision B is measured against these figures.
 
