@@ -32,8 +32,10 @@ which writes ``build/power/LEVEL/baseline.rst`` and ``baseline.json`` for both l
   ``activity/activity.tcl`` and puts the tables together. It stops when a simulated memory-path source differs
   from the one that sign-off read (by the digests in ``report.json``).
 
-The figures below are from the release build (run on commit 60f23cd of this record's scripts). The clean rebuild
-of release 1.3 gets the same command, and its figures will be added beside these.
+The tables were made twice: on release 1.3's first build (scripts of commit 60f23cd), and with the scripts of
+commit ed1efd9 on the final databases and sign-off runs of the clean rebuild of release 1.3 by one ``make signoff`` at tag ``v1.3``
+(runs/rebuild-1.3.rst), with ``POWER_BUILD`` set to that build. Both gave byte-equal tables at both levels, so the
+figures below are the rebuild's.
 
 Power by group and kind
 -----------------------
@@ -255,7 +257,6 @@ Checks on bad input
 What is open
 ------------
 
-- The rebuild's figures are not in this record yet.
 - The macro figures are estimates from typical-only Liberty, and the address and data buses' energies (3.17 mW)
   are not in the report's figures, as above.
 - The registers' own clock pin power is not separated from their internal power, since the report gives each

@@ -58,6 +58,8 @@ depth 92, 88620e6    detailed route   --         --         --         0        
 depth 92, 3bb0101    ECO, sign-off    +8.7       0          +6.9       0          0          12,694       release-1.2.rst
 depth 92, 3635482    ECO, sign-off    +8.7       0          +6.9       0          0          12,694       release-1.3.rst
 metal 1, ef79fe0     metal ECO, s-o   +9.3       0          +6.8       0          0          12,694       release-1.3.rst
+depth 92, df90f92    ECO, sign-off    +8.7       0          +6.9       0          0          12,694       rebuild-1.3.rst
+metal 1, df90f92     metal ECO, s-o   +9.3       0          +6.8       0          0          12,694       rebuild-1.3.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
@@ -73,4 +75,5 @@ an empty build). The rows of release 1.2 are one build with the spare cells: rou
 9f059be and sign-off at 3bb0101 in the same build; e0eac7f is the first build with spares, whose sign-off failed on
 one pin's slew (runs/flow-eco.rst). The rows of release 1.3 are its one build from empty:
 the release rebuilt by ``make signoff`` at 3635482, whose figures equal release 1.2's, then metal revision 1's ECO
-and its sign-off (``s-o``) in the same build; its setup is the worst of func and capture at SS.
+and its sign-off (``s-o``) in the same build; its setup is the worst of func and capture at SS. The rows of df90f92 are release
+1.3 rebuilt by one ``make signoff`` at tag ``v1.3``, both levels in one command (runs/rebuild-1.3.rst).

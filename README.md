@@ -63,32 +63,74 @@ typical-only views are marked "est.".
 
 ## What is signed off and what is not
 
-Release 1.3 is signed off at both levels. The release level, rebuilt by one `make signoff` from an empty build at
-commit 3635482 in 3 h 44 min, gave the committed base-layer digest line for line and read `SIGNOFF PASS skyros_mcg:
-29 passed`; its release run at commit ee2d948 read `SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen,
-antenna, levels, faults`. Metal revision 1's record run at commit ef79fe0 read `SIGNOFF PASS skyros_mcg_eco1: 30
-passed; not applicable: antenna, levels, faults, record`, and its release run at af5aac9 read
-`SIGNOFF PASS skyros_mcg_eco1: 31 passed; not applicable: antenna, levels, faults`. The ECO's own checks on its database pass: scan shift through every chain, four-state
-reset on the patched RTL and the ECO netlist, targets, the IR restatement, BIST through the TAP on the ECO netlist,
-the spare check (used spares exempt, free spares within 14.9 um of every logic cell) and the base-layer comparison;
-the spare check fails, as it must, when a used spare is left unmarked.
+Release 1.3 is signed off at both levels (runs/release-1.3.rst). Its release level read `SIGNOFF PASS skyros_mcg: 30
+passed; not applicable: frozen, antenna, levels, faults` at commit ee2d948, and metal revision 1 read `SIGNOFF PASS
+skyros_mcg_eco1: 31 passed; not applicable: antenna, levels, faults` at af5aac9, both with `--release`. The ECO's own
+checks on its database pass: scan shift through every chain, four-state reset on the patched RTL and the ECO
+netlist, targets, the IR restatement, BIST through the TAP on the ECO netlist, the spare check (used spares exempt,
+free spares within 14.9 um of every logic cell) and the base-layer comparison.
+
+Release 1.3 was rebuilt by one `make signoff` from an empty build in a clean clone at tag `v1.3`, both levels in
+the one command, in 4 hours 26 minutes (runs/rebuild-1.3.rst). The release level read `SIGNOFF PASS skyros_mcg: 30 passed; not
+applicable: frozen, antenna, levels, faults`, with all 20 recorded figures equal, and metal revision 1 read
+`SIGNOFF PASS skyros_mcg_eco1: 31 passed; not applicable: antenna, levels, faults`, its 20 recorded figures equal too. The release database's base-layer digest, spare inventory and chain description equal the committed
+ones, and so do the ECO database's digest, chain description and spare inventory, so the metal revision's masks
+are reproduced by the one command.
+
+The power baseline of release 1.3 (runs/power-baseline.rst), from the rebuild's final databases, is 116.5 mW at the
+workload, of which the macros draw 90.8 mW: 65.0 mW on the 22 memory clock pins, which are clocked in every cycle,
+and the 24 mW that the specification adds for IR. Over the workload 5 or 6 of those pins are needed in a cycle. With
+every memory clock pin gated exactly the estimate is 67.5 mW, and with the ten grant-dependent pins on registered
+enables 75.7 mW (estimates, from the macros' typical-only views).
 
 Release 1.2 (tag v1.2) is the base that metal revision 1 is made on (runs/release-1.2.rst), and release 1.1 (tag
 v1.1) the database before the spare cells.
 
 Limits of what is signed off: every slack, the power and the IR drop rest on the macros' typical-only timing and
-power views, so they are estimates. The margins are small: setup +9.3 ps at SS and hold +6.8 ps at FF. The build was
-one build from empty, but the ECO level was made by later make invocations in it, not inside the same `make
-signoff`: one `make signoff SIGNOFF_ARGS=--record` from an empty build at the release commit, which now runs both
-levels, was not run, for want of time. The assertion that guards bit 3 of the write data compares `p1_apb_wdata[3]`
-with the word that the intake stage holds in the same cycle, not with the word as it was dispatched, so it would
-miss a word that changed before that cycle and changed back; the APB slave holds the word until the access is
-acknowledged, so none can change. The set and the clear of `IRQ_STATUS[3]` in one cycle are tested by the
-testbench's sweep of an access across the table fill, not by a directed case, because the case format cannot place
-an access in a chosen cycle. 98 clock leaves have their buffer more than 15 um from their registers' centre (a
-weakness of the tree stage, not a failed check); the spare flops joined leaves whose buffers stand 2.2, 10.1 and
-16.3 um away. One mutant survives (`read_pending` stuck at 1 in `u_counters.u_count0`): it changes the wrapper's
-read register only in cycles that nothing reads, so no port sees it and no test can kill it.
+power views, so they are estimates. The margins are small: setup +9.3 ps at SS and hold +6.8 ps at FF. Sign-off's
+power counts no energy on the macros' address and data bus pins; at the workload's activity their Liberty energies
+come to about 3.2 mW, so the power figures are low by about that much (runs/power-baseline.rst). The review of release 1.2
+counted 98 clock leaves with their buffer more than 15 um from their registers' centre, on an earlier build; the
+power baseline's own trace of release 1.3's database counts 44 leaf buffers over 15 um and 113 over 10 um, all on
+gated leaves (a weakness of the tree stage, not a failed check). One
+mutant survives (`read_pending` stuck at 1 in `u_counters.u_count0`): it changes the wrapper's read register only
+in cycles that nothing reads, so no port sees it and no test can kill it.
+
+### Revision B on the main line
+
+The main line carries revision B's function, not yet laid out. Its RTL has `IRQ_STATUS[3]` and `IRQ_ENABLE[3]` as
+ordinary source, with bit 3 of the write data carried from P2 to AC like bits 2:0, and reads `ID[23:16]` 0x03 and
+IDCODE 0x2534D001. The testbench, the directed cases and the reference model are complete for gating the memories'
+clocks as of commit 42f002b, and stay fixed while that work is done.
+
+| check on revision B's RTL | result | commit |
+|---|---|---|
+| sign-off's lock, design and bench checks: the twelve runs on the RTL | pass; 31.3 s of RTL simulation for the twelve runs (at most 40); 1,000 events per 1,000 cycles, verdict latency 9 cycles, BIST 2,681 cycles | 759f3ae, CI |
+| directed cases | 20 cases, each regenerated by the reference model and equal to the committed one, and passing as sign-off's extra bench; `irq_fill_clear` places a write of 1 to `IRQ_STATUS[3]` in the cycle of the table filling | 759f3ae, CI |
+| mutants | 96.7% (29 of 30; the survivor as above) and 100% in control (20 of 20) | 759f3ae, CI |
+| line and branch coverage | 99.1% and 98.7% | 759f3ae, CI |
+| four-state reset of the RTL | no control output unknown after reset; `ID[31:16]` reads 0x4D03 and IDCODE 0x2534D001 | 759f3ae, CI |
+| gate-level simulation on the synthesized netlist (43,110 cells) | the twelve runs pass from three random starts and from all ones; no final netlist exists yet, so sign-off's gatesim check fails on it | netlist from the RTL of b09b6fd, bench of 42f002b, run at 726cb6b |
+| flow to global placement, `signoff run --early` | lock, placement, sdc, constrained and exceptions pass (44,562 timed endpoints, 36 exceptions) | 759f3ae, CI |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes in 17 min 34 s, beside a layout run | 759f3ae |
+
+The memory cases sit in the existing runs: every macro read after 64 idle cycles (`single`, and again after BIST in
+`bist`), hits to one session of each bank 1 to 8 dispatch slots apart and both FIFOs from empty to full to empty
+(`bist`, after the BIST of every macro, and `single`), commits racing copies on both configuration macros
+(`apb_traffic`), counter reads while intake is stalled by a full table and a full copy FIFO (`table_full`), and each
+reset alone on an idle block with an access in the first cycle after (`resets`). To keep the runs within 40 s, the
+random traffic after BIST was cut from 2,000 to 1,000 cycles, the traffic after the forced refresh from 6,000 to
+2,000, and the late-enable steps now run under the light traffic before tick 28; those runs keep their checks. What the ports cannot show: a FIFO written and read at one address in
+adjacent cycles (the FIFO case infers that the macro is used from more than 32 words held), and the one-cycle stall
+that a counter access makes. `irq_fill_clear` assumes that a `STATUS` read and an `IRQ_STATUS` write in one dispatch
+slot are carried out in one cycle, as every access is an event in the dispatch order, and the race leaves its
+session's tokens and counters unknown to the model, so the case does not read them.
+
+Open for revision B: the memory clock gates and every figure of layout, timing, power and IR, which wait for its
+second step (review rows B1, B2 and B5), and its own spare clusters, chain description, inventory and digest. Until
+then the committed chain description, spare inventory and digest are release 1.2's, so sign-off's `rebuilt` check
+would fail on a layout of the main line. `make signoff` was not run on the main line, and no sign-off of revision B
+is claimed.
 
 ## RTL freeze
 
@@ -126,12 +168,11 @@ it is rebuilt, so a fresh checkout beside an old build redoes only what changed.
 (`ROUTE_THREADS`), the other stages, the ECO among them, with 8 (`FLOW_THREADS`); the router's result depends on the
 count.
 
-On a machine of 15 cores, one `make signoff` of release 1.2 from a clean checkout with an empty `build/` took 3 hours
-44 minutes for release 1.3's rebuild (commit 3635482, runs/release-1.3.rst), beside the ECO's development runs:
-synthesis to detailed placement 19 minutes, stitching and clock trees 21, global routing 14, detailed routing 63,
-the ECO 47, final views and records 4, sign-off 37, and own checks and hand-off views 19. Metal revision 1 then took
-53 minutes to the ECO's final database (its detailed routing 34), and its sign-off about 40. Release 1.1's flow, on
-a quiet machine, took 1 hour 50 minutes (runs/closing-3.rst).
+On a machine of 15 cores, one `make signoff` at tag `v1.3` from a clean checkout with an empty `build/` took 4 hours
+26 minutes for both levels (runs/rebuild-1.3.rst): synthesis to detailed placement 15 minutes, stitching and clock
+trees 17, global routing 13, detailed routing 52, the timing ECO 43, final views and records 3, sign-off 26, own
+checks and hand-off views 10; then metal revision 1's copy, ECO and final database 37 minutes (its detailed routing
+25), resynthesis and records 5, sign-off 28, own checks and views 17.
 
 `build/` may be a link to a cache folder; every stage is rebuilt from committed files.
 
