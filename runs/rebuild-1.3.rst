@@ -10,9 +10,9 @@ rest on the macros' typical-only views, so they are estimates.
 How it was run
 --------------
 
-The clone stood beside the repository's other checkouts, so sign-off's lock check compared its locked limits. Its
-``build/`` was a link to an empty folder, and the flow ran at the release's thread counts: 8 for the stages and the
-ECOs, 12 for the release's detailed routing, ``-j 8`` for sign-off::
+Sign-off's lock check ran on the clone and passed at both levels. Its ``build/`` was a link to an empty folder, and
+the flow ran at the release's thread counts: 8 for the stages and both ECOs, 12 for the release's detailed routing,
+and ``-j 8`` for sign-off::
 
     git clone REPOSITORY && cd skyros-mcg && git checkout v1.3
     make signoff
