@@ -8,7 +8,7 @@ so that an original is charged to its sub-pool once however many copies it has. 
 1.1 GHz, with about 43,000 synthesized cells (55,247 placed, 1,638 spare cells among them) and 12 SRAM macros, laid
 out as a 4.5:1 strip, with full scan, a March C- memory BIST and an IEEE 1149.1 TAP. The signed-off release is 1.3,
 metal revision 1 of release 1.2: an interrupt for the in-flight table filling up and new revision fields, made from
-29 spare cells in metal only, on release 1.2's base layers. It is built from tag `v1.3`:
+29 spare cells in metal only, on release 1.2's base layers. It is built from tag `v1.3` (commit df90f92):
 
     git checkout v1.3
     make signoff
@@ -30,7 +30,8 @@ release 1.2 by `make signoff` at commit 3635482, then metal revision 1 by `make 
 `make eco1-signoff SIGNOFF_ARGS=--record` at ef79fe0 in the same build, then `signoff run --release` on both
 configurations. "ECO sign-off" below is the ECO's record run; the release level's own figures are those of release
 1.2, which the rebuild gave again (record check: all 20 within their bounds). Figures that rest on the macros'
-typical-only views are marked "est.".
+typical-only views are marked "est.". The rebuild of both levels by one `make signoff` at tag `v1.3` gave every recorded
+figure again (runs/rebuild-1.3.rst).
 
 | target | specification | measured, release 1.3 | run |
 |---|---|---|---|
