@@ -113,7 +113,7 @@ clocks as of commit 42f002b, and stay fixed while that work is done.
 | four-state reset of the RTL | no control output unknown after reset; `ID[31:16]` reads 0x4D03 and IDCODE 0x2534D001 | 759f3ae, CI |
 | gate-level simulation on the synthesized netlist (43,110 cells) | the twelve runs pass from three random starts and from all ones; no final netlist exists yet, so sign-off's gatesim check fails on it | netlist from the RTL of b09b6fd, bench of 42f002b, run at 726cb6b |
 | flow to global placement, `signoff run --early` | lock, placement, sdc, constrained and exceptions pass (44,562 timed endpoints, 36 exceptions) | 759f3ae, CI |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes in 17 min 34 s, beside a layout run | 759f3ae |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes in 15 min 17 s on an otherwise idle machine (17 min 34 s beside a layout run at 759f3ae); the twelve runs took 32.1 s of RTL simulation there | 8db32ce |
 
 The memory cases sit in the existing runs: every macro read after 64 idle cycles (`single`, and again after BIST in
 `bist`), hits to one session of each bank 1 to 8 dispatch slots apart and both FIFOs from empty to full to empty
