@@ -2,6 +2,7 @@
   "top": "skyros_mcg",
   "files": [
     "rtl/cell_clock_gate.v",
+    "rtl/cell_memory_clock_gate.v",
     "rtl/cell_sync.v",
     "rtl/cell_reset_sync.v",
     "rtl/cell_test_buf.v",

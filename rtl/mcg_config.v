@@ -64,7 +64,9 @@ module mcg_config (
 
     mem_sp_256x64 u_cfg0 (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .gate       (cfg0_enable),
         .en         (cfg0_enable),
         .we         (cfg_write),
         .addr       (cfg_address),
@@ -81,7 +83,9 @@ module mcg_config (
 
     mem_sp_256x64 u_cfg1 (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .gate       (cfg1_enable),
         .en         (cfg1_enable),
         .we         (cfg_write),
         .addr       (cfg_address),

@@ -119,7 +119,10 @@ module mcg_counters (
 
     mem_rf_128x64 u_count0 (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .rd_gate    (read_enable[0]),
+        .wr_gate    (write_enable[0]),
         .rd_en      (read_enable[0]),
         .rd_addr    (cnt_session[8:2]),
         .rd_data    (bank0_word),
@@ -137,7 +140,10 @@ module mcg_counters (
 
     mem_rf_128x64 u_count1 (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .rd_gate    (read_enable[1]),
+        .wr_gate    (write_enable[1]),
         .rd_en      (read_enable[1]),
         .rd_addr    (cnt_session[8:2]),
         .rd_data    (bank1_word),
@@ -155,7 +161,10 @@ module mcg_counters (
 
     mem_rf_128x64 u_count2 (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .rd_gate    (read_enable[2]),
+        .wr_gate    (write_enable[2]),
         .rd_en      (read_enable[2]),
         .rd_addr    (cnt_session[8:2]),
         .rd_data    (bank2_word),
@@ -173,7 +182,10 @@ module mcg_counters (
 
     mem_rf_128x64 u_count3 (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .rd_gate    (read_enable[3]),
+        .wr_gate    (write_enable[3]),
         .rd_en      (read_enable[3]),
         .rd_addr    (cnt_session[8:2]),
         .rd_data    (bank3_word),

@@ -51,6 +51,7 @@ module mcg_intake #(
     output wire [8:0]                ds_session,
     output wire                      ds_sweep,
     output wire [7:0]                ds_sweep_index,
+    output wire [3:0]                ds_bank_open,
 
     // Event record at RD
     output reg                       rd_valid,
@@ -225,7 +226,10 @@ module mcg_intake #(
 
     mem_rf_32x46 u_fifo_cpy (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .rd_gate    (cpy_read),
+        .wr_gate    (cpy_write),
         .rd_en      (cpy_read),
         .rd_addr    (cpy_read_pointer),
         .rd_data    (cpy_macro_word),
@@ -407,7 +411,10 @@ module mcg_intake #(
 
     mem_rf_32x46 u_fifo_rel (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .rd_gate    (rel_read),
+        .wr_gate    (rel_write),
         .rd_en      (rel_read),
         .rd_addr    (rel_read_pointer),
         .rd_data    (rel_macro_word),
@@ -679,6 +686,22 @@ module mcg_intake #(
                       | ({9{grant_apb}} & apb_req_addr[11:3]);
 
     wire [36:0] stream_word = ({37{grant_copy}} & cpy_slot0[36:0]) | ({37{grant_release}} & rel_slot0[36:0]);
+
+    // Open the state banks that any waiting head can read
+    // The arbiter's grant settles too late for the state banks' clock gates, so their enables are taken from the
+    // registered heads. Every event that the grant can pick this cycle is among them.
+    wire apb_reads_state = apb_latched & ((apb_op == OP_CFG_COMMIT) | (apb_op == OP_STATE_READ));
+    wire refresh_waiting = refresh_due | refresh_forced;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank_open
+            assign ds_bank_open[bank] = (cpy_head_valid & (cpy_slot0[38:37] == bank))
+                                      | (rel_head_valid & (rel_slot0[38:37] == bank))
+                                      | (apb_reads_state & (apb_req_addr[4:3] == bank))
+                                      | (refresh_waiting & (refresh_session[1:0] == bank));
+        end
+    endgenerate
 
     // Register the event record
     (* keep *) always @(posedge clk) begin

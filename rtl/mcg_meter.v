@@ -2,6 +2,7 @@
 module mcg_meter (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        test_enable,
 
     // Dispatch
     input  wire        ds_valid,
@@ -9,6 +10,7 @@ module mcg_meter (
     input  wire [8:0]  ds_session,
     input  wire        ds_sweep,
     input  wire [7:0]  ds_sweep_index,
+    input  wire [3:0]  ds_bank_open,
 
     // Event record
     input  wire        rd_valid,
@@ -160,7 +162,10 @@ module mcg_meter (
 
     mem_rf_128x64 u_state0 (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .rd_gate    (ds_bank_open[0]),
+        .wr_gate    (bank_write[0]),
         .rd_en      (bank_read[0]),
         .rd_addr    (ds_session[8:2]),
         .rd_data    (bank_data[63:0]),
@@ -178,7 +183,10 @@ module mcg_meter (
 
     mem_rf_128x64 u_state1 (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .rd_gate    (ds_bank_open[1]),
+        .wr_gate    (bank_write[1]),
         .rd_en      (bank_read[1]),
         .rd_addr    (ds_session[8:2]),
         .rd_data    (bank_data[127:64]),
@@ -196,7 +204,10 @@ module mcg_meter (
 
     mem_rf_128x64 u_state2 (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .rd_gate    (ds_bank_open[2]),
+        .wr_gate    (bank_write[2]),
         .rd_en      (bank_read[2]),
         .rd_addr    (ds_session[8:2]),
         .rd_data    (bank_data[191:128]),
@@ -214,7 +225,10 @@ module mcg_meter (
 
     mem_rf_128x64 u_state3 (
         .clk        (clk),
+        .test_enable (test_enable),
         .bist_mode  (bist_mode),
+        .rd_gate    (ds_bank_open[3]),
+        .wr_gate    (bank_write[3]),
         .rd_en      (bank_read[3]),
         .rd_addr    (ds_session[8:2]),
         .rd_data    (bank_data[255:192]),

@@ -1,7 +1,10 @@
 // FIFO memory wrapper
 module mem_rf_32x46 (
     input  wire          clk,
+    input  wire          test_enable,
     input  wire          bist_mode,
+    input  wire          rd_gate,
+    input  wire          wr_gate,
     input  wire          rd_en,
     input  wire [4:0]    rd_addr,
     output reg  [45:0]   rd_data,
@@ -24,6 +27,10 @@ module mem_rf_32x46 (
     wire [4:0]    macro_waddr;
     wire [45:0]   macro_wdata;
     wire [45:0]   macro_rdata;
+    wire          read_gate_enable;
+    wire          write_gate_enable;
+    wire          read_clk;
+    wire          write_clk;
     reg           read_pending;
     reg           check_pending;
     reg           expect_pending;
@@ -40,6 +47,34 @@ module mem_rf_32x46 (
     assign macro_waddr = bist_mode ? bist_addr[4:0] : wr_addr;
     assign macro_wdata = bist_mode ? {46{bist_value}} : wr_data;
 
+    // Open each port's clock for the accesses that its enable can make
+    // rd_gate and wr_gate must cover rd_en and wr_en in every cycle. They equal them where the enable
+    // meets the gate's setup, and are a superset decided from registers where it does not.
+    assign read_gate_enable = bist_mode ? (bist_read & bist_in_range) : rd_gate;
+    assign write_gate_enable = bist_mode ? (bist_write & bist_in_range) : wr_gate;
+
+    cell_memory_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_gate_enable),
+        .test_enable (test_enable),
+        .gated_clk   (read_clk)
+    );
+
+    cell_memory_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_gate_enable),
+        .test_enable (test_enable),
+        .gated_clk   (write_clk)
+    );
+
+    // Check that every access finds its port's clock open
+    always @(posedge clk) begin
+        if (macro_ren)
+            assert (read_gate_enable | test_enable);
+        if (macro_wen)
+            assert (write_gate_enable | test_enable);
+    end
+
     fakeregfile_32x46 u_macro (
         .rdata_out (macro_rdata),
         .raddr_in  (macro_raddr),
@@ -48,8 +83,8 @@ module mem_rf_32x46 (
         .waddr_in  (macro_waddr),
         .wen_in    (macro_wen),
         .wmask_in  ({46{1'b1}}),
-        .rclk      (clk),
-        .wclk      (clk)
+        .rclk      (read_clk),
+        .wclk      (write_clk)
     );
 
     // Capture the word after each read

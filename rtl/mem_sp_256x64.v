@@ -1,7 +1,9 @@
 // Configuration memory wrapper
 module mem_sp_256x64 (
     input  wire          clk,
+    input  wire          test_enable,
     input  wire          bist_mode,
+    input  wire          gate,
     input  wire          en,
     input  wire          we,
     input  wire [7:0]    addr,
@@ -21,6 +23,8 @@ module mem_sp_256x64 (
     wire [7:0]    macro_addr;
     wire [63:0]   macro_wdata;
     wire [63:0]   macro_rdata;
+    wire          gate_enable;
+    wire          macro_clk;
     reg           read_pending;
     reg           check_pending;
     reg           expect_pending;
@@ -33,12 +37,29 @@ module mem_sp_256x64 (
     assign macro_addr = bist_mode ? bist_addr : addr;
     assign macro_wdata = bist_mode ? {64{bist_value}} : wdata;
 
+    // Open the clock for the accesses that the enable can make
+    // gate must cover en in every cycle.
+    assign gate_enable = bist_mode ? (bist_read | bist_write) : gate;
+
+    cell_memory_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (gate_enable),
+        .test_enable (test_enable),
+        .gated_clk   (macro_clk)
+    );
+
+    // Check that every access finds the clock open
+    always @(posedge clk) begin
+        if (macro_ce)
+            assert (gate_enable | test_enable);
+    end
+
     fakeram_256x64 u_macro (
         .rd_out  (macro_rdata),
         .addr_in (macro_addr),
         .we_in   (macro_we),
         .wd_in   (macro_wdata),
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (macro_ce)
     );
 

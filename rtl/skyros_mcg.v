@@ -149,6 +149,7 @@ module skyros_mcg #(
     wire [8:0]            ds_session;
     wire                  ds_sweep;
     wire [7:0]            ds_sweep_index;
+    wire [3:0]            ds_bank_open;
 
     wire                  rd_valid;
     wire [2:0]            rd_op;
@@ -221,6 +222,7 @@ module skyros_mcg #(
         .ds_session       (ds_session),
         .ds_sweep         (ds_sweep),
         .ds_sweep_index   (ds_sweep_index),
+        .ds_bank_open     (ds_bank_open),
         .rd_valid         (rd_valid),
         .rd_op            (rd_op),
         .rd_session       (rd_session),
@@ -283,11 +285,13 @@ module skyros_mcg #(
     mcg_meter u_meter (
         .clk            (clk),
         .reset_n        (core_reset_n),
+        .test_enable    (scan_en),
         .ds_valid       (ds_valid),
         .ds_op          (ds_op),
         .ds_session     (ds_session),
         .ds_sweep       (ds_sweep),
         .ds_sweep_index (ds_sweep_index),
+        .ds_bank_open   (ds_bank_open),
         .rd_valid       (rd_valid),
         .rd_op          (rd_op),
         .rd_session     (rd_session),
