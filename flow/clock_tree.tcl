@@ -60,33 +60,30 @@ proc tcl::mathfunc::sum {args} {
   return [::tcl::mathop::+ 0.0 {*}$args]
 }
 
-# Take the macros' clock pins off their nets, since the tree builder would put them on a tree of their own
-set macro_clocks {}
+# Take the memory clock gates off the clock net, since the tree builder would give each a branch of its own, and
+# note the registers that share the net, the nearest of which the gate will join after the tree is built
+set memory_gates {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![string match ICGx5_* [[$inst getMaster] getName]]} {
     continue
   }
-  foreach name $macro_clock_pins {
-    set iterm [$inst findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set neighbours {}
+  foreach sink [$net getITerms] {
+    set master [[$sink getInst] getMaster]
+    if {[[$sink getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend neighbours [$sink getInst]
     }
-    set net [$iterm getNet]
-    set neighbours {}
-    foreach sink [$net getITerms] {
-      set master [[$sink getInst] getMaster]
-      if {[[$sink getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        lappend neighbours [$sink getInst]
-      }
-    }
-    if {[llength $neighbours] == 0} {
-      error "[$inst getName]/$name shares its clock net [$net getName] with no register"
-    }
-    lappend macro_clocks [list $iterm $neighbours]
-    $iterm disconnect
   }
+  if {[llength $neighbours] == 0} {
+    error "memory clock gate [$inst getName] shares its clock net [$net getName] with no register"
+  }
+  lappend memory_gates [list $iterm $neighbours]
+  $inst setDoNotTouch 0
+  $iterm disconnect
 }
-puts "Took [llength $macro_clocks] macro clock pins off the clock nets"
+puts "Took [llength $memory_gates] memory clock gates off the clock nets"
 
 # Free the wrappers' kit cells for the tree builder, which must move their clock pins onto the tree, and keep
 # them untouched again for repair. The spare cells (flow/spares.tcl) are on no clock net and stay untouched.
@@ -225,21 +222,22 @@ foreach inst $kept {
   $inst setDoNotTouch 1
 }
 
-# Clock each macro from a buffer of its own, a twin of the leaf buffer of the nearest register that shared its
-# clock net, fed from that buffer's input. Hung on the leaf net itself, a macro's clock pins slowed the leaf and its
-# registers by up to 80 ps. A leaf that a clock gate drives takes the pin directly.
-proc distance {inst iterm} {
-  set box [$inst getBBox]
-  set pin [$iterm getBBox]
-  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2) \
-    + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]
+# Clock each memory clock gate from the input net of the leaf buffer of the nearest register that shared its
+# clock net, so that the gate takes a leaf buffer's place and its macro pin arrives with the registers. Hung on
+# the leaf net itself, a macro's clock pin slowed the leaf and its registers by up to 80 ps. Where a clock gate
+# drives that leaf, the memory gate joins the leaf net.
+proc distance {first second} {
+  set box [$first getBBox]
+  set other [$second getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$other xMin] + [$other xMax]) / 2) \
+    + abs(([$box yMin] + [$box yMax]) / 2 - ([$other yMin] + [$other yMax]) / 2)}]
 }
-set macro_buffers {}
-foreach entry $macro_clocks {
+foreach entry $memory_gates {
   lassign $entry iterm neighbours
+  set gate [$iterm getInst]
   set nearest ""
   foreach register $neighbours {
-    set span [distance $register $iterm]
+    set span [distance $register $gate]
     if {$nearest eq "" || $span < $best} {
       set nearest $register
       set best $span
@@ -252,32 +250,15 @@ foreach entry $macro_clocks {
       set driver [$candidate getInst]
     }
   }
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
     $iterm connect $leaf
-    puts "$pin_name on [$leaf getName] beside [$nearest getName]"
+    puts "[$gate getName] on [$leaf getName] beside [$nearest getName]"
     continue
   }
-
-  # Share one buffer between the clock pins of a macro that sit on the same leaf
-  set key "[[$iterm getInst] getName] [$leaf getName]"
-  if {![dict exists $macro_buffers $key]} {
-    set index [dict size $macro_buffers]
-    set buffer [odb::dbInst_create $block [$driver getMaster] "clock_macro_buffer_$index"]
-    set box [$iterm getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    set net [odb::dbNet_create $block "clock_macro_net_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    dict set macro_buffers $key $net
-  }
-  set net [dict get $macro_buffers $key]
+  set net [[$driver findITerm A] getNet]
   $iterm connect $net
-  puts "$pin_name on [$net getName], a twin of [$driver getName] beside [$nearest getName]"
+  puts "[$gate getName] on [$net getName], beside [$driver getName] of [$nearest getName]"
 }
-puts "Added [dict size $macro_buffers] macro clock buffers"
 
 # Split the tree's long last branches. The builder's last branches drove up to 13 leaves over 100 um of the strip
 # from one end, and on global routes those leaves arrived 90 ps after the others. Each last branch longer than the
@@ -312,7 +293,7 @@ foreach net [$block getNets] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[string match BUF* [$master getName]]} {
+    } elseif {[string match BUF* [$master getName]] || [string match ICGx5_* [$master getName]]} {
       lappend buffers $iterm
     } elseif {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
       lappend sinks $iterm
@@ -433,8 +414,46 @@ foreach net [$block getNets] {
   $driver setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 }
+foreach entry $memory_gates {
+  [[lindex $entry 0] getInst] setDoNotTouch 1
+}
 puts "Split $split_nets long branch nets with $split buffers, drove $strong long leaves from $clock_leaf_strong_buffer\
   and cut $leaf_splits long leaves at a gap"
+
+# Move each leaf driver, a buffer or a clock gate, to the centre of the registers that it drives where the tree
+# builder left it further away than clock_leaf_reach. The builder places a gated branch's buffers between the gate
+# and its registers, up to 30 um from them.
+set moved 0
+foreach net [$block getNets] {
+  set driver ""
+  set points {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$master isBlock] || [[$iterm getMTerm] getName] ne "CLK" || [regexp {^(ICG|BUF)} [$master getName]]} {
+      set points {}
+      break
+    } else {
+      lappend points [lrange [load_entry $iterm] 1 2]
+    }
+  }
+  if {$driver eq "" || ![llength $points] || ![regexp {^(BUF|ICGx1_)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set x [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+  set y [expr {[::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+  set box [$driver getBBox]
+  set dx [expr {$x - ([$box xMin] + [$box xMax]) / 2.0}]
+  set dy [expr {$y - ([$box yMin] + [$box yMax]) / 2.0}]
+  if {hypot($dx, $dy) <= $clock_leaf_reach * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  $driver setLocation [expr {round([$box xMin] + $dx)}] [expr {round([$box yMin] + $dy)}]
+  $driver setPlacementStatus PLACED
+  incr moved
+}
+puts "Moved $moved leaf drivers to the centre of their registers"
 global_connect
 
 # Legalize the tree's buffers before timing
@@ -573,5 +592,6 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
   > $build/6_2_cts_hold_paths.txt
 report_design_area
+report_memory_gates $build/6_2_cts_memory_gates.txt
 
 write_db $build/6_2_cts_func.odb

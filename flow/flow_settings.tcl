@@ -85,3 +85,47 @@ proc find_macro {wrapper} {
   }
   error "no macro inside $wrapper"
 }
+
+# Memory clock gates. The state banks' read gates take a registered superset of their enables, every other
+# memory gate the exact enable.
+set registered_gate_pattern {*u_state[0-3].u_read_gate.u_cell}
+
+# Write the memory clock gates' table: macro pin, enable kind, the enable's setup slack at SS at the gate (ps),
+# and the slew at the macro pin (ps)
+proc report_memory_gates {file} {
+  global registered_gate_pattern
+  set out [open $file w]
+  puts $out [format "%-30s %-10s %9s %8s  %s" pin kind slack slew gate]
+  set exact 0
+  set registered 0
+  set worst ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICGx5_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {[string match $registered_gate_pattern $name]} {
+      set kind registered
+      incr registered
+    } else {
+      set kind exact
+      incr exact
+    }
+    set slack [get_property [get_pins $name/ENA] slack_max]
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    regsub {\.u_macro/} $pin { } label
+    puts $out [format "%-30s %-10s %9.1f %8.1f  %s" $label $kind $slack $slew $name]
+  }
+  puts $out [format "%d exact, %d registered, worst enable slack %.1f ps" $exact $registered $worst]
+  close $out
+  puts "Memory clock gates: $exact exact, $registered registered, worst enable slack [format %.1f $worst] ps ($file)"
+}

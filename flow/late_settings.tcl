@@ -67,6 +67,8 @@ set clock_leaf_strong_buffer BUFx24_ASAP7_75t_SL
 # those over 40 um (106) left setup 22.7 ps short after the repair on global routes, so the limit stays at 55 um.
 set clock_leaf_gap_span 55.0
 set clock_leaf_gap 12.0
+# A leaf driver further than this (um) from the centre of its registers moves there; the limit is 15
+set clock_leaf_reach 4.0
 # The builder names the nets of each tree's last branch level so
 set clock_branch_nets clknet_*__leaf_*
 set macro_clock_pins {clk wclk rclk}

@@ -1,4 +1,5 @@
-"""Skyros-MCG floorplan picture: macros with their wrapper names, cell density, spare clusters and pins."""
+"""Skyros-MCG floorplan picture: macros with their wrapper names, cell density, spare clusters, memory clock gates
+and pins."""
 
 import csv
 import sys
@@ -13,7 +14,7 @@ layout.dbu = 0.001
 top = layout.create_cell("skyros_mcg")
 layers = {
     name: layout.layer(db.LayerInfo(number, 0, name))
-    for number, name in enumerate(["die", "sparse", "medium", "dense", "macro", "spare", "pin", "text"], start=1)
+    for number, name in enumerate(["die", "sparse", "medium", "dense", "macro", "spare", "gate", "pin", "text"], start=1)
 }
 
 
@@ -26,6 +27,7 @@ def box(values):
 pins = []
 macros = []
 spares = []
+gates = []
 die = None
 with open(data) as handle:
     for row in csv.reader(handle):
@@ -41,6 +43,8 @@ with open(data) as handle:
             macros.append((row[1], box(row[2:6])))
         elif kind == "spare":
             spares.append(box(row[2:6]))
+        elif kind == "gate":
+            gates.append(box(row[2:6]))
         elif kind == "pin":
             pins.append((row[1], box(row[2:6])))
 
@@ -58,6 +62,14 @@ for shape in spares:
     top.shapes(layers["spare"]).insert(shape.enlarged(0.5, 0.5))
 if spares:
     label = db.DText(f"{len(spares)} spare clusters (blue)", db.DTrans(die.left + 48.0, die.bottom + 2.0))
+    label.size = 2.2
+    top.shapes(layers["text"]).insert(label)
+
+# Draw the memory clock gates larger than they are, beside their macros' clock pins
+for shape in gates:
+    top.shapes(layers["gate"]).insert(shape.enlarged(1.2, 1.2))
+if gates:
+    label = db.DText(f"{len(gates)} memory clock gates (orange)", db.DTrans(die.left + 112.0, die.bottom + 2.0))
     label.size = 2.2
     top.shapes(layers["text"]).insert(label)
 
@@ -93,7 +105,7 @@ view.set_config("text-lazy-rendering", "false")
 view.show_layout(layout, False)
 view.clear_layers()
 colours = {"die": 0x000000, "sparse": 0xdddddd, "medium": 0xaaaaaa, "dense": 0x777777, "macro": 0x6aa84f,
-           "spare": 0x1c6dd0, "pin": 0xcc0000, "text": 0x1f3f8f}
+           "spare": 0x1c6dd0, "gate": 0xff8c00, "pin": 0xcc0000, "text": 0x1f3f8f}
 for name, layer in layers.items():
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layer).layer}/0"

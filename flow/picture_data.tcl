@@ -47,6 +47,13 @@ dict for {cluster corners} $clusters {
     [expr {$x1 / $scale}] [expr {$y1 / $scale}]]
 }
 
+# Mark the memory clock gates
+foreach inst [$block getInsts] {
+  if {[string match ICGx5_* [[$inst getMaster] getName]]} {
+    box $out gate [$inst getName] [$inst getBBox]
+  }
+}
+
 # Count the standard cells' area in 2 um bins, without fill, taps, end caps and spares
 set bin 2.0
 set counts [dict create]

@@ -14,6 +14,60 @@ read_slow_libraries {LVT RVT SLVT}
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+
+# Give the memory clock gates, each placed beside the macro clock pin that it alone drives, in its SLVT flavour
+proc place_memory_gates {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+  set halo [expr {int($macro_halo * [$block getDbUnitsPerMicron])}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICGx5_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set pin [lindex $loads 0]
+    if {[llength $loads] != 1 || ![[[$pin getInst] getMaster] isBlock]} {
+      error "memory clock gate [$inst getName] drives [llength $loads] pins, not one macro clock pin"
+    }
+    $inst swapMaster $master
+
+    # Step out of the macro and its halo across the edge nearest the pin
+    set box [[$pin getInst] getBBox]
+    set pin_box [$pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+      [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    set edge [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+    switch $edge {
+      west {set location [list [expr {[$box xMin] - $halo - $width}] [expr {$y - $height / 2}]]}
+      east {set location [list [expr {[$box xMax] + $halo}] [expr {$y - $height / 2}]]}
+      south {set location [list [expr {$x - $width / 2}] [expr {[$box yMin] - $halo - $height}]]}
+      north {set location [list [expr {$x - $width / 2}] [expr {[$box yMax] + $halo}]]}
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    lappend gates $inst
+    puts "[$inst getName] beside [[$pin getInst] getName]/[[$pin getMTerm] getName], $edge side"
+  }
+  if {[llength $gates] != 22} {
+    error "found [llength $gates] memory clock gates, not 22"
+  }
+  return $gates
+}
+
+# Put each memory clock gate beside the macro pin that it drives, in its SLVT flavour, which gives the 25 fF pin
+# a 52 ps slew at SS where the RVT gate gives 74 ps. The gate keeps its place from here on.
+set memory_gates [place_memory_gates]
 estimate_parasitics -placement
 
 puts "Before repair"
@@ -49,6 +103,11 @@ repair_timing -setup -repair_tns 100 -setup_margin $place_setup_margin
 detailed_placement
 optimize_mirroring
 
+# Hold the memory clock gates where legalization put them
+foreach inst $memory_gates {
+  $inst setPlacementStatus FIRM
+}
+
 # Connect the supplies of the buffers that repair added
 global_connect
 check_placement -verbose
@@ -61,6 +120,13 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -
   > $build/5_place_paths.txt
 report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -format end > $build/5_place_endpoints.txt
 report_design_area
+
+# List the memory clock gates with their enables' slack and the pins' slew. With no tree yet, the gates alone
+# propagate their clocks, from an edge of the tree's leaf slew at SS.
+set place_leaf_slew 45
+set_propagated_clock [get_pins [lmap inst $memory_gates {string cat [$inst getName] /GCLK}]]
+set_assigned_transition $place_leaf_slew [get_pins [lmap inst $memory_gates {string cat [$inst getName] /CLK}]]
+report_memory_gates $build/5_place_memory_gates.txt
 
 # Count the threshold flavours against the specification's SLVT share
 set instances 0

@@ -88,6 +88,17 @@ built = "build/flow/base_layers.txt"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# power at the workload with every memory clock gated. Sign-off's figure holds no internal energy for the macros'
+# address and data pins, which the power baseline puts at about 3.2 mW, so the target holds with that added too.
+[[goal]]
+figure = "power_mw"
+max = 85.0
+
+[[goal]]
+figure = "power_with_bus_pins_mw"
+value = "power_mw + 3.2"
+max = 85.0
+
 [[extra_bench]]
 top = "skyros_mcg_cases_tb"
 files = ["tests/cases_tb.sv"]

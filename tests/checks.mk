@@ -11,10 +11,11 @@ CHECK_ENV = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) 
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION) CHECK_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(PYTHON_EXE)
 
 .PHONY: own-checks check-scan-shift check-four-state check-four-state-rtl check-four-state-netlist \
-	check-targets check-ir check-spares check-base-layers check-bad-inputs
+	check-targets check-ir check-spares check-base-layers check-clock-leaves check-bad-inputs
 
 # Every own check on the final database and the sign-off report
-own-checks: check-scan-shift check-four-state check-targets check-ir check-bist-netlist check-spares
+own-checks: check-scan-shift check-four-state check-targets check-ir check-bist-netlist check-spares \
+	check-clock-leaves
 
 # Shift a walking one and random words through every chain, then capture with scan_mode set
 check-scan-shift:
@@ -41,6 +42,10 @@ check-spares:
 # Base layers of the final database against the committed digest, the start gate of a metal-only change
 check-base-layers:
 	$(CHECK_ENV) tests/spares/base_layers.sh
+
+# Leaf buffers and clock gates within reach of the registers that they drive
+check-clock-leaves:
+	$(CHECK_ENV) tests/clock_leaves/run.sh
 
 # Static drop scaled to 1.25 times the workload's power
 check-ir:

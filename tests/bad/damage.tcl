@@ -185,6 +185,68 @@ switch $kind {
     }
     puts "Swapped $swapped to SLVT"
   }
+  leaf_move {
+    # Move the first leaf buffer that stands within 10 um of its registers' centre to 30 um east or west of it. A
+    # database without a clock tree has no leaf buffer, so a clock gate that drives registers is moved instead.
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    set moved ""
+    foreach pattern {BUF* ICG*} {
+      foreach inst [$block getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output ""
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set output [$iterm getNet]
+          }
+        }
+        if {$output eq ""} {
+          continue
+        }
+        set count 0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm [$output getITerms] {
+          set sink [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DLL|DHL)} [[$sink getMaster] getName]]} {
+            set box [$sink getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+          }
+        }
+        if {$count == 0} {
+          continue
+        }
+        set centre_x [expr {$sum_x / $count}]
+        set centre_y [expr {$sum_y / $count}]
+        set box [$inst getBBox]
+        set before [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x, ([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]
+        if {$before < 10.0 * $microns} {
+          set moved $inst
+          break
+        }
+      }
+      if {$moved ne ""} {
+        break
+      }
+    }
+    if {$moved eq ""} {
+      error "no buffer or clock gate within 10 um of the registers that it drives"
+    }
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set core [$block getCoreArea]
+    set x [expr {round($centre_x + 30.0 * $microns - $width / 2.0)}]
+    if {$x + $width > [$core xMax]} {
+      set x [expr {round($centre_x - 30.0 * $microns - $width / 2.0)}]
+    }
+    $moved setLocation $x [$box yMin]
+    set box [$moved getBBox]
+    set after [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x, ([$box yMin] + [$box yMax]) / 2.0 - $centre_y)}]
+    puts [format "Moved %s (%s) from %.1f um to %.1f um of the centre of its %d registers" [$moved getName] \
+      [[$moved getMaster] getName] [expr {$before / $microns}] [expr {$after / $microns}] $count]
+  }
   default {
     error "unknown damage $kind"
   }

@@ -57,6 +57,7 @@ damage spare_gap "$database"
 damage spare_swap "$database"
 damage filler_move "$database"
 damage cell_swap "$database"
+damage leaf_move "$database"
 
 # Scan shift: a missing database, a chain one flop short, bist_mode without its scan gate,
 # and a description that leaves out a chain's last flop
@@ -119,6 +120,24 @@ expect_failure base_layers_swap "BASE LAYERS FAIL: 2 lines" \
 expect_failure base_layers_missing_digest "does not exist" \
   CHECK_DATABASE=$database BASE_DIGEST=$scratch/missing.txt CHECK_WORK=$scratch/base_missing \
   tests/spares/base_layers.sh
+
+# Clock leaves: one leaf buffer 30 um from its registers, a leaf line cut short, a column gone, an empty file,
+# a missing database
+expect_failure clock_leaves_far "CLOCK LEAVES FAIL: leaf drivers over" \
+  CHECK_DATABASE=$scratch/leaf_move.odb CHECK_WORK=$scratch/clock_leaves_far tests/clock_leaves/run.sh
+leaves=$scratch/clock_leaves_far/clock_leaves.tsv
+cells=$scratch/clock_leaves_far/clock_cells.tsv
+sed '3s/\t[^\t]*$//' "$leaves" > "$scratch/leaves_cut.tsv"
+cut -f 1-12 "$leaves" > "$scratch/leaves_without_distance.tsv"
+: > "$scratch/leaves_empty.tsv"
+expect_failure clock_leaves_cut_line "fields, the header names" \
+  $python tests/clock_leaves/check_leaves.py "$scratch/leaves_cut.tsv" "$cells"
+expect_failure clock_leaves_missing_column "has no column distance_um" \
+  $python tests/clock_leaves/check_leaves.py "$scratch/leaves_without_distance.tsv" "$cells"
+expect_failure clock_leaves_empty "is empty" \
+  $python tests/clock_leaves/check_leaves.py "$scratch/leaves_empty.tsv" "$cells"
+expect_failure clock_leaves_missing_database "does not exist" \
+  CHECK_DATABASE=$scratch/missing.odb CHECK_WORK=$scratch/clock_leaves_missing tests/clock_leaves/run.sh
 
 # IR: no report, a report without the drop, and a drop that is over the limit once scaled
 echo '{"name": "skyros_mcg", "figures": {"power_mw": 40.0}}' > "$scratch/report_without_drop.json"
