@@ -9,6 +9,7 @@ import math
 import re
 import sys
 import tomllib
+from types import SimpleNamespace
 from pathlib import Path
 
 GROUPS = ("macro", "clock", "sequential", "combinational")
@@ -302,21 +303,10 @@ def mw(value, digits=3):
     return f"{value:.{digits}f}"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Power baseline of one sign-off level at the workload")
-    parser.add_argument("--build", required=True, type=Path)
-    parser.add_argument("--level", required=True)
-    parser.add_argument("--limits", required=True, type=Path)
-    parser.add_argument("--sources", required=True, type=Path)
-    parser.add_argument("--cycles", required=True, type=Path)
-    parser.add_argument("--tree", required=True, type=Path)
-    parser.add_argument("--out", required=True, type=Path)
-    arguments = parser.parse_args()
-
-    run = arguments.build / "signoff" / arguments.level
-    report(f"Power baseline of {arguments.level} from {run}")
+# Read a sign-off run's report, power, activity and clock tree
+def read_run(run, sources, limits, tree):
     figures = read_figures(run / "report.json")
-    differing = compare_sources(run / "report.json", arguments.sources)
+    differing = compare_sources(run / "report.json", sources)
     report("The simulated memory paths are those that sign-off read; other files that differ: "
            f"{', '.join(differing) or 'none'}")
     instances = read_instances(run / "power" / "instances.tsv")
@@ -324,14 +314,14 @@ def main():
     macros = read_macro_liberty(sorted((run / "power").glob("macro*.lib")))
     activity = read_activity(run / "activity" / "activity.tcl")
     report(f"Read the activity of {len(activity)} pins")
-    if not arguments.limits.is_file():
-        fail(f"{arguments.limits} does not exist")
-    allowances = tomllib.loads(arguments.limits.read_text()).get("power", {}).get("macro_mw")
+    if not limits.is_file():
+        fail(f"{limits} does not exist")
+    allowances = tomllib.loads(limits.read_text()).get("power", {}).get("macro_mw")
     if not isinstance(allowances, dict):
-        fail(f"{arguments.limits} has no power.macro_mw table")
+        fail(f"{limits} has no power.macro_mw table")
     tree_cells = {}
-    cells_path = arguments.tree / "clock_cells.tsv"
-    leaves_path = arguments.tree / "clock_leaves.tsv"
+    cells_path = tree / "clock_cells.tsv"
+    leaves_path = tree / "clock_leaves.tsv"
     for path in (cells_path, leaves_path):
         if not path.is_file():
             fail(f"{path} does not exist")
@@ -343,7 +333,18 @@ def main():
     leaves = [dict(zip(leaves_path.read_text().splitlines()[0].split("\t"), line.split("\t")))
               for line in leaves_path.read_text().splitlines()[1:]]
     if not tree_cells or not leaves:
-        fail(f"{arguments.tree} holds no clock cell or leaf")
+        fail(f"{tree} holds no clock cell or leaf")
+    return SimpleNamespace(figures=figures, differing=differing, instances=instances, macros=macros,
+                           activity=activity, limits=limits, allowances=allowances, tree_cells=tree_cells,
+                           leaves=leaves)
+
+
+# Classify the instances as sign-off's groups and split the macros by source
+def breakdown(run_data):
+    figures = run_data.figures
+    macros = run_data.macros
+    activity = run_data.activity
+    tree_cells = run_data.tree_cells
 
     # Classify each instance: macro, clock network, register, the rest
     totals = {group: [0.0, 0.0, 0.0] for group in GROUPS}
@@ -352,7 +353,7 @@ def main():
     by_block = collections.defaultdict(lambda: [0, 0.0])
     macro_rows = {}
     clock_rows = {}
-    for name, cell, values in instances:
+    for name, cell, values in run_data.instances:
         if cell in macros:
             group = "macro"
             macro_rows[name] = (cell, values)
@@ -381,9 +382,9 @@ def main():
     allowance = figures["power_mw"] - kinds_sum
     expected_allowance = 0.0
     for cell, _ in macro_rows.values():
-        if cell not in allowances:
-            fail(f"{arguments.limits}: no power.macro_mw for {cell}")
-        expected_allowance += float(allowances[cell])
+        if cell not in run_data.allowances:
+            fail(f"{run_data.limits}: no power.macro_mw for {cell}")
+        expected_allowance += float(run_data.allowances[cell])
     if abs(allowance - expected_allowance) > 0.01:
         fail(f"the total less the kinds is {allowance:.3f} mW, the macros' allowance {expected_allowance:.3f} mW")
     report(f"Allowance for IR: {allowance:.3f} mW over {len(macro_rows)} macros")
@@ -462,6 +463,44 @@ def main():
     liberty_leakage = sum(macros[cell]["leakage_mw"] for cell, _ in macro_rows.values())
     if abs(liberty_leakage - totals["macro"][2]) > 1e-4:
         fail(f"macro leakage {totals['macro'][2]:.4f} mW differs from Liberty's {liberty_leakage:.4f} mW")
+    return SimpleNamespace(totals=totals, counts=counts, by_master=by_master, by_block=by_block,
+                           macro_rows=macro_rows, clock_rows=clock_rows, allowance=allowance,
+                           group_rows=group_rows, gaps=gaps, period_s=period_s, clock_pin_mw=clock_pin_mw,
+                           enable_pin_mw=enable_pin_mw, bus_pin_mw=bus_pin_mw, pin_energy=pin_energy,
+                           per_macro=per_macro, residue=residue, split_rows=split_rows)
+
+
+# Break the clock group down by cell role and clock
+def clock_tree_rows(clock_rows, tree_cells):
+    tree_rows = []
+    role_totals = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    for name, (cell, values) in clock_rows.items():
+        fields = tree_cells[name]
+        key = (fields[3], fields[2], cell.split("_ASAP7")[0])
+        role_totals[key][0] += 1
+        for index in range(3):
+            role_totals[key][index + 1] += values[index]
+    for key, entry in sorted(role_totals.items(), key=lambda item: -sum(item[1][1:])):
+        tree_rows.append(list(key) + [entry[0]] + [mw(value) for value in entry[1:]] + [mw(sum(entry[1:]))])
+    return tree_rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power baseline of one sign-off level at the workload")
+    parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--limits", required=True, type=Path)
+    parser.add_argument("--sources", required=True, type=Path)
+    parser.add_argument("--cycles", required=True, type=Path)
+    parser.add_argument("--tree", required=True, type=Path)
+    parser.add_argument("--out", required=True, type=Path)
+    arguments = parser.parse_args()
+
+    run = arguments.build / "signoff" / arguments.level
+    report(f"Power baseline of {arguments.level} from {run}")
+    run_data = read_run(run, arguments.sources, arguments.limits, arguments.tree)
+    parts = breakdown(run_data)
+    figures = run_data.figures
 
     # Count the cycles in which each memory clock pin is needed
     start_ns = figures["bench_window_start_ns"]
@@ -469,8 +508,8 @@ def main():
     cycles = read_cycles(arguments.cycles, start_ns, end_ns)
     edges = len(cycles)
     window_s = figures["workload_ns"] * 1e-9
-    if abs(edges * period_s - window_s) > 2 * period_s:
-        fail(f"{edges} clk edges of {period_s * 1e9:.3f} ns do not fill the {figures['workload_ns']} ns window")
+    if abs(edges * parts.period_s - window_s) > 2 * parts.period_s:
+        fail(f"{edges} clk edges of {parts.period_s * 1e9:.3f} ns do not fill the {figures['workload_ns']} ns window")
     report(f"Counted {edges} clk edges from {start_ns} to {end_ns} ns")
     bist_cycles = sum(cycle["bist_mode"] for cycle in cycles)
     needed = collections.Counter()
@@ -500,10 +539,10 @@ def main():
     gated_registered = 0.0
     full = 0.0
     for wrapper, instance, pin, enable_pin, column in MEMORY_PINS:
-        if (instance, pin) not in pin_energy:
+        if (instance, pin) not in parts.pin_energy:
             fail(f"no Liberty energy for {instance}/{pin}")
-        cycle_energy_pj = 2.0 * pin_energy[(instance, pin)]
-        toggle, duty = activity.get(f"{instance}.{enable_pin}", (None, None))
+        cycle_energy_pj = 2.0 * parts.pin_energy[(instance, pin)]
+        toggle, duty = run_data.activity.get(f"{instance}.{enable_pin}", (None, None))
         if duty is None:
             fail(f"no activity for {instance}.{enable_pin}")
         pin_full = cycle_energy_pj * edges / window_s * 1e-9
@@ -531,28 +570,18 @@ def main():
     mean_needed = sum(count * pins for pins, count in per_cycle.items()) / edges
     mean_registered = sum(count * pins for pins, count in per_cycle_registered.items()) / edges
 
-    # Break the clock group down by cell role and clock
-    tree_rows = []
-    role_totals = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0])
-    for name, (cell, values) in clock_rows.items():
-        fields = tree_cells[name]
-        key = (fields[3], fields[2], cell.split("_ASAP7")[0])
-        role_totals[key][0] += 1
-        for index in range(3):
-            role_totals[key][index + 1] += values[index]
-    for key, entry in sorted(role_totals.items(), key=lambda item: -sum(item[1][1:])):
-        tree_rows.append(list(key) + [entry[0]] + [mw(value) for value in entry[1:]] + [mw(sum(entry[1:]))])
-    leaf_drivers = {leaf["driver"].replace("\\", "") for leaf in leaves}
+    tree_rows = clock_tree_rows(parts.clock_rows, run_data.tree_cells)
+    leaf_drivers = {leaf["driver"].replace("\\", "") for leaf in run_data.leaves}
     leaf_power = [0.0, 0.0, 0.0]
     for name in leaf_drivers:
-        if name in clock_rows:
+        if name in parts.clock_rows:
             for index in range(3):
-                leaf_power[index] += clock_rows[name][1][index]
+                leaf_power[index] += parts.clock_rows[name][1][index]
 
     # Measure leaf drivers and clock gates against their registers
     far_rows = []
     leaf_counts = {}
-    register_leaves = [leaf for leaf in leaves if int(leaf["registers"]) > 0]
+    register_leaves = [leaf for leaf in run_data.leaves if int(leaf["registers"]) > 0]
     for limit in (10.0, 15.0):
         far = [leaf for leaf in register_leaves if float(leaf["distance_um"]) > limit]
         leaf_counts[limit] = (len(far), sum(1 for leaf in far if leaf["gate"] != "-"),
@@ -570,7 +599,7 @@ def main():
             entry[2] += weight * float(leaf["sink_y_um"])
     gate_distances = []
     for gate, (weight, sum_x, sum_y) in gate_sinks.items():
-        fields = tree_cells[gate]
+        fields = run_data.tree_cells[gate]
         gate_distances.append((math.hypot(float(fields[5]) - sum_x / weight, float(fields[6]) - sum_y / weight),
                                gate, weight))
     gate_distances.sort(reverse=True)
@@ -578,15 +607,15 @@ def main():
 
     # List single items over 2 mW
     big_rows = []
-    for (group, master), entry in sorted(by_master.items(), key=lambda item: -sum(item[1][1:])):
+    for (group, master), entry in sorted(parts.by_master.items(), key=lambda item: -sum(item[1][1:])):
         if sum(entry[1:]) > 2.0:
             big_rows.append([f"cell {master} ({group})", entry[0], mw(sum(entry[1:]))])
-    for block, (count, power) in sorted(by_block.items(), key=lambda item: -item[1][1]):
+    for block, (count, power) in sorted(parts.by_block.items(), key=lambda item: -item[1][1]):
         if power > 2.0 and block.startswith("u_"):
             big_rows.append([f"named instances of {block}", count, mw(power)])
-    clock_switching = totals["clock"][1]
+    clock_switching = parts.totals["clock"][1]
     if clock_switching > 2.0:
-        big_rows.append(["clock nets (switching, on their drivers)", counts["clock"], mw(clock_switching)])
+        big_rows.append(["clock nets (switching, on their drivers)", parts.counts["clock"], mw(clock_switching)])
     if leaf_power[1] > 2.0:
         big_rows.append(["leaf clock nets (switching, on the leaf drivers)", len(leaf_drivers), mw(leaf_power[1])])
 
@@ -596,13 +625,13 @@ def main():
         (f"Power by group and kind ({arguments.level}), mW",
          "Classified from instances.tsv: macros by Liberty cell, the clock network as traced from the clock ports "
          "in the final database, registers by master, the rest combinational.",
-         table(["group", "instances", "internal", "switching", "leakage", "sum", "sign-off", "gap"], group_rows)),
+         table(["group", "instances", "internal", "switching", "leakage", "sum", "sign-off", "gap"], parts.group_rows)),
         ("Macros by source, mW (estimate: typical-only macro Liberty)", "",
-         table(["source", "mW"], split_rows)),
+         table(["source", "mW"], parts.split_rows)),
         ("Each macro, mW (estimate)", "",
          table(["instance", "cell", "clock pins", "enable pins", "internal", "residue", "switching", "leakage",
                 "buses (not in report)"],
-               per_macro)),
+               parts.per_macro)),
         (f"Memory clock pins over {start_ns:g} to {end_ns:g} ns ({edges} clk edges, {bist_cycles} in BIST mode)",
          "Needed cycles from the RTL run, duty of the enable pin from the netlist's activity, and the pin's power "
          "clocked always, gated exactly and on a registered enable (estimate).",
@@ -634,10 +663,12 @@ def main():
         text += [body, ""]
     (arguments.out / "baseline.rst").write_text("\n".join(text))
     summary = {
-        "level": arguments.level, "figures": figures, "sources_differing": differing, "allowance_mw": allowance,
-        "groups_mw": {group: dict(zip(KINDS, totals[group])) for group in GROUPS},
-        "gaps_mw": gaps, "macro_clock_pins_mw": clock_pin_mw, "macro_enable_pins_mw": enable_pin_mw, "macro_bus_pins_mw": bus_pin_mw,
-        "macro_internal_residue_mw": residue, "edges": edges, "bist_cycles": bist_cycles,
+        "level": arguments.level, "figures": figures, "sources_differing": run_data.differing,
+        "allowance_mw": parts.allowance,
+        "groups_mw": {group: dict(zip(KINDS, parts.totals[group])) for group in GROUPS},
+        "gaps_mw": parts.gaps, "macro_clock_pins_mw": parts.clock_pin_mw, "macro_enable_pins_mw": parts.enable_pin_mw,
+        "macro_bus_pins_mw": parts.bus_pin_mw,
+        "macro_internal_residue_mw": parts.residue, "edges": edges, "bist_cycles": bist_cycles,
         "needed_cycles": dict(needed), "registered_cycles": dict(covered),
         "clock_pins_always_mw": full, "clock_pins_exact_mw": gated_exact, "clock_pins_registered_mw": gated_registered,
         "power_exact_mw": figures["power_mw"] - full + gated_exact,

@@ -37,3 +37,39 @@ module ICGx1_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
 
     assign GCLK = CLK & state;
 endmodule
+
+module ICGx5_ASAP7_75t_L (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg state;
+
+    always @* begin
+        if (!CLK) state = ENA | SE;
+    end
+
+    assign GCLK = CLK & state;
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg state;
+
+    always @* begin
+        if (!CLK) state = ENA | SE;
+    end
+
+    assign GCLK = CLK & state;
+endmodule
+
+module ICGx5_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
+    output GCLK;
+    input ENA, SE, CLK;
+    reg state;
+
+    always @* begin
+        if (!CLK) state = ENA | SE;
+    end
+
+    assign GCLK = CLK & state;
+endmodule
