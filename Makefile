@@ -24,7 +24,8 @@ ci:
 	wait $$flow || { echo "ci-flow failed"; status=1; }; \
 	cat build/ci-flow.log; exit $$status
 
-ci-simulation: bench refresh-test cases check-four-state-rtl mutants coverage
+ci-simulation: bench refresh-test cases check-four-state-rtl check-ports check-memory-gates check-gate-assertion \
+	mutants coverage
 
 ci-flow: flow-ci early
 

@@ -11,7 +11,8 @@ CHECK_ENV = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) 
 	SCAN_DESCRIPTION=$(SCAN_DESCRIPTION) CHECK_THREADS=$(CHECK_THREADS) PYTHON_EXE=$(PYTHON_EXE)
 
 .PHONY: own-checks check-scan-shift check-four-state check-four-state-rtl check-four-state-netlist \
-	check-targets check-ir check-spares check-base-layers check-clock-leaves check-bad-inputs
+	check-targets check-ir check-spares check-base-layers check-clock-leaves check-bad-inputs \
+	check-ports check-ports-bad check-memory-gates check-memory-gates-bad check-gate-assertion
 
 # Every own check on the final database and the sign-off report
 own-checks: check-scan-shift check-four-state check-targets check-ir check-bist-netlist check-spares \
@@ -54,3 +55,23 @@ check-ir:
 # Each check above must fail on a damaged input
 check-bad-inputs: check-bist-netlist-bad exception-census-bad
 	$(CHECK_ENV) tests/bad/run_bad_inputs.sh
+
+# Every port of the gated RTL against the ungated reference commit, at every clock edge of every run
+check-ports:
+	$(CHECK_ENV) tests/ports/run.sh
+
+# The port comparison must fail on a damaged RTL copy and on short, empty and missing traces
+check-ports-bad:
+	$(CHECK_ENV) tests/bad/ports.sh
+
+# Adjacent accesses of one address in the FIFO and counter wrappers, and each macro clock pulse against its enable
+check-memory-gates:
+	$(CHECK_ENV) tests/memory_gates/run.sh
+
+# The memory gate bench must fail on damaged gate enables
+check-memory-gates-bad:
+	$(CHECK_ENV) tests/bad/memory_gates.sh
+
+# A state bank read gate one cycle late must fire the wrapper's assertion in the fixed bench
+check-gate-assertion:
+	$(CHECK_ENV) tests/bad/gate_assertion.sh
