@@ -55,7 +55,7 @@ $(eval $(call stage_stamp,global_place,flow/global_place.tcl $(TIMING_SOURCES)))
 $(eval $(call stage_stamp,place,flow/place.tcl flow/spares.tcl $(TIMING_SOURCES)))
 $(eval $(call stage_stamp,scan_stitch,flow/scan_stitch.tcl $(LATE_SOURCES)))
 $(eval $(call stage_stamp,clock_tree,flow/clock_tree.tcl flow/mode_repair.tcl $(LATE_TIMING_SOURCES)))
-$(eval $(call stage_stamp,global_route,flow/route.tcl $(LATE_TIMING_SOURCES)))
+$(eval $(call stage_stamp,global_route,flow/route.tcl flow/route_final.tcl $(LATE_TIMING_SOURCES)))
 $(eval $(call stage_stamp,detail_route,flow/detail_route.tcl $(LATE_SOURCES)))
 $(eval $(call stage_stamp,eco,flow/eco_settings.tcl flow/eco_extract.tcl flow/eco_slew.tcl flow/eco.tcl $(LATE_TIMING_SOURCES)))
 $(eval $(call stage_stamp,final,flow/final.tcl $(LATE_TIMING_SOURCES)))
@@ -144,6 +144,7 @@ route: $(FLOW_BUILD)/6_3_route.odb
 global-route: $(FLOW_BUILD)/6_3_global_route.odb
 $(FLOW_BUILD)/6_3_global_route.odb: $(FLOW_BUILD)/6_2_cts.odb $(STAMPS)/global_route.sum
 	$(FLOW_RUN) -log $(FLOW_BUILD)/6_3_global_route.log flow/route.tcl
+	$(FLOW_RUN) -log $(FLOW_BUILD)/6_3_global_route_final.log flow/route_final.tcl
 
 $(FLOW_BUILD)/6_3_route.odb: $(FLOW_BUILD)/6_3_global_route.odb $(STAMPS)/detail_route.sum
 	$(MAKE) --no-print-directory FLOW_THREADS=$(ROUTE_THREADS) detail-route-stage

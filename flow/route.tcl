@@ -51,7 +51,9 @@ estimate_parasitics -global_routing
 report_slack "After global routing"
 
 # Repair on the global routes, the electrical repair with the test controls released as after the tree, and
-# timing repair with scan_en free, for the shift paths' hold
+# timing repair with scan_en free, for the shift paths' hold. The timing repair keeps the repeaters: on an
+# incremental route it took one out of the 180 um P3 charge-fit net from p2_rate, which then read 168 ps later
+# once every net was routed again.
 repair_electrical
 global_route -start_incremental
 detailed_placement
@@ -60,12 +62,12 @@ route_globally -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_hold
 
 # Repair BIST mode too, whose constraints differ from the functional ones only in the BIST mode buffer's value
 set_case_analysis 1 [get_pins u_bist_mode_buf.u_cell/Y]
-repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -setup -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_hold
 set_case_analysis 0 [get_pins u_bist_mode_buf.u_cell/Y]
 set_case_analysis 0 [get_ports scan_en]
@@ -73,32 +75,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Repair slew again, since the hold repair's delay cells can drive long wires
 repair_electrical
 detailed_placement
-route_globally -end_incremental
+
+# End the incremental routing and keep the repaired placement. After about 600 hold and 480 slew buffers the
+# incremental router left overflow (GRT-0116) that a full route of the same placement clears, so the next step
+# (flow/route_final.tcl) routes every net again, in a run of its own, and repairs on those routes.
+global_route -end_incremental -allow_congestion
 global_connect
-
-estimate_parasitics -global_routing
-report_slack "After repair on the global routes"
-
-# Patch the few hold endpoints that the repair leaves (RSZ-0064: one scan input at -12.7 ps on a trial), judged on
-# the final global routes, since a patch made before the last electrical repair read +10.4 ps there and -4.5 ps after
-global_route -start_incremental
-if {[llength [patch_hold [expr {$hold_patch_margin * 1e-12}] hold_patch]]} {
-  detailed_placement
-  route_globally -end_incremental
-  global_connect
-  estimate_parasitics -global_routing
-  report_slack "After the hold patches"
-} else {
-  route_globally -end_incremental
-}
-
-# Repair antennas only where the technology's rules find some
-set antenna_nets [check_antennas]
-puts "Antenna violations after global routing: $antenna_nets"
-if {$antenna_nets > 0} {
-  repair_antennas
-  check_placement -verbose
-}
-
-# Keep the globally routed design, from which detailed routing can start again
-write_db $build/6_3_global_route.odb
+write_db $build/6_3_global_route_repaired.odb
