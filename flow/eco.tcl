@@ -100,11 +100,36 @@ proc leaf_slack {leaf side} {
   return [[lindex $paths 0] slack]
 }
 
+# The worst hold slack (s) of the paths launched at a leaf's registers that end where no hold patch can go: at a
+# port, a macro pin or a cell kept untouched
+proc leaf_fixed_hold {leaf} {
+  set cells {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend cells [sta::find_instance [[$iterm getInst] getName]]
+    }
+  }
+  set worst 1.0
+  foreach path_end [find_timing_paths -path_delay min -from $cells -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max 50.0] {
+    set pin [$path_end pin]
+    if {![$pin is_top_level_port]} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+        continue
+      }
+    }
+    set worst [expr {min($worst, [$path_end slack])}]
+  }
+  return $worst
+}
+
 # Useful skew for the setup paths that the swaps leave failing. Where such a path is launched from a trimmed leaf,
 # the trim buffer just ahead of that leaf comes out; where it is still short, a trim buffer goes in ahead of the
 # leaf that captures it. Each move shifts a leaf's registers by one trim buffer's delay and is made only where the
-# paths on the leaf's other side keep at least the failing path's slack plus twice that delay. Hold is patched
-# afterwards. Returns the nets whose pins changed.
+# paths on the leaf's other side keep at least the failing path's slack plus twice that delay. A trim comes out
+# only where the leaf's paths to ports, macro pins and untouched cells keep their hold with that delay to spare,
+# since no hold patch can go there. Hold is patched afterwards. Returns the nets whose pins changed.
 proc adjust_skew_for_setup {} {
   global clock_trim_buffer clock_trim_delay skew_paths
   set block [ord::get_db_block]
@@ -133,7 +158,8 @@ proc adjust_skew_for_setup {} {
           set trim [$iterm getInst]
         }
       }
-      if {$trim ne "" && [leaf_slack $launch to] >= $slack + 2 * $step} {
+      if {$trim ne "" && [leaf_slack $launch to] >= $slack + 2 * $step && \
+          [leaf_fixed_hold $launch] >= $step + $::eco_hold_margin * 1e-12} {
         set trim_name [$trim getName]
         set upstream [[$trim findITerm A] getNet]
         set between [$input getNet]
@@ -221,7 +247,7 @@ proc split_slow_leaf {driver_name sink_name} {
       [expr {$far_x / 1000.0}] [expr {$far_y / 1000.0}]]
     return [list [$upstream getName] [$leaf getName]]
   }
-  if {[llength $far] < 2 || [llength $far] == [llength $sinks]} {
+  if {![llength $far] || [llength $far] == [llength $sinks]} {
     error "slow leaf $driver_name: no split of its [llength $sinks] sinks ([llength $far] far)"
   }
   set index [incr ::slew_splits]
@@ -240,6 +266,78 @@ proc split_slow_leaf {driver_name sink_name} {
     [[$driver getMaster] getName] [llength $far] [llength $sinks] [$leaf getName] [expr {$far_x / 1000.0}] \
     [expr {$far_y / 1000.0}]]
   return [list [$upstream getName] [$leaf getName] [$net getName]]
+}
+
+# Patch hold at macro input pins, which patch_hold leaves because it places its cell at the load's origin. Each
+# delay cell goes beside the pin, outside the macro's halo, and is the longest that keeps the pin's setup at zero or
+# at its value before. A useful-skew move that made a launching leaf earlier took a state bank's write data from
+# -0.3 to -8.9 ps of hold. A cell on one load of a bus net speeds up the others, so the patch runs in rounds.
+# Returns the nets whose pins changed.
+proc patch_macro_hold {floor} {
+  global hold_patch_cells macro_halo
+  set block [ord::get_db_block]
+  set halo [expr {int(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
+  set changed {}
+  set count 0
+  unset_dont_use $hold_patch_cells
+  unset_case_analysis [get_ports scan_en]
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max [expr {$floor * 1e12}]] {
+      set pin [$path_end pin]
+      if {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach name $pins {
+      set pin [get_pins $name]
+      set setup_before [get_property $pin slack_max]
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set iterm [$inst findITerm [get_name [$pin port]]]
+      set original [[$iterm getNet] getName]
+
+      # Step out of the macro and its halo across the edge nearest the pin
+      set box [$inst getBBox]
+      set pin_box [$iterm getBBox]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+      switch [lindex [lsort -integer -stride 2 -index 0 $edges] 1] {
+        west {set x [expr {[$box xMin] - $halo}]}
+        east {set x [expr {[$box xMax] + $halo}]}
+        south {set y [expr {[$box yMin] - $halo}]}
+        north {set y [expr {[$box yMax] + $halo}]}
+      }
+      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $hold_patch_cells 0]] 0] \
+        -load_pins $pin -buffer_name "eco_hold_macro_$count" -net_name "eco_hold_macro_net_$count" \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+        [expr {double($y) / [$block getDbUnitsPerMicron]}]]]
+      set chosen [lindex $hold_patch_cells 0]
+      foreach cell $hold_patch_cells {
+        replace_cell $buffer [lindex [get_lib_cells */$cell] 0]
+        if {[get_property $pin slack_max] < min(0.0, $setup_before)} {
+          break
+        }
+        set chosen $cell
+        if {[get_property $pin slack_min] >= $floor * 1e12} {
+          break
+        }
+      }
+      replace_cell $buffer [lindex [get_lib_cells */$chosen] 0]
+      lappend changed $original [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] getName]
+      puts "ECO: $chosen at $name"
+      incr count
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $hold_patch_cells
+  puts "ECO: $count delay cells at macro pins, hold [sta::worst_slack_cmd min] s"
+  return $changed
 }
 
 # Route detailed again. Where the router stops on a pin without access point (DRT-1231) of a net that the ECO did
@@ -453,13 +551,15 @@ foreach line [split [read $file] \n] {
 close $file
 puts "ECO: [llength $slow_leaves] clock leaves over $clock_slew_split_limit ps of slew at TT"
 
-# Slow leaves are split, and where setup or hold still fails and ECO_ROUTE=1, the clock of the failing setup
+# Slow leaves are split, and where setup or hold still fails, the clock of the failing setup
 # paths' leaves moves and hold is patched up to the margin with delay cells. These change nets, which are then
 # routed again below: the detailed router reads every net and reroutes the changed ones among the kept wires.
-# Without them every wire is kept. The useful-skew moves are off unless ECO_ROUTE=1: on the closing database their
+# Without them every wire is kept. The useful-skew moves are on unless ECO_ROUTE=0. On the closing database their
 # detailed route stopped after 25 minutes with DRT-1231 (a pin without access point) on a net that they had not
-# changed (runs/flow-eco.rst), which route_eco now answers.
-set eco_route [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1"}]
+# changed (runs/flow-eco.rst), which route_eco now answers. Revision B's first routed database still missed setup by
+# 2.3 ps after the threshold swaps. A far group of one
+# sink gets its own buffer too: one gated leaf of 8 registers had a single register over the limit.
+set eco_route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
 set changed_nets {}
 unset_case_analysis [get_ports scan_en]
 set hold_now [sta::worst_slack_cmd min]
@@ -491,13 +591,18 @@ if {[llength $slow_leaves] || $timing_repair} {
   if {$timing_repair && [llength $changed_nets]} {
     report_slack "After the useful skew moves, extracted parasitics where the nets kept their pins"
   }
-  # Patch hold up to the margin, where the splits, the moves or the layout left it short
+  # Patch hold up to the margin, where the splits, the moves or the layout left it short, at register and
+  # macro pins
   set patched [patch_hold [expr {$eco_hold_margin * 1e-12}] eco_hold]
   lappend changed_nets {*}$patched
+  lappend changed_nets {*}[patch_macro_hold [expr {$eco_hold_margin * 1e-12}]]
   unset_case_analysis [get_ports scan_en]
   set hold [sta::worst_slack_cmd min]
   set_case_analysis 0 [get_ports scan_en]
   if {$hold < $hold_floor} {
+    unset_case_analysis [get_ports scan_en]
+    report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -corner fast
+    report_checks -path_delay min -corner fast -digits 1
     error "the hold patches left hold at [expr {$hold * 1e12}] ps"
   }
   if {[llength $changed_nets]} {
