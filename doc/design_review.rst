@@ -664,8 +664,11 @@ gate in gate-level simulation, equivalence, or the gates' test enable in shift a
        over the kit's 320 ps and the macro's 227 ps limits, and about 190 ps of delay, at all 22 pins.
      - serious
      - A gate of enough drive for the memories (x4 gives about 65 ps at that load), or a clock buffer after the gate,
-       with its delay counted in the enable budget.
-     - waits for revision B's second step: slew and the clock pin slew figure at every macro pin
+       with its delay counted in the enable budget. Done with no buffer: every pin is driven by a gate of its own in
+       the memory wrapper, an ICGx5 that placement swaps to its SLVT flavour and places beside the pin.
+     - closed at revision B's second step: pin slew 45 to 46 ps at SS after the clock tree at all 22 pins (the
+       memory gate table of the flow at commit b4ffac7); sign-off's slew and clock pin slew figures in the release
+       1.4 record
    * - B2
      - Ten of the 22 enables (state reads, configuration macros, FIFO read and write) depend on the same cycle's
        arbiter grant, and a gate's setup is taken at its own clock pin, earlier than the macro's by the gate's delay.
@@ -675,9 +678,13 @@ gate in gate-level simulation, equivalence, or the gates' test enable in shift a
      - serious
      - Enables from registers gate exactly. The ten gate exactly only where placed timing meets the gate's setup
        with margin, else by a registered enable that covers every access of the next cycle, while the macro's own
-       enable pins still decide exactly. The extra clocked pins are counted in the power estimate.
-     - runs/power-baseline.rst (the registered enables' cost); the enable slack table waits for revision B's second
-       step
+       enable pins still decide exactly. The extra clocked pins are counted in the power estimate. As built, the
+       configuration macros and the FIFO ports gate exactly, and only the four state bank read pins take a
+       registered superset (``ds_bank_open``, the banks of the waiting heads, a latched APB commit or state read
+       and a due or forced refresh).
+     - closed at revision B's second step: the enable table at placement and after the clock tree, 18 exact and 4
+       registered, worst enable slack 112.0 ps at placement and 80.5 ps after the tree (flow at commit b4ffac7);
+       the power figure in the release 1.4 record
    * - B3
      - The plan had the bench count internal memory pins and add cases as new runs. Sign-off's bench reads only the
        top's ports and allows twelve runs (all used) within 40 s, and an extra bench counts at no release and runs
@@ -697,4 +704,67 @@ gate in gate-level simulation, equivalence, or the gates' test enable in shift a
        are gated apart the comment is false, though the read-during-write check still sees aligned edges.
      - lesser
      - The models clock each port on its own pin and say so.
-     - waits for revision B's second step: the bench on RTL and netlists
+     - closed at revision B's second step: the register-file models read on ``rclk`` and write on ``wclk``, and a
+       read and a write of one address at one instant leave the read data unknown (commit 7ecdd1b); the bench on
+       the netlists in the release 1.4 record
+
+Reading revision B's first step
+-------------------------------
+
+Revision B's first step as it stands on the main line was read for faults: the RTL of the fold-in, the record of
+release 1.3 rebuilt by one ``make signoff``, the power baseline, the README and the testbench's list of cases. No
+flow was run for this reading. The fold-in carries release 1.3's function, the rebuild made both levels' masks again,
+and the baseline adds up to sign-off's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A gated memory clock is safe only while every access of a port falls in a cycle in which its gate is open.
+       The testbench reads only the ports, and two accesses cannot be seen there (a FIFO written and read at one
+       address in adjacent cycles, and the one-cycle counter stall), so a registered superset enable one cycle short
+       could pass the fixed bench.
+     - serious
+     - Each memory wrapper asserts that its macro's own enable at a clock edge finds that port's gate open. The
+       assertions are in the RTL, so every RTL run checks them. The gated RTL's ports are compared with step 1's
+       cycle by cycle, and a bench of the wrappers drives the two cases that the ports cannot show.
+     - the wrapper assertions, active in every RTL run, sign-off's bench included; ``make check-ports`` (the ports
+       against step 1 over the twelve runs and the directed cases); ``make check-memory-gates`` (the wrapper
+       bench); a run with one enable a cycle short, which fails the assertion
+   * - H2
+     - Sign-off's power holds no internal energy for the macros' address and data pins, about 3.2 mW at the
+       workload, so the reported figure reads low by that much whether the clocks are gated or not.
+     - moderate
+     - The power goal of 85 mW is set on ``power_mw`` in the sign-off configuration, once on the reported figure
+       and once with the 3.2 mW added.
+     - sign-off's two power goals; both figures in the release 1.4 record
+   * - H3
+     - Under the workload both FIFOs always hold words, so a registered superset would clock both FIFO read pins in
+       every cycle: 8,000 extra edges each in 16,000 cycles, about 3 mW of the superset's 8.2 mW.
+     - moderate
+     - The FIFO read pins gate on their exact enables, which meet the gate's setup with margin, so the refill read
+       was left as it was.
+     - enable slack of the two FIFO read gates 178.4 and 188.8 ps after the clock tree (the memory gate table of
+       the flow at commit b4ffac7); the power figure in the release 1.4 record
+   * - H4
+     - The clock tree has 2,591 buffers and 396 gates for 10,326 registers and 22 macro pins, about one buffer for
+       four sinks, and draws 9.3 mW, the largest group left after the macros once they are gated.
+     - moderate
+     - The tree's structure (sink clustering, buffer sizes, the wire along the 4.5:1 strip) is read, and changed
+       only where a cause is found, keeping skew and setup at least at release 1.3's, without a sweep.
+     - the reading of the clock tree, to be filled from its run record; the clock group's power in the release 1.4
+       record
+   * - H5
+     - The twelve runs take 31 to 32 s of the 40 s that sign-off allows on an idle machine, and gate models and
+       assertions in the RTL add to that.
+     - lesser
+     - The bench time on the gated RTL is recorded and kept within the limit with margin for a loaded machine. The
+       testbench stays as fixed at step 1.
+     - sign-off's bench on the gated RTL at commit 7ecdd1b, ``rtl_simulation_s`` 23.2 s; the release figure in the
+       release 1.4 record

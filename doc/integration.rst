@@ -81,6 +81,13 @@ a synchronizer, or a word held stable under a synchronized request, and is bound
 with no hold check. No clock groups are used. In shift mode the tester drives ``clk`` and ``pclk`` in phase, and the
 chains cross between them through lockup latches.
 
+Revision B gates the memory clocks. Each of the 22 memory clock pins is driven by a clock gate of its own in the
+memory wrapper, one for each port of a two-port macro. It opens in the cycles in which its port is accessed, or for
+the state banks' read ports in a superset of those cycles decided from registers. Each gate is placed beside the pin
+that it drives and is fed from the ``clk`` tree in a leaf buffer's place, so the macro pins are clocked with the
+registers as before. Nothing changes at the ports. Function, port timing, latency and throughput are those of
+release 1.3, which clocks every memory pin in every cycle.
+
 Resets
 ------
 
@@ -185,6 +192,27 @@ the power. They are estimates, since the macros' power comes from their typical-
 each macro's own power plus the specification's 2 mW. The worst places are the FIFO macros, whose own straps on
 M6 and M7 carry their current up to the mesh.
 
+Power at the workload is sign-off's figure for the testbench's sustained workload at TT. It includes the
+specification's 2 mW for each macro (24 mW an instance), which is an allowance for IR, not power that the macros
+draw. It leaves out the macros' address and data pins, about 3.2 mW at the workload, which the Liberty models
+charge but the report does not count. In release 1.3 the 22 memory clock pins take 65.0 mW of the 116.5 mW, since
+each is clocked in every cycle. Revision B gates them, with a goal of at most 85 mW for the reported figure and for
+it with the 3.2 mW added.
+
+========================================= ============================= ==========================================
+figure                                    release 1.3                   revision B
+========================================= ============================= ==========================================
+memory clock pins                         clocked in every cycle        gated, each port on its own gate
+power at the workload, one instance       116.5 mW (est.)               to be filled from the release 1.4 record
+power at the workload, the chip's four    466.2 mW (est.)               to be filled from the release 1.4 record
+static drop at the workload's power       1.80% (est.)                  to be filled from the release 1.4 record
+static drop at 1.25 x that power          2.25% (est.)                  to be filled from the release 1.4 record
+========================================= ============================= ==========================================
+
+Release 1.3's power is that of the power baseline of release 1.3, on release 1.3's base layers (metal revision 1
+adds 0.011 mW), and its drops are those of the release 1.3 run record. Every figure rests on the macros'
+typical-only views.
+
 Test modes
 ----------
 
@@ -202,13 +230,30 @@ synchronized request does not fall and rise again within two cycles (design revi
 TEST_CTRL bits only at Update-DR, at most once every 22 core cycles with ``tck`` at 50 MHz, so a TAP access meets
 this.
 
+In revision B the memory clock gates are open while ``scan_en`` is high, follow their enables in capture and open
+only on the sequencer's accesses in BIST. The procedures do not change, and the test mode guide gives the details.
+
 Releases 1.3 and revision B
 ---------------------------
 
 Release 1.3 is metal revision 1 of release 1.2, made in metal only on the same base layers. The outline, the pins
 and their order, and the port budgets are the same in both. The timing models and SPEF of each release come from its
 own database. Revision B (release 1.4) carries release 1.3's function in its RTL on new base layers, with the same
-pins and budgets. It is not laid out yet, so its views do not exist yet.
+pins and budgets. It also gates the memory clocks (see Clocks), which changes nothing at the ports. It is not laid
+out yet, so its views do not exist yet, and its layout figures will come from the release 1.4 record:
+
+========================================= ============================= ==========================================
+figure                                    release 1.3                   revision B
+========================================= ============================= ==========================================
+setup at SS, worst of func and capture    +9.3 ps (est.)                to be filled from the release 1.4 record
+hold at FF, worst of all modes            +6.8 ps (est.)                to be filled from the release 1.4 record
+clock skew                                44.1 ps                       to be filled from the release 1.4 record
+port registers from the mean arrival      within 12.1 ps                to be filled from the release 1.4 record
+SLVT share of instances                   10.53%                        to be filled from the release 1.4 record
+cells placed                              55,247                        to be filled from the release 1.4 record
+========================================= ============================= ==========================================
+
+Release 1.3's figures are those of its run record. Revision B's power is in the table under Power.
 
 Software sees one new function, the table-filled interrupt. ``IRQ_STATUS[3]`` is set when the in-flight table
 becomes full and is cleared by a write of 1, and ``IRQ_ENABLE[3]`` is its enable, reset 0. The interface

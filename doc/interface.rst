@@ -8,8 +8,10 @@ stated.
 It covers releases 1.2, 1.3 and revision B (release 1.4). Release 1.3 is metal revision 1 of release 1.2, made in
 metal only on the same base layers. It adds the table-filled interrupt (``IRQ_STATUS[3]`` and its enable
 ``IRQ_ENABLE[3]``) and raises the version fields of ``ID`` and of the TAP's IDCODE. Revision B carries release 1.3's
-function on new base layers and raises the version fields again. Everything else is the same in all three, and where
-they differ the release is named.
+function on new base layers and raises the version fields again. It also gates the memory clocks, each port of a
+macro on its own clock gate, to save power. The gating is not seen at the ports or registers, and function, port
+timing, latency and throughput are those of release 1.3. Everything else is the same in all three, and where they
+differ the release is named. The integration notes give the power of release 1.3 and revision B.
 
 ======================= ============== ============== ==============
 field                   release 1.2    release 1.3    revision B
@@ -18,6 +20,7 @@ field                   release 1.2    release 1.3    revision B
 TAP IDCODE              0x0534D001     0x1534D001     0x2534D001
 ``IRQ_STATUS[3]``       reads 0        table filled   table filled
 ``IRQ_ENABLE[3]``       reads 0        enable         enable
+memory clock pins       every cycle    every cycle    gated
 ======================= ============== ============== ==============
 
 Ports

@@ -66,8 +66,9 @@ can control them. Hold them high wherever a capture should see the functional lo
 Shift
 ~~~~~
 
-Drive ``clk`` and ``pclk`` in phase at 100 MHz (10 ns) and hold ``scan_en`` high. Every clock gate is an ICGx1 cell
-whose test enable is ``scan_en``, so all gated registers shift. The shift timing allows the tester 3 ns after the
+Drive ``clk`` and ``pclk`` in phase at 100 MHz (10 ns) and hold ``scan_en`` high. Every register clock gate is an
+ICGx1 cell whose test enable is ``scan_en``, so all gated registers shift. In revision B the memory clock gates take
+the same test enable (see Memory clock gates below). The shift timing allows the tester 3 ns after the
 clock edge to change ``scan_in`` and 3 ns before the next edge to sample ``scan_out``.
 
 The chains run from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east edge. In releases 1.0 to 1.2
@@ -181,3 +182,27 @@ its FIFO pointers, the in-flight table, the sub-pool occupancies and its error c
 initialization sweep. The ready outputs rise at the end of the sweep, about 260 cycles after the request falls.
 Every configuration, state and counter word then reads zero, so software must write the session configuration
 again. The sub-pool limits are cleared only by ``rst_n`` and keep their values.
+
+Memory clock gates
+------------------
+
+In revision B each of the 22 memory clock pins is driven by a clock gate of its own inside the memory wrapper. The
+``clk`` pin of each configuration macro has one, and each FIFO, state bank and counter bank has one on ``rclk`` and
+one on ``wclk``. The gates are ICGx5_ASAP7_75t_SL cells whose test enable is ``scan_en``, like every register clock
+gate. Earlier releases clock every macro pin in every cycle. The gates add no flop to the chains, and the
+procedures in this guide and the BIST cycle counts do not change with them.
+
+While ``scan_en`` is high every memory gate is open, so each macro pin sees every shift edge, as in release 1.3. The
+macros' enables then come from flops that are shifting, so a shift can write any word into any macro. The macros'
+contents after a scan test are undefined, and the initialization sweep after ``rst_n`` clears them.
+
+In capture each memory gate follows its functional enable, which the loaded pattern sets, and a macro pin receives
+the capture pulse only when that enable is 1. Every gate opens on its port's own access enable, except the read
+gates of the four state banks. Each of those opens when a waiting copy or release head, a latched APB
+configuration commit or state read, or a due or forced refresh has its session in that bank, so it can be open in a
+cycle without a read. The macro's own enables still decide whether the port is accessed.
+
+In BIST mode a memory gate opens only in the cycles in which the sequencer accesses its port. A 1R1W macro's read
+pin is clocked on the reads of each element and its write pin on the writes, and neither is clocked at addresses
+beyond the macro's depth. A configuration macro is clocked on every access of the sequence. The sequence, its
+length and the fail bits are the same as in release 1.3.
