@@ -758,8 +758,9 @@ and the baseline adds up to sign-off's report.
      - moderate
      - The tree's structure (sink clustering, buffer sizes, the wire along the 4.5:1 strip) is read, and changed
        only where a cause is found, keeping skew and setup at least at release 1.3's, without a sweep.
-     - the reading of the clock tree, to be filled from its run record; the clock group's power in the release 1.4
-       record
+     - the reading in the first layout's run record: 1,738 of the 2,253 ``clk`` buffers sit below the 398 gates,
+       three to five a gate, which the builder adds for every gated net; twin buffers gone and far leaves moved
+       (0 over 15 um); the per-gate subtrees not yet changed; clock group 9.02 mW (est.)
    * - H5
      - The twelve runs take 31 to 32 s of the 40 s that sign-off allows on an idle machine, and gate models and
        assertions in the RTL add to that.

@@ -60,6 +60,11 @@ depth 92, 3635482    ECO, sign-off    +8.7       0          +6.9       0        
 metal 1, ef79fe0     metal ECO, s-o   +9.3       0          +6.8       0          0          12,694       release-1.3.rst
 depth 92, df90f92    ECO, sign-off    +8.7       0          +6.9       0          0          12,694       rebuild-1.3.rst
 metal 1, df90f92     metal ECO, s-o   +9.3       0          +6.8       0          0          12,694       rebuild-1.3.rst
+rev. B, b4ffac7      detailed place   -20.6      -45        --         --         --         11,625       revision-b-layout.rst
+rev. B, b4ffac7      clock tree       -39.0      -184       +11.1      --         --         12,548       revision-b-layout.rst
+rev. B, 4030abd      global route     -15.8      -168       +8.2       0          --         --           revision-b-layout.rst
+rev. B, 4030abd      detailed route   --         --         --         0          0          12,757       revision-b-layout.rst
+rev. B, 2894ec2      ECO, sign-off    +6.0       0          -3.6       0          0          12,760       revision-b-layout.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,

@@ -14,8 +14,10 @@ metal revision 1 of release 1.2: an interrupt for the in-flight table filling up
     make signoff
 
 The main line carries revision B (release 1.4): release 1.3's function in the RTL itself, with its own revision
-fields (`ID[23:16]` 0x03, IDCODE 0x2534D001), and a testbench completed for gating the memories' clocks. Revision B is
-not laid out yet, so the table below is release 1.3's.
+fields (`ID[23:16]` 0x03, IDCODE 0x2534D001), and each of the 22 memory clock pins behind its own clock gate. Its
+first layout draws 71.2 mW at the workload (est.), against release 1.3's 116.5 mW, but misses sign-off by one hold
+endpoint in BIST mode (-3.6 ps at FF), so it is not signed off and release 1.3 stays the signed-off release. The
+table below is release 1.3's; revision B's figures are under "Revision B on the main line".
 
 ![Skyros-MCG floorplan](runs/eco1-final.png)
 
@@ -99,7 +101,7 @@ in cycles that nothing reads, so no port sees it and no test can kill it.
 
 ### Revision B on the main line
 
-The main line carries revision B's function, not yet laid out. Its RTL has `IRQ_STATUS[3]` and `IRQ_ENABLE[3]` as
+The main line carries revision B's function, with the memory clocks gated and laid out once (below). Its RTL has `IRQ_STATUS[3]` and `IRQ_ENABLE[3]` as
 ordinary source, with bit 3 of the write data carried from P2 to AC like bits 2:0, and reads `ID[23:16]` 0x03 and
 IDCODE 0x2534D001. The testbench, the directed cases and the reference model are complete for gating the memories'
 clocks as of commit 42f002b, and stay fixed while that work is done.
@@ -127,11 +129,50 @@ that a counter access makes. `irq_fill_clear` assumes that a `STATUS` read and a
 slot are carried out in one cycle, as every access is an event in the dispatch order, and the race leaves its
 session's tokens and counters unknown to the model, so the case does not read them.
 
-Open for revision B: the memory clock gates and every figure of layout, timing, power and IR, which wait for its
-second step (review rows B1, B2 and B5), and its own spare clusters, chain description, inventory and digest. Until
-then the committed chain description, spare inventory and digest are release 1.2's, so sign-off's `rebuilt` check
-would fail on a layout of the main line. `make signoff` was not run on the main line, and no sign-off of revision B
-is claimed.
+#### The memory clock gates and the first layout
+
+Each memory clock pin is driven by its own ICGx5 gate in its memory wrapper, placed beside the pin, with `scan_en`
+as test enable like every other clock gate. 18 pins gate on their exact enables; the four state banks' read pins
+gate on a registered superset (`ds_bank_open`). Each wrapper asserts that an access finds its gate open, in every
+RTL run. The enable table at placement and after the tree is in runs/memory-gates.rst (worst exact enable +80.5 ps
+at SS after the tree, pin slew 45 to 46 ps).
+
+| check on the gated RTL | result | run |
+|---|---|---|
+| sign-off's bench, cases, mutants, coverage, RTL and gatesim checks | pass; mutants 93.3% and 95% in control (28 of 30, 19 of 20), coverage 99.1% and 98.7%; the twelve runs 25.9 s of RTL simulation | sign-off run of runs/revision-b-layout.rst |
+| ports against step 1 (99f22a0), every edge of clk, pclk and tck, twelve runs and the cases (`make check-ports`) | equal | CI |
+| wrapper bench: FIFO write and read of one address in adjacent cycles, counter read meeting its write-back, every macro clock pulse against its gate (`make check-memory-gates`) | pass, 76 cases | CI |
+| wrapper assertion with a state-bank read gate one cycle late (`make check-gate-assertion`) | fires, as it must | CI |
+
+| figure of the first layout | release 1.3 | revision B |
+|---|---|---|
+| power at the workload (est.) | 116.5 mW | 71.2 mW (74.4 mW with the bus pins' 3.2 mW estimate; goal 85) |
+| setup at SS, func and capture / BIST (est.) | +8.7 / +22.8 ps | +6.0 / +6.0 ps |
+| hold at FF, worst (est.) | +6.9 ps | -3.6 ps in BIST mode; +2.1 ps in the other modes |
+| clock skew, sign-off's figure over all clock pins | 44.0 ps | 105.2 ps (the memory pins arrive late, below) |
+| port registers from the mean arrival | 12.0 ps | 29.6 ps (limit 45.5) |
+| clock pin slew at TT | 52.7 ps | 52.6 ps |
+| leaf buffers or clock gates over 15 um from their registers | 44 and 5 | 0 (own `check-clock-leaves`, worst 10.8 um) |
+| IR drop at the workload (est.) | 1.80% | 1.70% |
+
+![Skyros-MCG revision B floorplan](runs/flow-final.png)
+
+The picture is revision B's final database: the 22 memory clock gates are in orange beside their macros' clock pins.
+
+What is open for revision B (runs/revision-b-layout.rst):
+
+- Sign-off fails on one endpoint: hold -3.6 ps at FF in BIST mode, from `u_mbist.bist_addr[0]` to counter bank 0's
+  write address. The tree stage put some memory gates behind a split buffer that carries no register, so their
+  macro pins' clock arrives up to 77 ps after the registers that feed them at FF; that also sets sign-off's skew
+  figure. The fix is to keep the memory gates out of the branch splits, or at least to run the ECO's macro hold
+  patch in BIST mode too. Neither was made in this build.
+- The state banks' read gates could probably take their exact enables (about 3.8 mW less); that was judged before
+  placement and not timed.
+- The clock tree keeps its per-gate subtrees (1,738 buffers below 398 gates); the reading is in the run record.
+- `signoff --record` was run but its table was not kept, since the run failed; `runs/signoff.csv` is release 1.3's.
+  Release 1.4 (a record run, a clean-clone `make signoff` and `--release`, tag v1.4) has not been made.
+- The chain description and base-layer digest in `doc/` are revision B's, from this build; `make signoff` on the
+  main line rebuilds them and compares.
 
 ## RTL freeze
 
@@ -149,19 +190,22 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design and bench checks, mutants and coverage, the refresh unit test, the directed cases against the reference model and the four-state reset simulation of the RTL, side by side with the flow through global placement, its checks and `signoff run --early` |
+| `make test` | the CI checks: sign-off's lock, design and bench checks, mutants and coverage, the refresh unit test, the directed cases against the reference model, the four-state reset simulation of the RTL, the port comparison, the memory wrapper bench and the assertion check, side by side with the flow through global placement, its checks and `signoff run --early` |
 | `make bench` | `signoff run signoff/skyros_mcg.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, global placement, timing repair and detailed placement, each saving a database under `build/flow/` |
 | `make scan-stitch clock-tree global-route route final` | the stages after placement: chains, clock trees with trim and repair in functional, shift and BIST mode, global routing with repair in functional and BIST mode, detailed routing and fill, and the final database with the GDS |
 | `make eco` | the timing ECO on the routed database, on the way to the final views: parasitics extracted in a run of their own, threshold swaps on the failing paths, a second buffer for each clock leaf with a pin over 54 ps of slew at TT, hold patches with delay cells, and with `ECO_ROUTE=1` clock moves at failing setup paths' leaves; changed nets are routed again (runs/flow-eco.rst) |
 | `make signoff` | every stage that is out of date, the whole `signoff run`, own checks and hand-off views; `SIGNOFF_ARGS=--record` to write the run table, `--release` for a release (at tag `v1.3` it builds both of release 1.3's levels) |
-| `make own-checks` | scan shift simulation, four-state reset simulation, targets, the IR restatement, BIST through the TAP on the final netlist, and the spare cells (kinds, ties, fixed and untouched, each kind within 15 um of every logic cell) |
+| `make own-checks` | scan shift simulation, four-state reset simulation, targets, the IR restatement, BIST through the TAP on the final netlist, the spare cells (kinds, ties, fixed and untouched, each kind within 15 um of every logic cell) and the clock leaves |
 | `make check-base-layers` | the final database's base layers against the committed digest `doc/base_layers.txt`: the gate that a metal-only change starts from |
 | `make exception-census census-doc` | the endpoints that each timing exception covers in each mode on the final database, written to `doc/exception_census.rst` |
 | `make handoff-views` | the hand-off views under `build/views/`, from the final database and a sign-off run's extraction (below) |
 | `make views` | the hand-off views, and copies the generated scan chain description, bump feed points, spare inventory and base-layer digest into the checkout, to be committed |
 | `make flow-picture final-picture` | the placed database's picture, and the final database drawn as a floorplan for this README |
 | `make cases` | regenerates the directed cases with the reference model and compares them |
+| `make check-ports check-memory-gates check-gate-assertion` | the gated RTL's ports against step 1's, the memory wrapper bench, and the wrapper assertion firing on a gate one cycle late; each has a `-bad` target or is one |
+| `make check-clock-leaves` | the clock tree trace of the final database: no leaf buffer or clock gate more than 15 um from the centre of its registers |
+| `make power-record-pins power-record` | each memory clock pin's needed and clocked cycles on the gated RTL, and the sign-off run's power by group, kind and clock cell beside release 1.3's |
 | `make power-baseline POWER_BUILD=DIR` | release 1.3's power baseline from a build of tag `v1.3` in `DIR`: power by group, kind and source for both levels, each memory clock pin's needed cycles on the workload, and the far clock leaves, under `build/power/` |
 A stage reruns when the content
 of its scripts, settings or constraints changes (checksums under `build/flow/stamps/`), or when the database before
