@@ -222,44 +222,6 @@ foreach inst $kept {
   $inst setDoNotTouch 1
 }
 
-# Clock each memory clock gate from the input net of the leaf buffer of the nearest register that shared its
-# clock net, so that the gate takes a leaf buffer's place and its macro pin arrives with the registers. Hung on
-# the leaf net itself, a macro's clock pin slowed the leaf and its registers by up to 80 ps. Where a clock gate
-# drives that leaf, the memory gate joins the leaf net.
-proc distance {first second} {
-  set box [$first getBBox]
-  set other [$second getBBox]
-  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$other xMin] + [$other xMax]) / 2) \
-    + abs(([$box yMin] + [$box yMax]) / 2 - ([$other yMin] + [$other yMax]) / 2)}]
-}
-foreach entry $memory_gates {
-  lassign $entry iterm neighbours
-  set gate [$iterm getInst]
-  set nearest ""
-  foreach register $neighbours {
-    set span [distance $register $gate]
-    if {$nearest eq "" || $span < $best} {
-      set nearest $register
-      set best $span
-    }
-  }
-  set leaf [[$nearest findITerm CLK] getNet]
-  set driver ""
-  foreach candidate [$leaf getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set driver [$candidate getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    $iterm connect $leaf
-    puts "[$gate getName] on [$leaf getName] beside [$nearest getName]"
-    continue
-  }
-  set net [[$driver findITerm A] getNet]
-  $iterm connect $net
-  puts "[$gate getName] on [$net getName], beside [$driver getName] of [$nearest getName]"
-}
-
 # Split the tree's long last branches. The builder's last branches drove up to 13 leaves over 100 um of the strip
 # from one end, and on global routes those leaves arrived 90 ps after the others. Each last branch longer than the
 # limit gets a buffer for each run of its loads along the strip, at the middle of the run, and its driver moves to
@@ -293,7 +255,7 @@ foreach net [$block getNets] {
     set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[string match BUF* [$master getName]] || [string match ICGx5_* [$master getName]]} {
+    } elseif {[string match BUF* [$master getName]]} {
       lappend buffers $iterm
     } elseif {[$master isBlock] || [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
       lappend sinks $iterm
@@ -414,6 +376,47 @@ foreach net [$block getNets] {
   $driver setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 }
+
+# Clock each memory clock gate from the input net of the leaf buffer of the nearest register that shared its
+# clock net, so that the gate takes a leaf buffer's place and its macro pin arrives with the registers. Hung on
+# the leaf net itself, a macro's clock pin slowed the leaf and its registers by up to 80 ps. Where a clock gate
+# drives that leaf, the memory gate joins the leaf net. The gates join after the branch splits: joined before,
+# they counted as branch loads, and a split buffer that took only gates clocked the counter banks' macros up to
+# 77 ps after their registers at FF, which failed hold on the BIST address into a counter macro by 3.6 ps.
+proc distance {first second} {
+  set box [$first getBBox]
+  set other [$second getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$other xMin] + [$other xMax]) / 2) \
+    + abs(([$box yMin] + [$box yMax]) / 2 - ([$other yMin] + [$other yMax]) / 2)}]
+}
+foreach entry $memory_gates {
+  lassign $entry iterm neighbours
+  set gate [$iterm getInst]
+  set nearest ""
+  foreach register $neighbours {
+    set span [distance $register $gate]
+    if {$nearest eq "" || $span < $best} {
+      set nearest $register
+      set best $span
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  set driver ""
+  foreach candidate [$leaf getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set driver [$candidate getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    $iterm connect $leaf
+    puts "[$gate getName] on [$leaf getName] beside [$nearest getName]"
+    continue
+  }
+  set net [[$driver findITerm A] getNet]
+  $iterm connect $net
+  puts "[$gate getName] on [$net getName], beside [$driver getName] of [$nearest getName]"
+}
+
 foreach entry $memory_gates {
   [[lindex $entry 0] getInst] setDoNotTouch 1
 }

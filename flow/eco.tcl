@@ -272,15 +272,24 @@ proc split_slow_leaf {driver_name sink_name} {
 # delay cell goes beside the pin, outside the macro's halo, and is the longest that keeps the pin's setup at zero or
 # at its value before. A useful-skew move that made a launching leaf earlier took a state bank's write data from
 # -0.3 to -8.9 ps of hold. A cell on one load of a bus net speeds up the others, so the patch runs in rounds.
-# Returns the nets whose pins changed.
-proc patch_macro_hold {floor} {
-  global hold_patch_cells macro_halo
+# In BIST mode (bist 1) the pins are found and patched with the BIST mode buffer at 1, and each cell is then
+# shortened until the pin's functional setup keeps its value too, since the cell sits after the BIST multiplexer on
+# both modes' paths. Returns the nets whose pins changed.
+proc set_bist_mode {value} {
+  set_case_analysis $value [get_pins u_bist_mode_buf.u_cell/Y]
+}
+set macro_hold_patches 0
+proc patch_macro_hold {floor {bist 0}} {
+  global hold_patch_cells macro_halo macro_hold_patches
   set block [ord::get_db_block]
   set halo [expr {int(($macro_halo + 0.5) * [$block getDbUnitsPerMicron])}]
   set changed {}
   set count 0
   unset_dont_use $hold_patch_cells
   unset_case_analysis [get_ports scan_en]
+  if {$bist} {
+    set_bist_mode 1
+  }
   for {set round 1} {$round <= 3} {incr round} {
     set pins {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
@@ -296,6 +305,11 @@ proc patch_macro_hold {floor} {
     foreach name $pins {
       set pin [get_pins $name]
       set setup_before [get_property $pin slack_max]
+      if {$bist} {
+        set_bist_mode 0
+        set functional_before [get_property $pin slack_max]
+        set_bist_mode 1
+      }
       set inst [sta::sta_to_db_inst [$pin instance]]
       set iterm [$inst findITerm [get_name [$pin port]]]
       set original [[$iterm getNet] getName]
@@ -314,7 +328,8 @@ proc patch_macro_hold {floor} {
         north {set y [expr {[$box yMax] + $halo}]}
       }
       set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $hold_patch_cells 0]] 0] \
-        -load_pins $pin -buffer_name "eco_hold_macro_$count" -net_name "eco_hold_macro_net_$count" \
+        -load_pins $pin -buffer_name "eco_hold_macro_$macro_hold_patches" \
+        -net_name "eco_hold_macro_net_$macro_hold_patches" \
         -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
         [expr {double($y) / [$block getDbUnitsPerMicron]}]]]
       set chosen [lindex $hold_patch_cells 0]
@@ -329,10 +344,24 @@ proc patch_macro_hold {floor} {
         }
       }
       replace_cell $buffer [lindex [get_lib_cells */$chosen] 0]
+      if {$bist} {
+        set_bist_mode 0
+        set index [lsearch -exact $hold_patch_cells $chosen]
+        while {$index > 0 && [get_property $pin slack_max] < min(0.0, $functional_before)} {
+          incr index -1
+          set chosen [lindex $hold_patch_cells $index]
+          replace_cell $buffer [lindex [get_lib_cells */$chosen] 0]
+        }
+        set_bist_mode 1
+      }
       lappend changed $original [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet] getName]
-      puts "ECO: $chosen at $name"
+      puts "ECO: $chosen at $name[expr {$bist ? " (BIST mode)" : ""}]"
       incr count
+      incr macro_hold_patches
     }
+  }
+  if {$bist} {
+    set_bist_mode 0
   }
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $hold_patch_cells
@@ -563,9 +592,13 @@ set eco_route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"
 set changed_nets {}
 unset_case_analysis [get_ports scan_en]
 set hold_now [sta::worst_slack_cmd min]
+set_bist_mode 1
+set bist_hold_now [sta::worst_slack_cmd min]
+set_bist_mode 0
 set_case_analysis 0 [get_ports scan_en]
-set timing_repair [expr {([sta::worst_slack_cmd max] < 0 || $hold_now < 0) && $eco_route}]
-if {([sta::worst_slack_cmd max] < 0 || $hold_now < 0) && !$eco_route} {
+puts "ECO: hold after the swaps $hold_now s, in BIST mode $bist_hold_now s"
+set timing_repair [expr {([sta::worst_slack_cmd max] < 0 || min($hold_now, $bist_hold_now) < 0) && $eco_route}]
+if {([sta::worst_slack_cmd max] < 0 || min($hold_now, $bist_hold_now) < 0) && !$eco_route} {
   puts "ECO: setup [sta::worst_slack_cmd max] s and hold $hold_now s after the swaps; the useful-skew moves are off"
 }
 if {[llength $slow_leaves] || $timing_repair} {
@@ -596,7 +629,15 @@ if {[llength $slow_leaves] || $timing_repair} {
   set patched [patch_hold [expr {$eco_hold_margin * 1e-12}] eco_hold]
   lappend changed_nets {*}$patched
   lappend changed_nets {*}[patch_macro_hold [expr {$eco_hold_margin * 1e-12}]]
+
+  # BIST mode: the sequencer's address and data reach the macros through the same pins. Register pins are patched
+  # only where hold fails, since patch_hold guards setup in the mode at hand alone.
+  lappend changed_nets {*}[patch_macro_hold [expr {$eco_hold_margin * 1e-12}] 1]
+  set_bist_mode 1
+  lappend changed_nets {*}[patch_hold 0.0 eco_hold_bist]
   unset_case_analysis [get_ports scan_en]
+  puts "ECO: hold in BIST mode after the patches [sta::worst_slack_cmd min] s"
+  set_bist_mode 0
   set hold [sta::worst_slack_cmd min]
   set_case_analysis 0 [get_ports scan_en]
   if {$hold < $hold_floor} {
