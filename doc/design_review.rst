@@ -683,8 +683,8 @@ gate in gate-level simulation, equivalence, or the gates' test enable in shift a
        registered superset (``ds_bank_open``, the banks of the waiting heads, a latched APB commit or state read
        and a due or forced refresh).
      - closed at revision B's second step: the enable table at placement and after the clock tree, 18 exact and 4
-       registered, worst enable slack 112.0 ps at placement and 80.5 ps after the tree (flow at commit b4ffac7);
-       the power figure in the release 1.4 record
+       registered, worst enable slack 112.0 ps at placement and 63.8 ps after the tree in release 1.4's build
+       (80.5 ps in the first layout's); power 71.1 mW at the workload in the release 1.4 record
    * - B3
      - The plan had the bench count internal memory pins and add cases as new runs. Sign-off's bench reads only the
        top's ports and allows twelve runs (all used) within 40 s, and an extra bench counts at no release and runs
@@ -705,8 +705,8 @@ gate in gate-level simulation, equivalence, or the gates' test enable in shift a
      - lesser
      - The models clock each port on its own pin and say so.
      - closed at revision B's second step: the register-file models read on ``rclk`` and write on ``wclk``, and a
-       read and a write of one address at one instant leave the read data unknown (commit 7ecdd1b); the bench on
-       the netlists in the release 1.4 record
+       read and a write of one address at one instant leave the read data unknown (commit 7ecdd1b); sign-off's
+       gate-level simulation on the final netlist passes in the release 1.4 record
 
 Reading revision B's first step
 -------------------------------
@@ -743,15 +743,16 @@ and the baseline adds up to sign-off's report.
      - moderate
      - The power goal of 85 mW is set on ``power_mw`` in the sign-off configuration, once on the reported figure
        and once with the 3.2 mW added.
-     - sign-off's two power goals; both figures in the release 1.4 record
+     - sign-off's two power goals; 71.1 mW and 74.3 mW in the release 1.4 record
    * - H3
      - Under the workload both FIFOs always hold words, so a registered superset would clock both FIFO read pins in
        every cycle: 8,000 extra edges each in 16,000 cycles, about 3 mW of the superset's 8.2 mW.
      - moderate
      - The FIFO read pins gate on their exact enables, which meet the gate's setup with margin, so the refill read
        was left as it was.
-     - enable slack of the two FIFO read gates 178.4 and 188.8 ps after the clock tree (the memory gate table of
-       the flow at commit b4ffac7); the power figure in the release 1.4 record
+     - enable slack of the two FIFO read gates 178.4 and 189.0 ps after the clock tree (the memory gate table of
+       release 1.4's build); each FIFO pin clocked only in its 8,000 needed cycles of 16,000 in the release 1.4
+       power record
    * - H4
      - The clock tree has 2,591 buffers and 396 gates for 10,326 registers and 22 macro pins, about one buffer for
        four sinks, and draws 9.3 mW, the largest group left after the macros once they are gated.
@@ -760,12 +761,55 @@ and the baseline adds up to sign-off's report.
        only where a cause is found, keeping skew and setup at least at release 1.3's, without a sweep.
      - the reading in the first layout's run record: 1,738 of the 2,253 ``clk`` buffers sit below the 398 gates,
        three to five a gate, which the builder adds for every gated net; twin buffers gone and far leaves moved
-       (0 over 15 um); the per-gate subtrees not yet changed; clock group 9.02 mW (est.)
+       (0 over 15 um); the per-gate subtrees not yet changed; clock group 8.96 mW (est.) and skew 83.6 ps in the
+       release 1.4 record, where skew misses the aim (row K2)
    * - H5
      - The twelve runs take 31 to 32 s of the 40 s that sign-off allows on an idle machine, and gate models and
        assertions in the RTL add to that.
      - lesser
      - The bench time on the gated RTL is recorded and kept within the limit with margin for a loaded machine. The
        testbench stays as fixed at step 1.
-     - sign-off's bench on the gated RTL at commit 7ecdd1b, ``rtl_simulation_s`` 23.2 s; the release figure in the
-       release 1.4 record
+     - sign-off's bench on the gated RTL at commit 7ecdd1b, ``rtl_simulation_s`` 23.2 s; 15.9 s in the release 1.4
+       record
+
+Reading revision B's first layout
+---------------------------------
+
+Revision B's first routed layout (the first layout's run record) and release 1.4's build (the release 1.4 record)
+were read for faults: their tree stage logs, ECO logs and sign-off reports, and the clock arrivals of release 1.4's
+final database at SS on sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The tree stage counted the memory clock gates, which join the tree after it is built, as loads of the long
+       branches that it splits. One split buffer took only gates, and the counter banks' macro pins were clocked up
+       to 77 ps after the registers that feed them at FF: hold failed by 3.6 ps on the BIST address into counter
+       bank 0, a path that the ECO's hold patch did not see, since it ran in functional mode only.
+     - serious
+     - The gates join the tree after the splits, on the input net of their nearest register's leaf buffer. The ECO
+       also patches hold at macro pins in BIST mode, with each cell checked against the pin's functional setup.
+     - sign-off of release 1.4's build: hold +3.0 ps at FF in every mode, the BIST address path met without a
+       patch
+   * - K2
+     - Sign-off's skew is 83.6 ps, against about 50 ps aimed at. The tree stage trims early leaves on placement
+       estimates and nothing balances the tree on routed wires: a trimmed leaf on the slow north-edge branch arrives
+       at 401 ps, the state banks' gates beside it at 400 to 411 ps, while the gated branches of the sub-pool limit
+       registers arrive at 327 to 330 ps (median 349 ps).
+     - moderate
+     - None yet. A balance on extracted parasitics in the ECO (trims out of late leaves and into early ones, each
+       guarded by the paths on both sides) and a faster feed for the north-edge branch are the next steps.
+     - open; the reading in the release 1.4 record
+   * - K3
+     - Release 1.4 meets setup by 5.4 ps at SS and hold by 3.0 ps at FF, below release 1.3's 9.3 and 6.8 ps. Hold
+       sits at the ECO's 3 ps floor on a scan path, and the ECO's useful skew stops once setup is met.
+     - lesser
+     - None yet: every figure passes sign-off; the margins are estimates on typical-only macro views.
+     - open; the release 1.4 record

@@ -203,15 +203,16 @@ it with the 3.2 mW added.
 figure                                    release 1.3                   revision B
 ========================================= ============================= ==========================================
 memory clock pins                         clocked in every cycle        gated, each port on its own gate
-power at the workload, one instance       116.5 mW (est.)               to be filled from the release 1.4 record
-power at the workload, the chip's four    466.2 mW (est.)               to be filled from the release 1.4 record
-static drop at the workload's power       1.80% (est.)                  to be filled from the release 1.4 record
-static drop at 1.25 x that power          2.25% (est.)                  to be filled from the release 1.4 record
+power at the workload, one instance       116.5 mW (est.)               71.1 mW (est.), 74.3 mW with the bus pins
+power at the workload, the chip's four    466.2 mW (est.)               284.4 mW (est.), 297.2 mW with the bus pins
+static drop at the workload's power       1.80% (est.)                  1.63% (est.)
+static drop at 1.25 x that power          2.25% (est.)                  2.04% (est.)
 ========================================= ============================= ==========================================
 
 Release 1.3's power is that of the power baseline of release 1.3, on release 1.3's base layers (metal revision 1
-adds 0.011 mW), and its drops are those of the release 1.3 run record. Every figure rests on the macros'
-typical-only views.
+adds 0.011 mW), and its drops are those of the release 1.3 run record. Revision B's are those of the release 1.4 run
+record; its drop at 1.25 x the power is the project's restatement of sign-off's drop. Every figure rests on the
+macros' typical-only views.
 
 Test modes
 ----------
@@ -239,18 +240,18 @@ Releases 1.3 and revision B
 Release 1.3 is metal revision 1 of release 1.2, made in metal only on the same base layers. The outline, the pins
 and their order, and the port budgets are the same in both. The timing models and SPEF of each release come from its
 own database. Revision B (release 1.4) carries release 1.3's function in its RTL on new base layers, with the same
-pins and budgets. It also gates the memory clocks (see Clocks), which changes nothing at the ports. It is not laid
-out yet, so its views do not exist yet, and its layout figures will come from the release 1.4 record:
+pins and budgets. It also gates the memory clocks (see Clocks), which changes nothing at the ports. Its views come
+from release 1.4's database, and its figures from the release 1.4 run record:
 
 ========================================= ============================= ==========================================
 figure                                    release 1.3                   revision B
 ========================================= ============================= ==========================================
-setup at SS, worst of func and capture    +9.3 ps (est.)                to be filled from the release 1.4 record
-hold at FF, worst of all modes            +6.8 ps (est.)                to be filled from the release 1.4 record
-clock skew                                44.1 ps                       to be filled from the release 1.4 record
-port registers from the mean arrival      within 12.1 ps                to be filled from the release 1.4 record
-SLVT share of instances                   10.53%                        to be filled from the release 1.4 record
-cells placed                              55,247                        to be filled from the release 1.4 record
+setup at SS, worst of func and capture    +9.3 ps (est.)                +5.4 ps (est.)
+hold at FF, worst of all modes            +6.8 ps (est.)                +3.0 ps (est.)
+clock skew                                44.1 ps                       83.6 ps
+port registers from the mean arrival      within 12.1 ps                within 38.0 ps
+SLVT share of instances                   10.53%                        10.73%
+cells placed                              55,247                        55,951
 ========================================= ============================= ==========================================
 
 Release 1.3's figures are those of its run record. Revision B's power is in the table under Power.

@@ -78,8 +78,8 @@ others are unchanged. The flops are SDFH cells, whose only output is QN, so a bi
 The scan chain description lists each chain's flops in shift order with their clocks, and gives each chain's overall
 polarity: a chain of an even number of flops delivers its scan-in data true, one of an odd number inverted. Use the
 description of the release under test. For release 1.3 it is ``doc/eco1/scan_chains.txt`` at tag ``v1.3``, which the
-ECO writes from release 1.2's description with the spare flops in their places. Revision B gets its own description
-when it is laid out.
+ECO writes from release 1.2's description with the spare flops in their places. For release 1.4 (revision B) it is
+``doc/scan_chains.txt`` at tag ``v1.4``: 16 chains of 632 to 633 flops.
 
 A chain that passes from the ``pclk`` flops to the ``clk`` flops has a DLLx1 lockup latch between the two runs. The
 latch is clocked by ``pclk`` and is transparent while it is low, so it holds the last ``pclk`` bit through the

@@ -177,3 +177,9 @@ clock leaves (E2)       pass: 0 of 1,068 leaves over 15 um, 3 over 10 um, worst 
 
 The memory pins' clocked and needed cycles and the power by group, kind and clock cell, beside release 1.3's, are
 in runs/revision-b-power.rst (``make power-record``).
+
+Afterwards
+----------
+
+The tree fix of "Where the memory pins' clock arrives" and a BIST-mode pass of the macro hold patch were made in
+commit b1d6112. The build with them met every sign-off check and became release 1.4 (runs/release-1.4.rst).

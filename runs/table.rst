@@ -65,6 +65,11 @@ rev. B, b4ffac7      clock tree       -39.0      -184       +11.1      --       
 rev. B, 4030abd      global route     -15.8      -168       +8.2       0          --         --           revision-b-layout.rst
 rev. B, 4030abd      detailed route   --         --         --         0          0          12,757       revision-b-layout.rst
 rev. B, 2894ec2      ECO, sign-off    +6.0       0          -3.6       0          0          12,760       revision-b-layout.rst
+rev. B, b1d6112      detailed place   -20.6      -45        --         --         --         11,625       release-1.4.rst
+rev. B, b1d6112      clock tree       -35.3      -159       +9.7       --         --         12,545       release-1.4.rst
+rev. B, b1d6112      global route     -34.2      -467       +3.2       0          --         --           release-1.4.rst
+rev. B, b1d6112      detailed route   --         --         --         0          0          12,767       release-1.4.rst
+rev. B, b1d6112      ECO, sign-off    +5.4       0          +3.0       0          0          12,769       release-1.4.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
@@ -81,4 +86,6 @@ an empty build). The rows of release 1.2 are one build with the spare cells: rou
 one pin's slew (runs/flow-eco.rst). The rows of release 1.3 are its one build from empty:
 the release rebuilt by ``make signoff`` at 3635482, whose figures equal release 1.2's, then metal revision 1's ECO
 and its sign-off (``s-o``) in the same build; its setup is the worst of func and capture at SS. The rows of df90f92 are release
-1.3 rebuilt by one ``make signoff`` at tag ``v1.3``, both levels in one command (runs/rebuild-1.3.rst).
+1.3 rebuilt by one ``make signoff`` at tag ``v1.3``, both levels in one command (runs/rebuild-1.3.rst). The rows of
+b1d6112 are release 1.4's record build (its stages up to stitching made by a make at f97fe0a, whose inputs to them
+are the same); its sign-off row is the worst of all modes, setup at SS and hold at FF.

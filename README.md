@@ -5,174 +5,127 @@ pipeline asks to make of a packet (a mirror, a sample or a CPU trap), it decides
 admitted truncated or dropped. It meters each of 512 mirror sessions with a token bucket, holds each session and each
 of 16 sub-pools to an occupancy limit, and keeps a table of the original packets whose copies are still in the buffer,
 so that an original is charged to its sub-pool once however many copies it has. The block is one flat level in ASAP7 at
-1.1 GHz, with about 43,000 synthesized cells (55,247 placed, 1,638 spare cells among them) and 12 SRAM macros, laid
-out as a 4.5:1 strip, with full scan, a March C- memory BIST and an IEEE 1149.1 TAP. The signed-off release is 1.3,
-metal revision 1 of release 1.2: an interrupt for the in-flight table filling up and new revision fields, made from
-29 spare cells in metal only, on release 1.2's base layers. It is built from tag `v1.3` (commit df90f92):
+1.1 GHz, with about 43,000 synthesized cells (55,951 placed, 1,638 spare cells among them) and 12 SRAM macros, laid
+out as a 4.5:1 strip, with full scan, a March C- memory BIST and an IEEE 1149.1 TAP.
 
-    git checkout v1.3
+The signed-off release is 1.4, revision B: release 1.3's function in the RTL itself (the table-filled interrupt,
+`ID[23:16]` 0x03, IDCODE 0x2534D001), on new base layers, with each of the 22 memory clock pins behind its own clock
+gate. It draws 71.1 mW at the workload (est.), against release 1.3's 116.5 mW. It is built from tag `v1.4`:
+
+    git checkout v1.4
     make signoff
 
-The main line carries revision B (release 1.4): release 1.3's function in the RTL itself, with its own revision
-fields (`ID[23:16]` 0x03, IDCODE 0x2534D001), and each of the 22 memory clock pins behind its own clock gate. Its
-first layout draws 71.2 mW at the workload (est.), against release 1.3's 116.5 mW, but misses sign-off by one hold
-endpoint in BIST mode (-3.6 ps at FF), so it is not signed off and release 1.3 stays the signed-off release. The
-table below is release 1.3's; revision B's figures are under "Revision B on the main line".
+Release 1.3 (tag `v1.3`), metal revision 1 of release 1.2, is the release before it, with the same pins, outline,
+port budgets and function.
 
-![Skyros-MCG floorplan](runs/eco1-final.png)
+![Skyros-MCG floorplan](runs/flow-final.png)
 
-The picture is the final database of release 1.3 drawn as a floorplan: the twelve SRAM macros along the north
-edge, named by their wrappers, the standard cells below in three shades of density, the 126 spare clusters in blue,
-the 10 clusters whose spares metal revision 1 uses in orange, and the pins in red.
+The picture is release 1.4's final database drawn as a floorplan: the twelve SRAM macros along the north edge, named
+by their wrappers, the standard cells below in three shades of density, the 126 spare clusters in blue, the 22 memory
+clock gates in orange beside their macros' clock pins, and the pins in red.
 
 ## Targets and results
 
-The figures come from release 1.3's build (runs/release-1.3.rst): one build from an empty `build/` in a clean clone,
-release 1.2 by `make signoff` at commit 3635482, then metal revision 1 by `make eco1 eco1-synth` at ee2d948 and
-`make eco1-signoff SIGNOFF_ARGS=--record` at ef79fe0 in the same build, then `signoff run --release` on both
-configurations. "ECO sign-off" below is the ECO's record run; the release level's own figures are those of release
-1.2, which the rebuild gave again (record check: all 20 within their bounds). Figures that rest on the macros'
-typical-only views are marked "est.". The rebuild of both levels by one `make signoff` at tag `v1.3` gave every recorded
-figure again (runs/rebuild-1.3.rst).
+The figures come from release 1.4's record build (runs/release-1.4.rst): `make signoff SIGNOFF_ARGS=--record` from
+an empty `build/`, at commit b1d6112. The release rebuild, one `make signoff` from an empty `build/` in a clean clone at commit 1691bea, gave every recorded figure again, with the same final netlist and DEF. Figures that rest on the macros' typical-only views are
+marked "est.".
 
-| target | specification | measured, release 1.3 | run |
+| target | specification | measured, release 1.4 | run |
 |---|---|---|---|
-| core clock at SS, func and capture | 909 ps | setup +9.3 ps (+8.7 ps in release 1.2) (est.) | ECO sign-off |
-| core clock at SS, BIST | 909 ps | setup +22.2 ps (est.) | ECO sign-off |
-| hold, every mode and corner | met | +6.8 ps at FF, worst of all modes (est.) | ECO sign-off |
-| the change's own paths | met in every mode and corner | setup +74.9 ps at worst (read data bit 3), hold +22.4 ps (the scan link into `irq_status[3]`) (est.) | ECO sign-off, `eco/new_paths.py` at tag `v1.3` |
-| clock skew and port registers | port registers within 5% of the period of the mean arrival | skew 44.1 ps; port registers within 12.1 ps | ECO sign-off |
-| clock pin slew at TT | at most 60 ps | 52.7 ps at worst, no pin over | ECO sign-off |
-| slew, capacitance, fanout | Liberty's limits | met | ECO sign-off |
-| metal only | no cell added, moved, resized or swapped; base layers, placement, ports, pins and outline kept | 0 cells added, removed, resized or moved; 63 nets rerouted; frozen check passes against the rebuilt release database | ECO sign-off frozen and goals |
-| base-layer digest | equal to release 1.2's committed digest | equal, for the rebuilt release database and for the ECO database | release and ECO sign-off `rebuilt` |
-| equivalence | the ECO netlist equals the resynthesized patched RTL | passes, the three spare flops matched to `irq_status[3]`, `irq_enable[3]` and `table_full_previous` | ECO sign-off equiv and rtl |
-| throughput | 1,000 events per 1,000 cycles | 1000 | ECO sign-off bench |
-| verdict latency, uncontended | at most 12 cycles | 9 | ECO sign-off bench |
-| BIST run time | under 5,000 core cycles | 2,681 (bench) | ECO sign-off bench |
-| gate-level simulation | bench passes on both netlists | passes, resynthesized and ECO netlists | ECO sign-off gatesim |
-| cells | about 50,000 planned; restated at about 43,000 | 43,204 resynthesized from the patched RTL (reference only); 55,247 placed, 29 of the 1,638 spares in use | ECO sign-off |
-| outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | ECO sign-off goals |
-| utilization at floorplan | 54% at RTL freeze | 54.59% of the frozen core | own targets check |
-| SLVT share | at most 28% of instances | 10.53% | own targets check |
-| routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | ECO sign-off |
-| power at the workload | recorded | 116.6 mW (est.) | ECO sign-off |
-| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.80% (est.) | ECO sign-off ir, own IR restatement |
-| line and branch coverage | 90% each | 99.1% and 98.7% of the patched RTL | ECO sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 96.7% (one survivor) and 100% | ECO sign-off |
-| scan chains | 16, lengths within 5 flops | 16 chains of 632 to 635 flops (three spare flops joined to chain 8); shift simulation passes through every chain | own checks on the ECO database |
-| spare cells | every kind within about 15 um of every logic cell | 1,609 spares free; every kind's free spares within 14.9 um | own spare check on the ECO database |
-| sign-off | SIGNOFF PASS at every level | both levels pass: release and ECO | runs/release-1.3.rst |
+| core clock at SS, func and capture | 909 ps | setup +5.4 ps (release 1.3: +9.3 ps) (est.) | sign-off |
+| core clock at SS, BIST | 909 ps | setup +5.4 ps (est.) | sign-off |
+| hold, every mode and corner | met | +3.0 ps at FF, worst of all modes, on a scan path (release 1.3: +6.8 ps) (est.) | sign-off |
+| clock skew and port registers | port registers within 5% of the period of the mean arrival | port registers within 38.0 ps (limit 45.5); skew 83.6 ps, against about 50 ps aimed at (open, below) | sign-off |
+| clock pin slew at TT | at most 60 ps | 49.6 ps at worst | sign-off |
+| clock leaves | no leaf buffer or clock gate over 15 um from its registers | 0 of 1,065 leaves over 15 um (worst 11.0 um); clock gates within 13.8 um of every sink below them | own `check-clock-leaves` |
+| slew, capacitance, fanout | Liberty's limits | met | sign-off |
+| memory clock gates | every memory clock pin behind its own gate; enables exact where timing allows | 22 gates; 18 exact, 4 registered (state banks' reads); worst exact enable +63.8 ps at the gate after the tree; pin slew 45.1 to 46.5 ps at SS | runs/memory-gates.rst |
+| power at the workload | at most 85 mW, also with the macros' bus pins (about 3.2 mW) added | 71.1 mW, 74.3 mW with the bus pins (est.) | sign-off goals |
+| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.63%; 2.04% at 1.25 times the power (est.) | sign-off ir, own IR restatement |
+| throughput | 1,000 events per 1,000 cycles | 1000 | sign-off bench |
+| verdict latency, uncontended | at most 12 cycles | 9 | sign-off bench |
+| BIST run time | under 5,000 core cycles | 2,681 (bench); 2,566 in BIST mode through the TAP on the final netlist | sign-off bench, own BIST check |
+| twelve runs' RTL simulation | at most 40 s | 15.9 s | sign-off bench |
+| gate-level simulation | bench passes on the final netlist | passes | sign-off gatesim |
+| cells | about 50,000 planned; restated at about 43,000 | 42,914 synthesized; 55,951 placed | sign-off |
+| outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | sign-off goals |
+| utilization at floorplan | 54% at RTL freeze | 54.49% of the frozen core | own targets check |
+| SLVT share | at most 28% of instances | 10.73% | own targets check |
+| routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | sign-off |
+| line and branch coverage | 90% each | 99.1% and 98.7% | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% (three survivors, below) | sign-off |
+| scan chains | 16, lengths within 5 flops | 16 chains of 632 to 633 flops, 3 lockup latches; shift simulation passes through every chain | own checks |
+| spare cells | every kind within about 15 um of every logic cell | every kind within 13.9 um of all 54,313 logic cells | own spare check |
+| base layers | digest, spare inventory and chain description committed and rebuilt equal | equal to the committed files in the record build (after 1691bea) and in the release rebuild | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, on the release rebuild; the release bars by `signoff run --release` on that build, in runs/release-1.4.rst | runs/release-1.4.rst |
 
 ## What is signed off and what is not
 
-Release 1.3 is signed off at both levels (runs/release-1.3.rst). Its release level read `SIGNOFF PASS skyros_mcg: 30
-passed; not applicable: frozen, antenna, levels, faults` at commit ee2d948, and metal revision 1 read `SIGNOFF PASS
-skyros_mcg_eco1: 31 passed; not applicable: antenna, levels, faults` at af5aac9, both with `--release`. The ECO's own
-checks on its database pass: scan shift through every chain, four-state reset on the patched RTL and the ECO
-netlist, targets, the IR restatement, BIST through the TAP on the ECO netlist, the spare check (used spares exempt,
-free spares within 14.9 um of every logic cell) and the base-layer comparison.
+Release 1.4 is signed off (runs/release-1.4.rst). The release rebuild, one `make signoff` from an empty build in a
+clean clone at commit 1691bea, read `SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen, antenna, levels,
+faults`, with the lock, the base-layer digest and all 21 recorded figures passing, in 1 hour 47 minutes.
+The own checks pass on its database: scan shift through every chain, four-state reset on the RTL and the netlist,
+targets, the IR restatement, BIST through the TAP on the final netlist, the spare check and the clock leaf check.
 
-Release 1.3 was rebuilt by one `make signoff` from an empty build in a clean clone at tag `v1.3`, both levels in
-the one command, in 4 hours 26 minutes (runs/rebuild-1.3.rst). The release level read `SIGNOFF PASS skyros_mcg: 30 passed; not
-applicable: frozen, antenna, levels, faults`, with all 20 recorded figures equal, and metal revision 1 read
-`SIGNOFF PASS skyros_mcg_eco1: 31 passed; not applicable: antenna, levels, faults`, its 20 recorded figures equal too. The release database's base-layer digest, spare inventory and chain description equal the committed
-ones, and so do the ECO database's digest, chain description and spare inventory, so the metal revision's masks
-are reproduced by the one command.
+Release 1.4's record build met every check but one at its first sign-off: `rebuilt` failed, since the committed
+base-layer digest was that of revision B's first layout (runs/revision-b-layout.rst), which missed hold by 3.6 ps in
+BIST mode. The fix that made the difference is in the clock tree stage: the memory clock gates now join the tree
+after its long branches are split, so that no split buffer carries only gates; and the ECO patches hold at macro
+pins in BIST mode too. The digest and the run table of the record build were then committed (1691bea).
 
-The power baseline of release 1.3 (runs/power-baseline.rst), from the rebuild's final databases, is 116.5 mW at the
-workload, of which the macros draw 90.8 mW: 65.0 mW on the 22 memory clock pins, which are clocked in every cycle,
-and the 24 mW that the specification adds for IR. Over the workload 5 or 6 of those pins are needed in a cycle. With
-every memory clock pin gated exactly the estimate is 67.5 mW, and with the ten grant-dependent pins on registered
-enables 75.7 mW (estimates, from the macros' typical-only views).
+Limits of what is signed off and what stays open:
 
-Release 1.2 (tag v1.2) is the base that metal revision 1 is made on (runs/release-1.2.rst), and release 1.1 (tag
-v1.1) the database before the spare cells.
+- Every slack, the power and the IR drop rest on the macros' typical-only timing and power views, so they are
+  estimates. Sign-off's power counts no energy on the macros' address and data bus pins, about 3.2 mW at the
+  workload; both figures are given, and both meet the goal.
+- Clock skew is 83.6 ps by sign-off's figure, against about 50 ps aimed at. The 1st to 99th percentile of the
+  `clk` pins' arrivals spans 56 ps; the tails are the state banks' memory gates and two trimmed leaves on the slow
+  north-edge branch (late) and the gated branches of the sub-pool limit registers (early). The tree stage trims on
+  placement estimates and nothing balances the tree on routed wires (runs/release-1.4.rst, review row K2).
+- Setup +5.4 ps and hold +3.0 ps are below release 1.3's +9.3 and +6.8 ps, which were aimed at (row K3).
+- The state banks' read gates take a registered superset enable; their exact enables would save about 3.8 mW and
+  were not timed.
+- Three mutants survive sign-off's bench: `read_pending` stuck at 1 in `u_counters.u_count0` (it changes the
+  wrapper's read register only in cycles that nothing reads, so no port sees it and no test can kill it), state bank
+  0's read gate enable held at 1 and state bank 1's write enable held at 1 outside BIST. The gates hide the last two
+  from the ports; the wrapper bench catches both (`make check-memory-gates-bad`), which sign-off's figure does not
+  count.
+- What the ports cannot show is shown by the wrapper bench of the project's own: a FIFO written and read at one
+  address in adjacent cycles, and the one-cycle stall of a counter access. `irq_fill_clear` assumes that a `STATUS`
+  read and an `IRQ_STATUS` write in one dispatch slot are carried out in one cycle.
 
-Limits of what is signed off: every slack, the power and the IR drop rest on the macros' typical-only timing and
-power views, so they are estimates. The margins are small: setup +9.3 ps at SS and hold +6.8 ps at FF. Sign-off's
-power counts no energy on the macros' address and data bus pins; at the workload's activity their Liberty energies
-come to about 3.2 mW, so the power figures are low by about that much (runs/power-baseline.rst). The review of release 1.2
-counted 98 clock leaves with their buffer more than 15 um from their registers' centre, on an earlier build; the
-power baseline's own trace of release 1.3's database counts 44 leaf buffers over 15 um and 113 over 10 um, all on
-gated leaves (a weakness of the tree stage, not a failed check). One
-mutant survives (`read_pending` stuck at 1 in `u_counters.u_count0`): it changes the wrapper's read register only
-in cycles that nothing reads, so no port sees it and no test can kill it.
+### Revision B's checks on the RTL
 
-### Revision B on the main line
+The testbench, the directed cases and the reference model are complete for gated memory clocks as of commit
+42f002b, and are fixed for revision B.
 
-The main line carries revision B's function, with the memory clocks gated and laid out once (below). Its RTL has `IRQ_STATUS[3]` and `IRQ_ENABLE[3]` as
-ordinary source, with bit 3 of the write data carried from P2 to AC like bits 2:0, and reads `ID[23:16]` 0x03 and
-IDCODE 0x2534D001. The testbench, the directed cases and the reference model are complete for gating the memories'
-clocks as of commit 42f002b, and stay fixed while that work is done.
-
-| check on revision B's RTL | result | commit |
+| check on the gated RTL | result | run |
 |---|---|---|
-| sign-off's lock, design and bench checks: the twelve runs on the RTL | pass; 31.3 s of RTL simulation for the twelve runs (at most 40); 1,000 events per 1,000 cycles, verdict latency 9 cycles, BIST 2,681 cycles | 759f3ae, CI |
-| directed cases | 20 cases, each regenerated by the reference model and equal to the committed one, and passing as sign-off's extra bench; `irq_fill_clear` places a write of 1 to `IRQ_STATUS[3]` in the cycle of the table filling | 759f3ae, CI |
-| mutants | 96.7% (29 of 30; the survivor as above) and 100% in control (20 of 20) | 759f3ae, CI |
-| line and branch coverage | 99.1% and 98.7% | 759f3ae, CI |
-| four-state reset of the RTL | no control output unknown after reset; `ID[31:16]` reads 0x4D03 and IDCODE 0x2534D001 | 759f3ae, CI |
-| gate-level simulation on the synthesized netlist (43,110 cells) | the twelve runs pass from three random starts and from all ones; no final netlist exists yet, so sign-off's gatesim check fails on it | netlist from the RTL of b09b6fd, bench of 42f002b, run at 726cb6b |
-| flow to global placement, `signoff run --early` | lock, placement, sdc, constrained and exceptions pass (44,562 timed endpoints, 36 exceptions) | 759f3ae, CI |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes in 15 min 17 s on an otherwise idle machine (17 min 34 s beside a layout run at 759f3ae); the twelve runs took 32.1 s of RTL simulation there | 8db32ce |
+| sign-off's bench, cases, mutants, coverage, RTL and gatesim checks | pass; mutants 93.3% and 95% in control (28 of 30, 19 of 20), coverage 99.1% and 98.7%; the twelve runs 15.9 s of RTL simulation | release 1.4's record build |
+| ports against step 1 (99f22a0), every edge of clk, pclk and tck, twelve runs and the cases (`make check-ports`) | equal | CI |
+| wrapper bench: FIFO write and read of one address in adjacent cycles, counter read meeting its write-back, every macro clock pulse against its gate (`make check-memory-gates`) | pass, 76 cases | CI |
+| wrapper bench on damaged enables and on sign-off's two surviving gate mutants (`make check-memory-gates-bad`) | every case caught | CI |
+| wrapper assertion with a state-bank read gate one cycle late (`make check-gate-assertion`) | fires, as it must | CI |
+| four-state reset of the RTL | no control output unknown after reset; `ID[31:16]` reads 0x4D03 and IDCODE 0x2534D001 | CI |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes in 8 min 51 s at b1d6112, niced beside a layout run | b1d6112 |
 
 The memory cases sit in the existing runs: every macro read after 64 idle cycles (`single`, and again after BIST in
 `bist`), hits to one session of each bank 1 to 8 dispatch slots apart and both FIFOs from empty to full to empty
 (`bist`, after the BIST of every macro, and `single`), commits racing copies on both configuration macros
 (`apb_traffic`), counter reads while intake is stalled by a full table and a full copy FIFO (`table_full`), and each
-reset alone on an idle block with an access in the first cycle after (`resets`). To keep the runs within 40 s, the
-random traffic after BIST was cut from 2,000 to 1,000 cycles, the traffic after the forced refresh from 6,000 to
-2,000, and the late-enable steps now run under the light traffic before tick 28; those runs keep their checks. What the ports cannot show: a FIFO written and read at one address in
-adjacent cycles (the FIFO case infers that the macro is used from more than 32 words held), and the one-cycle stall
-that a counter access makes. `irq_fill_clear` assumes that a `STATUS` read and an `IRQ_STATUS` write in one dispatch
-slot are carried out in one cycle, as every access is an event in the dispatch order, and the race leaves its
-session's tokens and counters unknown to the model, so the case does not read them.
-
-#### The memory clock gates and the first layout
+reset alone on an idle block with an access in the first cycle after (`resets`).
 
 Each memory clock pin is driven by its own ICGx5 gate in its memory wrapper, placed beside the pin, with `scan_en`
 as test enable like every other clock gate. 18 pins gate on their exact enables; the four state banks' read pins
 gate on a registered superset (`ds_bank_open`). Each wrapper asserts that an access finds its gate open, in every
-RTL run. The enable table at placement and after the tree is in runs/memory-gates.rst (worst exact enable +80.5 ps
-at SS after the tree, pin slew 45 to 46 ps).
+RTL run. The power by group, kind and clock cell, with each memory pin's clocked and needed cycles, is in
+runs/release-1.4-power.rst.
 
-| check on the gated RTL | result | run |
-|---|---|---|
-| sign-off's bench, cases, mutants, coverage, RTL and gatesim checks | pass; mutants 93.3% and 95% in control (28 of 30, 19 of 20), coverage 99.1% and 98.7%; the twelve runs 25.9 s of RTL simulation | sign-off run of runs/revision-b-layout.rst |
-| ports against step 1 (99f22a0), every edge of clk, pclk and tck, twelve runs and the cases (`make check-ports`) | equal | CI |
-| wrapper bench: FIFO write and read of one address in adjacent cycles, counter read meeting its write-back, every macro clock pulse against its gate (`make check-memory-gates`) | pass, 76 cases | CI |
-| wrapper assertion with a state-bank read gate one cycle late (`make check-gate-assertion`) | fires, as it must | CI |
-
-| figure of the first layout | release 1.3 | revision B |
-|---|---|---|
-| power at the workload (est.) | 116.5 mW | 71.2 mW (74.4 mW with the bus pins' 3.2 mW estimate; goal 85) |
-| setup at SS, func and capture / BIST (est.) | +8.7 / +22.8 ps | +6.0 / +6.0 ps |
-| hold at FF, worst (est.) | +6.9 ps | -3.6 ps in BIST mode; +2.1 ps in the other modes |
-| clock skew, sign-off's figure over all clock pins | 44.0 ps | 105.2 ps (the memory pins arrive late, below) |
-| port registers from the mean arrival | 12.0 ps | 29.6 ps (limit 45.5) |
-| clock pin slew at TT | 52.7 ps | 52.6 ps |
-| leaf buffers or clock gates over 15 um from their registers | 44 and 5 | 0 (own `check-clock-leaves`, worst 10.8 um) |
-| IR drop at the workload (est.) | 1.80% | 1.70% |
-
-![Skyros-MCG revision B floorplan](runs/flow-final.png)
-
-The picture is revision B's final database: the 22 memory clock gates are in orange beside their macros' clock pins.
-
-What is open for revision B (runs/revision-b-layout.rst):
-
-- Sign-off fails on one endpoint: hold -3.6 ps at FF in BIST mode, from `u_mbist.bist_addr[0]` to counter bank 0's
-  write address. The tree stage put some memory gates behind a split buffer that carries no register, so their
-  macro pins' clock arrives up to 77 ps after the registers that feed them at FF; that also sets sign-off's skew
-  figure. The fix is to keep the memory gates out of the branch splits, or at least to run the ECO's macro hold
-  patch in BIST mode too. Neither was made in this build.
-- The state banks' read gates could probably take their exact enables (about 3.8 mW less); that was judged before
-  placement and not timed.
-- The clock tree keeps its per-gate subtrees (1,738 buffers below 398 gates); the reading is in the run record.
-- `signoff --record` was run but its table was not kept, since the run failed; `runs/signoff.csv` is release 1.3's.
-  Release 1.4 (a record run, a clean-clone `make signoff` and `--release`, tag v1.4) has not been made.
-- The chain description and base-layer digest in `doc/` are revision B's, from this build; `make signoff` on the
-  main line rebuilds them and compares.
+Release 1.3 was rebuilt by one `make signoff` from an empty build in a clean clone at tag `v1.3`, both levels in one
+command (runs/rebuild-1.3.rst), and its power baseline (runs/power-baseline.rst) is what revision B was measured
+against: 116.5 mW, of which 65.0 mW on the 22 ungated memory clock pins. Release 1.2 (tag `v1.2`) is the base that
+metal revision 1 is made on (runs/release-1.2.rst), and release 1.1 (tag `v1.1`) the database before the spare
+cells.
 
 ## RTL freeze
 
@@ -195,7 +148,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 | `make place` | synthesis, floorplan, scan flop swap, power grid, global placement, timing repair and detailed placement, each saving a database under `build/flow/` |
 | `make scan-stitch clock-tree global-route route final` | the stages after placement: chains, clock trees with trim and repair in functional, shift and BIST mode, global routing with repair in functional and BIST mode, detailed routing and fill, and the final database with the GDS |
 | `make eco` | the timing ECO on the routed database, on the way to the final views: parasitics extracted in a run of their own, threshold swaps on the failing paths, a second buffer for each clock leaf with a pin over 54 ps of slew at TT, hold patches with delay cells, and with `ECO_ROUTE=1` clock moves at failing setup paths' leaves; changed nets are routed again (runs/flow-eco.rst) |
-| `make signoff` | every stage that is out of date, the whole `signoff run`, own checks and hand-off views; `SIGNOFF_ARGS=--record` to write the run table, `--release` for a release (at tag `v1.3` it builds both of release 1.3's levels) |
+| `make signoff` | every stage that is out of date, the whole `signoff run`, own checks and hand-off views; `SIGNOFF_ARGS=--record` to write the run table, `--release` for a release (at tag `v1.3` it builds both of release 1.3's levels, at tag `v1.4` release 1.4) |
 | `make own-checks` | scan shift simulation, four-state reset simulation, targets, the IR restatement, BIST through the TAP on the final netlist, the spare cells (kinds, ties, fixed and untouched, each kind within 15 um of every logic cell) and the clock leaves |
 | `make check-base-layers` | the final database's base layers against the committed digest `doc/base_layers.txt`: the gate that a metal-only change starts from |
 | `make exception-census census-doc` | the endpoints that each timing exception covers in each mode on the final database, written to `doc/exception_census.rst` |
@@ -213,8 +166,11 @@ it is rebuilt, so a fresh checkout beside an old build redoes only what changed.
 (`ROUTE_THREADS`), the other stages, the ECO among them, with 8 (`FLOW_THREADS`); the router's result depends on the
 count.
 
-On a machine of 15 cores, one `make signoff` at tag `v1.3` from a clean checkout with an empty `build/` took 4 hours
-26 minutes for both levels (runs/rebuild-1.3.rst): synthesis to detailed placement 15 minutes, stitching and clock
+On a machine of 15 cores, one `make signoff` at commit 1691bea (release 1.4) from a clean checkout with an empty
+`build/` took 1 hour 47 minutes (runs/release-1.4.rst): synthesis to stitching 9 minutes, clock trees 11, global
+routing 16, detailed routing 23, the timing ECO 22, final views and records 2, sign-off 16, own checks and hand-off
+views 8. On an earlier machine of the same size, one `make signoff` at tag `v1.3` took 4 hours 26 minutes for both
+levels (runs/rebuild-1.3.rst): synthesis to detailed placement 15 minutes, stitching and clock
 trees 17, global routing 13, detailed routing 52, the timing ECO 43, final views and records 3, sign-off 26, own
 checks and hand-off views 10; then metal revision 1's copy, ECO and final database 37 minutes (its detailed routing
 25), resynthesis and records 5, sign-off 28, own checks and views 17.
