@@ -29,11 +29,18 @@ The release rebuild's sign-off read::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen, antenna, levels, faults
 
-Its figures equal the record build's (setup +5.358 ps, hold +2.963 ps, power 71.10 mW, wire 427,334 um). Its
-final netlist and DEF are byte-equal to the record build's; the two GDS files are of one size and differ only in
-the dates of their 198 library and structure headers. The base-layer digest, spare inventory and chain
-description equal the committed ones. Every own check passed on the rebuilt database: scan shift, four-state
-reset of the RTL and the netlist, targets, IR restatement, BIST through the TAP, spares and clock leaves.
+The release run, ``signoff run signoff/skyros_mcg.toml --release -j 8`` (with an output folder of its own), read
+the same clean-clone build at commit 2d03d0f, which adds only this record and other documents to 1691bea, from
+00:47:06 to 01:04:21 UTC::
+
+    SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Tag ``v1.4`` is commit 2d03d0f. The rebuild's figures equal the record build's (setup +5.358 ps, hold +2.963 ps,
+power 71.10 mW, wire 427,334 um). Its final netlist and DEF are byte-equal to the record build's; the two GDS files
+are of one size and differ only in the dates of their 198 library and structure headers. The base-layer digest,
+spare inventory and chain description equal the committed ones. Every own check passed on the rebuilt database: scan
+shift, four-state reset of the RTL and the netlist, targets, IR restatement, BIST through the TAP, spares and clock
+leaves.
 
 The tree fix
 ------------
@@ -141,9 +148,10 @@ its registers (2 over 10 um, worst 11.0 um), and no clock gate over 15 um from t
 (worst 13.8 um). Clock pin slew at TT is 49.6 ps at worst, and the port registers lie within 38.0 ps of the mean
 arrival, against 45.5 ps.
 
-Sign-off's skew figure is 83.6 ps, against about 50 ps aimed at. Read with OpenSTA from sign-off's SS extraction
-on the final database, by a script outside the project's checks, the 10,066 ``clk`` clock pins arrive between 327.5 and 414.9 ps (source latency included), 330.5 to 386.5 ps
-from the 1st to the 99th percentile, median 349.3 ps. Both tails are a few leaves:
+Sign-off's skew figure is 83.6 ps, against about 50 ps aimed at. Read with OpenSTA from sign-off's SS extraction on
+the final database, by a script outside the project's checks, the 10,066 ``clk`` clock pins arrive between 327.5 and
+414.9 ps (source latency included), 330.5 to 386.5 ps from the 1st to the 99th percentile, median 349.3 ps. Both
+tails are a few leaves:
 
 - Late: state banks 1 and 2 (their four pins at 400.0 to 411.0 ps), the two leaves beside them
   (``clkbuf_leaf_46`` and ``_47``, 24 registers each, about 401 ps), and the gated pair
