@@ -200,6 +200,285 @@ proc adjust_skew_for_setup {} {
   return $changed
 }
 
+# Balance the clk tree on the routed wires. The tree stage trims early leaves on estimated wires; on the extracted
+# ones the release 1.4 database spread its register clock pins from 327.5 to 414.9 ps at SS (83.6 ps of skew at
+# sign-off) around a median of 349.3 ps, with the late tail on a few leaves: a gated pair behind an RVT x1 clock
+# gate that drives 14 um of wire (94 ps in the gate), leaves behind trim buffers that the tree stage put in on
+# estimates, and the leaves of one north-edge split net. The early tail is the u_account gated branches. Each
+# register leaf, a buffer or a clock gate that drives register clock pins, is judged by its pins' late arrival at
+# the slow corner against the median of all of them: a leaf whose latest pin is later than the median plus
+# clock_balance_late is made earlier, by the first of these that applies:
+#  - the trim buffer just ahead of it comes out (about clock_trim_delay earlier);
+#  - a clock gate of RVT or LVT flavour up to three levels above it takes the SLVT flavour, which keeps its outline,
+#    place and wires;
+#  - its input moves from its net to the input net of the buffer that drives that net (at most
+#    clock_balance_rehang of these, since the timer sees the new connection without its wire).
+# A leaf buffer whose earliest pin is earlier than the median less clock_balance_early gets a trim buffer ahead of
+# it. Each move is made only where the leaf's paths keep their setup: those that it captures when it moves earlier,
+# those that it launches when it moves later, with the ECO's setup margin beside the shift; a move earlier also
+# keeps the hold of the leaf's paths to ports, macro pins and untouched cells, where no hold patch can go. Hold at
+# registers is patched afterwards. Returns the nets whose pins changed.
+proc clk_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+      set arrival [$path arrival]
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+# The register leaves of clk: a dict from each leaf instance's name to the late arrivals (s) of its register clock
+# pins, and the sorted list of all of them
+proc register_leaves {} {
+  # Update timing, which the path iterators don't do
+  sta::worst_slack_cmd max
+  set leaves {}
+  set all {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set arrival [clk_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend all $arrival
+    set net [[$inst findITerm [get_name [$pin port]]] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves [[$iterm getInst] getName] $arrival
+      }
+    }
+  }
+  return [list $leaves [lsort -real $all]]
+}
+
+# The instance that drives an instance's clock input net, or NULL
+proc clock_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          return [$other getInst]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+# The worst setup slack (s) of the paths launched (from) or captured (to) at the registers that a leaf drives, and
+# the worst hold slack of those that it launches to pins where no hold patch can go (leaf_slack and leaf_fixed_hold
+# for buffers; these take any driver)
+proc leaf_cells {leaf} {
+  set cells {}
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend cells [sta::find_instance [[$load getInst] getName]]
+        }
+      }
+    }
+  }
+  return $cells
+}
+proc leaf_setup {leaf side} {
+  set paths [find_timing_paths -path_delay max -$side [leaf_cells $leaf] -group_path_count 1 -endpoint_path_count 1]
+  return [expr {[llength $paths] ? [[lindex $paths 0] slack] : 1.0}]
+}
+proc leaf_hold_fixed {leaf} {
+  set worst 1.0
+  foreach path_end [find_timing_paths -path_delay min -from [leaf_cells $leaf] -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max 50.0] {
+    set pin [$path_end pin]
+    if {![$pin is_top_level_port]} {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+        continue
+      }
+    }
+    set worst [expr {min($worst, [$path_end slack])}]
+  }
+  return $worst
+}
+
+# The latest clk arrival (s) at the register clock pins that a leaf drives, with timing updated
+proc leaf_latest {leaf} {
+  sta::worst_slack_cmd max
+  set latest 0.0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set arrival [clk_arrival [[sta::find_instance [[$load getInst] getName]] find_pin [[$load getMTerm] getName]]]
+          if {$arrival ne ""} {
+            set latest [expr {max($latest, $arrival)}]
+          }
+        }
+      }
+    }
+  }
+  return $latest
+}
+
+proc balance_clock {} {
+  global clock_trim_buffer clock_trim_delay clock_balance_late clock_balance_early clock_balance_rehang \
+    eco_setup_margin eco_hold_margin
+  set block [ord::get_db_block]
+  set step [expr {$clock_trim_delay * 1e-12}]
+  set margin [expr {$eco_setup_margin * 1e-12}]
+  set hold_margin [expr {$eco_hold_margin * 1e-12}]
+  set changed {}
+  set done {}
+  set counts {removed 0 swapped 0 rehung 0 added 0 kept 0}
+  lassign [register_leaves] leaves all
+  set median [lindex $all [expr {[llength $all] / 2}]]
+  set late [expr {$median + $clock_balance_late * 1e-12}]
+  set early [expr {$median - $clock_balance_early * 1e-12}]
+  puts [format "ECO: clock balance: %d register clock pins on %d leaves, %.1f to %.1f ps, median %.1f; window %.1f\
+    to %.1f ps" [llength $all] [dict size $leaves] [expr {[lindex $all 0] * 1e12}] [expr {[lindex $all end] * 1e12}] \
+    [expr {$median * 1e12}] [expr {$early * 1e12}] [expr {$late * 1e12}]]
+
+  # Late leaves, latest first. The timer's paths end with each change, so each leaf's slacks are read before it.
+  set order [lsort -real -decreasing -index 1 [lmap {name arrivals} $leaves {
+    list $name [tcl::mathfunc::max {*}$arrivals]
+  }]]
+  foreach entry $order {
+    lassign $entry name latest
+    if {$latest <= $late} {
+      break
+    }
+    set leaf [$block findInst $name]
+    # An earlier change above this leaf may have moved it already
+    set latest [leaf_latest $leaf]
+    if {$latest <= $late} {
+      continue
+    }
+    set over [format %.1f [expr {($latest - $late) * 1e12}]]
+    set upstream [clock_driver $leaf]
+    # A trim buffer that drives this leaf alone comes out
+    if {$upstream ne "NULL" && [regexp {^clock_(skew_)?trim_} [$upstream getName]] && \
+        [llength [[[$upstream findITerm Y] getNet] getITerms]] == 2} {
+      if {[leaf_setup $leaf to] >= $step + $margin && [leaf_hold_fixed $leaf] >= $step + $hold_margin} {
+        set input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] && \
+          [$iterm getNet] eq [[$upstream findITerm Y] getNet] ? $iterm : [continue]}}] 0]
+        set above [[$upstream findITerm A] getNet]
+        set between [$input getNet]
+        set trim_name [$upstream getName]
+        $input disconnect
+        odb::dbInst_destroy $upstream
+        odb::dbNet_destroy $between
+        $input connect $above
+        lappend changed [$above getName]
+        dict incr counts removed
+        dict set done $name 1
+        puts "ECO: clock balance took $trim_name out ahead of $name, $over ps past the window"
+      } else {
+        dict incr counts kept
+        puts "ECO: clock balance kept the trim ahead of $name, $over ps past the window: its paths' slack is short"
+      }
+      continue
+    }
+    # A clock gate of a slower flavour within three levels above takes the SLVT flavour
+    set gate NULL
+    set cursor $leaf
+    for {set level 0} {$level < 4 && $cursor ne "NULL"} {incr level} {
+      if {[regexp {^ICG.*_ASAP7_75t_(R|L)$} [[$cursor getMaster] getName]]} {
+        set gate $cursor
+        break
+      }
+      set cursor [clock_driver $cursor]
+    }
+    if {$gate ne "NULL"} {
+      regsub {_ASAP7_75t_(R|L)$} [[$gate getMaster] getName] {_ASAP7_75t_SL} target
+      set untouched [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      replace_cell [sta::find_instance [$gate getName]] [lindex [get_lib_cells */$target] 0]
+      $gate setDoNotTouch $untouched
+      dict incr counts swapped
+      dict set done $name 1
+      puts "ECO: clock balance swapped [$gate getName] to $target above $name, $over ps past the window"
+      continue
+    }
+    # The leaf moves up to the input net of the buffer that drives its net
+    if {[dict get $counts rehung] < $clock_balance_rehang && $upstream ne "NULL" && \
+        [string match BUF* [[$upstream getMaster] getName]]} {
+      set input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && \
+        [[$iterm getNet] getSigType] eq "CLOCK" ? $iterm : [continue]}}] 0]
+      set above [[$upstream findITerm A] getNet]
+      sta::worst_slack_cmd max
+      set shift [expr {[clk_arrival [[sta::find_instance [$leaf getName]] find_pin [[$input getMTerm] getName]]] - \
+        [clk_arrival [[sta::find_instance [$upstream getName]] find_pin A]]}]
+      if {[leaf_setup $leaf to] >= $shift + $margin && [leaf_hold_fixed $leaf] >= $shift + $hold_margin} {
+        set below [$input getNet]
+        $input disconnect
+        $input connect $above
+        lappend changed [$above getName] [$below getName]
+        dict incr counts rehung
+        dict set done $name 1
+        puts [format "ECO: clock balance moved %s from %s to %s, %.1f ps earlier, %s ps past the window" $name \
+          [$below getName] [$above getName] [expr {$shift * 1e12}] $over]
+        continue
+      }
+    }
+    dict incr counts kept
+    puts "ECO: clock balance left $name, $over ps past the window"
+  }
+
+  # Early leaf buffers, earliest first
+  lassign [register_leaves] leaves all
+  set order [lsort -real -increasing -index 1 [lmap {name arrivals} $leaves {
+    list $name [tcl::mathfunc::min {*}$arrivals]
+  }]]
+  foreach entry $order {
+    lassign $entry name earliest
+    if {$earliest >= $early} {
+      break
+    }
+    set leaf [$block findInst $name]
+    set latest [tcl::mathfunc::max {*}[dict get $leaves $name]]
+    if {[dict exists $done $name] || ![string match BUF* [[$leaf getMaster] getName]] || $latest + $step > $late} {
+      continue
+    }
+    set under [format %.1f [expr {($early - $earliest) * 1e12}]]
+    if {[leaf_setup $leaf from] < $step + $margin} {
+      dict incr counts kept
+      puts "ECO: clock balance left $name, $under ps before the window: its launched paths' slack is short"
+      continue
+    }
+    set input [$leaf findITerm A]
+    set above [$input getNet]
+    set trim_name "clock_skew_trim_[incr ::skew_trims]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_trim_buffer] $trim_name]
+    $buffer setLocation {*}[$leaf getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $above
+    set net [odb::dbNet_create $block "clock_skew_trim_net_$::skew_trims"]
+    $net setSigType CLOCK
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm Y] connect $net
+    lappend changed [$above getName] [$net getName]
+    dict incr counts added
+    dict set done $name 1
+    puts "ECO: clock balance put $trim_name ahead of $name, $under ps before the window"
+  }
+
+  lassign [register_leaves] leaves all
+  puts [format "ECO: clock balance took %d trim buffers out, swapped %d clock gates, moved %d leaves up, put %d trim\
+    buffers in and left %d leaves; register clock pins now %.1f to %.1f ps, as timed without the changed wires" \
+    [dict get $counts removed] [dict get $counts swapped] [dict get $counts rehung] [dict get $counts added] \
+    [dict get $counts kept] [expr {[lindex $all 0] * 1e12}] [expr {[lindex $all end] * 1e12}]]
+  return $changed
+}
+
 # Give a slow leaf a second buffer near its far sinks. The sinks fall into two groups by place: those nearer the
 # leaf's buffer stay on it, and those nearer the centre of the far group, which starts at the worst sink, move to a
 # copy of the buffer placed at their centre and fed from the same net. Returns the nets whose pins changed.
@@ -580,10 +859,11 @@ foreach line [split [read $file] \n] {
 close $file
 puts "ECO: [llength $slow_leaves] clock leaves over $clock_slew_split_limit ps of slew at TT"
 
-# Slow leaves are split, and where setup or hold still fails, the clock of the failing setup
-# paths' leaves moves and hold is patched up to the margin with delay cells. These change nets, which are then
-# routed again below: the detailed router reads every net and reroutes the changed ones among the kept wires.
-# Without them every wire is kept. The useful-skew moves are on unless ECO_ROUTE=0. On the closing database their
+# Slow leaves are split, the clk tree is balanced on the extracted wires (balance_clock), and where setup or hold
+# still fails, the clock of the failing setup paths' leaves moves and hold is patched up to the margin with delay
+# cells. These change nets, which are then routed again below: the detailed router reads every net and reroutes the
+# changed ones among the kept wires. Without them every wire is kept. The balance and the useful-skew moves are on
+# unless ECO_ROUTE=0. On the closing database their
 # detailed route stopped after 25 minutes with DRT-1231 (a pin without access point) on a net that they had not
 # changed (runs/flow-eco.rst), which route_eco now answers. Revision B's first routed database still missed setup by
 # 2.3 ps after the threshold swaps. A far group of one
@@ -601,7 +881,7 @@ set timing_repair [expr {([sta::worst_slack_cmd max] < 0 || min($hold_now, $bist
 if {([sta::worst_slack_cmd max] < 0 || min($hold_now, $bist_hold_now) < 0) && !$eco_route} {
   puts "ECO: setup [sta::worst_slack_cmd max] s and hold $hold_now s after the swaps; the useful-skew moves are off"
 }
-if {[llength $slow_leaves] || $timing_repair} {
+if {[llength $slow_leaves] || $timing_repair || $eco_route} {
   set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_clock_layer_min-$route_layer_max
   foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -614,6 +894,17 @@ if {[llength $slow_leaves] || $timing_repair} {
   if {[llength $slow_leaves]} {
     report_slack "After the leaf splits, extracted parasitics where the nets kept their pins"
   }
+  if {$eco_route} {
+    lappend changed_nets {*}[balance_clock]
+    report_slack "After the clock balance, extracted parasitics where the nets kept their pins"
+  }
+  unset_case_analysis [get_ports scan_en]
+  set hold_now [sta::worst_slack_cmd min]
+  set_bist_mode 1
+  set bist_hold_now [sta::worst_slack_cmd min]
+  set_bist_mode 0
+  set_case_analysis 0 [get_ports scan_en]
+  set timing_repair [expr {([sta::worst_slack_cmd max] < 0 || min($hold_now, $bist_hold_now) < 0) && $eco_route}]
   for {set round 1} {$timing_repair && $round <= 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
     set moved [adjust_skew_for_setup]
     if {![llength $moved]} {
