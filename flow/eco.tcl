@@ -131,7 +131,8 @@ proc leaf_fixed_hold {leaf} {
 # only where the leaf's paths to ports, macro pins and untouched cells keep their hold with that delay to spare,
 # since no hold patch can go there. Hold is patched afterwards. Returns the nets whose pins changed.
 proc adjust_skew_for_setup {} {
-  global clock_trim_buffer clock_trim_delay skew_paths
+  global clock_trim_buffer clock_trim_delay skew_paths eco_setup_target balance_early balance_late
+  set target [expr {$eco_setup_target * 1e-12}]
   set block [ord::get_db_block]
   set step [expr {$clock_trim_delay * 1e-12}]
   global skew_done
@@ -141,7 +142,7 @@ proc adjust_skew_for_setup {} {
   # Read the failing paths before any change, since a change to the netlist ends the timer's paths
   set failing {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count $skew_paths -endpoint_path_count 1 \
-      -slack_max 0.0] {
+      -slack_max $eco_setup_target] {
     lappend failing [list [$path_end slack] [leaf_of [get_property $path_end startpoint]] [leaf_of [$path_end pin]]]
   }
   foreach entry $failing {
@@ -159,7 +160,8 @@ proc adjust_skew_for_setup {} {
         }
       }
       if {$trim ne "" && [leaf_slack $launch to] >= $slack + 2 * $step && \
-          [leaf_fixed_hold $launch] >= $step + $::eco_hold_margin * 1e-12} {
+          [leaf_fixed_hold $launch] >= $step + $::eco_hold_margin * 1e-12 && \
+          [leaf_earliest $launch] - $step >= $balance_early} {
         set trim_name [$trim getName]
         set upstream [[$trim findITerm A] getNet]
         set between [$input getNet]
@@ -174,9 +176,9 @@ proc adjust_skew_for_setup {} {
         set slack [expr {$slack + $step}]
       }
     }
-    if {$slack < 0 && $capture ne "" && ![dict exists $skew_done [$capture getName]]} {
+    if {$slack < $target && $capture ne "" && ![dict exists $skew_done [$capture getName]]} {
       dict set skew_done [$capture getName] 1
-      if {[leaf_slack $capture from] >= $slack + 2 * $step} {
+      if {[leaf_slack $capture from] >= $slack + 2 * $step && [leaf_latest $capture] + $step <= $balance_late} {
         set input [$capture findITerm A]
         set upstream [$input getNet]
         set name "clock_skew_trim_[incr ::skew_trims]"
@@ -328,6 +330,25 @@ proc leaf_latest {leaf} {
   return $latest
 }
 
+# The earliest clk arrival (s) at the register clock pins that a leaf drives, with timing updated
+proc leaf_earliest {leaf} {
+  sta::worst_slack_cmd max
+  set earliest 1.0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          set arrival [clk_arrival [[sta::find_instance [[$load getInst] getName]] find_pin [[$load getMTerm] getName]]]
+          if {$arrival ne ""} {
+            set earliest [expr {min($earliest, $arrival)}]
+          }
+        }
+      }
+    }
+  }
+  return $earliest
+}
+
 proc balance_clock {} {
   global clock_trim_buffer clock_trim_delay clock_balance_late clock_balance_early clock_balance_rehang \
     eco_setup_margin eco_hold_margin
@@ -342,6 +363,9 @@ proc balance_clock {} {
   set median [lindex $all [expr {[llength $all] / 2}]]
   set late [expr {$median + $clock_balance_late * 1e-12}]
   set early [expr {$median - $clock_balance_early * 1e-12}]
+  # The useful-skew moves keep to the same window
+  set ::balance_late $late
+  set ::balance_early $early
   puts [format "ECO: clock balance: %d register clock pins on %d leaves, %.1f to %.1f ps, median %.1f; window %.1f\
     to %.1f ps" [llength $all] [dict size $leaves] [expr {[lindex $all 0] * 1e12}] [expr {[lindex $all end] * 1e12}] \
     [expr {$median * 1e12}] [expr {$early * 1e12}] [expr {$late * 1e12}]]
@@ -724,6 +748,9 @@ proc failing_cells {min_max {margin 0.0}} {
 # swapping them too gained another 18 ps of setup, but left hold at 0.0 ps on a path that swapping back did not
 # reach.
 set eco_setup_margin 8.0
+# Setup that the useful-skew moves and the launching flops' swaps aim at (ps): release 1.3 signed off at +9.3 ps at
+# SS, and on release 1.4 this extraction read setup within 0.1 ps of sign-off's
+set eco_setup_target 10.0
 set swaps {}
 proc swap_for_setup {rounds} {
   global swaps eco_setup_margin
@@ -755,10 +782,41 @@ puts "ECO: BIST mode, setup [sta::worst_slack_cmd max] s"
 swap_for_setup 6
 set_case_analysis 0 [get_pins u_bist_mode_buf.u_cell/Y]
 
+# Swap the registers that launch the setup paths still under the target to SLVT, which keeps their outline, place
+# and wires. On release 1.4 five of the twelve worst paths at SS started at u_meter.up_base_occupancy[0] and three
+# at u_meter.up_refill_after[2]. The hold that this takes from the paths they launch is patched afterwards; flops
+# are not swapped in swap_for_setup, since swapping every flop on the failing paths left hold at 0.0 ps on a path
+# that swapping back did not reach, before the ECO had hold patches.
+proc swap_flops_for_setup {} {
+  global swaps eco_setup_target
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $eco_setup_target] {
+    set start [get_property $path_end startpoint]
+    if {[$start is_top_level_port]} {
+      continue
+    }
+    set cell [$start instance]
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[dict exists $swaps $name] || ![regexp {^(DFF|SDF)} $master] || \
+        ![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} target]} {
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$target] 0]
+    dict set swaps $name $master
+    incr count
+    puts "ECO: $name ($master) to SLVT, launching a path at [format %.1f [expr {[$path_end slack] * 1e12}]] ps"
+  }
+  puts "ECO: $count launching flops swapped, setup [sta::worst_slack_cmd max] s"
+}
+
 # Swap back the cells on hold paths below the floor, judged with scan_en free as in the flow's hold repair. The
-# floor keeps 3 ps of hold, or the hold as read where that is less: on the release database the swaps alone took
-# hold from +4.2 to +0.4 ps at a macro's read enable, whose view is typical only.
-set eco_hold_margin 3.0
+# floor keeps the ECO's hold margin, or the hold as read where that is less: on the release database the swaps alone
+# took hold from +4.2 to +0.4 ps at a macro's read enable, whose view is typical only. The margin is also the hold
+# that the patches below aim at: release 1.3 signed off at +6.8 ps at FF, and on release 1.4 sign-off read 0.5 ps
+# less than this extraction's +3.4 ps.
+set eco_hold_margin 7.5
 set hold_floor [expr {min($eco_hold_margin * 1e-12, $hold_before)}]
 proc swap_back_for_hold {} {
   global swaps hold_floor hold_before
@@ -840,6 +898,8 @@ swap_for_slew
 
 set skew_done {}
 set skew_trims 0
+set balance_early -1.0
+set balance_late 1.0
 set slew_splits 0
 set slew_moved {}
 # The leaves with a clock pin over the split limit at TT (flow/eco_slew.tcl, on the same extraction)
@@ -904,13 +964,18 @@ if {[llength $slow_leaves] || $timing_repair || $eco_route} {
   set bist_hold_now [sta::worst_slack_cmd min]
   set_bist_mode 0
   set_case_analysis 0 [get_ports scan_en]
-  set timing_repair [expr {([sta::worst_slack_cmd max] < 0 || min($hold_now, $bist_hold_now) < 0) && $eco_route}]
-  for {set round 1} {$timing_repair && $round <= 2 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  set timing_repair [expr {([sta::worst_slack_cmd max] < $eco_setup_target * 1e-12 || \
+    min($hold_now, $bist_hold_now) < 0) && $eco_route}]
+  for {set round 1} {$timing_repair && $round <= 3 && [sta::worst_slack_cmd max] < $eco_setup_target * 1e-12} \
+      {incr round} {
     set moved [adjust_skew_for_setup]
     if {![llength $moved]} {
       break
     }
     lappend changed_nets {*}$moved
+  }
+  if {$timing_repair} {
+    swap_flops_for_setup
   }
   if {$timing_repair && [llength $changed_nets]} {
     report_slack "After the useful skew moves, extracted parasitics where the nets kept their pins"
