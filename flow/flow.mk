@@ -58,6 +58,7 @@ $(eval $(call stage_stamp,clock_tree,flow/clock_tree.tcl flow/mode_repair.tcl $(
 $(eval $(call stage_stamp,global_route,flow/route.tcl flow/route_final.tcl $(LATE_TIMING_SOURCES)))
 $(eval $(call stage_stamp,detail_route,flow/detail_route.tcl $(LATE_SOURCES)))
 $(eval $(call stage_stamp,eco,flow/eco_settings.tcl flow/eco_extract.tcl flow/eco_slew.tcl flow/eco.tcl $(LATE_TIMING_SOURCES)))
+$(eval $(call stage_stamp,eco_hold,flow/eco_settings.tcl flow/eco_hold_extract.tcl flow/eco_hold.tcl flow/eco.tcl $(LATE_TIMING_SOURCES)))
 $(eval $(call stage_stamp,final,flow/final.tcl $(LATE_TIMING_SOURCES)))
 $(eval $(call stage_stamp,bumps,flow/bumps.tcl $(LATE_SOURCES)))
 .PHONY: FORCE
@@ -119,7 +120,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.log
 
 # Stages after placement: scan chains, clock trees, routing and the final views
-.PHONY: scan-stitch clock-tree global-route route eco final bumps base-records
+.PHONY: scan-stitch clock-tree global-route route eco eco-hold final bumps base-records
 
 scan-stitch: $(FLOW_BUILD)/6_1_scan.odb
 
@@ -165,8 +166,14 @@ $(FLOW_BUILD)/6_4_eco.odb: $(FLOW_BUILD)/6_3_route.odb $(STAMPS)/eco.sum
 	$(FLOW_RUN) -log $(FLOW_BUILD)/6_4_eco_slew.log flow/eco_slew.tcl
 	$(FLOW_RUN) -log $(FLOW_BUILD)/6_4_eco.log flow/eco.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_4_eco.odb $(STAMPS)/final.sum
-	$(FLOW_ENV) PYTHON_EXE=$(PYTHON_EXE) FINAL_INPUT=6_4_eco.odb \
+# Hold pass on the ECO's routed database, extracted in a run of its own (flow/eco_hold.tcl)
+eco-hold: $(FLOW_BUILD)/6_5_eco_hold.odb
+$(FLOW_BUILD)/6_5_eco_hold.odb: $(FLOW_BUILD)/6_4_eco.odb $(STAMPS)/eco_hold.sum
+	$(FLOW_RUN) -log $(FLOW_BUILD)/6_5_eco_hold_extract.log flow/eco_hold_extract.tcl
+	$(FLOW_RUN) -log $(FLOW_BUILD)/6_5_eco_hold.log flow/eco_hold.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_5_eco_hold.odb $(STAMPS)/final.sum
+	$(FLOW_ENV) PYTHON_EXE=$(PYTHON_EXE) FINAL_INPUT=6_5_eco_hold.odb \
 		$(OPENROAD) -exit -no_init -no_splash -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/6_final.log flow/final.tcl
 
 # Spare inventory and base-layer digest of the final database, committed in doc/ and compared by sign-off
