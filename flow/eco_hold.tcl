@@ -62,7 +62,7 @@ set hold_floor [expr {min($eco_hold_margin * 1e-12, $hold_before)}]
 set macro_hold_patches 0
 foreach inst [$block getInsts] {
   if {[regexp {^eco_hold_macro_([0-9]+)$} [$inst getName] -> index]} {
-    set macro_hold_patches [expr {max($macro_hold_patches, $index + 1)}]
+    set macro_hold_patches [expr {max($macro_hold_patches, [scan $index %d] + 1)}]
   }
 }
 
