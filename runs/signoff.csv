@@ -4,20 +4,20 @@ skyros_mcg,bench_events_per_kcycle,1000
 skyros_mcg,bench_verdict_latency_max,9
 skyros_mcg,bench_window_end_ns,18150
 skyros_mcg,bench_window_start_ns,3590
-skyros_mcg,cell_area_um2,8829.74
+skyros_mcg,cell_area_um2,8843.46
 skyros_mcg,core_area_um2,20289.8
 skyros_mcg,die_area_um2,21097.8
 skyros_mcg,excepted_endpoints,26031
 skyros_mcg,exceptions,42
-skyros_mcg,hold_slack_ns,0.002963
+skyros_mcg,hold_slack_ns,0.007567
 skyros_mcg,max_delays_ns,35.909
 skyros_mcg,period_ns,0.909
-skyros_mcg,power_mw,71.0998
-skyros_mcg,power_with_bus_pins_mw,74.2998
-skyros_mcg,setup_slack_ns,0.005358
+skyros_mcg,power_mw,71.1209
+skyros_mcg,power_with_bus_pins_mw,74.3209
+skyros_mcg,setup_slack_ns,0.010911
 skyros_mcg,synth_cells,42914
 skyros_mcg,timed_endpoints,83154
-skyros_mcg,wire_length_um,427334
+skyros_mcg,wire_length_um,427650
 skyros_mcg_eco1,bench_bist_cycles,2681
 skyros_mcg_eco1,bench_events_per_kcycle,1000
 skyros_mcg_eco1,bench_verdict_latency_max,9
