@@ -761,23 +761,24 @@ and the baseline adds up to sign-off's report.
        only where a cause is found, keeping skew and setup at least at release 1.3's, without a sweep.
      - the reading in the first layout's run record: 1,738 of the 2,253 ``clk`` buffers sit below the 398 gates,
        three to five a gate, which the builder adds for every gated net; twin buffers gone and far leaves moved
-       (0 over 15 um); the per-gate subtrees not yet changed; clock group 8.96 mW (est.) and skew 83.6 ps in the
-       release 1.4 record, where skew misses the aim (row K2)
+       (0 over 15 um); the per-gate subtrees not yet changed; clock group 8.97 mW (est.) and skew 54.3 ps in the
+       release 1.4 record, after the ECO's balance (row K2)
    * - H5
      - The twelve runs take 31 to 32 s of the 40 s that sign-off allows on an idle machine, and gate models and
        assertions in the RTL add to that.
      - lesser
      - The bench time on the gated RTL is recorded and kept within the limit with margin for a loaded machine. The
        testbench stays as fixed at step 1.
-     - sign-off's bench on the gated RTL at commit 7ecdd1b, ``rtl_simulation_s`` 23.2 s; 15.9 s in the release 1.4
+     - sign-off's bench on the gated RTL at commit 7ecdd1b, ``rtl_simulation_s`` 23.2 s; 15.0 s in the release 1.4
        record
 
 Reading revision B's first layout
 ---------------------------------
 
-Revision B's first routed layout (the first layout's run record) and release 1.4's build (the release 1.4 record)
-were read for faults: their tree stage logs, ECO logs and sign-off reports, and the clock arrivals of release 1.4's
-final database at SS on sign-off's extraction.
+Revision B's first routed layout (the first layout's run record) and release 1.4's first build (the release 1.4
+record) were read for faults: their tree stage logs, ECO logs and sign-off reports, and the clock arrivals of that
+build's final database at SS on sign-off's extraction. Row K4 comes from the build that fixed K2 and K3 (the ECO's
+run record, section "Clock balance, setup target and the hold pass").
 
 .. list-table::
    :header-rows: 1
@@ -796,20 +797,35 @@ final database at SS on sign-off's extraction.
      - serious
      - The gates join the tree after the splits, on the input net of their nearest register's leaf buffer. The ECO
        also patches hold at macro pins in BIST mode, with each cell checked against the pin's functional setup.
-     - sign-off of release 1.4's build: hold +3.0 ps at FF in every mode, the BIST address path met without a
-       patch
+     - sign-off of release 1.4's first build: hold +3.0 ps at FF in every mode, the BIST address path met without
+       a patch
    * - K2
-     - Sign-off's skew is 83.6 ps, against about 50 ps aimed at. The tree stage trims early leaves on placement
-       estimates and nothing balances the tree on routed wires: a trimmed leaf on the slow north-edge branch arrives
-       at 401 ps, the state banks' gates beside it at 400 to 411 ps, while the gated branches of the sub-pool limit
-       registers arrive at 327 to 330 ps (median 349 ps).
+     - Sign-off's skew is 83.6 ps, against about 50 ps aimed at. Sign-off's figure is the spread of the ``clk``
+       register clock pins' latency at SS, macro pins left out. The tree stage trims early leaves on placement
+       estimates and nothing balanced the tree on routed wires: the latest pins sat behind an RVT x1 clock gate that
+       drove 14 um of wire (94 ps in the gate), two leaves on the north-edge split net behind trim buffers, and the
+       leaves of another north-edge split net after 17 ps of its wire; the earliest were the gated branches of the
+       sub-pool limit and handle registers, 327 to 331 ps against a median of 349 ps.
      - moderate
-     - None yet. A balance on extracted parasitics in the ECO (trims out of late leaves and into early ones, each
-       guarded by the paths on both sides) and a faster feed for the north-edge branch are the next steps.
-     - open; the reading in the release 1.4 record
+     - The ECO balances the tree on its extraction before its useful-skew moves: trim buffers out of late leaves
+       and into early ones, the SLVT flavour for a slow clock gate above a late leaf, and a late leaf moved up a
+       level, each within a 50 ps window around the median and guarded by the paths on the side it costs.
+     - the release 1.4 record: sign-off's skew 54.3 ps, 4.3 ps over the aim (49.7 ps with the balance alone, in
+       the ECO's run record); the narrower window for the useful skew is not yet run
    * - K3
-     - Release 1.4 meets setup by 5.4 ps at SS and hold by 3.0 ps at FF, below release 1.3's 9.3 and 6.8 ps. Hold
-       sits at the ECO's 3 ps floor on a scan path, and the ECO's useful skew stops once setup is met.
+     - Release 1.4 met setup by 5.4 ps at SS and hold by 3.0 ps at FF, below release 1.3's 9.3 and 6.8 ps. Hold
+       sat at the ECO's 3 ps floor on a scan path, and the ECO's useful skew stopped once setup was met.
      - lesser
-     - None yet: every figure passes sign-off; the margins are estimates on typical-only macro views.
-     - open; the release 1.4 record
+     - The ECO's useful-skew moves run while setup is under 10 ps, within the balance's window; the registers that
+       launch the paths still under it take the SLVT flavour; hold is patched to 7.5 ps.
+     - the release 1.4 record: setup +10.9 ps at SS in func, capture and BIST, hold +7.6 ps at FF in every mode
+   * - K4
+     - The ECO times its clock moves with the changed nets unextracted, and routing a changed trunk net again
+       changes the delay to every load on it. With the balance, the trunk net above ``clock_split_14`` was routed
+       again and that split buffer came 15 ps earlier at FF: the ECO had patched hold to +6.0 ps, and the final
+       extraction read +0.3 ps on a scan path below it.
+     - serious
+     - A hold pass after the ECO extracts the ECO's routed database and patches hold on it, at register and macro
+       pins, in functional mode with ``scan_en`` free and in BIST mode.
+     - the ECO's run record: hold +0.3 ps on the final extraction without the pass, +7.6 ps with it, as sign-off
+       read it

@@ -204,9 +204,9 @@ figure                                    release 1.3                   revision
 ========================================= ============================= ==========================================
 memory clock pins                         clocked in every cycle        gated, each port on its own gate
 power at the workload, one instance       116.5 mW (est.)               71.1 mW (est.), 74.3 mW with the bus pins
-power at the workload, the chip's four    466.2 mW (est.)               284.4 mW (est.), 297.2 mW with the bus pins
-static drop at the workload's power       1.80% (est.)                  1.63% (est.)
-static drop at 1.25 x that power          2.25% (est.)                  2.04% (est.)
+power at the workload, the chip's four    466.2 mW (est.)               284.5 mW (est.), 297.3 mW with the bus pins
+static drop at the workload's power       1.80% (est.)                  1.69% (est.)
+static drop at 1.25 x that power          2.25% (est.)                  2.11% (est.)
 ========================================= ============================= ==========================================
 
 Release 1.3's power is that of the power baseline of release 1.3, on release 1.3's base layers (metal revision 1
@@ -246,12 +246,12 @@ from release 1.4's database, and its figures from the release 1.4 run record:
 ========================================= ============================= ==========================================
 figure                                    release 1.3                   revision B
 ========================================= ============================= ==========================================
-setup at SS, worst of func and capture    +9.3 ps (est.)                +5.4 ps (est.)
-hold at FF, worst of all modes            +6.8 ps (est.)                +3.0 ps (est.)
-clock skew                                44.1 ps                       83.6 ps
-port registers from the mean arrival      within 12.1 ps                within 38.0 ps
-SLVT share of instances                   10.53%                        10.73%
-cells placed                              55,247                        55,951
+setup at SS, worst of func and capture    +9.3 ps (est.)                +10.9 ps (est.)
+hold at FF, worst of all modes            +6.8 ps (est.)                +7.6 ps (est.)
+clock skew                                44.1 ps                       54.3 ps
+port registers from the mean arrival      within 12.1 ps                within 26.1 ps
+SLVT share of instances                   10.53%                        10.84%
+cells placed                              55,247                        56,096
 ========================================= ============================= ==========================================
 
 Release 1.3's figures are those of its run record. Revision B's power is in the table under Power.

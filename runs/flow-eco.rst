@@ -443,3 +443,66 @@ swap margin, rounds                 swaps        setup (ps)   hold (ps)
 
 The ECO now swaps within 8 ps, in rounds until a round finds nothing to swap, at most six, in functional and BIST
 mode and after the leaf changes. Sign-off's figures with it are in runs/release-1.2.rst.
+
+Clock balance, setup target and the hold pass
+---------------------------------------------
+
+Release 1.4's first build signed off with 83.6 ps of clock skew (sign-off's figure: the spread of the ``clk``
+register clock pins' latency at SS; macro pins are not in it), +5.4 ps of setup at SS and +3.0 ps of hold at FF.
+Reading that build's clock arrivals on sign-off's SS extraction (the release 1.4 record) showed the tails: the
+latest pins, ``u_account.entry[1].pending``, sat behind an RVT x1 clock gate that drove 14 um of wire and took
+94 ps; two leaves on the north-edge split net ``clock_split_14`` and one other arrived 20 ps late behind trim
+buffers that the tree stage had put in on placement estimates; the leaves of the split net ``clock_split_13``
+arrived 385 to 389 ps, after 17 ps of wire on that net. The earliest were the gated branches of the sub-pool limit
+and handle registers, 327 to 331 ps, against a median of 349 ps. Trying the SLVT flavour of the gate in a scratch
+session on that database took its pins from 414.9 to 378.1 ps; the x2 and x3 sizes, which would need a new
+placement, to 351.7 and 344.4 ps.
+
+Three changes to the ECO followed, each run on release 1.4's routed database (the stages before the ECO unchanged),
+with 8 threads:
+
+- Clock balance (commit fea9cc3, ``balance_clock`` in ``flow/eco.tcl``), before the useful-skew moves: a register
+  leaf whose latest pin is later than the median plus 33 ps loses the trim buffer ahead of it, or gets the SLVT
+  flavour of a clock gate up to three levels above it, or moves up to the input net of the buffer that drives its
+  net (at most six); a leaf buffer whose earliest pin is earlier than the median less 17 ps gets a trim buffer.
+  Each move keeps the setup of the paths on the side that it costs, with the ECO's 8 ps setup margin beside the
+  shift, and a move earlier keeps hold at ports, macro pins and untouched cells. On the release database it took 5
+  trim buffers out, swapped 1 gate, moved 4 leaves up (29 to 39 ps earlier as timed without their new wire) and put
+  70 trim buffers in; one early leaf was left, its launched paths' slack being short.
+- Setup target and hold margin (commit c30f0ec): the useful-skew moves run while setup is under 10 ps rather than
+  under 0, within the balance's window; the registers that launch the paths still under 10 ps take the SLVT
+  flavour; and hold is patched to 7.5 ps rather than 3 ps. Release 1.3's aims were +9.3 and +6.8 ps at sign-off.
+- Hold pass (commits fad7b47, 024cc36, ``flow/eco_hold.tcl``): the ECO's routed database is extracted in a run of
+  its own and hold is patched on that extraction, at register and macro pins in functional mode with ``scan_en``
+  free and in BIST mode, with the ECO's own procedures; the changed nets alone are routed again.
+
+========================================= =============== =============== ===============
+figure                                    balance         with the target with the pass
+========================================= =============== =============== ===============
+useful-skew moves, trims out and in       3 and 4         2 and 10        --
+launching flops to SLVT                   --              3               --
+hold patches, register and macro pins     17 and 1        67 and 3        14 and 0
+cells added, removed; nets routed again   95, 8; 169      153, 7; 232     14, 0; 14
+setup at SS, final extraction             +2.97 ps        +10.91 ps       +10.91 ps
+hold at FF, final extraction              +0.58 ps        +0.25 ps        +7.57 ps
+clock skew, sign-off                      49.7 ps         54.3 ps         54.3 ps
+sign-off                                  PASS but        PASS (own       PASS but
+                                          ``rebuilt``     output folder)  ``rebuilt``
+========================================= =============== =============== ===============
+
+The first column is the record build of commit fea9cc3 in the working checkout; the second, commit c30f0ec in a
+worktree of its own, with sign-off run into an output folder of its own; the third, the hold pass on the second's
+ECO database, which is release 1.4's build (runs/release-1.4.rst). "Final extraction" is the final stage's timing
+on its own extraction, in functional mode, which gave sign-off's setup and hold at the first two columns' sign-off
+to within 0.01 ps. Detailed routing of the changed nets read 0 violations in each run.
+
+What the pass found. The ECO had patched hold to +6.0 ps on its own extraction, yet the final extraction read +0.3
+ps on a scan path, ``u_meter.u_state2.rd_data[53]`` to the scan input of ``rd_data[54]``. The balance had hung
+three more leaves on the trunk net ``clknet_4_7__leaf_clk_regs``, whose wire the ECO then routed again; the new
+route brought ``clock_split_14``, below it, 15 ps earlier at FF, and with it the launching leaf. The ECO times its
+clock moves with the changed nets unextracted, so a move on a trunk net changes the timing of every load on it
+after the ECO has judged it. The pass patches what that leaves, on the routed wires themselves.
+
+The useful skew that the target allows puts trim buffers ahead of capturing leaves, which made the latest register
+pin 4.6 ps later than with the balance alone (54.3 against 49.7 ps of skew): its window check reads the capturing
+leaf without its new wire. A window a few ps narrower for the useful skew alone is the next step, not yet run.

@@ -182,4 +182,6 @@ Afterwards
 ----------
 
 The tree fix of "Where the memory pins' clock arrives" and a BIST-mode pass of the macro hold patch were made in
-commit b1d6112. The build with them met every sign-off check and became release 1.4 (runs/release-1.4.rst).
+commit b1d6112. The build with them met every sign-off check and was first released as release 1.4 at 2d03d0f.
+Release 1.4 is now the build whose ECO also balances the clock tree on the routed wires and patches hold again after
+it (runs/release-1.4.rst).

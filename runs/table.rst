@@ -70,6 +70,9 @@ rev. B, b1d6112      clock tree       -35.3      -159       +9.7       --       
 rev. B, b1d6112      global route     -34.2      -467       +3.2       0          --         --           release-1.4.rst
 rev. B, b1d6112      detailed route   --         --         --         0          0          12,767       release-1.4.rst
 rev. B, b1d6112      ECO, sign-off    +5.4       0          +3.0       0          0          12,769       release-1.4.rst
+rev. B, fea9cc3      ECO, sign-off    +3.0       0          +0.6       0          0          12,777       flow-eco.rst
+rev. B, c30f0ec      ECO, sign-off    +10.9      0          +0.3       0          0          12,782       flow-eco.rst
+rev. B, 024cc36      hold pass, s-o   +10.9      0          +7.6       0          0          12,783       release-1.4.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
@@ -87,5 +90,7 @@ one pin's slew (runs/flow-eco.rst). The rows of release 1.3 are its one build fr
 the release rebuilt by ``make signoff`` at 3635482, whose figures equal release 1.2's, then metal revision 1's ECO
 and its sign-off (``s-o``) in the same build; its setup is the worst of func and capture at SS. The rows of df90f92 are release
 1.3 rebuilt by one ``make signoff`` at tag ``v1.3``, both levels in one command (runs/rebuild-1.3.rst). The rows of
-b1d6112 are release 1.4's record build (its stages up to stitching made by a make at f97fe0a, whose inputs to them
-are the same); its sign-off row is the worst of all modes, setup at SS and hold at FF.
+b1d6112 are release 1.4's first record build (its stages up to stitching made by a make at f97fe0a, whose inputs to
+them are the same); its sign-off row is the worst of all modes, setup at SS and hold at FF. The rows of fea9cc3,
+c30f0ec and 024cc36 ran the ECO of those commits, and at 024cc36 the hold pass after it, on that build's routed
+database, whose stage inputs they did not change (runs/flow-eco.rst); 024cc36 is release 1.4's record build.

@@ -5,7 +5,7 @@ pipeline asks to make of a packet (a mirror, a sample or a CPU trap), it decides
 admitted truncated or dropped. It meters each of 512 mirror sessions with a token bucket, holds each session and each
 of 16 sub-pools to an occupancy limit, and keeps a table of the original packets whose copies are still in the buffer,
 so that an original is charged to its sub-pool once however many copies it has. The block is one flat level in ASAP7 at
-1.1 GHz, with about 43,000 synthesized cells (55,951 placed, 1,638 spare cells among them) and 12 SRAM macros, laid
+1.1 GHz, with about 43,000 synthesized cells (56,096 placed, 1,638 spare cells among them) and 12 SRAM macros, laid
 out as a 4.5:1 strip, with full scan, a March C- memory BIST and an IEEE 1149.1 TAP.
 
 The signed-off release is 1.4, revision B: release 1.3's function in the RTL itself (the table-filled interrupt,
@@ -26,64 +26,65 @@ clock gates in orange beside their macros' clock pins, and the pins in red.
 
 ## Targets and results
 
-The figures come from release 1.4's record build (runs/release-1.4.rst): `make signoff SIGNOFF_ARGS=--record` from
-an empty `build/`, at commit b1d6112. The release rebuild, one `make signoff` from an empty `build/` in a clean clone at commit 1691bea, gave every recorded figure again, with the same final netlist and DEF. Figures that rest on the macros' typical-only views are
-marked "est.".
+The figures come from release 1.4's record build (runs/release-1.4.rst): `make signoff SIGNOFF_ARGS=--record` at
+commit 024cc36, whose ECO and hold pass ran on the routed database of the first release 1.4 build (the stages before
+them unchanged). The release rebuild, one `make signoff` from an empty `build/` in a clean clone at commit 10eac38,
+gave every recorded figure again, with the same final netlist and DEF. Figures that rest on the macros' typical-only views are marked "est.".
 
 | target | specification | measured, release 1.4 | run |
 |---|---|---|---|
-| core clock at SS, func and capture | 909 ps | setup +5.4 ps (release 1.3: +9.3 ps) (est.) | sign-off |
-| core clock at SS, BIST | 909 ps | setup +5.4 ps (est.) | sign-off |
-| hold, every mode and corner | met | +3.0 ps at FF, worst of all modes, on a scan path (release 1.3: +6.8 ps) (est.) | sign-off |
-| clock skew and port registers | port registers within 5% of the period of the mean arrival | port registers within 38.0 ps (limit 45.5); skew 83.6 ps, against about 50 ps aimed at (open, below) | sign-off |
-| clock pin slew at TT | at most 60 ps | 49.6 ps at worst | sign-off |
+| core clock at SS, func and capture | 909 ps | setup +10.9 ps (release 1.3: +9.3 ps) (est.) | sign-off |
+| core clock at SS, BIST | 909 ps | setup +10.9 ps (est.) | sign-off |
+| hold, every mode and corner | met | +7.6 ps at FF in every mode (release 1.3: +6.8 ps) (est.) | sign-off |
+| clock skew and port registers | port registers within 5% of the period of the mean arrival; skew near 50 ps at most | port registers within 26.1 ps (limit 45.5); skew 54.3 ps, 4.3 ps over the 50 ps aimed at (below) | sign-off |
+| clock pin slew at TT | at most 60 ps | 49.3 ps at worst | sign-off |
 | clock leaves | no leaf buffer or clock gate over 15 um from its registers | 0 of 1,065 leaves over 15 um (worst 11.0 um); clock gates within 13.8 um of every sink below them | own `check-clock-leaves` |
 | slew, capacitance, fanout | Liberty's limits | met | sign-off |
 | memory clock gates | every memory clock pin behind its own gate; enables exact where timing allows | 22 gates; 18 exact, 4 registered (state banks' reads); worst exact enable +63.8 ps at the gate after the tree; pin slew 45.1 to 46.5 ps at SS | runs/memory-gates.rst |
 | power at the workload | at most 85 mW, also with the macros' bus pins (about 3.2 mW) added | 71.1 mW, 74.3 mW with the bus pins (est.) | sign-off goals |
-| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.63%; 2.04% at 1.25 times the power (est.) | sign-off ir, own IR restatement |
+| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.69%; 2.11% at 1.25 times the power (est.) | sign-off ir, own IR restatement |
 | throughput | 1,000 events per 1,000 cycles | 1000 | sign-off bench |
 | verdict latency, uncontended | at most 12 cycles | 9 | sign-off bench |
 | BIST run time | under 5,000 core cycles | 2,681 (bench); 2,566 in BIST mode through the TAP on the final netlist | sign-off bench, own BIST check |
-| twelve runs' RTL simulation | at most 40 s | 15.9 s | sign-off bench |
+| twelve runs' RTL simulation | at most 40 s | 15.0 s | sign-off bench |
 | gate-level simulation | bench passes on the final netlist | passes | sign-off gatesim |
-| cells | about 50,000 planned; restated at about 43,000 | 42,914 synthesized; 55,951 placed | sign-off |
+| cells | about 50,000 planned; restated at about 43,000 | 42,914 synthesized; 56,096 placed | sign-off |
 | outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | sign-off goals |
 | utilization at floorplan | 54% at RTL freeze | 54.49% of the frozen core | own targets check |
-| SLVT share | at most 28% of instances | 10.73% | own targets check |
+| SLVT share | at most 28% of instances | 10.84% | own targets check |
 | routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | sign-off |
 | line and branch coverage | 90% each | 99.1% and 98.7% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% (three survivors, below) | sign-off |
 | scan chains | 16, lengths within 5 flops | 16 chains of 632 to 633 flops, 3 lockup latches; shift simulation passes through every chain | own checks |
-| spare cells | every kind within about 15 um of every logic cell | every kind within 13.9 um of all 54,313 logic cells | own spare check |
-| base layers | digest, spare inventory and chain description committed and rebuilt equal | equal to the committed files in the record build (after 1691bea) and in the release rebuild | sign-off `rebuilt` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, on the release rebuild; `--release` on that build at 2d03d0f (tag `v1.4`): SIGNOFF PASS, 30 passed | runs/release-1.4.rst |
+| spare cells | every kind within about 15 um of every logic cell | every kind within 13.9 um of all 54,458 logic cells | own spare check |
+| base layers | digest, spare inventory and chain description committed and rebuilt equal | equal to the committed files (digest and run table committed at 10eac38 from the record build) in the release rebuild | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, on the release rebuild; `--release` on that build: see runs/release-1.4.rst | runs/release-1.4.rst |
 
 ## What is signed off and what is not
 
 Release 1.4 is signed off (runs/release-1.4.rst). The release rebuild, one `make signoff` from an empty build in a
-clean clone at commit 1691bea, read `SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen, antenna, levels,
-faults`, with the lock, the base-layer digest and all 21 recorded figures passing, in 1 hour 47 minutes. The
-release run, `signoff run --release` on that build at commit 2d03d0f (tag `v1.4`), read the same verdict.
-The own checks pass on its database: scan shift through every chain, four-state reset on the RTL and the netlist,
-targets, the IR restatement, BIST through the TAP on the final netlist, the spare check and the clock leaf check.
+clean clone at commit 10eac38, read `SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen, antenna, levels,
+faults`, with the lock, the base-layer digest and all 21 recorded figures passing, in 2 hours 8 minutes. The
+release run, `signoff run --release` on that build, is recorded in runs/release-1.4.rst. The own checks pass on its
+database: scan shift through every chain, four-state reset on the RTL and the netlist, targets, the IR restatement,
+BIST through the TAP on the final netlist, the spare check and the clock leaf check.
 
-Release 1.4's record build met every check but one at its first sign-off: `rebuilt` failed, since the committed
-base-layer digest was that of revision B's first layout (runs/revision-b-layout.rst), which missed hold by 3.6 ps in
-BIST mode. The fix that made the difference is in the clock tree stage: the memory clock gates now join the tree
-after its long branches are split, so that no split buffer carries only gates; and the ECO patches hold at macro
-pins in BIST mode too. The digest and the run table of the record build were then committed (1691bea).
+Release 1.4 was first built and released at commit 2d03d0f, where sign-off passed with 83.6 ps of clock skew, setup
++5.4 ps and hold +3.0 ps. The ECO then gained a clock balance on the routed wires, a 10 ps setup target for its
+useful skew and launching flops, a 7.5 ps hold margin, and a hold pass after it on the ECO's own routed wires
+(runs/flow-eco.rst, review rows K2 to K4); release 1.4 is the build with them. Its record build met every check but
+`rebuilt`, which failed as it must, since the committed base-layer digest was the first build's; the digest and the
+run table were then committed (10eac38).
 
 Limits of what is signed off and what stays open:
 
 - Every slack, the power and the IR drop rest on the macros' typical-only timing and power views, so they are
   estimates. Sign-off's power counts no energy on the macros' address and data bus pins, about 3.2 mW at the
   workload; both figures are given, and both meet the goal.
-- Clock skew is 83.6 ps by sign-off's figure, against about 50 ps aimed at. The 1st to 99th percentile of the
-  `clk` pins' arrivals spans 56 ps; the tails are the state banks' memory gates and two trimmed leaves on the slow
-  north-edge branch (late) and the gated branches of the sub-pool limit registers (early). The tree stage trims on
-  placement estimates and nothing balances the tree on routed wires (runs/release-1.4.rst, review row K2).
-- Setup +5.4 ps and hold +3.0 ps are below release 1.3's +9.3 and +6.8 ps, which were aimed at (row K3).
+- Clock skew is 54.3 ps by sign-off's figure (the spread of the `clk` register clock pins' latency at SS), 4.3 ps
+  over the 50 ps aimed at. The balance alone gave 49.7 ps but left setup at +3.0 ps; the useful skew that the setup
+  target allows made the latest register 4.6 ps later, since its window check reads a capturing leaf without its
+  new wire. A narrower window for the useful skew is the next step and was not run (runs/release-1.4.rst).
 - The state banks' read gates take a registered superset enable; their exact enables would save about 3.8 mW and
   were not timed.
 - Three mutants survive sign-off's bench: `read_pending` stuck at 1 in `u_counters.u_count0` (it changes the
@@ -102,7 +103,7 @@ The testbench, the directed cases and the reference model are complete for gated
 
 | check on the gated RTL | result | run |
 |---|---|---|
-| sign-off's bench, cases, mutants, coverage, RTL and gatesim checks | pass; mutants 93.3% and 95% in control (28 of 30, 19 of 20), coverage 99.1% and 98.7%; the twelve runs 15.9 s of RTL simulation | release 1.4's record build |
+| sign-off's bench, cases, mutants, coverage, RTL and gatesim checks | pass; mutants 93.3% and 95% in control (28 of 30, 19 of 20), coverage 99.1% and 98.7%; the twelve runs 15.0 s of RTL simulation | release 1.4's record build |
 | ports against step 1 (99f22a0), every edge of clk, pclk and tck, twelve runs and the cases (`make check-ports`) | equal | CI |
 | wrapper bench: FIFO write and read of one address in adjacent cycles, counter read meeting its write-back, every macro clock pulse against its gate (`make check-memory-gates`) | pass, 76 cases | CI |
 | wrapper bench on damaged enables and on sign-off's two surviving gate mutants (`make check-memory-gates-bad`) | every case caught | CI |
@@ -148,7 +149,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 | `make bench` | `signoff run signoff/skyros_mcg.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, global placement, timing repair and detailed placement, each saving a database under `build/flow/` |
 | `make scan-stitch clock-tree global-route route final` | the stages after placement: chains, clock trees with trim and repair in functional, shift and BIST mode, global routing with repair in functional and BIST mode, detailed routing and fill, and the final database with the GDS |
-| `make eco` | the timing ECO on the routed database, on the way to the final views: parasitics extracted in a run of their own, threshold swaps on the failing paths, a second buffer for each clock leaf with a pin over 54 ps of slew at TT, hold patches with delay cells, and with `ECO_ROUTE=1` clock moves at failing setup paths' leaves; changed nets are routed again (runs/flow-eco.rst) |
+| `make eco eco-hold` | the timing ECO on the routed database, on the way to the final views: parasitics extracted in a run of their own, threshold swaps on the failing paths, a second buffer for each clock leaf with a pin over 54 ps of slew at TT, the clock balance on the extracted wires, useful skew and launching flops' swaps to a 10 ps setup target, hold patches with delay cells (the balance and the clock moves are off with `ECO_ROUTE=0`); changed nets are routed again. Then the hold pass: the ECO's database extracted again and hold patched on it (runs/flow-eco.rst) |
 | `make signoff` | every stage that is out of date, the whole `signoff run`, own checks and hand-off views; `SIGNOFF_ARGS=--record` to write the run table, `--release` for a release (at tag `v1.3` it builds both of release 1.3's levels, at tag `v1.4` release 1.4) |
 | `make own-checks` | scan shift simulation, four-state reset simulation, targets, the IR restatement, BIST through the TAP on the final netlist, the spare cells (kinds, ties, fixed and untouched, each kind within 15 um of every logic cell) and the clock leaves |
 | `make check-base-layers` | the final database's base layers against the committed digest `doc/base_layers.txt`: the gate that a metal-only change starts from |
@@ -167,10 +168,10 @@ it is rebuilt, so a fresh checkout beside an old build redoes only what changed.
 (`ROUTE_THREADS`), the other stages, the ECO among them, with 8 (`FLOW_THREADS`); the router's result depends on the
 count.
 
-On a machine of 15 cores, one `make signoff` at commit 1691bea (release 1.4) from a clean checkout with an empty
-`build/` took 1 hour 47 minutes (runs/release-1.4.rst): synthesis to stitching 9 minutes, clock trees 11, global
-routing 16, detailed routing 23, the timing ECO 22, final views and records 2, sign-off 16, own checks and hand-off
-views 8. On an earlier machine of the same size, one `make signoff` at tag `v1.3` took 4 hours 26 minutes for both
+On a machine of 15 cores, one `make signoff` at commit 10eac38 (release 1.4) from a clean checkout with an empty
+`build/` took 2 hours 8 minutes (runs/release-1.4.rst): synthesis to stitching 9 minutes, clock trees 10, global
+routing 13, detailed routing 21, the timing ECO 24, the hold pass 21, final views and records 2, sign-off 19, own
+checks and hand-off views 9. On an earlier machine of the same size, one `make signoff` at tag `v1.3` took 4 hours 26 minutes for both
 levels (runs/rebuild-1.3.rst): synthesis to detailed placement 15 minutes, stitching and clock
 trees 17, global routing 13, detailed routing 52, the timing ECO 43, final views and records 3, sign-off 26, own
 checks and hand-off views 10; then metal revision 1's copy, ECO and final database 37 minutes (its detailed routing
