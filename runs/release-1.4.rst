@@ -37,9 +37,13 @@ The release rebuild's sign-off read::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The release run, ``signoff run signoff/skyros_mcg.toml --release -j 8`` (with an output folder of its own), on
-the same clean-clone build at the commit that adds this record and other documents to 10eac38, and changes no
-stage input, is recorded in the commit after it.
+The release run, ``signoff run signoff/skyros_mcg.toml --release -j 8`` (with an output folder of its own), read
+the same clean-clone build at commit a206e17, which adds only this record and other documents to 10eac38, from
+07:18:40 to 07:35:36 UTC::
+
+    SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Tag ``v1.4`` is commit a206e17 (it was 2d03d0f, the first build's release commit).
 
 The rebuild's figures equal the record build's (setup +10.911 ps, hold +7.567 ps, power 71.121 mW, wire 427,650
 um). Its final netlist and DEF are byte-equal to the record build's; the two GDS files are of one size and differ

@@ -58,14 +58,14 @@ gave every recorded figure again, with the same final netlist and DEF. Figures t
 | scan chains | 16, lengths within 5 flops | 16 chains of 632 to 633 flops, 3 lockup latches; shift simulation passes through every chain | own checks |
 | spare cells | every kind within about 15 um of every logic cell | every kind within 13.9 um of all 54,458 logic cells | own spare check |
 | base layers | digest, spare inventory and chain description committed and rebuilt equal | equal to the committed files (digest and run table committed at 10eac38 from the record build) in the release rebuild | sign-off `rebuilt` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, on the release rebuild; `--release` on that build: see runs/release-1.4.rst | runs/release-1.4.rst |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, on the release rebuild; `--release` on that build at a206e17 (tag `v1.4`): SIGNOFF PASS, 30 passed | runs/release-1.4.rst |
 
 ## What is signed off and what is not
 
 Release 1.4 is signed off (runs/release-1.4.rst). The release rebuild, one `make signoff` from an empty build in a
 clean clone at commit 10eac38, read `SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen, antenna, levels,
 faults`, with the lock, the base-layer digest and all 21 recorded figures passing, in 2 hours 8 minutes. The
-release run, `signoff run --release` on that build, is recorded in runs/release-1.4.rst. The own checks pass on its
+release run, `signoff run --release` on that build at commit a206e17 (tag `v1.4`), read the same verdict. The own checks pass on its
 database: scan shift through every chain, four-state reset on the RTL and the netlist, targets, the IR restatement,
 BIST through the TAP on the final netlist, the spare check and the clock leaf check.
 
@@ -109,7 +109,7 @@ The testbench, the directed cases and the reference model are complete for gated
 | wrapper bench on damaged enables and on sign-off's two surviving gate mutants (`make check-memory-gates-bad`) | every case caught | CI |
 | wrapper assertion with a state-bank read gate one cycle late (`make check-gate-assertion`) | fires, as it must | CI |
 | four-state reset of the RTL | no control output unknown after reset; `ID[31:16]` reads 0x4D03 and IDCODE 0x2534D001 | CI |
-| CI (`.ci/run` in a fresh clone, empty HOME) | passes in 10 min 56 s at 2d03d0f, niced beside the release run (8 min 51 s at b1d6112 beside a layout run) | 2d03d0f |
+| CI (`.ci/run` in a fresh clone, empty HOME) | passes in 10 min 29 s at a206e17, niced beside the release run (10 min 56 s at 2d03d0f, likewise) | a206e17 |
 
 The memory cases sit in the existing runs: every macro read after 64 idle cycles (`single`, and again after BIST in
 `bist`), hits to one session of each bank 1 to 8 dispatch slots apart and both FIFOs from empty to full to empty
