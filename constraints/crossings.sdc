@@ -29,7 +29,7 @@ if {!$core_and_apb_related} {
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Bound presetn, which reaches the APB synchronizer and in scan modes every APB reset
+# Bound presetn, which reaches the APB synchronizer, through it the pready gate, and in scan modes every APB reset
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

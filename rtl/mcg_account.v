@@ -797,10 +797,15 @@ module mcg_account #(
     wire        up_pool_fits_if = up_pool_from_last ? up_last_fits_if : up_base_fits_if;
     wire        up_pool_fits_not = up_pool_from_last ? up_last_fits_not : up_base_fits_not;
 
-    assign up_pool_ok = up_ahead_admitted ? up_pool_fits_if : up_pool_fits_not;
-
     // Take the table update of the event in AC
     wire [8:0]  up_count_now = up_sibling1 ? ac_new_count : up_count;
+
+    // Pass the copy when its sub-pool passes and its original's count has room
+    // A count of 511 admitted copies is the most that the entry holds, so a further copy is dropped rather than
+    // wrap the count.
+    wire        up_count_room = ~&up_count_now;
+
+    assign up_pool_ok = (up_ahead_admitted ? up_pool_fits_if : up_pool_fits_not) & up_count_room;
     wire [13:0] up_held_now = up_sibling1 ? ac_new_charge : up_held;
 
     // Settle a release
@@ -969,11 +974,35 @@ module mcg_account #(
         end
     end
 
+    // Carry out bit 0's clear and read four cycles after AC, where the counter pipeline flags the saturating add
+    // of the event in AC. Every operation on that bit then takes effect in dispatch order.
+    reg  [3:0] irq_saturated_clear;
+    reg  [3:0] irq_status_read;
+    reg  [3:1] irq_status_held;
+    wire       ac_irq_status_read = ac_register_ok & ~ac_apb_write & (ac_apb_addr == WORD_IRQ_STATUS);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            irq_saturated_clear <= 4'd0;
+            irq_status_read <= 4'd0;
+        end else begin
+            irq_saturated_clear <= {irq_saturated_clear[2:0], irq_clear[0]};
+            irq_status_read <= {irq_status_read[2:0], ac_irq_status_read};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ac_irq_status_read) begin
+            irq_status_held <= irq_status[3:1];
+        end
+    end
+
     always @(posedge clk) begin
         if (clear) begin
             irq_status <= 4'd0;
         end else begin
-            irq_status <= (irq_status & ~irq_clear) | irq_set;
+            irq_status[3:1] <= (irq_status[3:1] & ~irq_clear[3:1]) | irq_set[3:1];
+            irq_status[0] <= (irq_status[0] & ~irq_saturated_clear[3]) | irq_set[0];
         end
     end
 
@@ -1000,7 +1029,6 @@ module mcg_account #(
     always @* begin
         case (ac_apb_addr)
             WORD_STATUS:       ac_late_data = {30'd0, copy_waiting, table_full};
-            WORD_IRQ_STATUS:   ac_late_data = {28'd0, irq_status};
             WORD_IRQ_ENABLE:   ac_late_data = {28'd0, irq_enable};
             WORD_ERR_RESERVED: ac_late_data = {16'd0, error_reserved};
             WORD_ERR_RELEASE:  ac_late_data = {16'd0, error_release};
@@ -1012,13 +1040,18 @@ module mcg_account #(
     wire [31:0] ac_response_data = ac_other_response ? ac_state_data : (ac_read_data | ac_late_data);
 
     // Register the response, verdict and counter event
-    // Read data stays zero outside a response because the top ORs it with the counter response.
-    wire ac_respond = ac_register | ac_other_response;
+    // Read data stays zero outside a response because the top ORs it with the counter response. An IRQ_STATUS
+    // read answers four cycles after AC, with bit 0 as it stands then.
+    wire ac_respond = (ac_register & ~ac_irq_status_read) | ac_other_response;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             apb_rsp_valid <= 1'b0;
             apb_rsp_rdata <= 32'd0;
+            apb_rsp_error <= 1'b0;
+        end else if (irq_status_read[3]) begin
+            apb_rsp_valid <= 1'b1;
+            apb_rsp_rdata <= {28'd0, irq_status_held, irq_status[0]};
             apb_rsp_error <= 1'b0;
         end else begin
             apb_rsp_valid <= ac_respond;

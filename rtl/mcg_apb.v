@@ -8,7 +8,7 @@ module mcg_apb (
     input  wire [15:0] apb_paddr,
     input  wire [31:0] apb_pwdata,
     output reg  [31:0] apb_prdata,
-    output reg         apb_pready,
+    output wire        apb_pready,
     output reg         apb_pslverr,
     output wire        apb_irq,
     input  wire        clk,
@@ -33,6 +33,7 @@ module mcg_apb (
 
     // pclk side
     reg  [1:0]  bus_state;
+    reg         pready_reg;
     reg         request;
     reg         hold_write;
     reg  [15:2] hold_addr;
@@ -50,10 +51,13 @@ module mcg_apb (
     wire        core_ready_seen;
     wire        core_running_seen;
     wire        core_ready_level;
+    wire        core_running_level;
     wire        core_open;
 
     // clk side
     wire        request_seen;
+    reg         core_started;
+    reg         request_open;
     reg         request_valid;
     reg         request_busy;
     reg         acknowledge;
@@ -66,8 +70,11 @@ module mcg_apb (
     wire        response_clk;
 
     // Bring core status into pclk
-    // These synchronizers are not reset by presetn, so an open handshake is still seen after it.
+    // These synchronizers are not reset by presetn, so an open handshake is still seen after it. The running
+    // level stays low from a core reset until the sweep after it ends, so pclk sees every core reset, however
+    // short.
     assign core_ready_level = core_ready & core_reset_n;
+    assign core_running_level = core_started & core_reset_n;
 
     cell_sync u_core_ready_sync (
         .clk     (pclk),
@@ -79,7 +86,7 @@ module mcg_apb (
     cell_sync u_core_reset_sync (
         .clk     (pclk),
         .reset_n (1'b1),
-        .d       (core_reset_n),
+        .d       (core_running_level),
         .q       (core_running_seen)
     );
 
@@ -107,32 +114,36 @@ module mcg_apb (
     assign abort = (bus_state == BUS_WAIT) & ~core_running_seen;
     assign refuse_now = ((bus_state == BUS_IDLE) & start & ~core_open) | ((bus_state == BUS_HOLD) & ~core_open);
 
+    // Gate ready with the APB reset, which asserts as soon as presetn falls (its synchronizer clears at once),
+    // so no transfer completes at a pclk edge at which the slave is in reset
+    assign apb_pready = pready_reg & apb_reset_n;
+
     // Run the bus state machine
     always @(posedge pclk) begin
         if (!apb_reset_n) begin
             bus_state <= BUS_IDLE;
-            apb_pready <= 1'b0;
+            pready_reg <= 1'b0;
             apb_pslverr <= 1'b0;
         end else begin
             case (bus_state)
                 BUS_IDLE: begin
                     if (start && !core_open) begin
-                        apb_pready <= 1'b1;
+                        pready_reg <= 1'b1;
                         apb_pslverr <= 1'b1;
                         bus_state <= BUS_DONE;
                     end else if (start && handshake_open) begin
-                        apb_pready <= 1'b0;
+                        pready_reg <= 1'b0;
                         bus_state <= BUS_HOLD;
                     end else if (start) begin
-                        apb_pready <= 1'b0;
+                        pready_reg <= 1'b0;
                         bus_state <= BUS_WAIT;
                     end else begin
-                        apb_pready <= 1'b1;
+                        pready_reg <= 1'b1;
                     end
                 end
                 BUS_HOLD: begin
                     if (!core_open) begin
-                        apb_pready <= 1'b1;
+                        pready_reg <= 1'b1;
                         apb_pslverr <= 1'b1;
                         bus_state <= BUS_DONE;
                     end else if (!handshake_open) begin
@@ -141,11 +152,11 @@ module mcg_apb (
                 end
                 BUS_WAIT: begin
                     if (abort) begin
-                        apb_pready <= 1'b1;
+                        pready_reg <= 1'b1;
                         apb_pslverr <= 1'b1;
                         bus_state <= BUS_DONE;
                     end else if (response_take) begin
-                        apb_pready <= 1'b1;
+                        pready_reg <= 1'b1;
                         apb_pslverr <= response_error;
                         bus_state <= BUS_DONE;
                     end
@@ -204,15 +215,33 @@ module mcg_apb (
     end
 
     // Bring the request into clk
+    // The synchronizer runs through a core reset, so the clk side sees a request left open from before it.
     cell_sync u_request_sync (
         .clk     (clk),
-        .reset_n (core_reset_n),
+        .reset_n (1'b1),
         .d       (request),
         .q       (request_seen)
     );
 
+    // Mark the core started once its sweep has ended, and hold off requests after a core reset
+    // After a core reset the clk side takes no request until it has seen the request low. pclk may still take
+    // the response of a handshake that the reset cut short, so it must not be reloaded until then.
+    always @(posedge clk) begin
+        if (!core_reset_n) begin
+            core_started <= 1'b0;
+            request_open <= 1'b0;
+        end else begin
+            if (core_ready) begin
+                core_started <= 1'b1;
+            end
+            if (!request_seen) begin
+                request_open <= 1'b1;
+            end
+        end
+    end
+
     // Refuse a request that the core can't take, without passing it on
-    assign request_load = request_seen & ~request_valid & ~request_busy & ~acknowledge;
+    assign request_load = request_open & request_seen & ~request_valid & ~request_busy & ~acknowledge;
     assign refuse = ~core_ready & ((request_load) | (request_valid & ~apb_req_taken));
     assign response_load = refuse | (request_busy & apb_rsp_valid);
 

@@ -45,9 +45,10 @@ module mcg_tap (
     reg  [31:0] dr_capture;
     reg  [31:0] dr_shifted;
     reg  [1:0]  test_control;
+    reg         bist_request;
     wire        done_seen;
     wire        active_seen;
-    reg         done_previous;
+    reg         done_sample;
     reg  [11:0] fail_sample;
 
     // Follow TMS through the 16 states
@@ -110,7 +111,7 @@ module mcg_tap (
         case (instruction)
             IDCODE: dr_capture = IDCODE_VALUE;
             TEST_CTRL: dr_capture = {30'd0, test_control};
-            BIST_STATUS: dr_capture = {18'd0, fail_sample, active_seen, done_seen};
+            BIST_STATUS: dr_capture = {18'd0, fail_sample, active_seen, done_sample};
             default: dr_capture = 32'd0;
         endcase
     end
@@ -143,17 +144,23 @@ module mcg_tap (
     end
 
     // Update the test control register
+    // The BIST request has a register of its own, loaded with the request bit only while the scan-mode bit is
+    // 0, so a request written with scan_mode never reaches the BIST controller, and no edge of TEST_CTRL can
+    // glitch it.
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
             test_control <= 2'b00;
+            bist_request <= 1'b0;
         end else if (state == TEST_LOGIC_RESET) begin
             test_control <= 2'b00;
+            bist_request <= 1'b0;
         end else if ((state == UPDATE_DR) && (instruction == TEST_CTRL)) begin
             test_control <= dr_shift[1:0];
+            bist_request <= dr_shift[0] & ~dr_shift[1];
         end
     end
 
-    assign tap_bist_request = test_control[0];
+    assign tap_bist_request = bist_request;
     assign tap_scan_mode = test_control[1];
 
     // Launch TDO on the rising edge with the bit that the next shift state presents
@@ -170,32 +177,35 @@ module mcg_tap (
         end
     end
 
-    // Bring BIST status into tck
-    // The status synchronizers run without a reset, so they track through trst_n.
-    cell_sync u_done_sync (
-        .clk     (tck),
-        .reset_n (1'b1),
-        .d       (bist_done),
-        .q       (done_seen)
-    );
+    // Bring BIST status into tck through two-flop synchronizers that trst_n clears at once, tck running or not,
+    // so that no power-up value can look like a rise of done
+    reg [1:0] done_sync;
+    reg [1:0] active_sync;
 
-    cell_sync u_active_sync (
-        .clk     (tck),
-        .reset_n (1'b1),
-        .d       (bist_active),
-        .q       (active_seen)
-    );
+    always @(posedge tck or negedge trst_n) begin
+        if (!trst_n) begin
+            done_sync <= 2'b00;
+            active_sync <= 2'b00;
+        end else begin
+            done_sync <= {done_sync[0], bist_done};
+            active_sync <= {active_sync[0], bist_active};
+        end
+    end
 
-    // Sample the fail bits once as done rises, when they have long settled.
+    assign done_seen = done_sync[1];
+    assign active_seen = active_sync[1];
+
+    // Sample the fail bits once as done rises, when they have long settled. BIST_STATUS shows done_sample, which
+    // is loaded in the same edge as fail_sample, so every capture that shows done carries that run's fail bits.
     // Both registers hold in Test-Logic-Reset, so that trst_n releases them while their next state equals
     // the reset value, however done_seen stands.
     always @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
-            done_previous <= 1'b0;
+            done_sample <= 1'b0;
             fail_sample <= 12'd0;
         end else if (state != TEST_LOGIC_RESET) begin
-            done_previous <= done_seen;
-            if (done_seen && !done_previous) begin
+            done_sample <= done_seen;
+            if (done_seen && !done_sample) begin
                 fail_sample <= bist_fail;
             end
         end

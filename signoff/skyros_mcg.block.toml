@@ -86,8 +86,8 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives each 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.state", "u_tap.ir_shift", "u_tap.instruction", "u_tap.dr_shift", "u_tap.test_control", "u_tap.jtag_tdo", "u_tap.done_previous", "u_tap.fail_sample"]
-reason = "trst_n resets the TAP asynchronously as IEEE 1149.1 allows. The TAP leaves reset in Test-Logic-Reset and stays there while TMS is high, and there each of these registers holds its reset value (the BIST status sample too, which is frozen in Test-Logic-Reset), so the tck edge that first sees the release does not matter"
+to = ["u_tap.state", "u_tap.ir_shift", "u_tap.instruction", "u_tap.dr_shift", "u_tap.test_control", "u_tap.bist_request", "u_tap.jtag_tdo", "u_tap.done_sample", "u_tap.fail_sample", "u_tap.done_sync*", "u_tap.active_sync*"]
+reason = "trst_n resets the TAP asynchronously as IEEE 1149.1 allows. The TAP leaves reset in Test-Logic-Reset and stays there while TMS is high, and there each of these registers holds its reset value (the BIST status sample too, which is frozen in Test-Logic-Reset), so the tck edge that first sees the release does not matter. The BIST status synchronizers are cleared by trst_n as well, so that no power-up value reads as a finished run; they sample levels that are asynchronous to tck anyway, and the sample registers behind them stay frozen until the TAP leaves Test-Logic-Reset"
 
 # core reset state into pclk
 [[crossing]]
@@ -104,8 +104,8 @@ reason = "four-phase handshake, each level held until the other side's synchroni
 # core ready into pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_intake.core_ready_reg"]
-reason = "level synchronized into pclk. Its AND gate with the synchronized core reset cannot glitch, because the ready register is cleared by that reset and rises only on a later clk edge"
+from = ["u_intake.core_ready_reg", "u_apb.core_started"]
+reason = "levels synchronized into pclk. Each one's AND gate with the synchronized core reset cannot glitch, because the register is cleared by that reset and rises only on a later clk edge. The core-started level stays low from a core reset until the sweep ends, hundreds of clk cycles, so pclk sees every core reset"
 
 # interrupt level
 [[crossing]]
@@ -116,7 +116,7 @@ reason = "registered level interrupt, synchronized into pclk"
 # BIST request and done
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.test_control[0]", "u_mbist.bist_done"]
+from = ["u_tap.bist_request", "u_mbist.bist_done"]
 reason = "levels that stay put for many cycles of the receiving clock, synchronized into clk and into tck"
 
 # APB request word
@@ -131,7 +131,7 @@ reason = "the word is loaded in the pclk edge that raises the request and not re
 scheme = "qualified"
 from = ["u_apb.response_data", "u_apb.response_error"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
-reason = "the response is loaded in the clk edge that raises the acknowledge and held until the next request, and pclk takes it only when the synchronized acknowledge is seen"
+reason = "the response is loaded in the clk edge that raises the acknowledge and held until the next request, and pclk takes it only when the synchronized acknowledge is seen. After a core reset the clk side takes no request until it has seen the request low, so a response that pclk may still take from a handshake cut short by the reset is never reloaded under it"
 
 # BIST fail bits
 [[crossing]]

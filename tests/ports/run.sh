@@ -67,7 +67,7 @@ fingerprint() {
     git rev-parse "$reference^{commit}" || echo "no commit $reference"
     grep -h "localparam .* \(ID_VALUE\|IDCODE_VALUE\) = " "$design_root"/rtl/*.v
     verilator --version
-    cat "$work/$1.runs" tb/* tests/cases_tb.sv tests/cases/* "$here/port_probe.sv" "$0" \
+    cat "$work/$1.runs" tb/* tests/cases_tb.sv tests/cases/* "$here/port_probe.sv" "$0" "$here/reference_mends.patch" \
       tests/scan_shift/clock_gate.v tests/scan_shift/cell_models.sh
   } 2>&1 | sha256sum | cut -d' ' -f1
 }
@@ -89,6 +89,15 @@ if [ "$compare" != 0 ]; then
   git archive "$reference" rtl macros design.json | tar -x -C "$reference_work/tree" \
     || finish "cannot extract rtl, macros and design.json of $reference"
   echo "Reference $(git rev-parse --short "$reference") extracted to $reference_work/tree"
+
+  # Apply the port-fault mends, which change behaviour at the ports on purpose
+  mends=${PORTS_REFERENCE_PATCH-$here/reference_mends.patch}
+  if [ -n "$mends" ]; then
+    [ -f "$mends" ] || finish "$mends does not exist"
+    patch --batch --forward --silent -p1 -d "$reference_work/tree" < "$mends" 2>&1 \
+      || finish "cannot apply $mends to the reference"
+    echo "Reference patched with $mends"
+  fi
 
   # Give the reference the design's version fields, so that the ID and IDCODE reads compare equal
   for field in ID_VALUE IDCODE_VALUE; do
