@@ -2,7 +2,10 @@
 """Skyros-MCG directed case stimulus"""
 
 import argparse
+import math
 import os
+
+from mcg_model import CLK_PS, COUNTER_MAX, ENTRY_COPIES, PCLK_PS, STREAM_DELAY, apb_slot, apb_slots
 
 TICK = 1024
 APB_STEP = 120
@@ -1166,10 +1169,129 @@ def reset_apb():
     return c
 
 
-# Counter saturation needs about 262,000 copies of 16,383 bytes to one session, so no case reaches it.
+# admitted copies of one original against the entry's count
+def sibling_limit():
+    c = Case("sibling_limit", "an original holds at most 511 admitted copies; the free comes with the last release")
+    c.config(150, pool=7, rate=0xFFFF)
+    lengths = [1 + index % 7 for index in range(600)]
+
+    c.frame(1)
+    c.note(f"600 copies of one original: the first {ENTRY_COPIES} are admitted, the rest dropped")
+    for length in lengths:
+        c.cpy(150, length, 0xC0DE, gap=1)
+    c.wait(16)
+    c.rd(state_tokens(150))
+    c.rd(pool_occ(7))
+    c.rd(state_occ(150))
+    c.rd(STATUS)
+
+    c.note(f"one release for each admitted copy; the {ENTRY_COPIES}th sends free")
+    for length in lengths[:ENTRY_COPIES]:
+        c.rel(150, length, 0xC0DE, gap=1)
+    c.wait(16)
+    c.rd(ERR_RELEASE)
+    c.rd(pool_occ(7))
+    c.rd(state_occ(150))
+    c.rd(count_admit(150))
+    c.rd(count_drop(150))
+
+    c.frame(4)
+    c.note(f"exactly {ENTRY_COPIES} copies, all admitted")
+    for length in lengths[:ENTRY_COPIES]:
+        c.cpy(150, length, 0xC0DF, gap=1)
+    c.wait(16)
+    c.rd(pool_occ(7))
+    for length in lengths[:ENTRY_COPIES]:
+        c.rel(150, length, 0xC0DF, gap=1)
+    c.wait(16)
+    c.rd(ERR_RELEASE)
+    c.rd(pool_occ(7))
+    c.rd(state_occ(150))
+    c.rd(count_admit(150))
+    c.rd(count_drop(150))
+    c.rd(IRQ_STATUS)
+    c.rd(STATUS)
+    return c
+
+
+# Copy stream of a saturation phase: 80 copies of length 0, except the 41st
+SATURATE_SESSION = 200
+SATURATE_COPIES = 80
+SATURATE_INDEX = 40
+SATURATE_LENGTH = 5
+
+
+# One phase: an IRQ_STATUS access in a stream of copies whose 41st saturates the counter
+def saturate_phase(c, access, distance, handle):
+    # Leave the earlier of the access's two possible slots free, so that every copy is either before the access or
+    # after it in both cases. distance copies up to the saturating one go before it, and distance 0 puts that copy
+    # first after it.
+    ahead = SATURATE_INDEX + distance
+
+    # Take the start, over one period of the clocks' phase pattern, whose earlier slot holds for the most skews at
+    # the case start, so that the access is distance slots after the saturating copy in nearly every run
+    best = None
+    for start in range(c.cycle, c.cycle + PCLK_PS // math.gcd(CLK_PS, PCLK_PS)):
+        low, high = apb_slots(start)
+        if high != low + 1 or low - STREAM_DELAY[0] - ahead < c.cycle:
+            continue
+        early = sum(1 for skew in range(0, CLK_PS + 1, 10) if apb_slot(start, skew) == low)
+        if best is None or early > best[0]:
+            best = (early, start, low)
+    _, start, low = best
+    first = low - STREAM_DELAY[0] - ahead
+
+    c.cycle = start
+    if access == "read":
+        c.put("rd", IRQ_STATUS)
+    else:
+        c.put("wr", IRQ_STATUS, 1)
+    for index in range(SATURATE_COPIES):
+        c.cycle = first + index + (index >= ahead)
+        c.put("cpy", SATURATE_SESSION, 0, SATURATE_LENGTH if index == SATURATE_INDEX else 0, handle)
+    c.cycle = max(c.cycle + 16, start + APB_STEP)
+
+
+# counter saturation and IRQ_STATUS[0] in dispatch order
+# Saturating a counter takes 262,161 copies (about 240 us of simulated time), so only this case does it, once.
+def irq_saturate():
+    c = Case("irq_saturate", "IRQ_STATUS[0]: reads and clears next to the copy that saturates a counter")
+    c.wr(IRQ_ENABLE, 1)
+
+    c.note(f"copies of disabled session {SATURATE_SESSION} bring its dropped bytes to 2^32 - 1 without saturating")
+    whole, rest = divmod(COUNTER_MAX, 16383)
+    for _ in range(whole):
+        c.cpy(SATURATE_SESSION, 16383, 0x5000, gap=1)
+    c.cpy(SATURATE_SESSION, rest, 0x5000)
+    c.wait(40)
+    c.rd(IRQ_STATUS)
+    c.irq()
+
+    c.note("reads in the slot just before the saturating copy and 1, 2, 3, 4 and 8 slots after it, or one slot later")
+    handle = 0x5001
+    for distance in (0, 1, 2, 3, 4, 8):
+        c.wr(IRQ_STATUS, 1)
+        saturate_phase(c, "read", distance, handle)
+        c.rd(IRQ_STATUS)
+        handle += 1
+    c.irq()
+
+    c.note("a write of 1 just before the saturating copy leaves the bit set; one slot after it (or two), it clears it")
+    saturate_phase(c, "clear", 0, handle)
+    c.rd(IRQ_STATUS)
+    c.irq()
+    saturate_phase(c, "clear", 1, handle + 1)
+    c.rd(IRQ_STATUS)
+    c.irq()
+
+    c.rd(count_admit(SATURATE_SESSION))
+    c.rd(count_drop(SATURATE_SESSION))
+    return c
+
+
 CASES = [admit_basic, meter, refill, session_threshold, pool_pref, siblings, errors_irq, counters, apb_regs,
          config_commit, subpool_change, table_siblings, dropped_first, back_to_back,
-         read_behind, table_queue, table_irq, irq_fill_clear, reset_core, reset_apb]
+         read_behind, table_queue, table_irq, irq_fill_clear, reset_core, reset_apb, sibling_limit, irq_saturate]
 
 
 def main():

@@ -15,12 +15,18 @@ releases every copy, writes 1 to IRQ_STATUS[3], and repeats the whole race until
 most RACE_TRIES times. The case clock stands still while it runs, and the session's tokens and counters are unknown
 afterwards.
 
+Until the first race or core reset of a case, an APB access is dispatched in a window that follows from the
+testbench's clocks and its start of the case, two adjacent cycles for most start cycles. After that it may be
+dispatched anywhere in APB_SPAN. Its order with a copy is defined where their exact windows do not meet.
+
 rst holds rst_n low for length clk cycles, and the testbench then counts the first cycle with both ready outputs high
 as cycle + span. prst holds presetn low for length pclk cycles. A pslverr of 2 marks an access that presetn cuts, whose
 response the testbench must not see.
 """
 
 import argparse
+import functools
+import heapq
 import sys
 
 # Keep tick-dependent events inside cycles 40 to 720 of each frame, counted from the first ready cycle, because the
@@ -37,6 +43,22 @@ FREE_DELAY = (6, 14)
 VERDICT_DELAY = 7
 IRQ_LAG = 60
 FIFO_WORDS = 28
+
+# Testbench clocks in ps. The clk period of 0.909 ns runs at 910 ps in simulation, because its 454.5 ps half period
+# is rounded to the 1 ps precision.
+CLK_PS = 910
+PCLK_PS = 5000
+
+# The testbench releases presetn on a falling pclk edge and rst_n on the next falling clk edge, up to one clk period
+# later, and cycle 0 starts 258.5 clk periods after rst_n rises. An access started in a case cycle has its setup
+# phase on the next rising pclk edge, the slave raises its request one pclk period later, and the intake dispatches
+# it four cycles after the first rising clk edge that follows (two synchronizer flops, the request register and
+# the intake latch).
+CASE_START_PS = 258 * CLK_PS + CLK_PS // 2
+APB_DISPATCH = 4
+
+# A copy stream that has waited this long may lose a slot to a forced refresh
+REFRESH_WAIT = 1 << 15
 
 # Keep a table fill this many cycles clear of an IRQ_STATUS access dispatched before it, because the fill sets bit 3
 # a few cycles after its dispatch and the access reads or clears it at the end of the pipeline.
@@ -67,9 +89,63 @@ COUNTER_MAX = (1 << 32) - 1
 ERROR_MAX = (1 << 16) - 1
 TOKEN_MAX = (1 << 24) - 1
 
+# Admitted copies that one table entry holds before its original drops further copies
+ENTRY_COPIES = 511
+
 
 class CaseError(Exception):
     pass
+
+
+# Dispatch cycle of an APB access started in a case cycle, for one skew in ps between the falling pclk edge that
+# releases presetn and the falling clk edge that releases rst_n
+def apb_slot(cycle, skew):
+    start = cycle * CLK_PS + CLK_PS // 2
+    rise = PCLK_PS // 2 - CASE_START_PS - skew
+    setup = rise + ((start - rise) // PCLK_PS + 1) * PCLK_PS
+    launch = setup + PCLK_PS
+    return launch // CLK_PS + 1 + APB_DISPATCH
+
+
+# Dispatch cycles of an APB access, earliest and latest, while the pclk phase is the one that the case started with.
+# The skew is stepped by half the 10 ps grid, so that an edge that meets another counts both ways.
+@functools.lru_cache(maxsize=None)
+def apb_slots(cycle):
+    slots = [apb_slot(cycle, skew) for skew in range(-5, CLK_PS + 10, 5)]
+    return min(slots), max(slots)
+
+
+# Exact dispatch window of a copy and the first cycle of its stream since the intake last had an idle slot, or no
+# window where the model cannot tell it
+def copy_slots(natural, previous_high, previous, start, apb_floor, release_high):
+    busy = previous[1] if previous is not None else previous_high
+    if apb_floor is not None:
+        busy = max(busy, apb_floor[1] - 1)
+    if natural > busy + 1:
+        slots, start = (natural, natural), natural
+    elif previous is None or start is None:
+        return None, start
+    else:
+        slots = (max(natural, previous[0] + 1), max(natural, previous[1] + 1))
+        if apb_floor is not None:
+            slots = (max(slots[0], apb_floor[0]), max(slots[1], apb_floor[1]))
+
+    # Trust it while the prefetch passes every word on, no release has shared the stream's slots and no refresh
+    # can have waited long enough to take one
+    if slots[1] - natural > 2 or release_high >= start or natural - start >= REFRESH_WAIT:
+        return None, start
+    return slots, start
+
+
+# Whether a copy and an APB access have one dispatch order, from their exact windows
+def ordered(first, first_slots, then, then_slots):
+    if first_slots is None or then_slots is None:
+        return False
+    if first == "apb" and then == "copy":
+        return first_slots[1] <= then_slots[0]
+    if first == "copy" and then == "apb":
+        return first_slots[1] < then_slots[0]
+    return False
 
 
 class Config:
@@ -188,7 +264,8 @@ class Model:
         extra = max(charge - entry.charge, 0)
         limit = self.pool_limit[pool]
         pool_ok = self.pool_occupancy[pool] + extra <= limit - config.pref * (limit >> 3)
-        admit = config.enable and kind != 3 and meter_ok and session_ok and pool_ok
+        room = entry.count < ENTRY_COPIES
+        admit = config.enable and kind != 3 and meter_ok and session_ok and pool_ok and room
 
         if admit:
             self.tokens[session] -= charge
@@ -221,6 +298,8 @@ class Model:
             taking = True
         else:
             taking = None
+        if taking is False:
+            return
 
         # Count the other entries held when the copy is dispatched, at least and at most
         held_least = held_most = 0
@@ -233,7 +312,7 @@ class Model:
             elif low <= other.free_window[1]:
                 held_most += 1
 
-        if taking is False or held_most < self.depth - 1:
+        if held_most < self.depth - 1:
             return
         if taking is None or held_least < self.depth - 1:
             raise CaseError(f"line {event.line}: whether this copy fills the table depends on when an entry frees")
@@ -496,7 +575,7 @@ def apb_reset_effects(events):
     return cut, after, quiet
 
 
-def schedule(model, events):
+def schedule(model, events, phase_known=False):
     queues = {source: [e for e in events if e.source == source] for source in ("copy", "release", "apb", "irq", "race")}
     for source, queue in queues.items():
         for before, after in zip(queue, queue[1:]):
@@ -511,7 +590,13 @@ def schedule(model, events):
     previous = {"copy": (-10, -10), "release": (-10, -10)}
     last_high = {source: -1 for source in queues}
 
-    # Take the earliest event next; windows of different sources must not overlap.
+    # Exact dispatch windows of copies and APB accesses, where the model knows them
+    last_slots = {source: None for source in queues}
+    stream_start = None
+    apb_floor = None
+
+    # Take the earliest event next; windows of different sources must not overlap, except where the exact windows
+    # of a copy and an APB access give one order.
     while any(position[s] < len(queues[s]) for s in queues):
         candidates = []
         model.waiting_since = None
@@ -519,11 +604,16 @@ def schedule(model, events):
             if position[source] >= len(queues[source]):
                 continue
             event = queues[source][position[source]]
+            natural = event.cycle + STREAM_DELAY[0]
             if event.cycle >= previous[source][1]:
-                low = high = event.cycle + STREAM_DELAY[0]
+                low = high = natural
             else:
-                low = max(event.cycle + STREAM_DELAY[0], previous[source][0] + 1)
+                low = max(natural, previous[source][0] + 1)
                 high = max(event.cycle + STREAM_DELAY[1], previous[source][1] + 1)
+            slots = None
+            if source == "copy":
+                slots, event.stream_start = copy_slots(natural, previous[source][1], last_slots["copy"],
+                                                       stream_start, apb_floor, last_high["release"])
             entry = None
             if source == "copy":
                 handle = event.fields[3]
@@ -540,18 +630,23 @@ def schedule(model, events):
                         continue
                     low = max(low, entry.free_window[0])
                     high = max(high, entry.free_window[1])
-            candidates.append((low, high, source, event, entry))
+                    if slots is not None and entry.free_window[1] >= slots[0]:
+                        slots = None
+            candidates.append((low, high, source, event, entry, slots))
         if position["apb"] < len(queues["apb"]):
             event = queues["apb"][position["apb"]]
             if event in after_reset:
                 # The slave holds an access after presetn until the core has finished the cut one
                 begin = max(event.cycle, after_reset[event])
-                candidates.append((begin + APB_SPAN[0], begin + 2 * APB_SPAN[1], "apb", event, None))
+                candidates.append((begin + APB_SPAN[0], begin + 2 * APB_SPAN[1], "apb", event, None, None))
+            elif phase_known and event not in cut:
+                slots = apb_slots(event.cycle)
+                candidates.append((slots[0], slots[1], "apb", event, None, slots))
             else:
-                candidates.append((event.cycle + APB_SPAN[0], event.cycle + APB_SPAN[1], "apb", event, None))
+                candidates.append((event.cycle + APB_SPAN[0], event.cycle + APB_SPAN[1], "apb", event, None, None))
         if position["race"] < len(queues["race"]):
             event = queues["race"][position["race"]]
-            candidates.append((event.cycle, event.cycle, "race", event, None))
+            candidates.append((event.cycle, event.cycle, "race", event, None, None))
         if position["irq"] < len(queues["irq"]):
             event = queues["irq"][position["irq"]]
             if event in quiet:
@@ -559,21 +654,33 @@ def schedule(model, events):
                 model.emit(f"irq 0 {event.cycle:x}")
                 position["irq"] += 1
                 continue
-            candidates.append((event.cycle - IRQ_LAG, event.cycle, "irq", event, None))
+            candidates.append((event.cycle - IRQ_LAG, event.cycle, "irq", event, None, None))
         if not candidates:
             raise CaseError("a copy waits for an entry and nothing follows that can free one")
 
-        candidates.sort(key=lambda c: c[0])
-        low, high, source, event, entry = candidates[0]
+        candidates.sort(key=lambda c: c[5][0] if c[5] is not None else c[0])
+        low, high, source, event, entry, slots = candidates[0]
         for other in candidates[1:]:
+            if ordered(source, slots, other[2], other[5]):
+                continue
             if other[0] <= high:
                 raise CaseError(f"lines {event.line} and {other[3].line}: dispatch order is not defined")
         for other, other_high in last_high.items():
-            if other != source and other_high >= low:
+            if other == source or ordered(other, last_slots[other], source, slots):
+                continue
+            if other_high >= low:
                 raise CaseError(f"line {event.line}: dispatch overlaps an earlier {other} event")
             if source == "race" and other_high + RACE_SETTLE > low:
                 raise CaseError(f"line {event.line}: a race must start {RACE_SETTLE} cycles after every earlier event")
 
+        # Keep the exact windows, in which an APB access delays every copy behind it
+        last_slots[source] = slots
+        if source == "copy":
+            stream_start = event.stream_start
+        elif source == "apb" and slots is not None:
+            apb_floor = (slots[0] + 1, slots[1] + 1)
+        elif source == "race":
+            phase_known = False
         event.window = (low, high)
         if source == "copy":
             model.copy(event, entry)
@@ -591,10 +698,14 @@ def schedule(model, events):
         position[source] += 1
 
     # FIFO room
+    # Words whose dispatch ends before a transfer are dropped from the heap, since transfers come in cycle order.
     for source in ("copy", "release"):
-        queue = queues[source]
-        for index, event in enumerate(queue):
-            held = sum(1 for other in queue[:index] if other.window[1] >= event.cycle)
+        ahead = []
+        for event in queues[source]:
+            while ahead and ahead[0] < event.cycle:
+                heapq.heappop(ahead)
+            held = len(ahead)
+            heapq.heappush(ahead, event.window[1])
             if held > FIFO_WORDS:
                 raise CaseError(f"line {event.line}: {held} words queued, the stream may be held back")
 
@@ -612,7 +723,7 @@ def simulate(depth, events):
         model.staged_low = staged
         model.output = output
         if reset is None:
-            schedule(model, [e for e in rest if e.cycle >= origin])
+            schedule(model, [e for e in rest if e.cycle >= origin], phase_known=origin == 0)
             break
 
         start = reset.cycle
@@ -646,7 +757,7 @@ def simulate(depth, events):
                 raise CaseError(f"line {event.line}: {event.source} event too close to the rst_n pulse of line {reset.line}")
 
         # Check that everything before the reset leaves before it
-        schedule(model, before)
+        schedule(model, before, phase_known=origin == 0)
         for event in before:
             if event.source in ("copy", "release") and event.window[1] + VERDICT_DELAY > start - 3:
                 raise CaseError(f"line {event.line}: output may be cut by the rst_n pulse of line {reset.line}")
