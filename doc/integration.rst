@@ -81,7 +81,9 @@ Each clock enters at its own pin and has its own tree inside the block. The cons
 setup and 8 ps of hold uncertainty, and derate cells and nets by 5% early and late. Every crossing between clocks is
 a synchronizer, or a word held stable under a synchronized request, and is bounded by the faster clock's period
 with no hold check. No clock groups are used. In shift mode the tester drives ``clk`` and ``pclk`` in phase, and the
-chains cross between them through lockup latches.
+chains cross between them through lockup latches. ``pclk`` may run slower than 200 MHz, down to 80 MHz, where an
+access made as the ready outputs rise at the end of a sweep is still carried out (interface specification, APB
+registers); the constraints time it at 200 MHz.
 
 Revision B gates the memory clocks. Each of the 22 memory clock pins is driven by a clock gate of its own in the
 memory wrapper, one for each port of a two-port macro. It opens in the cycles in which its port is accessed, or for
@@ -109,8 +111,10 @@ same cycle.
 No release order is required. The testbenches release ``presetn``, then ``trst_n``, then ``rst_n``. Release
 ``trst_n`` with ``jtag_tms`` high, or with ``tck`` still. The TAP then stays in Test-Logic-Reset, where every TAP
 register, the sampled BIST status included, keeps its reset value. After ``rst_n`` the block runs a 256-cycle
-initialization sweep and raises its ready outputs about 260 cycles after the release. An APB access in most of the
-sweep completes at once with ``apb_pslverr``, as the interface specification details.
+initialization sweep and raises its ready outputs at the 258th rising edge of ``clk`` after the release, so the first
+word is taken at the 259th. An APB access in most of the sweep completes at once with ``apb_pslverr``, as the
+interface specification details. ``apb_pready`` is gated by the APB reset synchronizer, which asserts as soon as
+``presetn`` falls, so no transfer completes while ``presetn`` is asserted.
 
 In the scan modes ``scan_mode`` bypasses both synchronizers, and ``rst_n`` and ``presetn`` drive the resets
 directly. The chip's test logic must then control them as the pattern requires.
@@ -229,7 +233,7 @@ the tester drives ``scan_en``, ``scan_in`` and ``clk`` and ``pclk`` in phase at 
 not pass the block's TAP through Test-Logic-Reset meanwhile. ``scan_out`` is held at 0 while ``scan_mode`` is 0, so
 the scan outputs are constant in functional mode.
 
-BIST is started through TEST_CTRL, runs at ``clk`` and takes about 2,600 core cycles. The instance stops taking
+BIST is started through TEST_CTRL and runs at ``clk``, 2,566 core cycles in BIST mode. The instance stops taking
 words while it drains and runs, and every SRAM word reads zero afterwards, so software must write the session
 configuration again. The test mode guide gives both procedures and their cycle counts. Once the BIST start bit is
 set it must stay set for at least 16 core cycles: the drain that empties the core before BIST mode assumes that the

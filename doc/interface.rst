@@ -10,10 +10,13 @@ metal only on the same base layers. It adds the table-filled interrupt (``IRQ_ST
 ``IRQ_ENABLE[3]``) and raises the version fields of ``ID`` and of the TAP's IDCODE. Revision B carries release 1.3's
 function on new base layers and raises the version fields again. It also gates the memory clocks, each port of a
 macro on its own clock gate, to save power. The gating is not seen at the ports or registers, and function, port
-timing, latency and throughput are those of release 1.3. Revision C is a new set of masks with revision B's
-function, signed off in two speed grades: ``clk`` at 1.1 GHz with revision B's port budgets, and at 1.2 GHz with
+timing, latency and throughput are those of release 1.3. Revision C is a new set of masks, signed off in two speed grades: ``clk`` at 1.1 GHz with revision B's port budgets, and at 1.2 GHz with
 each egress budget at the same share of the shorter period (integration notes, Port budgets). Its version fields are raised
-again, the same in both grades. Everything else is the same in all four, and where they differ the release is named.
+again, the same in both grades. Its function differs from revision B's in five points, each given below as revision
+C's: the BIST status after power-up and after ``trst_n`` (TAP), ``apb_pready`` while ``presetn`` is asserted (Resets
+alone), TEST_CTRL written with both bits set (TAP), the limit of 511 admitted copies of one original (Egress streams)
+and the order of ``IRQ_STATUS[0]`` (Interrupts). Everything else is the same in all four, and where they differ the
+release is named.
 The integration notes give the power of release 1.3 and revision B.
 
 ======================= ============== ============== ============== ==============
@@ -53,7 +56,7 @@ port               dir   width  clock   meaning
 ``bm_type``        out   2      clk     type of the copy or release
 ``bm_length``      out   14     clk     admitted length (admit, truncated), requested length (drop), release length (free)
 ``bm_handle``      out   21     clk     original-packet handle
-``pclk``           in    1              APB clock, 200 MHz
+``pclk``           in    1              APB clock, 200 MHz (80 MHz at least)
 ``presetn``        in    1              APB reset, active low, asynchronous assertion
 ``apb_psel``       in    1      pclk    APB3 select
 ``apb_penable``    in    1      pclk    APB3 enable
@@ -82,6 +85,7 @@ Egress streams
 --------------
 
 A word is transferred on a rising edge of ``clk`` where valid and ready are both high. Valid must not wait for ready.
+Valid may fall before its word is taken, and a word that is withdrawn that way has no effect.
 Each stream accepts one word per cycle while ready is high. Ready is low while ``rst_n`` is asserted (it falls in the
 same cycle as ``rst_n``), during the 256-cycle initialization sweep after reset and after BIST, while the block drains
 for BIST and while it is in BIST mode, and when the stream's FIFO has no room.
@@ -94,7 +98,15 @@ stimulus:
 2. A release of a copy of an original is sent only after every copy request of that original has had its verdict on
    ``bm_*``. The two FIFOs let a release overtake an older copy request, so the block cannot order them itself.
 3. An original is released at most once for each admitted copy, and its handle is not reused for another original
-   before its free has been sent.
+   before its free has been sent. An original none of whose copies was admitted gets no free. Its handle may be used
+   again once a copy with another handle has been sent after its last copy, because until then a copy with the same
+   handle is taken as its sibling, with its sub-pool. After ``rst_n`` or BIST the table is empty and no free comes for
+   the originals that it held. Their handles may be used again once the egress pipeline has sent every release that
+   it still sends for their copies (each counts a release error), because a release that comes after the reuse would
+   be taken for the new original.
+
+An original holds at most 511 admitted copies not yet released. A further copy of it is dropped: its verdict is drop,
+its tokens are left unchanged, its length counts as dropped bytes and the table does not change.
 
 With rule 1 at most one original in the table is still receiving copies. Without it the block can hang: with originals
 1 to 65 each needing two copies and all first copies sent first, the first copy of original 65 waits for an entry, the
@@ -148,15 +160,19 @@ reset                    outcome
 ``rst_n`` alone          Ready falls in the same cycle. Words in the FIFOs and the pipeline are lost without
                          verdicts, and ``bm_valid`` is low from the next rising edge of ``clk``. The table,
                          sub-pool occupancies, error counts, status and limits are reset, and the sweep
-                         clears every configuration, state and counter word. Ready rises after the sweep
-                         (about 260 cycles after ``rst_n`` rises). Releases of copies admitted before the
+                         clears every configuration, state and counter word, the configuration staging
+                         register and the dropped bytes held for COUNT_DROP. Ready rises at the 258th
+                         rising edge of ``clk`` after ``rst_n`` rises, so the first word is taken at the
+                         259th, for every phase of the release. Releases of copies admitted before the
                          reset find no entry and count release errors. An APB access waiting on the core
-                         completes with ``apb_pslverr``, as does every access until the last 32 cycles of the sweep;
-                         an access that reaches the core in those cycles waits for the sweep and is
-                         carried out. The TAP
-                         and a BIST request held in it are unaffected; a held request is served after the
-                         sweep.
-``presetn`` alone        The APB slave returns to idle with ``apb_irq`` low. ``apb_pready`` is low while
+                         completes with ``apb_pslverr``, as does every access whose setup edge comes
+                         earlier than 30 ``clk`` cycles less two ``pclk`` cycles before ready rises (19
+                         ``clk`` cycles with ``clk`` at 1.1 GHz and ``pclk`` at 200 MHz). A later access
+                         waits for the sweep and is carried out. The TAP and a BIST request held in it are
+                         unaffected; a held request is served after the sweep.
+``presetn`` alone        The APB slave returns to idle. Every register keeps its value. ``apb_irq`` falls
+                         at the first ``pclk`` edge after ``presetn`` falls and shows the interrupt level
+                         again from the fourth ``pclk`` edge after ``presetn`` rises. ``apb_pready`` is low while
                          ``presetn`` is asserted and for the two ``pclk`` cycles of its synchronizer, so no
                          transfer completes in reset, and is high from the first idle cycle after. An
                          access already passed to the core completes there (a write takes effect) and its
@@ -175,8 +191,10 @@ APB registers
 -------------
 
 The APB slave is APB3 with wait states. Every access is passed to the core clock and is carried out as an event in the
-dispatch order, so it costs intake one cycle and sees traffic in a defined order. An access takes about 8 ``pclk``
-cycles. While the core is in reset, running its sweep, draining for BIST or in BIST mode, an access completes at once
+dispatch order, so it costs intake one cycle and sees traffic in a defined order. An access takes 6 ``pclk`` cycles from its setup
+edge to the edge that completes it, with ``clk`` at 1.1 GHz and ``pclk`` at 200 MHz, idle or under full traffic (5 when
+the setup edge falls just before a ``clk`` edge). With ``clk`` at 1.2 GHz it takes 5, and 6 for ``IRQ_STATUS`` and
+COUNT_ADMIT reads. While the core is in reset, running its sweep, draining for BIST or in BIST mode, an access completes at once
 with ``apb_pslverr`` high and has no effect. An access that the core has already taken when the drain starts completes
 normally, and one that a core reset interrupts completes with ``apb_pslverr``. An access to an address that is not listed below, or a write to a
 read-only or read-and-clear (RC) register, completes with ``apb_pslverr`` high and has no effect; a read then returns
@@ -187,7 +205,7 @@ address        name              type  content
 ============== ================= ===== ==========================================================================
 0x0000         ID                RO    [31:24] 0x4D, [23:16] version (0x01 in release 1.2, 0x02 in release 1.3,
                                        0x03 in revision B, 0x04 in revision C), [7:0] ``INFLIGHT_DEPTH``
-0x0008         STATUS            RO    [0] table full, [1] an original waits for an entry
+0x0008         STATUS            RO    [0] table full, [1] an original waits for an entry (see below)
 0x000C         IRQ_STATUS        W1C   [0] a counter saturated, [1] reserved-type copy, [2] release error,
                                        [3] the in-flight table filled (from release 1.3)
 0x0010         IRQ_ENABLE        RW    [3:0] enables for IRQ_STATUS, reset 0 (bit 3 from release 1.3)
@@ -202,14 +220,18 @@ address        name              type  content
 0x2004 + 8s    STATE_OCC[s]      RO    [23:0] occupancy of session s
 0x4000 + 8s    COUNT_ADMIT[s]    RC    admitted bytes of session s; the read clears the whole counter
                                        word and holds its dropped bytes for COUNT_DROP
-0x4004 + 8s    COUNT_DROP[s]     RO    dropped bytes held by the last COUNT_ADMIT read (any session), reset 0
+0x4004 + 8s    COUNT_DROP[s]     RO    dropped bytes held by the last COUNT_ADMIT read (any session), cleared by
+                                       ``rst_n``, kept through BIST
 ============== ================= ===== ==========================================================================
 
 ``apb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero over bits 3:0 (bits 2:0 in release 1.2), seen
 through a two-flop synchronizer into ``pclk``.
+``STATUS`` gives both flags as they stand six cycles after the read's dispatch slot, so it can include copies
+dispatched up to five slots after the read.
 A write of the low configuration half changes nothing until the high half of any session is written, which commits
 ``{high, staged low}`` to that session. A committed word with the enable bit set also sets the session's tokens to its
 burst and its stamp to the current tick. Reading a configuration half reads the stored word, not the staging register.
+``rst_n`` clears the staging register, and BIST leaves it as it was.
 To read a counter pair consistently, read COUNT_ADMIT and then COUNT_DROP with no other counter read between them.
 
 Interrupts
@@ -217,6 +239,12 @@ Interrupts
 
 Each ``IRQ_STATUS`` bit is set by its event and stays set until software writes 1 to it. A write of 0 leaves the bit
 as it is. ``rst_n`` clears every bit, and so does the block when it leaves BIST mode.
+
+``IRQ_STATUS[0]`` is set by a counter add that is clamped at 2^32 - 1. Its reads and clears take effect in dispatch
+order: a read returns the bit set exactly when the add of a copy dispatched after the last clear of the bit and
+before the read was clamped. The block carries out the bit's read and clear four ``clk`` cycles after those
+of the other bits, where the counter pipeline adds, so an ``IRQ_STATUS`` read completes four ``clk`` cycles later than
+other register reads.
 
 From release 1.3 the block sets ``IRQ_STATUS[3]`` when the table-full flag (``STATUS[0]``) rises. The bit is set at the
 end of the first ``clk`` cycle in which the flag is 1 after a cycle in which it was 0, so it reads 1 from the cycle
@@ -238,7 +266,8 @@ instruction code     length  data register
 IDCODE      0b0001   32      0x0534D001 in release 1.2, 0x1534D001 in release 1.3, 0x2534D001 in
                              revision B and 0x3534D001 in revision C: version [31:28] 0, 1, 2 and 3,
                              part 0x534D, manufacturer field 0x000, bit 0 is 1
-TEST_CTRL   0b0010   2       [0] BIST request, [1] ``scan_mode``; updated at Update-DR, read back at Capture-DR
+TEST_CTRL   0b0010   2       [0] BIST request, [1] ``scan_mode``; updated at Update-DR, read back at Capture-DR;
+                             in revision C the request is passed on only while [1] is 0
 BIST_STATUS 0b0011   14      [0] done, [1] BIST mode active (0 while ``scan_mode`` is set), [13:2] fail bits
                              of the macros in the order
                              cfg0, cfg1, fifo_cpy, fifo_rel, state0 to state3, count0 to count3
@@ -252,14 +281,21 @@ BIST procedure
 
 1. Load TEST_CTRL and write 0b01. The block stops taking words, finishes every word it has accepted (each copy gets
    its verdict), completes any APB access, and enters BIST mode.
-2. Load BIST_STATUS and poll until done is 1. The March C- run takes about 2,600 core cycles.
+2. Load BIST_STATUS and poll until done is 1. The block is in BIST mode for 2,566 core cycles.
 3. Read the fail bits. A macro that failed has its bit set.
 4. Load TEST_CTRL and write 0b00. The block leaves BIST mode, runs the 256-cycle sweep, clears its table, sub-pool
-   occupancies, error counts and ``IRQ_STATUS``, and raises ready. Every configuration, state and counter word is zero
-   afterwards, so software must write the configuration again.
+   occupancies, error counts and ``IRQ_STATUS``, and raises ready at the 260th rising edge of ``clk`` after the ``tck``
+   edge that updates TEST_CTRL, so the first word is taken at the 261st. Every configuration, state and counter word
+   is zero afterwards, so software must write the configuration again.
 
 A request withdrawn during the drain, before BIST mode is entered, lets the block resume as it was, with no sweep,
-because no macro has been touched.
+because no macro has been touched. Ready then rises at once, and the APB slave sees the core ready through its
+two-flop ``pclk`` synchronizer, so an access whose setup edge comes within two ``pclk`` cycles after ready rises
+completes with ``apb_pslverr``.
+
+``pclk`` may run at any rate from 80 MHz to 200 MHz. Up to a ``pclk`` period of 15 ``clk`` cycles, which 80 MHz meets
+at both speed grades, every access whose setup edge comes after the ready outputs rise at the end of a sweep is
+carried out.
 
 A BIST request while copies wait for a free entry does not deadlock: such copies are dispatched as drops while the
 block drains.

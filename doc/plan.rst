@@ -67,9 +67,10 @@ stamp       15:0     16     tick at which the session was last updated
 =========== ======== ====== ===============================================
 
 Every event on a session (a copy request, a release, a refresh, a state read or a configuration commit with the
-enable bit set) refills the bucket and re-stamps the session. The tick counter is cleared by the core reset and counts
-from the first cycle after it, through the sweep. With ``now`` the tick counter's value when the event is dispatched, the elapsed time
-is ``E = (now - stamp) mod 2^16`` ticks and the refill is ``min(rate x E, 2^24 - 1)``. The bucket after refill is
+enable bit set) refills the bucket and re-stamps the session. The tick counter is cleared by the core reset and runs
+through the sweep. It reads 1 from the 1,026th rising edge of ``clk`` after ``rst_n`` rises (the reset synchronizer
+takes two edges) and steps every 1,024 edges from there. With ``now`` the tick counter's value in the event's DS
+cycle, seven cycles before the cycle in which its verdict is on ``bm_*``, the elapsed time is ``E = (now - stamp) mod 2^16`` ticks and the refill is ``min(rate x E, 2^24 - 1)``. The bucket after refill is
 ``T1 = min(tokens + refill, B)``. Because refill is linear and the clamp is applied after it, an extra refresh never
 changes a later verdict.
 
@@ -86,8 +87,8 @@ For a copy request of length ``L`` in session ``s``:
    when ``pool_occupancy[P] + extra <= limit[P] - pref x (limit[P] >> 3)``, where ``pref`` is the session's drop
    preference. A session with preference 3 is therefore dropped once its sub-pool is above 5/8 of its limit, while
    preference 0 uses the whole limit.
-5. The copy is admitted when the session is enabled, its type is not 3, and the meter, the session and the sub-pool all
-   pass.
+5. The copy is admitted when the session is enabled, its type is not 3, its original has fewer than 511 admitted
+   copies not yet released, and the meter, the session and the sub-pool all pass.
 
 An admitted copy takes ``c`` tokens (``tokens = T1 - c``), adds ``c`` to the session's occupancy and ``extra`` to
 ``pool_occupancy[P]``, raises ``m`` to ``max(m, c)``, and adds ``c`` to the session's admitted-byte counter. Its verdict
@@ -98,7 +99,7 @@ copy of type 3 is dropped and also counts a reserved-type error.
 The in-flight table
 ~~~~~~~~~~~~~~~~~~~
 
-The table has ``INFLIGHT_DEPTH`` entries (default 64, legal 32 to 96), one for each original that has copies in the
+The table has ``INFLIGHT_DEPTH`` entries (default 92, legal 32 to 96), one for each original that has copies in the
 pipeline or admitted copies not yet released. An entry holds:
 
 =========== ====== ==========================================================================
@@ -107,7 +108,7 @@ field       width  meaning
 handle      21     the original's handle
 sub-pool    4      sub-pool charged for the original
 charge      14     largest charge of the original's admitted copies (``m``)
-count       9      admitted copies not yet released
+count       9      admitted copies not yet released, at most 511
 pending     4      copies dispatched and not yet past the accounting stage
 =========== ====== ==========================================================================
 
@@ -124,13 +125,16 @@ originals already in the table. Because an entry stays in use while any copy of 
 dropped first copy can never hand its entry to another original ahead of a sibling that relies on it.
 
 A free ends the sibling link of its handle, so a new original that reuses the handle of the original just before it
-takes a new entry. A sibling whose earlier copies were all dropped, and whose entry has emptied meanwhile, still uses
+takes a new entry. ``rst_n`` and the end of BIST end the link as well, so the first copy after either takes a new
+entry. A sibling whose earlier copies were all dropped, and whose entry has emptied meanwhile, still uses
 that entry, with a largest charge of 0 and the sub-pool recorded by the first copy.
 
 A copy whose handle differs from the one before it waits at the head of the copy stream while every entry is in use.
 Releases keep flowing, because only they empty entries. A sibling copy never waits for an entry. While the block drains
 for memory BIST (below), a copy that would wait for an entry is instead dispatched as a drop, so that the drain always
-ends.
+ends. Such a copy is counted, refills and stamps its session and counts a reserved-type error for type 3, as any
+dropped copy does. It takes no entry and ends the sibling link, so the next copy of its original is taken as a new
+original.
 
 A release looks its handle up among the entries in use. When it finds none, it counts a release error, produces no
 output and changes no occupancy. When it finds its entry, it takes its length from the session's occupancy (the
@@ -143,7 +147,8 @@ Counters and errors
 ~~~~~~~~~~~~~~~~~~~
 
 Each session has a 64-bit counter word: admitted bytes in bits 31:0 and dropped bytes in bits 63:32. Both saturate at
-2^32 - 1, and a counter that saturates sets a sticky interrupt status bit. At the full rate of one 16,383-byte copy a
+2^32 - 1. An add that is clamped at 2^32 - 1 sets the sticky ``IRQ_STATUS[0]``, and an add that lands exactly on
+2^32 - 1 does not. At the full rate of one 16,383-byte copy a
 cycle, a counter can saturate in 0.24 ms, so software must read counters at least that often where it needs exact
 figures. At an average copy of 1,500 bytes to one session every 100 cycles, it takes 290 ms. Reading a counter word
 over APB returns it and clears it in the same operation, with no increment lost.
@@ -272,8 +277,8 @@ bist        0          0             1             March C- on all 12 macros at 
 =========== ========== ============= ============= ==========================================
 
 ``scan_mode`` is a bit of the TAP's test-control register. It is static during a scan test, so it enters the ``clk``
-and ``pclk`` logic without a synchronizer. ``bist_mode`` is a ``clk`` flop. The TAP's BIST request is synchronized into
-``clk``. The block then lowers both ready outputs, drains the FIFOs, the pipeline, the counter pipeline and any APB
+and ``pclk`` logic without a synchronizer. ``bist_mode`` is a ``clk`` flop. The TAP passes its BIST request on only while its
+scan-mode bit is 0, and the request is synchronized into ``clk``. The block then lowers both ready outputs, drains the FIFOs, the pipeline, the counter pipeline and any APB
 operation, and only then sets ``bist_mode``, which switches the macro multiplexers. ``bist_mode`` is forced to 0 while
 ``scan_mode`` is 1, by a gate after the flop, because the flop's inputs come from flops on the scan chains and a shifted
 pattern could otherwise set it before a capture. Both mode signals then pass through named buffer cells

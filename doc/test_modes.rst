@@ -22,7 +22,9 @@ bist        0          0             1             March C- on all 12 macros at 
 
 ``scan_en`` is a port. ``scan_mode`` and the BIST request are the two bits of the TAP's TEST_CTRL register.
 ``bist_mode`` is a ``clk`` flop that the block sets itself once it has drained its traffic after a BIST request.
-It is forced to 0 while ``scan_mode`` is 1, so a BIST request has no effect during a scan test.
+The TAP passes the BIST request on only while ``scan_mode`` is 0, and ``bist_mode`` is forced to 0 while ``scan_mode``
+is 1, so a BIST request has no effect during a scan test. TEST_CTRL written with both bits set causes no drain, no
+run and no sweep.
 
 TAP access
 ----------
@@ -140,9 +142,12 @@ Running BIST
 Start from Test-Logic-Reset with ``rst_n`` released and the initialization sweep finished.
 
 1. Take the TAP to Run-Test/Idle, load TEST_CTRL and shift in 0b01.
-2. The request is synchronized into ``clk``. The block lowers both ready outputs and drains: each accepted copy gets
+2. The request is synchronized into ``clk``. The block lowers both ready outputs, at the fourth rising edge of ``clk``
+   after the ``tck`` edge that updates TEST_CTRL, and drains: each accepted copy gets
    its verdict, the pipeline and counter pipeline finish, and an APB access already taken completes. Copies that
-   wait for a free table entry are dispatched as drops. The block then sets ``bist_mode``, which switches the macro
+   wait for a free table entry are dispatched as drops. Each is counted, refills and stamps its session and counts a
+   reserved-type error for type 3, as any dropped copy does. It takes no entry and ends the sibling link, so the
+   next copy of its original is taken as a new original. The block then sets ``bist_mode``, which switches the macro
    inputs to the sequencer.
 3. Load BIST_STATUS and poll it until bit 0 (done) reads 1. Bit 1 reads 1 while BIST mode is active.
 4. Read the fail bits [13:2]. A set bit marks a macro that failed.
@@ -164,12 +169,17 @@ status bit  macro
 =========== ==================
 
 The TAP samples the fail bits once, as it sees done rise. They keep that result until the next run's done or until
-``trst_n``. Done and active return to 0 when the request is withdrawn.
+``trst_n``. BIST_STATUS shows done from the same sample, so every capture that shows done carries that run's fail
+bits, and the fail bits read 0 until the first run's done. Done and active return to 0 when the request is
+withdrawn.
 
 Run time
 ~~~~~~~~
 
-The bound is 5,000 core cycles. In the BIST simulation on the final netlist of the first full pass, with no
+The bound is 5,000 core cycles, counted on an idle block from the ``tck`` edge that updates TEST_CTRL with the
+request to the BIST_STATUS capture that first reads done, with back-to-back polls. In a port-level RTL simulation at commit
+80d57d6 that span is 2,795 cycles with ``clk`` at 1.1 GHz and 3,050 at 1.2 GHz, on the seventh poll, and done rises inside
+the block 2,572 cycles after the update, 2,566 of them in BIST mode. In the BIST simulation on the final netlist of the first full pass, with no
 traffic, ``bist_mode`` rose 4 core cycles after the request and stayed set for 2,566 cycles before done rose: the
 2,560 cycles of the sequence and the sequencer's pipeline and flush. The TAP saw done 3,146 cycles after the request,
 on its seventh poll. The self-checking testbench on the RTL measures 2,681 cycles (``bist_cycles``) from the last poll before BIST
@@ -180,7 +190,8 @@ Leaving BIST and the state afterwards
 
 When the request is withdrawn the block leaves BIST mode. March C- has overwritten every macro, so the block resets
 its FIFO pointers, the in-flight table, the sub-pool occupancies and its error counts, and runs the 256-cycle
-initialization sweep. The ready outputs rise at the end of the sweep, about 260 cycles after the request falls.
+initialization sweep. The ready outputs rise at the end of the sweep, at the 260th rising edge of ``clk`` after the
+``tck`` edge that updates TEST_CTRL with 0b00, so the first word is taken at the 261st.
 Every configuration, state and counter word then reads zero, so software must write the session configuration
 again. The sub-pool limits are cleared only by ``rst_n`` and keep their values.
 
