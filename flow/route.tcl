@@ -74,13 +74,16 @@ repair_hold
 set_case_analysis 0 [get_pins u_bist_mode_buf.u_cell/Y]
 set_case_analysis 0 [get_ports scan_en]
 
-# Repair slew again, since the hold repair's delay cells can drive long wires
-repair_electrical
-detailed_placement
-
 # End the incremental routing and keep the repaired placement. After about 600 hold and 480 slew buffers the
 # incremental router left overflow (GRT-0116) that a full route of the same placement clears, so the next step
 # (flow/route_final.tcl) routes every net again, in a run of its own, and repairs on those routes.
 global_route -end_incremental -allow_congestion -resistance_aware
+
+# Repair slew again on placement estimates, since the hold repair's delay cells can drive long wires. Run under the
+# incremental router, this repair stopped it on the kept-adder RTL (GRT-0183, heap underflow during 3D maze
+# routing); the next step repairs slew once more on the final routes.
+estimate_parasitics -placement
+repair_electrical
+detailed_placement
 global_connect
 write_db $build/6_3_global_route_repaired.odb
