@@ -22,8 +22,9 @@ $(CENSUS_DIR)/exception_census.rst: $(CENSUS_DATABASE) $(CENSUS_CONFIG) $(wildca
 		flow/exception_census.tcl flow/exception_census.py flow/flow_settings.tcl
 	mkdir -p $(CENSUS_DIR)
 	$(PYTHON_EXE) flow/exception_census.py modes $(CENSUS_CONFIG) > $(CENSUS_DIR)/modes.txt
-	while read -r mode files; do \
-	  CENSUS_MODE=$$mode CENSUS_SDC="$$files" CENSUS_OUTPUT=$(CENSUS_DIR)/$$mode.tsv \
+	while read -r mode settings files; do \
+	  variables=$$(if [ "$$settings" != - ]; then echo "$$settings" | tr , ' '; fi); \
+	  env $$variables CENSUS_MODE=$$mode CENSUS_SDC="$$files" CENSUS_OUTPUT=$(CENSUS_DIR)/$$mode.tsv \
 	    $(CENSUS_RUN) -log $(CENSUS_DIR)/$$mode.log flow/exception_census.tcl < /dev/null || exit 1; \
 	done < $(CENSUS_DIR)/modes.txt
 	$(PYTHON_EXE) flow/exception_census.py table $(CENSUS_DIR)/modes.txt $(CENSUS_DIR) > $@.tmp

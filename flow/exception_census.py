@@ -22,9 +22,12 @@ def modes(config):
     if not tables:
         fail(f"{config} has no [[mode]] table")
     for table in tables:
-        if table.get("vars"):
-            fail(f"mode {table['name']} sets vars, which the census does not pass to its session")
-        print(table["name"], " ".join(table["sdc"]))
+        variables = table.get("vars", {})
+        for name, value in variables.items():
+            if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) or not re.fullmatch(r"[A-Za-z0-9_.]+", str(value)):
+                fail(f"mode {table['name']} sets {name} = {value!r}, which the census cannot pass to its session")
+        settings = ",".join(f"{name}={value}" for name, value in variables.items()) or "-"
+        print(table["name"], settings, " ".join(table["sdc"]))
 
 
 def escape(text):
