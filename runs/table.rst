@@ -80,6 +80,15 @@ rev. C, trees + P2   detailed place   +15.6      0          --         --       
 rev. C, 2ff8d6c      detailed place   +8.7       0          --         --         --         11,721       revision-c-place.rst
 rev. C, 2ff8d6c      clock tree       -6.1       -6         +12.0      --         --         12,635       revision-c-place.rst
 rev. C, 5151038      global route     +1.4       0          +11.8      0          --         --           revision-c-place.rst
+rev. C, ca8cf8c      final global rt  +1.4       0          +12.0      0          --         --           revision-c-closing.rst
+rev. C, ca8cf8c      hold pass        +5.9       0          +7.6       0          0          --           revision-c-closing.rst
+rev. C, 80d57d6      global route     --         --         --         --         --         --           revision-c-closing.rst
+rev. C, 6350ac2      detailed place   -2.8       -3         --         --         --         11,725       revision-c-closing.rst
+rev. C, 6350ac2      clock tree       -2.8       -4         +7.7       --         --         12,635       revision-c-closing.rst
+rev. C, 6350ac2      global route     -7.1       -16        +12.0      0          --         --           revision-c-closing.rst
+rev. C, 6350ac2      detailed route   --         --         --         0          0          12,729       revision-c-closing.rst
+rev. C, 6350ac2      ECO              +5.6       0          +7.2       0          0          12,731       revision-c-closing.rst
+rev. C, 94c2bfc      hold pass, s-o   +5.6       0          +7.6       0          0          12,731       revision-c-closing.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
@@ -106,3 +115,10 @@ The rows of revision C are at 833 ps (level ``skyros_mcg_1g2``), each a synthesi
 build of its own: release 1.4's RTL with revision C's version fields, then the kept adder trials. The kept trial
 (2ff8d6c) was taken on through the tree and, with the resistance-aware router (5151038), the global routes; its hold
 figures are at FF after the repairs of those stages (runs/revision-c-place.rst).
+
+The closing rows of revision C are at 833 ps. ca8cf8c is the RTL before the port-fault mends, with the earlier
+flow/route.tcl, in a build of its own that was stopped after its hold pass; its hold-pass row is the flow's own
+extraction. 80d57d6 is the mended RTL's first attempt, which stopped in global routing (GRT-0183); 6350ac2 is the
+same build restarted from the clock tree's database with the repair moved out of the incremental router, and its
+last row is sign-off's figure at 833 ps (94c2bfc), where the 1.1 GHz level reads +81.6 ps.
+

@@ -4,6 +4,7 @@ CHECK_DATABASE ?= build/flow/6_final.odb
 CHECK_FLOORPLAN ?= build/flow/3_scan.odb
 SCAN_DESCRIPTION ?= doc/scan_chains.txt
 SIGNOFF_REPORT ?= build/signoff/skyros_mcg/report.json
+SIGNOFF_REPORT_FAST ?= build/signoff/skyros_mcg_1g2/report.json
 CHECK_THREADS ?= 4
 PYTHON_EXE ?= python3
 
@@ -49,9 +50,10 @@ check-base-layers:
 check-clock-leaves:
 	$(CHECK_ENV) tests/clock_leaves/run.sh
 
-# Static drop scaled to 1.25 times the workload's power
+# Static drop scaled to 1.25 times the workload's power, at both levels
 check-ir:
 	$(PYTHON_EXE) tests/ir/check_ir.py $(SIGNOFF_REPORT)
+	$(PYTHON_EXE) tests/ir/check_ir.py $(SIGNOFF_REPORT_FAST)
 
 # Each check above must fail on a damaged input
 check-bad-inputs: check-bist-netlist-bad exception-census-bad
