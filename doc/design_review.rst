@@ -861,21 +861,21 @@ view. No flow was run for the reading itself.
      - The gap is measured path by path (per-layer resistance and capacitance, layer assignment, detours) and the
        estimate or the layer assignment corrected, so that repair before routing sees the routed wire.
      - the wire trial (runs/wire-trial.rst): the estimate stands, and the detours were the full global route's;
-       the router is resistance-aware (final global routes of the kept trial +1.4 ps at 833 ps); the routed ECO at
-       833 ps is open
+       the router is resistance-aware; the closing run read -7.1 ps on its final global routes, -4.5 ps on the
+       extraction and +5.6 ps at sign-off after the ECO (runs/revision-c-closing.rst)
    * - J3
      - The exception census in the constraints guide is from the release 1.1 and 1.2 database, and a census of
        release 1.4's differs by a few dozen endpoints.
      - moderate
      - The census is generated on each release's final database and committed with it.
-     - open for release 1.5
+     - doc/exception_census.rst, regenerated on revision C's closing database
    * - J4
      - The exact enable of ``u_cfg0``'s memory clock gate had +63.8 ps at 909 ps and would miss by about 12 ps at
        833 ps. The state banks' read gates on a registered superset cost about 3.8 mW.
      - moderate
      - Each gate's enable kind is decided again at the new clock from its slack at the gate.
-     - the kept trial after the tree at 833 ps: 18 exact enables, worst +41.4 ps; the state banks' read enables are
-       open for the closure
+     - the closing run after the tree at 833 ps: 18 exact enables, worst +98.4 ps; the state banks' exact read
+       enables stay open
    * - J5
      - The tree has 2,324 buffers (692 of them BUFx4f trims) for 10,207 register pins, a median insertion of
        326 ps at SS, and draws 9.0 mW. At 833 ps that insertion is 39% of the period, and the part that launch and
@@ -884,13 +884,14 @@ view. No flow was run for the reading itself.
      - moderate
      - A shorter tree, with trims only where a measured imbalance needs them, and the insertion and the uncommon
        part of the worst paths' clock reported.
-     - open for the closure
+     - open; the closing run's tree, unchanged in kind, reads a clock latency of 310 ps at SS by sign-off's figure and draws 9.5 mW
+       at 1.2 GHz
    * - J6
      - Skew is 54.3 ps against the 50 ps aimed at, because the useful skew's window check reads a capturing leaf
        without its new wire.
      - lesser
      - The window check reads the leaf with its new wire, or a narrower window.
-     - open for the closure
+     - not changed; the closing run reads 45.1 ps of skew at sign-off
 
 Review of revision C
 --------------------
@@ -960,4 +961,4 @@ check: inputs keep 512 ps inside the block against 559 ps, outputs 466 ps agains
      - moderate
      - No stage is added, and each change's power is counted against the 85 mW goal.
      - release 1.4's database at 1.2 GHz: 75.25 mW reported, 78.75 mW with the 3.5 mW bus-pin estimate (est.);
-       the closure's power is open
+       the closing run at sign-off: 74.7 mW, 78.2 mW with the bus-pin estimate (est.)

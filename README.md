@@ -5,20 +5,22 @@ pipeline asks to make of a packet (a mirror, a sample or a CPU trap), it decides
 admitted truncated or dropped. It meters each of 512 mirror sessions with a token bucket, holds each session and each
 of 16 sub-pools to an occupancy limit, and keeps a table of the original packets whose copies are still in the buffer,
 so that an original is charged to its sub-pool once however many copies it has. The block is one flat level in ASAP7 at
-1.1 GHz, with about 43,000 synthesized cells (56,096 placed, 1,638 spare cells among them) and 12 SRAM macros, laid
-out as a 4.5:1 strip, with full scan, a March C- memory BIST and an IEEE 1149.1 TAP.
+1.1 GHz, and at 1.2 GHz in revision C's fast grade, with about 43,000 synthesized cells (43,048 in revision C, 55,958
+placed, 1,638 spare cells among them) and 12 SRAM macros, laid out as a 4.5:1 strip, with full scan, a March C- memory
+BIST and an IEEE 1149.1 TAP.
 
 The signed-off release is 1.4, revision B: release 1.3's function in the RTL itself (the table-filled interrupt,
 `ID[23:16]` 0x03, IDCODE 0x2534D001), on new base layers, with each of the 22 memory clock pins behind its own clock
 gate. It draws 71.1 mW at the workload (est.), against release 1.3's 116.5 mW.
 
-Revision C (release 1.5) is in progress on the main line: a faster speed grade of the same block on one new set of
-masks, signed off with `clk` at 1.2 GHz (level `skyros_mcg_1g2`, 833 ps) and at 1.1 GHz (level `skyros_mcg`) on one
-final database, with release 1.4's ports, pins, outline, memories, function, test modes and 9-cycle latency. Its
-first step has set the new version fields (`ID[23:16]` 0x04, IDCODE 0x3534D001), the fast grade's sign-off level and
-constraints, and the trials that decide how each stage meets 833 ps (section Revision C below). Its timing closure and
-the release are the next step. Until then nothing built from the main line is signed off, and release 1.4 stays the
-signed-off release.
+Revision C (release 1.5) is on the main line: a faster speed grade of the same block on one new set of masks, with
+release 1.4's ports, pins, outline, memories, test modes and 9-cycle latency, the version fields `ID[23:16]` 0x04 and
+IDCODE 0x3534D001, and six faults of release 1.4 at the ports mended (section Revision C). Its closing run, one build
+from an empty `build/` and `make signoff SIGNOFF_ARGS=--record` at commit 94c2bfc, signed off both levels on its one
+final database: `SIGNOFF PASS skyros_mcg_1g2` with `clk` at 1.2 GHz (setup +5.6 ps) and `SIGNOFF PASS skyros_mcg` at
+1.1 GHz (setup +81.6 ps), and every own check passed (runs/revision-c-closing.rst). The release run
+(`signoff run --release`), its tag and a rebuild from empty to confirm the committed records were not run, so release
+1.4 stays the released design.
 
 Each release is built from its commit, since a clone of the repository need not hold the tags:
 
@@ -34,47 +36,57 @@ and function.
 
 ![Skyros-MCG floorplan](runs/flow-final.png)
 
-The picture is release 1.4's final database drawn as a floorplan: the twelve SRAM macros along the north edge, named
+The picture is revision C's closing database drawn as a floorplan: the twelve SRAM macros along the north edge, named
 by their wrappers, the standard cells below in three shades of density, the 126 spare clusters in blue, the 22 memory
 clock gates in orange beside their macros' clock pins, and the pins in red.
 
 ## Targets and results
 
-The figures come from release 1.4's record build (runs/release-1.4.rst): `make signoff SIGNOFF_ARGS=--record` at
-commit 024cc36, whose ECO and hold pass ran on the routed database of the first release 1.4 build (the stages before
-them unchanged). The release rebuild, one `make signoff` from an empty `build/` in a clean clone at commit 10eac38,
-gave every recorded figure again, with the same final netlist and DEF. Figures that rest on the macros' typical-only views are marked "est.".
+Revision C's figures come from its closing run (runs/revision-c-closing.rst): one build from an empty `build/` and
+`make signoff SIGNOFF_ARGS=--record` at commit 94c2bfc, both levels on one final database. Release 1.4's come from
+its record build and release rebuild (runs/release-1.4.rst). Figures that rest on the macros' typical-only views are
+marked "est.".
 
-| target | specification | measured, release 1.4 | run |
-|---|---|---|---|
-| core clock at SS, func and capture | 909 ps | setup +10.9 ps (release 1.3: +9.3 ps) (est.) | sign-off |
-| core clock at SS, BIST | 909 ps | setup +10.9 ps (est.) | sign-off |
-| hold, every mode and corner | met | +7.6 ps at FF in every mode (release 1.3: +6.8 ps) (est.) | sign-off |
-| clock skew and port registers | port registers within 5% of the period of the mean arrival; skew near 50 ps at most | port registers within 26.1 ps (limit 45.5); skew 54.3 ps, 4.3 ps over the 50 ps aimed at (below) | sign-off |
-| clock pin slew at TT | at most 60 ps | 49.3 ps at worst | sign-off |
-| clock leaves | no leaf buffer or clock gate over 15 um from its registers | 0 of 1,065 leaves over 15 um (worst 11.0 um); clock gates within 13.8 um of every sink below them | own `check-clock-leaves` |
-| slew, capacitance, fanout | Liberty's limits | met | sign-off |
-| memory clock gates | every memory clock pin behind its own gate; enables exact where timing allows | 22 gates; 18 exact, 4 registered (state banks' reads); worst exact enable +63.8 ps at the gate after the tree; pin slew 45.1 to 46.5 ps at SS | runs/memory-gates.rst |
-| power at the workload | at most 85 mW, also with the macros' bus pins (about 3.2 mW) added | 71.1 mW, 74.3 mW with the bus pins (est.) | sign-off goals |
-| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.69%; 2.11% at 1.25 times the power (est.) | sign-off ir, own IR restatement |
-| throughput | 1,000 events per 1,000 cycles | 1000 | sign-off bench |
-| verdict latency, uncontended | at most 12 cycles | 9 | sign-off bench |
-| BIST run time | under 5,000 core cycles | 2,681 (bench); 2,566 in BIST mode through the TAP on the final netlist | sign-off bench, own BIST check |
-| twelve runs' RTL simulation | at most 40 s | 15.0 s | sign-off bench |
-| gate-level simulation | bench passes on the final netlist | passes | sign-off gatesim |
-| cells | about 50,000 planned; restated at about 43,000 | 42,914 synthesized; 56,096 placed | sign-off |
-| outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | sign-off goals |
-| utilization at floorplan | 54% at RTL freeze | 54.49% of the frozen core | own targets check |
-| SLVT share | at most 28% of instances | 10.84% | own targets check |
-| routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | sign-off |
-| line and branch coverage | 90% each | 99.1% and 98.7% | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 93.3% and 95% (three survivors, below) | sign-off |
-| scan chains | 16, lengths within 5 flops | 16 chains of 632 to 633 flops, 3 lockup latches; shift simulation passes through every chain | own checks |
-| spare cells | every kind within about 15 um of every logic cell | every kind within 13.9 um of all 54,458 logic cells | own spare check |
-| base layers | digest, spare inventory and chain description committed and rebuilt equal | equal to the committed files (digest and run table committed at 10eac38 from the record build) in the release rebuild | sign-off `rebuilt` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed, on the release rebuild; `--release` on that build at a206e17 (tag `v1.4`): SIGNOFF PASS, 30 passed | runs/release-1.4.rst |
+| target | specification | revision C, 1.1 GHz / 1.2 GHz | release 1.4 | run |
+|---|---|---|---|---|
+| core clock at SS, func and capture | 909 ps; 833 ps in the fast grade | setup +81.6 / +5.6 ps (est.) | +10.9 ps (est.) | sign-off |
+| core clock at SS, BIST | as above | setup +83.1 / +7.1 ps (est.) | +10.9 ps (est.) | sign-off |
+| hold, every mode and corner | met | +7.6 ps at FF in every mode (est.) | +7.6 ps (est.) | sign-off |
+| clock skew and port registers | port registers within 5% of the period of the mean arrival; skew near 50 ps at most | port registers within 16.3 ps (limit 45.5 / 41.7); skew 45.1 ps | 26.1 ps; skew 54.3 ps | sign-off |
+| clock pin slew at TT | at most 60 ps | 40.2 ps at worst | 49.3 ps | sign-off |
+| clock leaves | no leaf buffer or clock gate over 15 um from its registers | 0 of 1,053 leaves over 15 um (worst 10.3 um) | 0 of 1,065 (worst 11.0 um) | own `check-clock-leaves` |
+| slew, capacitance, fanout | Liberty's limits | met | met | sign-off |
+| memory clock gates | every memory clock pin behind its own gate; enables exact where timing allows | 22 gates; 18 exact, 4 registered (state banks' reads); worst exact enable +98.4 ps at 833 ps after the tree | 18 exact; +63.8 ps at 909 ps | build/flow/6_2_cts_memory_gates.txt; runs/memory-gates.rst |
+| power at the workload | at most 85 mW, also with the macros' bus pins (about 3.2 mW, 3.5 mW at 1.2 GHz) added | 70.7 / 74.7 mW; 73.9 / 78.2 mW with the bus pins (est.) | 71.1 mW; 74.3 mW (est.) | sign-off goals |
+| IR drop | 2.4% at the workload's power (3% at 1.25 times it) | 1.23% / 1.33%; 1.53% / 1.66% at 1.25 times the power (est.) | 1.69%; 2.11% (est.) | sign-off ir, own IR restatement |
+| throughput | 1,000 events per 1,000 cycles | 1000 | 1000 | sign-off bench |
+| verdict latency, uncontended | at most 12 cycles | 9 | 9 | sign-off bench |
+| BIST run time | under 5,000 core cycles | 2,681 (bench); 2,566 in BIST mode and done seen 3,146 cycles after the request through the TAP on the final netlist | 2,681; 2,566 | sign-off bench, own BIST check |
+| twelve runs' RTL simulation | at most 40 s | passes sign-off's bench check; the time was not read from this run | 15.0 s | sign-off bench |
+| gate-level simulation | bench passes on the final netlist | passes | passes | sign-off gatesim |
+| cells | about 50,000 planned; restated at about 43,000 | 43,048 synthesized; 55,958 placed | 42,914; 56,096 | sign-off |
+| outline | die fixed at RTL freeze, at most 21,100 um2 | 307.638 x 68.580 um (21,097.8 um2) | the same | sign-off goals |
+| utilization at floorplan | 54% at RTL freeze | 54.63% of the frozen core | 54.49% | own targets check |
+| SLVT share | at most 28% of instances | 11.15% | 10.84% | own targets check |
+| routing, DRC, LVS | clean | 0 violations, opens or shorts; DRC deck and LVS clean | clean | sign-off |
+| line and branch coverage | 90% each | 99.1% and 98.9% | 99.1% and 98.7% | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 90.0% and 95% (four survivors, below) | 93.3% and 95% | sign-off |
+| scan chains | 16, lengths within 5 flops | 16 chains of 633 to 634 flops, 3 lockup latches; shift simulation passes through every chain | 632 to 633 flops | own checks |
+| spare cells | every kind within about 15 um of every logic cell | every kind within 13.9 um of all 54,320 logic cells | within 13.9 um | own spare check |
+| base layers | digest, spare inventory and chain description committed and rebuilt equal | committed from the closing run (94c2bfc); sign-off's `rebuilt` passed on that run, and no second build from empty compared them | equal in the release rebuild | sign-off `rebuilt` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, 29 passed each; `record` wrote runs/signoff.csv | SIGNOFF PASS, 30 passed; `--release` passed at a206e17 | runs/revision-c-closing.rst, runs/release-1.4.rst |
 
 ## What is signed off and what is not
+
+The main line (revision C) is signed off at both levels by its closing run at commit 94c2bfc: `SIGNOFF PASS
+skyros_mcg_1g2: 29 passed; not applicable: frozen, antenna, levels, faults, record` and the same verdict for
+`skyros_mcg`, in one `make signoff SIGNOFF_ARGS=--record`, which wrote the run table (runs/signoff.csv) instead of
+comparing with it. The committed base-layer digest and chain description were copied from that run's build before
+sign-off compared them, so `rebuilt` passing shows only that the copies are whole; no second build from empty has
+compared them, no `--release` run was made, and revision C is not released. The own checks passed on its database:
+scan shift through every chain, four-state reset on the RTL and the netlist, targets, the IR restatement at both
+levels, BIST through the TAP on the final netlist, the spare check and the clock leaf check. The closing run's stage
+times and its one restart are in runs/revision-c-closing.rst.
 
 Release 1.4 is signed off (runs/release-1.4.rst). The release rebuild, one `make signoff` from an empty build in a
 clean clone at commit 10eac38, read `SIGNOFF PASS skyros_mcg: 30 passed; not applicable: frozen, antenna, levels,
@@ -94,18 +106,18 @@ Limits of what is signed off and what stays open:
 
 - Every slack, the power and the IR drop rest on the macros' typical-only timing and power views, so they are
   estimates. Sign-off's power counts no energy on the macros' address and data bus pins, about 3.2 mW at the
-  workload; both figures are given, and both meet the goal.
-- Clock skew is 54.3 ps by sign-off's figure (the spread of the `clk` register clock pins' latency at SS), 4.3 ps
-  over the 50 ps aimed at. The balance alone gave 49.7 ps but left setup at +3.0 ps; the useful skew that the setup
-  target allows made the latest register 4.6 ps later, since its window check reads a capturing leaf without its
-  new wire. A narrower window for the useful skew is the next step and was not run (runs/release-1.4.rst).
+  workload (3.5 mW at 1.2 GHz); both figures are given, and both meet the goal.
+- Revision C's fast grade meets 833 ps with +5.6 ps of setup at SS, under the ECO's 10 ps target; its worst paths
+  run through P3's fit sums (runs/revision-c-closing.rst). Clock skew is 45.1 ps, within the 50 ps aimed at. Release
+  1.4's skew was 54.3 ps by sign-off's figure, 4.3 ps over it (runs/release-1.4.rst).
 - The state banks' read gates take a registered superset enable; their exact enables would save about 3.8 mW and
-  were not timed.
-- Three mutants survive sign-off's bench: `read_pending` stuck at 1 in `u_counters.u_count0` (it changes the
-  wrapper's read register only in cycles that nothing reads, so no port sees it and no test can kill it), state bank
-  0's read gate enable held at 1 and state bank 1's write enable held at 1 outside BIST. The gates hide the last two
-  from the ports; the wrapper bench catches both (`make check-memory-gates-bad`), which sign-off's figure does not
-  count.
+  were not timed at either period.
+- Four mutants survive sign-off's bench on the main line: bit 17's propagate stuck at 1 in the carry tree
+  `u_account.u_base_fits_if` (caught by the kept adder bench, `make check-fast-add-bad`), `read_pending` stuck at 1
+  in `u_counters.u_count0` (it changes the wrapper's read register only in cycles that nothing reads, so no port sees
+  it and no test can kill it), state bank 0's read gate enable held at 1 and state bank 1's write enable held at 1
+  outside BIST. The gates hide the last two from the ports; the wrapper bench catches both (`make
+  check-memory-gates-bad`). Sign-off's figure counts none of these benches.
 - What the ports cannot show is shown by the wrapper bench of the project's own: a FIFO written and read at one
   address in adjacent cycles, and the one-cycle stall of a counter access. `irq_fill_clear` assumes that a `STATUS`
   read and an `IRQ_STATUS` write in one dispatch slot are carried out in one cycle.
@@ -145,37 +157,36 @@ cells.
 
 ## Revision C
 
-Revision C's first step is on the main line; its closure and release 1.5 are the next step. Every figure below is an
+Revision C is on the main line and signed off at both levels (above); it is not released. Every figure below is an
 estimate on the macros' typical-only views.
 
 | item | state | record |
 |---|---|---|
-| version fields | `ID[23:16]` 0x04 and IDCODE 0x3534D001 in the RTL, the reference model, the testbench's two revision constants, the directed cases that read `ID` and the own benches; the testbench is fixed again with them | commit 95ebad5 |
+| version fields | `ID[23:16]` 0x04 and IDCODE 0x3534D001 in the RTL, the reference model, the testbench's two revision constants, the directed cases that read `ID` and the own benches | commit 95ebad5 |
 | fast grade level | `signoff/skyros_mcg_1g2.toml` with the locked 1.2 GHz limits, the same build files as `signoff/skyros_mcg.toml`, its power workload at 0.833 ns and the 85 mW goals; the period and port budgets of both levels come from `constraints/levels.sdc`; `make early` and `make signoff` run both levels, and the hand-off SDC and Liberty views are made for both | doc/constraints.rst |
-| stage table at 833 ps | release 1.4's placed database: P2 -96.6 ps, UP and the admit -73.3 ps, the token loop -52.3 ps, the sub-pool loop -35.7 ps; after its tree P2 -109.6 ps | runs/stage-table-833.rst |
-| forwarding windows | every read-to-write pair with its window and covering compares; three windows left open by the RTL (below) | runs/forwarding-windows.rst |
-| adder trial | the ripple chains come from the platform's synthesis script, which has no delay target; the ten admit signs now come from kept carry trees and P2's two row sums from kept adders | runs/revision-c-place.rst |
-| wire trial | the placement estimate is within 5 ps of the extraction on the accounting paths; the loss was the full global route's detours; the router is now resistance-aware | runs/wire-trial.rst |
-| placement at 833 ps (2ff8d6c) | WNS +8.7 ps, TNS 0, SLVT 5.1%, utilization at floorplan 54.65% | runs/revision-c-place.rst |
-| after the tree and on the final global routes (5151038) | tree -6.1 ps (one endpoint); final global routes +1.4 ps, TNS 0, hold +11.8 ps at FF, SLVT 10.0% | runs/revision-c-place.rst |
-| power at 1.2 GHz | release 1.4's database with the workload at 0.833 ns: 75.25 mW, 78.75 mW with the 3.5 mW bus-pin estimate | sign-off power, fast grade, on release 1.4's build |
+| stage table, adder and wire trials | release 1.4's database at 833 ps, the kept carry trees and P2 adders (2ff8d6c), the resistance-aware global router (5151038) | runs/stage-table-833.rst, runs/revision-c-place.rst, runs/wire-trial.rst |
+| forwarding windows | every read-to-write pair with its window and covering compares | runs/forwarding-windows.rst |
+| port faults | six faults of release 1.4 at the ports mended in one RTL change (80d57d6), each with a test that fails before it: BIST_STATUS after power-up and `trst_n`, `apb_pready` while `presetn` is asserted, the 511-copy limit of one original, TEST_CTRL 0b11, the order of `IRQ_STATUS[0]`, and the APB response after a short `rst_n`; the documents give the behaviour after the mends | runs/revision-c-port-faults.rst |
+| closing run | one build at 833 ps from empty: placement -2.8 ps, final global routes -7.1 ps, extraction -4.5 ps, after the ECO and hold pass +5.6 ps and hold +7.6 ps; sign-off +5.6 ps at 1.2 GHz and +81.6 ps at 1.1 GHz, skew 45.1 ps, power 74.7 and 70.7 mW | runs/revision-c-closing.rst |
+| exception census | regenerated on the closing database | doc/exception_census.rst |
+| hand-off views | both levels' standalone SDC read back into fresh timing sessions with the netlist, Liberty and sign-off's SPEF: all 48 setup and hold figures (2 levels, 4 modes, 3 corners) equal sign-off's within 0.000 ps of WNS and TNS, with equal endpoint counts | closing run, `make handoff-views` |
 
-The kept RTL passes sign-off's bench, the cases, four-state reset, the port comparison against release 1.4 (every
-port at every clock edge of the twelve runs and the cases, the version fields aside), the memory gate bench, the gate
-assertion and coverage (99.1% and 98.7%). Mutants read 90.0% and 95% (27 of 30, 19 of 20): the draw now falls once
-in a carry tree, where bit 17's propagate stuck at 1 survives the fixed benches and is caught by the project's own
-bench of the kept modules (`make check-fast-add`), which is seen to fail on it (`make check-fast-add-bad`). CI (`.ci/run` in a fresh clone with an empty HOME) passes in 8 min 47 s at
-commit 0b20192, niced; its flow part reproduces the kept trial's floorplan utilization, 54.65%, and runs `--early` at
-both levels.
+The mended RTL passes sign-off's bench and cases (22 directed cases, two of them new), four-state reset, the port
+comparison against release 1.4 with the same mends applied to the reference (every port at every clock edge of the
+twelve runs and the cases, the version fields aside), the memory gate bench, the gate assertion, the kept adder
+bench, the port-fault bench, coverage (99.1% and 98.9%) and mutants (90.0% and 95%). CI (`.ci/run` in a fresh clone
+with an empty HOME) passed in 20 min 42 s at commit 4f6d3b3, niced beside the closing run's detailed routing.
 
-Open for the closure: the routed flow at 833 ps (detailed routing, extraction, the ECO with its setup target and
-windows set again), a shorter tree with a measured balance and skew near 50 ps, the DS row's table-full logic with no
-margin after the tree, the memory gates' enable kinds at 833 ps, power on the new RTL, hold with margin on the
-extraction, the exception census on the final database, and both levels signed off on one build. The forwarding
-reading found three windows that the RTL leaves open, all present in release 1.4: `IRQ_STATUS[0]` is set four
-dispatch slots after the saturating copy, so a read in that span returns 0 and sees it on the next read; a release
-past the admitted copies (which the interface rules forbid) has an outcome that depends on its distance; and a
-release that empties an entry one slot ahead of a sibling copy is covered only by the interface's rule 2.
+Open on revision C: the release run and its tag; a rebuild from empty to compare the committed records; and the state
+banks' exact read enables. Two windows that the forwarding reading found stay open in the RTL, as in release 1.4: a release past the
+admitted copies (which the interface rules forbid) has an outcome that depends on its distance, and a release that
+empties an entry one slot ahead of a sibling copy is covered only by the interface's rule 2. `STATUS` takes
+the table-full flag as it stands when the read reaches AC, so it can include copies dispatched up to five slots after
+the read (interface specification, APB registers); `IRQ_STATUS[3]`, set from the same flag, has a window of the same
+kind, which was not measured. With random power-up values the memory
+wrappers' access assertion can fire on the first `clk` edge of the power-up reset, before the synchronous reset takes
+hold; the port-fault bench turns assertions off for that span. The port-fault bench does not cover the COUNT_ADMIT
+variant of the short reset or accesses while `scan_mode` is set, and RTL simulation shows no metastability.
 
 ## RTL freeze
 
@@ -193,7 +204,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design and bench checks, mutants and coverage, the refresh unit test, the directed cases against the reference model, the four-state reset simulation of the RTL, the port comparison, the memory wrapper bench and the assertion check, the kept adder bench and its bad cases, side by side with the flow through global placement, its checks and `signoff run --early` at both levels |
+| `make test` | the CI checks: sign-off's lock, design and bench checks, mutants and coverage, the refresh unit test, the directed cases against the reference model, the four-state reset simulation of the RTL, the port comparison, the memory wrapper bench and the assertion check, the kept adder bench and its bad cases, the port-fault bench, side by side with the flow through global placement, its checks and `signoff run --early` at both levels |
 | `make bench` | `signoff run signoff/skyros_mcg.toml --only lock,design,bench` |
 | `make place` | synthesis, floorplan, scan flop swap, power grid, global placement, timing repair and detailed placement, each saving a database under `build/flow/` |
 | `make scan-stitch clock-tree global-route route final` | the stages after placement: chains, clock trees with trim and repair in functional, shift and BIST mode, global routing with repair in functional and BIST mode, detailed routing and fill, and the final database with the GDS |
@@ -206,7 +217,8 @@ OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys, Verilator a
 | `make views` | the hand-off views, and copies the generated scan chain description, bump feed points, spare inventory and base-layer digest into the checkout, to be committed |
 | `make flow-picture final-picture` | the placed database's picture, and the final database drawn as a floorplan for this README |
 | `make cases` | regenerates the directed cases with the reference model and compares them |
-| `make check-ports check-memory-gates check-gate-assertion` | the RTL's ports against release 1.4's (a206e17, with the design's version fields set in it), the memory wrapper bench, and the wrapper assertion firing on a gate one cycle late; each has a `-bad` target or is one |
+| `make check-ports check-memory-gates check-gate-assertion` | the RTL's ports against release 1.4's (a206e17, with the design's version fields and revision C's port-fault mends, `tests/ports/reference_mends.patch`, applied to it), the memory wrapper bench, and the wrapper assertion firing on a gate one cycle late; each has a `-bad` target or is one |
+| `make check-port-faults` | the port-fault bench: BIST_STATUS after power-up (32 power-up states) and through damaged BIST runs and a `trst_n` pulse, `apb_pready` with `presetn` falling in an access, TEST_CTRL written 0b11, and 1,000 short `rst_n` pulses under an APB read (runs/revision-c-port-faults.rst) |
 | `make check-fast-add check-fast-add-bad` | the kept adder and carry-tree modules against wide integer sums, and the same bench failing on four damaged adders |
 | `make check-clock-leaves` | the clock tree trace of the final database: no leaf buffer or clock gate more than 15 um from the centre of its registers |
 | `make power-record-pins power-record` | each memory clock pin's needed and clocked cycles on the gated RTL, and the sign-off run's power by group, kind and clock cell beside release 1.3's |
