@@ -175,7 +175,7 @@ The mended RTL passes sign-off's bench and cases (22 directed cases, two of them
 comparison against release 1.4 with the same mends applied to the reference (every port at every clock edge of the
 twelve runs and the cases, the version fields aside), the memory gate bench, the gate assertion, the kept adder
 bench, the port-fault bench, coverage (99.1% and 98.9%) and mutants (90.0% and 95%). CI (`.ci/run` in a fresh clone
-with an empty HOME) passed in 20 min 42 s at commit 4f6d3b3, niced beside the closing run's detailed routing.
+with an empty HOME) passed in 11 min 51 s at commit eee4347, on an otherwise idle machine.
 
 Open on revision C: the release run and its tag; a rebuild from empty to compare the committed records; and the state
 banks' exact read enables. Two windows that the forwarding reading found stay open in the RTL, as in release 1.4: a release past the
