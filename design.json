@@ -4,6 +4,7 @@
     "rtl/cell_clock_gate.v",
     "rtl/cell_memory_clock_gate.v",
     "rtl/cell_sync.v",
+    "rtl/cell_sync_clear.v",
     "rtl/cell_reset_sync.v",
     "rtl/cell_test_buf.v",
     "rtl/mem_rf_32x46.v",

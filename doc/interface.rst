@@ -146,9 +146,8 @@ a state read and traffic on that session       the read returns tokens and occup
 two macros addressed in one cycle              cannot happen: one event is dispatched a cycle, and each macro is
                                                addressed by at most one stage in a cycle
 a FIFO written and read at one address         cannot happen: ready does not allow a word into a full FIFO
-an ``IRQ_STATUS`` bit set and written with 1   the bit stays set when its event comes in the ``clk`` cycle in which the
-in one cycle                                   write is carried out, so no event is lost. This holds for bits 2:0 and,
-                                               from release 1.3, for bit 3 when the table-full flag rises in that cycle
+an ``IRQ_STATUS`` bit's event and a write      a write dispatched before the event leaves the bit set, and one dispatched
+of 1 to that bit                               after it clears the bit, so no event is lost
 ============================================== ============================================================================
 
 Resets alone
@@ -246,13 +245,13 @@ before the read was clamped. The block carries out the bit's read and clear four
 of the other bits, where the counter pipeline adds, so an ``IRQ_STATUS`` read completes four ``clk`` cycles later than
 other register reads.
 
-From release 1.3 the block sets ``IRQ_STATUS[3]`` when the table-full flag (``STATUS[0]``) rises. The bit is set at the
-end of the first ``clk`` cycle in which the flag is 1 after a cycle in which it was 0, so it reads 1 from the cycle
-after the flag. It is set once for each time the table fills. While the table stays full, ``STATUS[0]`` reads 1 and
-``IRQ_STATUS[3]`` is not set again, so once a handler has cleared it, the bit reads 0 and adds nothing to ``apb_irq``
-until the flag has been 0 for at least one cycle and has risen again. To learn whether the table is still full, clear
-the bit and then read ``STATUS``. In release 1.2 bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE`` reads 0 and ignores
-writes.
+From release 1.3 the block sets ``IRQ_STATUS[3]`` once for each time the in-flight table fills. The copy that takes the
+last free entry sets it, in dispatch order with ``IRQ_STATUS`` reads and writes: a read dispatched before that copy
+does not see this fill, and a write of 1 dispatched before it leaves the bit set. While the table stays full,
+``STATUS[0]`` reads 1 and ``IRQ_STATUS[3]`` is not set again, so once a handler has cleared it, the bit reads 0 and
+adds nothing to ``apb_irq`` until an entry has been freed and the table has filled again. To learn whether the table
+is still full, clear the bit and then read ``STATUS``. In release 1.2 bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+reads 0 and ignores writes.
 
 TAP
 ---

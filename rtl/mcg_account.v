@@ -961,9 +961,10 @@ module mcg_account #(
     reg  [3:0] irq_status;
     reg  [3:0] irq_enable;
     reg        table_full_previous;
+    reg  [4:0] table_filled_carry;
     wire [3:0] irq_clear = (ac_register_write && (ac_apb_addr == WORD_IRQ_STATUS)) ? ac_apb_wdata : 4'd0;
     wire       table_filled = table_full & ~table_full_previous;
-    wire [3:0] irq_set = {table_filled, ac_release_error, ac_reserved_error, counter_saturated};
+    wire [3:0] irq_set = {table_filled_carry[4], ac_release_error, ac_reserved_error, counter_saturated};
 
     // Register the table-full flag for its rising edge
     always @(posedge clk) begin
@@ -971,6 +972,17 @@ module mcg_account #(
             table_full_previous <= 1'b0;
         end else begin
             table_full_previous <= table_full;
+        end
+    end
+
+    // Carry the fill to the AC cycle of the copy that took the last entry
+    // The fill is seen the cycle after that copy's DS. Setting bit 3 at its AC puts the set in dispatch order with
+    // the IRQ_STATUS reads and writes, which act at their own AC.
+    always @(posedge clk) begin
+        if (clear) begin
+            table_filled_carry <= 5'd0;
+        end else begin
+            table_filled_carry <= {table_filled_carry[3:0], table_filled};
         end
     end
 

@@ -177,23 +177,21 @@ module mcg_tap (
         end
     end
 
-    // Bring BIST status into tck through two-flop synchronizers that trst_n clears at once, tck running or not,
+    // Bring BIST status into tck through synchronizers that trst_n clears at once, tck running or not,
     // so that no power-up value can look like a rise of done
-    reg [1:0] done_sync;
-    reg [1:0] active_sync;
+    cell_sync_clear u_done_sync (
+        .clk     (tck),
+        .clear_n (trst_n),
+        .d       (bist_done),
+        .q       (done_seen)
+    );
 
-    always @(posedge tck or negedge trst_n) begin
-        if (!trst_n) begin
-            done_sync <= 2'b00;
-            active_sync <= 2'b00;
-        end else begin
-            done_sync <= {done_sync[0], bist_done};
-            active_sync <= {active_sync[0], bist_active};
-        end
-    end
-
-    assign done_seen = done_sync[1];
-    assign active_seen = active_sync[1];
+    cell_sync_clear u_active_sync (
+        .clk     (tck),
+        .clear_n (trst_n),
+        .d       (bist_active),
+        .q       (active_seen)
+    );
 
     // Sample the fail bits once as done rises, when they have long settled. BIST_STATUS shows done_sample, which
     // is loaded in the same edge as fail_sample, so every capture that shows done carries that run's fail bits.

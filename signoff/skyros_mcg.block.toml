@@ -86,7 +86,7 @@ reason = "scan_mode bypasses the reset synchronizers, so the tester drives each 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-to = ["u_tap.state", "u_tap.ir_shift", "u_tap.instruction", "u_tap.dr_shift", "u_tap.test_control", "u_tap.bist_request", "u_tap.jtag_tdo", "u_tap.done_sample", "u_tap.fail_sample", "u_tap.done_sync*", "u_tap.active_sync*"]
+to = ["u_tap.state", "u_tap.ir_shift", "u_tap.instruction", "u_tap.dr_shift", "u_tap.test_control", "u_tap.bist_request", "u_tap.jtag_tdo", "u_tap.done_sample", "u_tap.fail_sample", "u_tap.u_done_sync.*", "u_tap.u_active_sync.*"]
 reason = "trst_n resets the TAP asynchronously as IEEE 1149.1 allows. The TAP leaves reset in Test-Logic-Reset and stays there while TMS is high, and there each of these registers holds its reset value (the BIST status sample too, which is frozen in Test-Logic-Reset), so the tck edge that first sees the release does not matter. The BIST status synchronizers are cleared by trst_n as well, so that no power-up value reads as a finished run; they sample levels that are asynchronous to tck anyway, and the sample registers behind them stay frozen until the TAP leaves Test-Logic-Reset"
 
 # core reset state into pclk
