@@ -190,9 +190,10 @@ APB registers
 -------------
 
 The APB slave is APB3 with wait states. Every access is passed to the core clock and is carried out as an event in the
-dispatch order, so it costs intake one cycle and sees traffic in a defined order. An access takes 6 ``pclk`` cycles from its setup
-edge to the edge that completes it, with ``clk`` at 1.1 GHz and ``pclk`` at 200 MHz, idle or under full traffic (5 when
-the setup edge falls just before a ``clk`` edge). With ``clk`` at 1.2 GHz it takes 5, and 6 for ``IRQ_STATUS`` and
+dispatch order, so it costs intake one cycle and sees traffic in a defined order. An access takes 6 ``pclk`` cycles
+from its setup edge, the first rising edge of ``pclk`` that samples ``apb_psel`` high, to the edge that completes it,
+with ``clk`` at 1.1 GHz and ``pclk`` at 200 MHz, idle or under full traffic (5 when the setup edge falls just before a
+``clk`` edge). With ``clk`` at 1.2 GHz it takes 5, and 6 for ``IRQ_STATUS`` and
 COUNT_ADMIT reads. While the core is in reset, running its sweep, draining for BIST or in BIST mode, an access completes at once
 with ``apb_pslverr`` high and has no effect. An access that the core has already taken when the drain starts completes
 normally, and one that a core reset interrupts completes with ``apb_pslverr``. An access to an address that is not listed below, or a write to a
@@ -265,8 +266,9 @@ instruction code     length  data register
 IDCODE      0b0001   32      0x0534D001 in release 1.2, 0x1534D001 in release 1.3, 0x2534D001 in
                              revision B and 0x3534D001 in revision C: version [31:28] 0, 1, 2 and 3,
                              part 0x534D, manufacturer field 0x000, bit 0 is 1
-TEST_CTRL   0b0010   2       [0] BIST request, [1] ``scan_mode``; updated at Update-DR, read back at Capture-DR;
-                             in revision C the request is passed on only while [1] is 0
+TEST_CTRL   0b0010   2       [0] BIST request, [1] ``scan_mode``; updated on the rising edge of ``tck`` that
+                             leaves Update-DR, read back at Capture-DR; in revision C the request is passed
+                             on only while [1] is 0
 BIST_STATUS 0b0011   14      [0] done, [1] BIST mode active (0 while ``scan_mode`` is set), [13:2] fail bits
                              of the macros in the order
                              cfg0, cfg1, fifo_cpy, fifo_rel, state0 to state3, count0 to count3
@@ -283,9 +285,9 @@ BIST procedure
 2. Load BIST_STATUS and poll until done is 1. The block is in BIST mode for 2,566 core cycles.
 3. Read the fail bits. A macro that failed has its bit set.
 4. Load TEST_CTRL and write 0b00. The block leaves BIST mode, runs the 256-cycle sweep, clears its table, sub-pool
-   occupancies, error counts and ``IRQ_STATUS``, and raises ready at the 260th rising edge of ``clk`` after the ``tck``
-   edge that updates TEST_CTRL, so the first word is taken at the 261st. Every configuration, state and counter word
-   is zero afterwards, so software must write the configuration again.
+   occupancies, error counts and ``IRQ_STATUS``, and raises ready at the 260th rising edge of ``clk`` after the
+   rising ``tck`` edge that updates TEST_CTRL, so the first word is taken at the 261st. Every configuration, state
+   and counter word is zero afterwards, so software must write the configuration again.
 
 A request withdrawn during the drain, before BIST mode is entered, lets the block resume as it was, with no sweep,
 because no macro has been touched. Ready then rises at once, and the APB slave sees the core ready through its

@@ -40,7 +40,8 @@ instruction code     length  data register
 IDCODE      0b0001   32      0x0534D001 in release 1.2, 0x1534D001 in release 1.3, 0x2534D001 in
                              revision B, 0x3534D001 in revision C (version field [31:28] 0 to 3),
                              selected in Test-Logic-Reset
-TEST_CTRL   0b0010   2       [0] BIST request, [1] ``scan_mode``; updated at Update-DR, read back at Capture-DR
+TEST_CTRL   0b0010   2       [0] BIST request, [1] ``scan_mode``; updated on the rising edge of ``tck`` that
+                             leaves Update-DR, read back at Capture-DR
 BIST_STATUS 0b0011   14      [0] done, [1] BIST mode active (0 while ``scan_mode`` is set), [13:2] fail bits
 BYPASS      0b1111   1       bypass bit, captures 0; every code not listed also selects it
 =========== ======== ======= ============================================================================
@@ -143,7 +144,7 @@ Start from Test-Logic-Reset with ``rst_n`` released and the initialization sweep
 
 1. Take the TAP to Run-Test/Idle, load TEST_CTRL and shift in 0b01.
 2. The request is synchronized into ``clk``. The block lowers both ready outputs, at the fourth rising edge of ``clk``
-   after the ``tck`` edge that updates TEST_CTRL, and drains: each accepted copy gets
+   after the rising ``tck`` edge that updates TEST_CTRL, and drains: each accepted copy gets
    its verdict, the pipeline and counter pipeline finish, and an APB access already taken completes. Copies that
    wait for a free table entry are dispatched as drops. Each is counted, refills and stamps its session and counts a
    reserved-type error for type 3, as any dropped copy does. It takes no entry and ends the sibling link, so the
@@ -176,7 +177,7 @@ withdrawn.
 Run time
 ~~~~~~~~
 
-The bound is 5,000 core cycles, counted on an idle block from the ``tck`` edge that updates TEST_CTRL with the
+The bound is 5,000 core cycles, counted on an idle block from the rising ``tck`` edge that updates TEST_CTRL with the
 request to the BIST_STATUS capture that first reads done, with back-to-back polls. In a port-level RTL simulation at commit
 80d57d6 that span is 2,795 cycles with ``clk`` at 1.1 GHz and 3,050 at 1.2 GHz, on the seventh poll, and done rises inside
 the block 2,572 cycles after the update, 2,566 of them in BIST mode. In the BIST simulation on the final netlist of the first full pass, with no
@@ -191,7 +192,7 @@ Leaving BIST and the state afterwards
 When the request is withdrawn the block leaves BIST mode. March C- has overwritten every macro, so the block resets
 its FIFO pointers, the in-flight table, the sub-pool occupancies and its error counts, and runs the 256-cycle
 initialization sweep. The ready outputs rise at the end of the sweep, at the 260th rising edge of ``clk`` after the
-``tck`` edge that updates TEST_CTRL with 0b00, so the first word is taken at the 261st.
+rising ``tck`` edge that updates TEST_CTRL with 0b00, so the first word is taken at the 261st.
 Every configuration, state and counter word then reads zero, so software must write the session configuration
 again. The sub-pool limits are cleared only by ``rst_n`` and keep their values.
 
