@@ -1035,9 +1035,9 @@ def table_irq():
     return c
 
 
-# table fill and a clear of IRQ_STATUS[3] in one cycle
+# table fill raced against STATUS and IRQ_STATUS accesses placed by STATUS reads
 def irq_fill_clear():
-    c = Case("irq_fill_clear", "IRQ_STATUS[3]: the table fills and a write of 1 clears the bit in the same cycle")
+    c = Case("irq_fill_clear", "STATUS[0] and IRQ_STATUS[3] raced against the copy that fills the table")
     c.config(88, pool=6)
     c.config(89, pool=6)
     c.wr(IRQ_ENABLE, 8)
@@ -1053,10 +1053,10 @@ def irq_fill_clear():
     c.note("STATUS[0] one slot before, at and after the rise of the table-full flag")
     for offset in (1, 0, -1):
         c.race("status", offset, 89, 0x7000)
-    c.note("IRQ_STATUS[3] reads 1 from the slot after the rise")
+    c.note("IRQ_STATUS reads at the same offsets, 6, 5 and 4 slots before the filling copy, miss the fill")
     for offset in (1, 0, -1):
         c.race("irq", offset, 89, 0x7000)
-    c.note("a write of 1 in the slot before the rise, in the rising slot, which leaves the bit set, and after it")
+    c.note("writes of 1 at the same offsets leave the bit set")
     for offset in (1, 0, -1):
         c.race("clear", offset, 89, 0x7000)
 
@@ -1221,15 +1221,12 @@ SATURATE_INDEX = 40
 SATURATE_LENGTH = 5
 
 
-# One phase: an IRQ_STATUS access in a stream of copies whose 41st saturates the counter
-def saturate_phase(c, access, distance, handle):
+# Start cycle of an APB access and first cycle of a copy stream, one copy a cycle, that put the access's dispatch
+# slot after exactly ahead copies
+def place_access(c, ahead):
     # Leave the earlier of the access's two possible slots free, so that every copy is either before the access or
-    # after it in both cases. distance copies up to the saturating one go before it, and distance 0 puts that copy
-    # first after it.
-    ahead = SATURATE_INDEX + distance
-
-    # Take the start, over one period of the clocks' phase pattern, whose earlier slot holds for the most skews at
-    # the case start, so that the access is distance slots after the saturating copy in nearly every run
+    # after it in both cases. Of one period of the clocks' phase pattern, take the start whose earlier slot holds
+    # for the most skews at the case start, so that the access lands in that slot in nearly every run.
     best = None
     for start in range(c.cycle, c.cycle + PCLK_PS // math.gcd(CLK_PS, PCLK_PS)):
         low, high = apb_slots(start)
@@ -1239,7 +1236,14 @@ def saturate_phase(c, access, distance, handle):
         if best is None or early > best[0]:
             best = (early, start, low)
     _, start, low = best
-    first = low - STREAM_DELAY[0] - ahead
+    return start, low - STREAM_DELAY[0] - ahead
+
+
+# One phase: an IRQ_STATUS access in a stream of copies whose 41st saturates the counter
+def saturate_phase(c, access, distance, handle):
+    # Put distance copies up to the saturating one before the access; distance 0 puts that copy first after it
+    ahead = SATURATE_INDEX + distance
+    start, first = place_access(c, ahead)
 
     c.cycle = start
     if access == "read":
@@ -1289,9 +1293,71 @@ def irq_saturate():
     return c
 
 
+# Copy stream of a fill phase: original X, 39 dropped siblings, then original J, which takes the last entry, and 39
+# dropped siblings
+FILL_OPEN = 86
+FILL_CLOSED = 87
+FILL_COPIES = 80
+FILL_INDEX = 40
+FILL_LENGTH = 64
+FILL_DISTANCES = (-8, -7, -6, -5, -4, -3, -2, -1, 1, 2, 3, 4)
+
+
+# One phase: an IRQ_STATUS access distance slots from the copy that fills the table, negative before it
+def fill_phase(c, access, distance, handle):
+    ahead = FILL_INDEX + distance + (distance < 0)
+    start, first = place_access(c, ahead)
+
+    c.cycle = start
+    if access == "read":
+        c.put("rd", IRQ_STATUS)
+    else:
+        c.put("wr", IRQ_STATUS, 8)
+    for index in range(FILL_COPIES):
+        session = FILL_OPEN if index % FILL_INDEX == 0 else FILL_CLOSED
+        c.cycle = first + index + (index >= ahead)
+        c.put("cpy", session, index % 3, FILL_LENGTH, handle + index // FILL_INDEX)
+    c.cycle = max(c.cycle + 16, start + APB_STEP)
+
+
+# IRQ_STATUS[3] reads and clears in dispatch order with the copy that fills the table
+def irq_fill_order():
+    distances = f"{-FILL_DISTANCES[0]} slots before to {FILL_DISTANCES[-1]} after"
+    c = Case("irq_fill_order", f"IRQ_STATUS[3]: reads and writes of 1 from {distances} the copy that fills the table")
+    c.config(FILL_OPEN, pool=6)
+    c.config(FILL_CLOSED, pool=6, enable=0)
+    c.wr(IRQ_ENABLE, 8)
+
+    c.note(f"{DEPTH - 2} originals leave two entries free for each phase")
+    fill(c, FILL_OPEN, 0x6000, DEPTH - 2, length=FILL_LENGTH)
+    c.rd(STATUS)
+
+    handle = 0x7000
+    for access in ("write", "read"):
+        if access == "write":
+            c.note("a write of 1 before the filling copy leaves the bit set and apb_irq high, one after clears both")
+        else:
+            c.note("a read before the filling copy misses the fill, and one after it sees the fill")
+        for distance in FILL_DISTANCES:
+            c.wr(IRQ_STATUS, 0xF)
+            fill_phase(c, access, distance, handle)
+            c.rd(IRQ_STATUS)
+            c.irq()
+            c.rel(FILL_OPEN, FILL_LENGTH, handle + 1, kind=FILL_INDEX % 3)
+            c.rel(FILL_OPEN, FILL_LENGTH, handle)
+            handle += 2
+
+    c.rd(STATUS)
+    empty(c, FILL_OPEN, 0x6000, DEPTH - 2, length=FILL_LENGTH)
+    c.rd(pool_occ(6))
+    c.rd(STATUS)
+    return c
+
+
 CASES = [admit_basic, meter, refill, session_threshold, pool_pref, siblings, errors_irq, counters, apb_regs,
          config_commit, subpool_change, table_siblings, dropped_first, back_to_back,
-         read_behind, table_queue, table_irq, irq_fill_clear, reset_core, reset_apb, sibling_limit, irq_saturate]
+         read_behind, table_queue, table_irq, irq_fill_clear, irq_fill_order, reset_core, reset_apb, sibling_limit,
+         irq_saturate]
 
 
 def main():

@@ -60,9 +60,8 @@ APB_DISPATCH = 4
 # A copy stream that has waited this long may lose a slot to a forced refresh
 REFRESH_WAIT = 1 << 15
 
-# Keep a table fill this many cycles clear of an IRQ_STATUS access dispatched before it, because the fill sets bit 3
-# a few cycles after its dispatch and the access reads or clears it at the end of the pipeline.
-FILL_MARGIN = 8
+# Slots after a STATUS read whose copies its table-full flag can include
+STATUS_AHEAD = 5
 
 # Core reset: words taken this close before it are lost, APB accesses this close are refused, and apb_irq has fallen
 # this long after it.
@@ -202,7 +201,6 @@ class Model:
         self.err_release = 0
         self.irq_status = 0
         self.irq_enable = 0
-        self.irq_access_high = -1000
         self.origin = 0
         self.waiting_since = None
         self.freed_at = {}
@@ -316,8 +314,8 @@ class Model:
             return
         if taking is None or held_least < self.depth - 1:
             raise CaseError(f"line {event.line}: whether this copy fills the table depends on when an entry frees")
-        if low <= self.irq_access_high + FILL_MARGIN:
-            raise CaseError(f"line {event.line}: the table fills within {FILL_MARGIN} cycles of an IRQ_STATUS access")
+
+        # Set the bit in dispatch order with IRQ_STATUS reads and writes
         self.irq_status |= 8
 
     def count_up(self, value, amount):
@@ -379,7 +377,6 @@ class Model:
             if write:
                 self.irq_status &= ~data & 0xF
             rdata = self.irq_status
-            self.irq_access_high = event.window[1]
         elif address == 0x0010:
             if write:
                 self.irq_enable = data & 0xF
@@ -481,16 +478,17 @@ class Model:
         last = (RACE_SIBLINGS - 1) % 3
         self.emit(f"bm 3 {session:03x} {last:x} {RACE_LENGTH:04x} {handle + RACE_LEAD:06x} {event.cycle:x}")
 
-        # The flag reads 1 from the filling cycle, IRQ_STATUS[3] from the cycle after, and a write of 1 in the
-        # filling cycle itself leaves the bit set
+        # Offset 0 is the last slot whose STATUS read sees the fill, STATUS_AHEAD slots before the filling copy.
+        # IRQ_STATUS[3] follows dispatch order: a read before that copy misses the fill and a write of 1 before it
+        # leaves the bit set.
+        before = offset + STATUS_AHEAD > 0
         if access == "status":
             value = int(offset <= 0)
         elif access == "irq":
-            value = (self.irq_status & 7) | (8 if offset <= -1 else 0)
+            value = (self.irq_status & 7) | (0 if before else 8)
         else:
-            value = (self.irq_status & 7) | (8 if offset >= 0 else 0)
+            value = (self.irq_status & 7) | (8 if before else 0)
         self.emit(f"race {access} {offset} {value:08x} {event.cycle:x}")
-        self.irq_access_high = event.window[1]
         # Keep a lower bound of the tokens for later races, since the number of tries is not known
         self.tokens[session] -= RACE_TRIES * copies * RACE_LENGTH
         self.spent.add(session)

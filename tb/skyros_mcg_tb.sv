@@ -2951,10 +2951,11 @@ module skyros_mcg_tb;
     m.reg_write(A_IRQ_STATUS, 32'h8);
   endtask
 
-  // Sweep each kind of access across the fill. STATUS gives the last offset at which a read sees the table full;
-  // IRQ_STATUS[3] must be seen from one offset earlier (the cycle after), and a write of 1 in the same cycle as the
-  // set must leave the bit set. The sweep repeats near the boundary until both sides of it are placed, because the
-  // phase of pclk moves the access by a few slots from one trial to the next.
+  // Sweep each kind of access across the fill. STATUS gives the last offset at which a read sees the table full.
+  // IRQ_STATUS[3] follows dispatch order instead: a read sees the fill only from the slot after the filling copy
+  // (offset -1), and a write of 1 in any slot before it (offset 1 or more) leaves the bit set. The IRQ_STATUS
+  // sweep runs from the first delay up to the STATUS boundary and repeats until both sides of the copy are
+  // placed, because the phase of pclk moves the access by a few slots from one trial to the next.
   task automatic fill_sweep();
     int offset;
     bit result;
@@ -2983,8 +2984,8 @@ module skyros_mcg_tb;
       return;
     end
     for (int kind = 1; kind < 3 && !m.failed; kind++) begin
-      for (int pass = 0; pass < 4 && !(results[kind].exists(full_last - 1) && results[kind].exists(full_last)); pass++) begin
-        for (int delay = boundary_delay - 3; delay <= boundary_delay + 2 && !m.failed; delay++) begin
+      for (int pass = 0; pass < 4 && !(results[kind].exists(-1) && results[kind].exists(1)); pass++) begin
+        for (int delay = 0; delay <= boundary_delay + 2 && !m.failed; delay++) begin
           fill_trial(kind, delay, offset, result, placed);
           trials++;
           if (placed) results[kind][offset] = result;
@@ -3002,16 +3003,16 @@ module skyros_mcg_tb;
     note($sformatf("%0d trials; reads see the table full up to offset %0d", trials, full_last));
     foreach (results[0][k]) if (results[0][k] != (k <= full_last))
       m.fail($sformatf("STATUS[0] reads %0d at offset %0d, against 1 at offset %0d", results[0][k], k, full_last));
-    foreach (results[1][k]) if (results[1][k] != (k <= full_last - 1))
-      m.fail($sformatf("IRQ_STATUS[3] reads %0d at offset %0d; the table is full to reads from offset %0d, so the bit is set from %0d",
-                       results[1][k], k, full_last, full_last - 1));
-    foreach (results[2][k]) if (results[2][k] != (k >= full_last))
-      m.fail($sformatf("IRQ_STATUS[3] is %0d after a write of 1 at offset %0d; the set falls at offset %0d and wins a write in its cycle",
-                       results[2][k], k, full_last));
-    if (!results[1].exists(full_last - 1) || !results[1].exists(full_last))
-      m.fail("the sweep did not place IRQ_STATUS reads either side of the set");
-    if (!results[2].exists(full_last - 1) || !results[2].exists(full_last))
-      m.fail("the sweep did not place a write of IRQ_STATUS in the cycle of the set and the one before");
+    foreach (results[1][k]) if (results[1][k] != (k < 0))
+      m.fail($sformatf("IRQ_STATUS[3] reads %0d at offset %0d; only a read dispatched after the filling copy (offset below 0) sees the fill",
+                       results[1][k], k));
+    foreach (results[2][k]) if (results[2][k] != (k > 0))
+      m.fail($sformatf("IRQ_STATUS[3] is %0d after a write of 1 at offset %0d; a write before the filling copy (offset above 0) leaves it set, one after clears it",
+                       results[2][k], k));
+    if (!results[1].exists(-1) || !results[1].exists(1))
+      m.fail("the sweep did not place IRQ_STATUS reads in the slots either side of the filling copy");
+    if (!results[2].exists(-1) || !results[2].exists(1))
+      m.fail("the sweep did not place writes of IRQ_STATUS in the slots either side of the filling copy");
   endtask
 
   task automatic run_table_full();
