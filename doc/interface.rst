@@ -248,7 +248,8 @@ other register reads.
 
 From release 1.3 the block sets ``IRQ_STATUS[3]`` once for each time the in-flight table fills. The copy that takes the
 last free entry sets it, in dispatch order with ``IRQ_STATUS`` reads and writes: a read dispatched before that copy
-does not see this fill, and a write of 1 dispatched before it leaves the bit set. While the table stays full,
+does not see this fill, and a write of 1 dispatched before it leaves the bit set. The first copy of an original takes
+an entry even when it is dropped, and the entry stays in use while a copy of that original is in the pipeline. While the table stays full,
 ``STATUS[0]`` reads 1 and ``IRQ_STATUS[3]`` is not set again, so once a handler has cleared it, the bit reads 0 and
 adds nothing to ``apb_irq`` until an entry has been freed and the table has filled again. To learn whether the table
 is still full, clear the bit and then read ``STATUS``. In release 1.2 bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``
