@@ -27,7 +27,7 @@ ci:
 	cat build/ci-flow.log; exit $$status
 
 ci-simulation: bench refresh-test cases check-four-state-rtl check-ports check-memory-gates check-gate-assertion \
-	check-fast-add check-fast-add-bad check-port-faults check-sync-wrappers mutants coverage
+	check-fast-add check-fast-add-bad check-port-faults check-port-faults-bad check-sync-wrappers mutants coverage
 
 ci-flow: flow-ci early
 

@@ -14,7 +14,7 @@ CHECK_ENV = CHECK_DATABASE=$(CHECK_DATABASE) CHECK_FLOORPLAN=$(CHECK_FLOORPLAN) 
 .PHONY: own-checks check-scan-shift check-four-state check-four-state-rtl check-four-state-netlist \
 	check-targets check-ir check-spares check-base-layers check-clock-leaves check-bad-inputs \
 	check-ports check-ports-bad check-memory-gates check-memory-gates-bad check-gate-assertion \
-	check-fast-add check-fast-add-bad check-port-faults check-sync-wrappers
+	check-fast-add check-fast-add-bad check-port-faults check-port-faults-bad check-sync-wrappers
 
 # Every own check on the final database and the sign-off report
 own-checks: check-scan-shift check-four-state check-targets check-ir check-bist-netlist check-spares \
@@ -90,6 +90,10 @@ check-fast-add-bad:
 # BIST status, pready in presetn, TEST_CTRL 0b11 and short rst_n pulses at the ports, on the RTL
 check-port-faults:
 	$(CHECK_ENV) tests/port_faults/run.sh $(PORT_FAULTS_DESIGN)
+
+# The port fault bench must fail on a copy whose TAP status synchronizers keep their first stage through trst_n
+check-port-faults-bad:
+	$(CHECK_ENV) tests/port_faults/bad.sh
 
 # Every register that takes another clock's data is a synchronizer wrapper's first stage or a qualified word, on the RTL
 check-sync-wrappers:
