@@ -34,6 +34,12 @@ set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_clock
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# Derate the horizontal layers M4 and M6 less in this route. With the repair's buffers in, a full route left 121
+# overflow on them (95 on M6), nearly all over state bank 0, which obstructs M1 to M4, so the nets to its pins and
+# those crossing it share M6 alone there (runs/revision-c-fill-order.rst).
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.10
 route_globally -congestion_iterations 100 -verbose
 estimate_parasitics -global_routing
 report_slack "After routing the repaired design again"
