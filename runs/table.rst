@@ -89,6 +89,13 @@ rev. C, 6350ac2      global route     -7.1       -16        +12.0      0        
 rev. C, 6350ac2      detailed route   --         --         --         0          0          12,729       revision-c-closing.rst
 rev. C, 6350ac2      ECO              +5.6       0          +7.2       0          0          12,731       revision-c-closing.rst
 rev. C, 94c2bfc      hold pass, s-o   +5.6       0          +7.6       0          0          12,731       revision-c-closing.rst
+rev. C, 704d49d      detailed place   -7.5       -25        --         --         --         11,749       revision-c-fill-order.rst
+rev. C, 704d49d      clock tree       +3.1       0          +5.9       --         --         12,657       revision-c-fill-order.rst
+rev. C, 704d49d      global route     --         --         --         121        --         --           revision-c-fill-order.rst
+rev. C, 4346a9d      global route     +0.7       0          +12.0      0          --         --           revision-c-fill-order.rst
+rev. C, 4346a9d      detailed route   --         --         --         0          0          --           revision-c-fill-order.rst
+rev. C, 4346a9d      ECO              +9.4       0          +7.8       0          0          --           revision-c-fill-order.rst
+rev. C, 18d154f      hold pass, s-o   +9.6       0          +7.7       0          0          12,770       revision-c-fill-order.rst
 ==================== ================ ========== ========== ========== ========== ========== ============ =========================
 
 Area is the design area that OpenROAD reports at the end of the stage reached (cells and macros). From the clock tree on,
@@ -122,3 +129,8 @@ extraction. 80d57d6 is the mended RTL's first attempt, which stopped in global r
 same build restarted from the clock tree's database with the repair moved out of the incremental router, and its
 last row is sign-off's figure at 833 ps (94c2bfc), where the 1.1 GHz level reads +81.6 ps.
 
+
+The rows of 704d49d, 4346a9d and 18d154f are one build at 833 ps of the RTL with the ``IRQ_STATUS[3]`` and TAP
+synchronizer mends. Its first attempt stopped in the final global route with 121 overflow; 4346a9d derates M4 and M6
+less in that route, and the build went on from the repaired database. The last row is sign-off's figure at 833 ps
+(18d154f), where the 1.1 GHz level reads +85.6 ps.
