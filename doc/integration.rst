@@ -268,7 +268,9 @@ Release 1.3's figures are those of its run record. Revision B's power is in the 
 
 Software sees one new function, the table-filled interrupt. ``IRQ_STATUS[3]`` is set when the in-flight table
 becomes full and is cleared by a write of 1, and ``IRQ_ENABLE[3]`` is its enable, reset 0. The interface
-specification gives the exact rule. Revisions B and C have the same function. Software tells the releases apart by
+specification gives the exact rule. Revisions B and C have the same function, except that revision C sets the bit
+in dispatch order with ``IRQ_STATUS`` writes, so a clear written just before the table fills no longer loses that
+fill's interrupt. Software tells the releases apart by
 the version field of ``ID``, and the tester by the version field of IDCODE. Revision C's two speed grades are one set
 of masks and read the same fields; the part's marking tells them apart:
 

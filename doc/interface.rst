@@ -147,7 +147,8 @@ two macros addressed in one cycle              cannot happen: one event is dispa
                                                addressed by at most one stage in a cycle
 a FIFO written and read at one address         cannot happen: ready does not allow a word into a full FIFO
 an ``IRQ_STATUS`` bit's event and a write      a write dispatched before the event leaves the bit set, and one dispatched
-of 1 to that bit                               after it clears the bit, so no event is lost
+of 1 to that bit                               after it clears the bit, so no event is lost (bit 3 in earlier releases:
+                                               see Interrupts)
 ============================================== ============================================================================
 
 Resets alone
@@ -249,7 +250,9 @@ other register reads.
 From release 1.3 the block sets ``IRQ_STATUS[3]`` once for each time the in-flight table fills. The copy that takes the
 last free entry sets it, in dispatch order with ``IRQ_STATUS`` reads and writes: a read dispatched before that copy
 does not see this fill, and a write of 1 dispatched before it leaves the bit set. The first copy of an original takes
-an entry even when it is dropped, and the entry stays in use while a copy of that original is in the pipeline. While the table stays full,
+an entry even when it is dropped, and the entry stays in use while a copy of that original is in the pipeline. In
+release 1.3 and revision B the bit is set two cycles after the filling copy's dispatch, so a write of 1 dispatched one
+to four slots before that copy clears this fill's bit, and a read in that span returns it set. While the table stays full,
 ``STATUS[0]`` reads 1 and ``IRQ_STATUS[3]`` is not set again, so once a handler has cleared it, the bit reads 0 and
 adds nothing to ``apb_irq`` until an entry has been freed and the table has filled again. To learn whether the table
 is still full, clear the bit and then read ``STATUS``. In release 1.2 bit 3 of ``IRQ_STATUS`` and ``IRQ_ENABLE``
