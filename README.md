@@ -187,7 +187,8 @@ reset, the port comparison against release 1.4 with the same mends applied to th
 clock edge of the twelve runs and the cases, the version fields aside), the memory gate bench, the gate assertion,
 the kept adder bench, the port-fault bench and its run on the synchronizer mutant, the synchronizer wrapper check,
 coverage (99.1% and 98.6%) and mutants (86.7% and 95%). CI (`.ci/run` in a fresh clone
-with an empty HOME) passed in 11 min 51 s at commit eee4347, on an otherwise idle machine.
+with an empty HOME and no other environment than PATH) passed in 14 min 46 s at commit d3b1189, its first minutes
+beside the last hand-off views of the closing run.
 
 Open on revision C: the release run and its tag; a rebuild from empty to compare the committed records; and the state
 banks' exact read enables. Two windows that the forwarding reading found stay open in the RTL, as in release 1.4: a release past the
