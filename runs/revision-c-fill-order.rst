@@ -132,6 +132,11 @@ netlist (2,566 cycles in BIST mode, done seen 3,146 cycles after the request), s
 every logic cell) and clock leaves (0 of 1,058 over 15 um, worst 10.6 um). The memory gates' worst exact enable read
 +116.6 ps after the tree. The fast grade's setup, +9.6 ps, is 0.4 ps under the ECO's 10 ps target.
 
-Not run: ``signoff run --release``, a second build from empty to compare the committed records, and the state banks'
-exact read enables. The exception census was regenerated on this database (8bb17a8); the rows that changed were not
+A second build, ``make base-records`` from an empty ``build/`` in a fresh clone at 5accf0f, took 6,274 s
+(1 h 45 min at 8 threads, detailed routing at 12). It read the same figures stage by stage (placement -7.5 ps, final
+global routes +0.7 ps, ECO +9.4 ps, final +9.6 ps and hold +7.7 ps), and its scan chain description, base-layer
+digest and spare inventory equal the committed ones byte for byte, as do its final DEF and netlist and this build's.
+Sign-off was not run on it.
+
+Not run: ``signoff run --release`` and the state banks' exact read enables. The exception census was regenerated on this database (8bb17a8); the rows that changed were not
 traced to their endpoints.

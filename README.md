@@ -19,9 +19,8 @@ IDCODE 0x3534D001, six faults of release 1.4 at the ports mended, and the table-
 (section Revision C). Its closing run, one build from synthesis of that RTL and `make signoff SIGNOFF_ARGS=--record`
 at commit 18d154f, signed off both levels on its one final database: `SIGNOFF PASS skyros_mcg_1g2` with `clk` at
 1.2 GHz (setup +9.6 ps) and `SIGNOFF PASS skyros_mcg` at 1.1 GHz (setup +85.6 ps), and every own check passed
-(runs/revision-c-fill-order.rst). The release run
-(`signoff run --release`), its tag and a rebuild from empty to confirm the committed records were not run, so release
-1.4 stays the released design.
+(runs/revision-c-fill-order.rst). A second build from empty gave the committed records byte-equal. The release run
+(`signoff run --release`) and its tag were not made, so release 1.4 stays the released design.
 
 Each release is built from its commit, since a clone of the repository need not hold the tags:
 
@@ -74,7 +73,7 @@ marked "est.".
 | mutants | 85% of 30, 70% of 20 in control | 86.7% and 95% (five survivors, below) | 93.3% and 95% | sign-off |
 | scan chains | 16, lengths within 5 flops | 16 chains of 633 to 634 flops, 4 lockup latches; shift simulation passes through every chain | 632 to 633 flops | own checks |
 | spare cells | every kind within about 15 um of every logic cell | every kind within 13.1 um of all 54,566 logic cells | within 13.9 um | own spare check |
-| base layers | digest, spare inventory and chain description committed and rebuilt equal | committed from the closing run (18d154f); sign-off's `rebuilt` passed on that run, and no second build compared them | equal in the release rebuild | sign-off `rebuilt` |
+| base layers | digest, spare inventory and chain description committed and rebuilt equal | committed from the closing run (18d154f); a second build from empty at 5accf0f gave all three, the final DEF and the netlist byte-equal | equal in the release rebuild | sign-off `rebuilt` |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, 29 passed each; `record` wrote runs/signoff.csv | SIGNOFF PASS, 30 passed; `--release` passed at a206e17 | runs/revision-c-fill-order.rst, runs/release-1.4.rst |
 
 ## What is signed off and what is not
@@ -83,8 +82,9 @@ The main line (revision C) is signed off at both levels by its closing run at co
 skyros_mcg_1g2: 29 passed; not applicable: frozen, antenna, levels, faults, record` and the same verdict for
 `skyros_mcg`, in one `make signoff SIGNOFF_ARGS=--record`, which wrote the run table (runs/signoff.csv) instead of
 comparing with it. The committed base-layer digest and chain description were copied from that run's build before
-sign-off compared them, so `rebuilt` passing shows only that the copies are whole; no second build has compared them,
-no `--release` run was made, and revision C is not released. The own checks passed on its database: scan shift
+sign-off compared them. A second build from an empty `build/` in a fresh clone at 5accf0f (`make base-records`, 1 h
+45 min) gave them, the spare inventory, the final DEF and the netlist byte-equal; sign-off was not run on it. No
+`--release` run was made, and revision C is not released. The own checks passed on its database: scan shift
 through every chain, four-state reset on the RTL and the netlist, targets, the IR restatement at both levels, BIST
 through the TAP on the final netlist, the spare check and the clock leaf check. The closing run's stages and its one
 restart, in global routing, are in runs/revision-c-fill-order.rst; the run before it, on the RTL before the
@@ -190,8 +190,7 @@ coverage (99.1% and 98.6%) and mutants (86.7% and 95%). CI (`.ci/run` in a fresh
 with an empty HOME and no other environment than PATH) passed in 14 min 46 s at commit d3b1189, its first minutes
 beside the last hand-off views of the closing run.
 
-Open on revision C: the release run and its tag; a rebuild from empty to compare the committed records; and the state
-banks' exact read enables. Two windows that the forwarding reading found stay open in the RTL, as in release 1.4: a release past the
+Open on revision C: the release run and its tag, and the state banks' exact read enables. Two windows that the forwarding reading found stay open in the RTL, as in release 1.4: a release past the
 admitted copies (which the interface rules forbid) has an outcome that depends on its distance, and a release that
 empties an entry one slot ahead of a sibling copy is covered only by the interface's rule 2. `STATUS` takes
 the table-full flag as it stands when the read reaches AC, so it can include copies dispatched up to five slots after
