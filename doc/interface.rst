@@ -12,10 +12,10 @@ function on new base layers and raises the version fields again. It also gates t
 macro on its own clock gate, to save power. The gating is not seen at the ports or registers, and function, port
 timing, latency and throughput are those of release 1.3. Revision C is a new set of masks, signed off in two speed grades: ``clk`` at 1.1 GHz with revision B's port budgets, and at 1.2 GHz with
 each egress budget at the same share of the shorter period (integration notes, Port budgets). Its version fields are raised
-again, the same in both grades. Its function differs from revision B's in five points, each given below as revision
+again, the same in both grades. Its function differs from revision B's in six points, each given below as revision
 C's: the BIST status after power-up and after ``trst_n`` (TAP), ``apb_pready`` while ``presetn`` is asserted (Resets
 alone), TEST_CTRL written with both bits set (TAP), the limit of 511 admitted copies of one original (Egress streams)
-and the order of ``IRQ_STATUS[0]`` (Interrupts). Everything else is the same in all four, and where they differ the
+and the order of ``IRQ_STATUS[0]`` and ``IRQ_STATUS[3]`` (Interrupts). Everything else is the same in all four, and where they differ the
 release is named.
 The integration notes give the power of release 1.3 and revision B.
 
